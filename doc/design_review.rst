@@ -1,0 +1,192 @@
+=============
+Design review
+=============
+
+Each row is a fault found by reading the plan against the requirements, with
+a case that shows it. DR-1 to DR-13 come from the first reading, in three parts
+(ordinary operation, limits and mode changes, budgets). DR-14 to DR-18 come
+from a second reading of the revised plan, and all five held for it. DR-19 and
+DR-20 record further changes of the plan with the case that needed them. The last column names the bench run or
+flow check that is meant to show the fix, not a result. The bench runs are
+workload, stalls, edges, registers, resets and single.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - DR-1
+     - The reference path ran nine positions ahead and into the next frame.
+       Pixel N-9 needed the next frame's first vector, so a frame's tail waited
+       for the next frame, and a source that sends each vector with its block's
+       first pixel deadlocked at pixel 55.
+     - serious
+     - The reference path has a separate enable and a 16-entry FIFO and stops
+       at the frame's last position. The first plan kept it nine positions
+       ahead and asked for vector b before pixel 64b-9. We pair pixel n with
+       reference n, so vector b is needed before pixel 64b (DR-19).
+     - single (one frame, then silence, drains), stalls (late vectors), the
+       bench's latency assertion
+   * - DR-2
+     - Requests did not name the frame that they read. The next frame's first
+       columns are fetched before the current frame ends, with the same line
+       and beat as a request for the current frame, so a store that swaps
+       buffers at the frame boundary returned a reference two frames old.
+     - serious
+     - ``fs_req_addr`` carries the parity of the output frame that it reads,
+       ``{parity, line, beat}`` in 21 bits.
+     - workload (the store model keeps two buffers and answers by parity,
+       frames 2 and 3 compared with the model)
+   * - DR-3
+     - At the right edge the chroma read pair W/2 (960 at 1920 wide), which is
+       outside the picture and in the slot that the fill rewrites. The output
+       was wrong and a two-port macro could see a read and a write of one
+       address. Any rightward vector at a line's last chroma sample showed it.
+     - serious
+     - Each sample is clamped on the grid of its component (luma to columns 0
+       to W-1, chroma to pairs 0 to W/2-1), not only the position.
+     - edges (vectors of +1 to +80 in the last column and -80 in the first),
+       the RTL assertion against a read and a write of one address
+   * - DR-4
+     - Revision B's multiplexer had no net to cut. A read both curves at one
+       index register, synthesis shared their decode and select trees, and
+       re-driving the chroma side needed far more than 30 gates.
+     - serious
+     - A has a lookup index register for each curve at cycle 14, kept apart in
+       synthesis. B moves the six D inputs of the chroma one to spare mux2
+       cells selected by A's kept comparator net.
+     - netlist check of revision A for the kept registers and net, revision
+       B's ECO run (gate count, frozen comparison with A, equivalence to
+       the patched RTL)
+   * - DR-5
+     - Frame-store responses outstanding across ``rst_n`` (200 beats, a
+       300-cycle store, a 50-cycle reset) landed as window data after the
+       reset and left false credits.
+     - serious
+     - The store answers within 192 cycles, ``rst_n`` lasts at least 256
+       cycles, and responses during reset are dropped.
+     - resets (``rst_n`` alone at its minimum length with requests
+       outstanding, in mid-traffic)
+   * - DR-6
+     - The histogram was cleared only by the scan, so the first frame after
+       reset counted on power-up contents and set a wrong noise level (X in
+       simulation).
+     - serious
+     - After ``rst_n`` the estimator writes zero to all 256 words, and no frame
+       starts until it is done.
+     - resets, gate-level runs from random memory contents
+   * - DR-7
+     - The window rows (2 x 1,123 um of macros each) did not fit a 2.4 mm core
+       with a channel for the fill's write data and the south pins, which need
+       over 100 um.
+     - serious
+     - The window rows set the width, about 2.45 mm with a 120 um channel and
+       40 um end gaps, and 54% sets the height.
+     - floorplan check in CI (macro positions, channel width, aspect ratio)
+   * - DR-8
+     - Starting utilization was counted before scan replacement and spares,
+       which add about 80,000 um2 and moved 54% to 57%.
+     - serious
+     - Utilization is counted on the floorplan's netlist with scan flops and
+       spares in.
+     - utilization check at the floorplan, in CI
+   * - DR-9
+     - The locked cell limit of 60,000 lets the size check pass up to 90,000
+       logic cells against the 30,000 planned.
+     - serious
+     - None to the limit. It is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The estimate is held
+       by the count of each unit at each synthesis and by ``CURVE_DEPTH``.
+     - cell count per unit in the run records at each synthesis
+   * - DR-10
+     - Spare clusters of seven cells on a 100 um grid over 1.97 mm2 came to
+       4.6% of the instances, not 3%.
+     - minor
+     - A cluster is a scan flop, a mux2 and two or three small gates of
+       alternating kinds, about 200 clusters in all.
+     - spare-cell check (share of instances, distance between neighbouring
+       clusters, flops clocked and on chains)
+   * - DR-11
+     - The limits name no crossings, so a crossing entered as "other" would
+       pass unchecked, and a latency that varies between runs would still meet
+       the goal.
+     - minor
+     - None to the limits, because crossings follow the implementation. The
+       sign-off configuration lists the request and acknowledge synchronizers,
+       the held data as qualified and both resets, never as "other". The bench
+       asserts one constant latency in each run.
+     - sign-off crossing check, the bench's latency assertion
+   * - DR-12
+     - At widths that are not a multiple of 64 the new stripe's slots were the
+       old stripe's last ones, which cost 256 stall cycles at each stripe turn
+       (0.989 pixels per cycle at 1440 wide).
+     - minor
+     - The slot counter runs on across stripes and frames.
+     - edges (a width that is not a multiple of 64, pixels per cycle printed)
+   * - DR-13
+     - Short register-to-SRAM paths miss the macros' address hold (0.34 ns at
+       fast, up to 0.9 ns at slow) by 0.1 to 0.2 ns even with the SRAM clocks
+       early.
+     - minor
+     - Hold repair in the flow keeps a margin on the SRAM inputs.
+     - hold slack at both corners in the first routed sign-off run
+   * - DR-14
+     - After ``rst_n`` alone in mid-frame the vector link stayed out of step
+       with the pixels for good. It had no frame mark, so the source's vector
+       100 was taken as vector 0.
+     - serious
+     - ``mv_in_first`` marks vector 0. After ``rst_n`` each input link drops
+       elements until one with its first flag.
+     - resets (``rst_n`` alone with both sources carrying on mid-frame)
+   * - DR-15
+     - After ``rst_n`` alone the block could read the frame buffer that the
+       writer was filling, because block and writer counted frames apart.
+     - serious
+     - ``vid_out_parity`` beside ``vid_out_first`` names the buffer, and the
+       writer stores the frame there. The first frame after reset is passed
+       through.
+     - resets (``rst_n`` during frame 2)
+   * - DR-16
+     - The fill and the pixel path could use different picture sizes for one
+       frame.
+     - serious
+     - The sizes are sampled once a frame, when the fill starts it, and travel
+       with the frame. ``CTRL.enable`` starts the block after reset.
+     - registers (a size write during a frame)
+   * - DR-17
+     - A reset of one domain could change the held register-port data while
+       the other domain sampled it.
+     - serious
+     - The held address, data, write flag and read data have no functional
+       reset and change only while the handshake is idle. The minimum reset
+       lengths let the handshake return to idle.
+     - resets (the reset swept across each cycle of a transfer)
+   * - DR-18
+     - Revision B's sticky bit could lose a clamp that came in the same cycle
+       as a ``STATUS`` read.
+     - minor
+     - The set wins and the read returns the old value, as now specified.
+     - revision B's bench, not built yet
+   * - DR-19
+     - With vector b due before pixel 64b-9, a source that offers vector b
+       only once pixel 64b-1 has been accepted (vectors and pixels in step)
+       still deadlocked at pixel 55.
+     - serious
+     - Pixel n is paired with reference n, which travels with it down the
+       pixel path, so vector b is needed only before pixel 64b.
+     - stalls (vectors offered in step with their block's first pixel), the
+       bench's latency assertion
+   * - DR-20
+     - The scan cleared the bins right after each frame, so a read of the
+       histogram could not return a completed frame's bins, only zeros or
+       the next frame's partial counts.
+     - minor
+     - The histogram is double-buffered in the two 16-bit halves of each word.
+       Frame n counts in half n & 1, the scan keeps that half and clears the
+       other, and ``HIST_DATA`` reads the half of the latest scanned frame.
+     - registers (``HIST_DATA`` read during traffic and compared with the
+       model's histogram of the previous frame)

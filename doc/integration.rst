@@ -1,0 +1,150 @@
+==========================================
+Temporal noise reducer integration notes
+==========================================
+
+``tnr`` is delivered as one hardened block in two revisions with the same
+pins and footprint. Revision A reads the chroma curve at the luma index and
+revision B at the larger of the two indices, and B adds the sticky
+``STATUS.clamp_seen`` bit. These notes list what the chip must provide around
+the block. The ports, registers and reset behaviour are specified in
+*Temporal noise reducer ports and registers* (cited as "the interface"), and
+the design, floorplan and timing budgets in *Temporal noise reducer
+specification*.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - What the chip provides
+   * - ``clk``
+     - 143 MHz (7.0 ns) in functional mode and 25 MHz in scan shift. It must
+       run while ``rst_n`` is held.
+   * - ``cfg_clk``
+     - 27 MHz, asynchronous to ``clk``, and 25 MHz in scan shift. It must run
+       while ``cfg_rst_n`` is held.
+   * - ``rst_n``
+     - asynchronous, active low, at least 256 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - asynchronous, active low, at least 4 ``cfg_clk`` cycles
+
+Both resets are released inside the block through synchronizers, so the chip
+needs none for them. They can be asserted and
+released in any order. After ``rst_n`` the block is idle with ``CTRL`` at 0 and
+its registers at their reset values, so software must program it again.
+
+
+Frame store
+===========
+
+The frame store keeps two output frames. At 1920 x 1088 a buffer is 1088 lines
+of 480 beats of 80 bits, so the two take 10,444,800 bytes. The address of a
+beat is ``{parity, line[10:0], beat[8:0]}``.
+
+The store must answer each accepted request with one beat, in request order and
+with no back-pressure, between one and 192 ``clk`` cycles after acceptance
+(interface, section Frame-store port). A 1080p frame takes 1,044,480 read
+beats, about 627 MB/s at 60 Hz, and while the block runs at full rate it needs
+one beat every two cycles. The writer takes the pixels from ``vid_out`` and
+stores output frame n in the buffer that ``vid_out_parity`` names, at line y and
+beat x/4, which at 1080p60 is about 313 MB/s of writes. The block reads buffer
+(n - 1) & 1 while it sends frame n, so the writer must follow
+``vid_out_parity`` and not count frames by itself. This keeps the two in step
+across a ``rst_n`` of the block alone.
+
+How soon after a pixel leaves on ``vid_out`` it may be read back is not yet
+specified. In large pictures it is read back most of a frame later, but see the
+interface, section Open points, for the smallest sizes.
+
+
+Video sources
+=============
+
+The pixel and vector sources send frames in stripe and column order with
+``vid_in_first`` and ``mv_in_first`` on element 0 of each frame. The vector
+source must not wait on the pixel link or on ``vid_out``, and the pixel source
+must not wait on ``vid_out`` (interface, section Vector timing). At 1080p60 the
+block takes 0.88 pixels per cycle on average and accepts at least 0.99 within a
+frame, and it may hold the first pixel of a frame for up to 1,024 cycles after
+the last pixel of the previous one. One line of vertical blanking covers that.
+
+
+Starting the block
+==================
+
+After both resets, software programs the block and then enables it:
+
+1. Write the 64 entries of ``LUMA_CURVE`` (0x40 to 0x7F) and of
+   ``CHROMA_CURVE`` (0xA0 to 0xDF). They reset to 0, which leaves the video
+   unfiltered.
+2. Write ``WIDTH`` and ``HEIGHT`` if the picture is not 1920 x 1088.
+3. Write ``INDEX_SHIFT``, ``HIST_CTRL`` and ``NOISE_MANUAL`` if the reset
+   values do not suit.
+4. Set ``CTRL.enable``, together with ``CTRL.noise_manual`` if the noise level
+   is to come from ``NOISE_MANUAL``.
+
+The sources may run before that. After ``rst_n`` the block drops input until
+the first flags, and it then holds the first pixel until the frame can start.
+The first frame after ``rst_n`` is passed through unfiltered.
+
+To change the picture size at a known frame, clear ``CTRL.enable``, wait until
+``STATUS.busy`` reads 0, write ``WIDTH`` and ``HEIGHT`` and set ``CTRL.enable``
+again. The sources must stop at a frame boundary meanwhile.
+
+
+Scan
+====
+
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. One
+chain holds the ``cfg_clk`` flops and seven hold the ``clk`` flops, the spare
+flops among them. ``scan_en`` shifts the chains and opens the clock gates, and
+``test_mode`` makes ``rst_n`` and ``cfg_rst_n`` act directly, past their
+synchronizers. In shift both clocks run at 25 MHz. In functional use the chip
+ties ``test_mode`` and ``scan_en`` to 0.
+
+
+Power
+=====
+
+The block's supply pins, ``VDD`` and ``VSS``, are its TopMetal1 straps, which
+run north-south over the whole block. The chip joins them from its TopMetal2
+grid with vias. The block uses no TopMetal2, and no signal of the block runs
+above Metal5, so TopMetal2 is free for the chip's grid and routing over the
+block.
+
+The block holds its static IR drop within 2% on each rail, counted from ideal
+sources at its TopMetal1 pins. The two drops add, so the chip's budget must
+leave 2% for the block and hold the drop of its grid to the block's pins within
+the rest.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database of each revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - the block's layout, cells and SRAM macros merged in
+   * - LEF
+     - the abstract with pins, supply pins on TopMetal1 and obstructions
+   * - Liberty
+     - a timing view of the block for each corner
+   * - netlist
+     - the routed Verilog netlist with scan chains and spare cells
+   * - SPEF
+     - parasitics of the routed block for each corner
+   * - SDC
+     - the block's constraints for the functional and scan shift modes
+
+With them come both revisions' routed databases, the map of spare cells and
+the comparison of revision B's layers against A's.

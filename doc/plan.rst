@@ -1,0 +1,687 @@
+====================================
+Temporal noise reducer specification
+====================================
+
+The temporal noise reducer (``tnr``) filters the 1080p60 stream of the
+frame-rate converter against the previous filtered frame. For each pixel it
+fetches a motion-compensated reference from that frame, measures how well the
+two match around the pixel, and mixes them with a recursion factor that falls
+as the match gets worse. Still areas are smoothed over many frames and moving
+ones are left alone. The previous frame comes back through the frame store, so
+the recursion closes outside the block.
+
+The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). It is sized for
+about 30,000 cells and holds twelve SRAM macros, and it is built flat as one
+level, because a metal-only respin is simpler on one database. Revision A
+is closed with spare cells in place and revision B is a metal-only change of A.
+What is seen at the ports and registers is specified in *Temporal noise reducer
+ports and registers*, which this document cites as "the interface".
+
+
+Data flow
+=========
+
+Pixels enter on the west edge, one a cycle, and leave on the east edge 20
+cycles later. The reference path walks the same positions a little ahead of
+them. The address generator turns a position and its block's vector into four
+bank addresses, the window cache returns a 2x2 neighbourhood of pixel pairs,
+and the interpolator makes the luma and chroma reference, which waits in a
+16-entry FIFO. The fill keeps the window supplied with the previous frame from
+the frame store, through the prefetch buffer.
+
+When a pixel enters, it takes its reference from the FIFO. The match error
+sums its 3x3 luma and 3x1 chroma differences, and the blend scales the errors
+by the frame's noise gain into curve indices, looks up the recursion factors
+and mixes. The noise estimator histograms the block errors of each frame and
+sets the next frame's noise level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Unit
+     - Module
+     - Job
+   * - input
+     - ``tnr_input``
+     - pixel and vector links, position counters, vector clamp, the 3x3 input
+       neighbourhood
+   * - fill
+     - ``tnr_fill``
+     - frame sequencing and picture size, frame-store requests, the 256 x 80
+       prefetch buffer, window writes
+   * - window cache
+     - ``tnr_wcache``
+     - four banks of pixel pairs, an address register and a read-data register
+       for each macro
+   * - address generator
+     - ``tnr_agen``
+     - walk of the frame's positions, reference position, clamp, bank addresses
+   * - interpolation
+     - ``tnr_interp``
+     - select of the 2x2 luma and chroma neighbourhoods, bilinear
+       interpolation, reference FIFO
+   * - match error
+     - ``tnr_match``
+     - 3x3 luma and 3x1 chroma absolute differences, summed
+   * - blend
+     - ``tnr_blend``
+     - curve indices, luma and chroma curves, mix, output link
+   * - noise estimator
+     - ``tnr_noise``
+     - block error sums, histogram SRAM, scan, noise level and gain
+   * - registers
+     - ``tnr_regs``
+     - register port, its crossing into ``clk``, register file, statistics
+
+The package ``tnr_pkg`` holds the sizes shared by the units (``CURVE_DEPTH``,
+``INDEX_BITS``, ``SCAN_CHAINS``, the register addresses and the link widths).
+
+
+Picture order
+=============
+
+Pixels arrive in 8-wide columns of 16-line stripes (interface, section Picture
+format and order), and the order suits the window. Moving on by one column
+means moving the window by one 8-pixel slot, a stripe turn costs no more than a
+column, and the 3x3 neighbourhood of the match error stays inside a 128-pixel
+column, so a pixel's right and lower neighbours arrive 1 and 8 cycles after it.
+An 8x8 block is 64 consecutive pixels, so one vector is needed every 64 cycles.
+A 1080p picture is carried as 1088 lines, 68 stripes of 240 columns.
+
+In what follows, ``W`` and ``H`` are the frame's width and height as the fill
+sampled them, ``s``, ``c``, ``l`` and ``i`` are the stripe, column, line and
+pixel in the line, ``x = 8c + i`` and ``y = 16s + l``. The position index is
+``n = ((s*(W/8) + c)*16 + l)*8 + i`` and the block is ``b = n >> 6``. For
+example, at 1920 wide the pixel at (100, 37) has s = 2, l = 5, c = 12, i = 4,
+so n = 63,020 and b = 984.
+
+
+Pipeline
+========
+
+The reference path and the pixel path are two pipelines with the FIFO between
+them. The reference path has a separate enable and issues one position a cycle
+while three things hold: the block's vector is there when a block starts, the
+window has the columns that the position reads, and the FIFO has room for
+everything in flight. It stops at the last position of a frame and starts the
+next frame once the fill has offered it and its first columns are in the
+window.
+
+Cycles of the reference path, counted from the cycle in which a position is
+issued (each row names the register loaded at the end of that cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - reference position from the block's vector, clamp to the picture
+   * - 1
+     - bank addresses, one register per macro
+   * - 2
+     - the macros sample the addresses
+   * - 3
+     - read data into the registers beside the macros
+   * - 4
+     - select into the 2x2 luma and chroma neighbourhoods, edge repeat
+   * - 5 to 6
+     - bilinear interpolation, result into the FIFO
+
+Cycles of the pixel path, counted in the same way from the cycle ``a`` in
+which a pixel is accepted on ``vid_in``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - pixel and its reference (popped from the FIFO) into the input registers
+   * - 9
+     - the pixel's last neighbour (position n + 9) is in, 3x3 complete
+   * - 10 to 11
+     - absolute differences, sums ``errY`` and ``errC``
+   * - 12 to 13
+     - errors times the frame gain, shift, clamp to the curve indices
+       (``luma_index_q``, ``chroma_index_q``)
+   * - 14
+     - index comparison (``chroma_above_luma``), lookup index registers
+       (``luma_lookup_q``, ``chroma_lookup_q``)
+   * - 15
+     - curve lookup
+   * - 16 to 17
+     - mix multiply, round, clip
+   * - 18
+     - blend output register
+   * - 19
+     - output port register, so the pixel is on ``vid_out`` from cycle a + 20
+
+The pixel path advances as one, on an enable that comes from registers and
+gates the clocks of its stage groups. It advances in a cycle when a pixel
+enters or when it is draining the tail of a frame, and holds when the input has
+a gap, when the reference of the next position is not in the FIFO, or when the
+output skid buffer is full. Because the match error of a pixel needs the nine
+pixels after it, a pixel moves on only as later pixels enter, and the latency is
+one constant, 20 cycles, whenever nothing stalls (interface, section Latency and
+throughput). The frame's last nine pixels drain without input.
+
+Pairing pixel n with reference n means that vector ``b`` is needed before
+pixel ``64b`` is accepted, and no earlier pixel waits for it. The first pixel
+of a frame is held until the noise estimator is ready and the frame's first
+reference is in the FIFO. By then the previous frame has drained, so a frame
+always starts on an empty pipeline.
+
+
+Arithmetic
+==========
+
+This section is the reference for the model and the testbench. Every value is
+an integer, ``>>>`` is a shift that rounds toward minus infinity, and
+``clamp(v, lo, hi)`` limits v to the range.
+
+Vector clamp
+------------
+
+The vector link carries ``x_raw`` (10 bits) and ``y_raw`` (8 bits), signed, in
+quarter pixels::
+
+    vx = clamp(x_raw, -80, 80)
+    vy = clamp(y_raw, -28, 28)
+    clamped = (vx != x_raw) or (vy != y_raw)
+
+That is ±20 pixels horizontally and ±7 vertically. The clamped vectors of a
+frame are counted for ``STAT_CLAMP``.
+
+Reference
+---------
+
+The reference frame R is the previous output frame as the frame store holds it.
+``RY(x, y)`` is the luma of R at (x, y) and ``RC(comp, q, y)`` the chroma of pair
+q on line y (comp 0 is Cb, 1 is Cr). Each sample is clamped to the picture on
+the grid of its component, with ``cx(v) = clamp(v, 0, W-1)``,
+``cy(v) = clamp(v, 0, H-1)`` and ``cp(v) = clamp(v, 0, W/2-1)``.
+
+Luma reference of the pixel at (x, y) with its block's vector::
+
+    qx = 4x + vx     ix = qx >>> 2     fx = qx & 3
+    qy = 4y + vy     iy = qy >>> 2     fy = qy & 3
+    Y00 = RY(cx(ix), cy(iy))      Y01 = RY(cx(ix+1), cy(iy))
+    Y10 = RY(cx(ix), cy(iy+1))    Y11 = RY(cx(ix+1), cy(iy+1))
+    refY = ((Y00*(4-fx) + Y01*fx)*(4-fy) + (Y10*(4-fx) + Y11*fx)*fy + 8) >> 4
+
+Chroma reference, with comp = x & 1 and the luma's ``iy`` and ``fy`` (4:2:2 has
+full vertical chroma resolution)::
+
+    qc = 8*(x >> 1) + vx     q = qc >>> 3     fc = qc & 7
+    C00 = RC(comp, cp(q), cy(iy))      C01 = RC(comp, cp(q+1), cy(iy))
+    C10 = RC(comp, cp(q), cy(iy+1))    C11 = RC(comp, cp(q+1), cy(iy+1))
+    refC = ((C00*(8-fc) + C01*fc)*(4-fy) + (C10*(8-fc) + C11*fc)*fy + 16) >> 5
+
+For example, the pixel at (100, 37) with the vector (-35, 10) has qx = 365,
+ix = 91, fx = 1, qy = 158, iy = 39 and fy = 2. Its luma mixes columns 91 and 92
+as 3 to 1 and lines 39 and 40 as 1 to 1. It is an even pixel, so its chroma is
+Cb, with qc = 365, q = 45 and fc = 5, which mixes pairs 45 and 46 as 3 to 5.
+
+Window reads
+------------
+
+The window is read at base pair ``q = (x >> 1) + (vx >>> 3)``. The luma samples
+``ix`` and ``ix+1`` always lie in pairs q and q+1 (ix - 2q is 0 to 2), and so do
+the chroma samples, so one cycle reads pairs q and q+1 on lines iy and iy+1.
+After clamping, the two indices of a dimension are either adjacent, with one in
+each bank of that dimension, or equal, when clamped at an edge. In the equal
+case the bank of that index's parity reads it, the other bank reads the index
+with its lowest bit inverted, and the select stage uses the first for both
+samples. The extra read is always inside the picture and inside the same row
+pair or pair slot, so no read ever leaves the picture.
+
+Match error
+-----------
+
+For the pixel at (x, y) in column c of stripe s, neighbours are clamped to the
+column, ``nx(d) = clamp(x+d, 8c, 8c+7)`` and ``ny(d) = clamp(y+d, 16s, 16s+15)``::
+
+    errY = sum over dy, dx in {-1, 0, 1} of
+           |inY(nx(dx), ny(dy)) - refY(nx(dx), ny(dy))|      (0 to 9207, 14 bits)
+    errC = sum over dx in {-1, 0, 1} of
+           |inC(nx(dx), y) - refC(nx(dx), y)|                (0 to 3069, 12 bits)
+
+The reference of a neighbour is the one formed for that neighbour, with the
+vector of its block.
+
+Curve indices and blend
+-----------------------
+
+With D = ``CURVE_DEPTH`` (64, so 6-bit indices), the frame gain G (13 bits) and
+the shifts ``sy`` and ``sc`` from ``INDEX_SHIFT``::
+
+    idxY = min(D-1, (errY*G) >> sy)
+    idxC = min(D-1, (errC*G) >> sc)
+    kY = LUMA_CURVE[idxY]
+    kC = CHROMA_CURVE[idxY]                 revision A
+    kC = CHROMA_CURVE[max(idxY, idxC)]      revision B
+    outY = clip(inY + ((kY*(refY - inY) + 128) >>> 8), 0, 1023)
+    outC = clip(inC + ((kC*(refC - inC) + 128) >>> 8), 0, 1023)
+
+Both factors are 0 while ``CTRL.bypass`` is set and in the first frame after
+``rst_n``, which makes the output equal to the input. Revision A forms
+``idxC`` only for the statistic ``STAT_CHROMA``, the count of pixels with
+``idxC > idxY``.
+
+For example, at noise level 16 the gain is 240. A pixel with errY = 30 and
+errC = 90 at the reset shifts (sy = 10, sc = 9) gets idxY = 7 and idxC = 42.
+Revision A reads both curves at entry 7, revision B reads the chroma curve at
+entry 42, and the pixel counts toward ``STAT_CHROMA``. With kY = 128, inY = 500
+and refY = 520 the output is 510, and with inY = 520 and refY = 500 it is also
+510, because the shift rounds halves toward minus infinity in both
+directions.
+
+Each curve holds ``CURVE_DEPTH`` 8-bit entries in flip-flops. The depth moves
+the block's size more than anything else. It is planned at 64 and accepted from
+32 to 96, and the register map leaves room for 96 entries of each curve.
+
+Noise estimator
+---------------
+
+The estimator sums ``errY`` over the 64 pixels of each block (S, 20 bits) and
+counts the block in bin ``min(255, S >> hist_shift)`` of a 256-bin histogram
+held in the single-port SRAM. After the frame's last block it scans the bins.
+With B = N/64 blocks in the frame and ``pct`` the percentile from
+``HIST_CTRL``, the estimate is the smallest bin i with
+``256 * (hist[0] + ... + hist[i]) > B * pct``. At 1080p B is 32,640, and at the
+reset percentile of 128 the estimate is the bin of the median block.
+
+A frame's noise level is fixed when its first pixel is accepted. It is
+``NOISE_MANUAL`` when ``CTRL.noise_manual`` is set or no scan has completed
+since ``rst_n``, and otherwise the latest estimate. The gain is
+``G = floor(4096 / (level + 1))``, so level 0 gives 4096 and level 16 gives 240.
+
+Each histogram word holds two 16-bit counts, the even frames' in [15:0] and the
+odd frames' in [31:16]. Frame n (counted by the estimator from 0 after
+``rst_n``) increments half n & 1 by read-modify-write. The scan after frame n
+reads half n & 1 and writes each word back with that half kept and the other
+cleared, so the next frame starts on zero bins while ``HIST_DATA`` can still
+read the bins of frame n. A bin cannot overflow, because a frame has at most
+32,640 blocks. After ``rst_n`` the estimator first writes zero to all 256 words
+(about 260 cycles), since the macro powers up with unknown contents.
+
+
+Window cache and fill
+=====================
+
+The window holds 32 rows by 64 pixels of the previous frame as 32 rows of 32
+pair slots. A pair (the luma of pixels 2q and 2q+1 with their Cb and Cr) is one
+40-bit word. Bank (r, p) holds the rows of parity r and the pair slots of parity
+p, at address ``{row[4:1], pairslot[4:1]}``. Rows are picture lines modulo 32,
+``pairslot = 4*slot + (pair & 3)``, and ``slot`` is a running column count
+modulo 8. The running count goes on across stripes and frames and is reset only
+by ``rst_n``, so at any width the first slots of a new stripe are the ones that
+the old stripe has finished with. Any 2x2 neighbourhood lies in pairs q and q+1
+of lines iy and iy+1, which are in four different banks, so each bank is read
+once a cycle, including at the wraps from row 31 and slot 31.
+
+A column at x = 8c reads pixels 8c-20 to 8c+28 (columns c-3 to c+3, seven
+slots) on lines 16s-7 to 16s+23, and the eighth slot takes the fill's writes
+for a column ahead. The fill requests, for each column, rows
+``max(0, 16s-8)`` to ``min(H-1, 16s+23)`` and the two beats of the column on
+each row (interface, section Frame-store port), which is 64 beats for a column
+away from the top and bottom stripes. A beat lands in the prefetch buffer, a
+circular 256-entry buffer, and the window writer copies beat j of row r of the
+column with running count k into banks (r & 1, 0) and (r & 1, 1) at address
+``{r[4:1], k[2:0], j}``. The even pair of the beat goes to the p = 0 bank and
+the odd pair to the p = 1 bank.
+
+A counter of columns ahead (0 to 8) rises when a column is completely written
+and falls when the address generator reports that the last read of a column has
+been sampled by the macros. A new column may start being written only while the
+count is at most 4, and the address generator starts column c only when the
+count is at least ``1 + min(3, last - c)``, so the columns up to c+3, or to the
+stripe's last one, are in. A stripe start needs four new columns (256 beats),
+which is the depth of the prefetch buffer.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Role
+     - Wrapper
+     - Macro
+     - Instances
+   * - window bank (r, p), pair bits [31:0]
+     - ``tnr_sram_2p_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``u_wcache.u_bank{r}{p}_lo``
+   * - window bank (r, p), pair bits [39:32] in word bits [7:0]
+     - ``tnr_sram_2p_256x16``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - ``u_wcache.u_bank{r}{p}_hi``
+   * - prefetch buffer, beat bits [31:0] and [63:32]
+     - ``tnr_sram_2p_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``u_fill.u_prefetch_lo``, ``u_fill.u_prefetch_mid``
+   * - prefetch buffer, beat bits [79:64]
+     - ``tnr_sram_2p_256x16``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - ``u_fill.u_prefetch_hi``
+   * - noise histogram
+     - ``tnr_sram_1p_256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``u_noise.u_histogram``
+
+That is six two-port 256x32, five two-port 256x16 and one single-port 256x32.
+Each wrapper in ``rtl/mem/`` instantiates its macro as ``u_macro``. In the
+two-port wrappers port A writes and port B reads. The wrappers drive the enables
+active high, set all bit-mask bits, tie the BIST pins to 0 and tie ``A_DLY``
+and ``B_DLY`` to 1.
+
+The pair word and its place in a frame-store beat (pixel k of a beat at bits
+[20k+19:20k], luma in the low 10 bits of each pixel):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pair bits
+     - Content
+     - Even pair from beat
+     - Odd pair from beat
+   * - [9:0]
+     - luma of pixel 2q
+     - [9:0]
+     - [49:40]
+   * - [19:10]
+     - luma of pixel 2q+1
+     - [29:20]
+     - [69:60]
+   * - [29:20]
+     - Cb
+     - [19:10]
+     - [59:50]
+   * - [39:30]
+     - Cr
+     - [39:30]
+     - [79:70]
+
+Read data appears after the clock edge that samples the address, 5.3 ns later
+at the slow corner, so each read lands in a register beside its macro and the
+logic behind it waits a cycle. The macros have no collision logic, so the
+design never reads and writes one address of one macro in the same cycle, and
+the RTL asserts this for each two-port macro. How the fill and the reads are
+kept apart is given in the interface, section Requests that meet.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 143 MHz (7.0 ns)
+     - everything but the front of the register port
+   * - ``cfg_clk``
+     - 27 MHz (37.037 ns), asynchronous to ``clk``
+     - the register port handshake
+
+Each domain has an active-low reset, ``rst_n`` and ``cfg_rst_n``. Each is
+asserted asynchronously and released through a two-stage synchronizer
+(``tnr_reset_sync``), which passes the reset straight through while
+``test_mode`` is high. What each reset does, what the ports show meanwhile and
+the minimum lengths are given in the interface, section Resets.
+
+The register file, the curves and the statistics are in ``clk``. A register
+access crosses by a four-phase handshake. The ``cfg_clk`` side holds the
+address, write data and write flag and raises a request, which a
+``tnr_bit_sync`` brings into ``clk``. The access runs there, and the
+acknowledge crosses back the same way while the ``clk`` side holds the read
+data. The held address, data, write flag and read data have no functional reset
+and change only while the handshake is idle, so a reset of either side cannot
+change them under the other side's sampling. Each crossing path is bounded by a
+maximum delay of one ``clk`` period with its hold check removed.
+
+The modes are functional and scan shift. In shift both clocks run at 25 MHz
+(40 ns), ``scan_en`` opens the clock gates and ``test_mode`` bypasses the reset
+synchronizers.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Value
+   * - ``clk``, functional
+     - 7.0 ns, setup at slow (1.08 V, 125 C), hold at slow and fast
+   * - ``cfg_clk``, functional
+     - 37.037 ns, asynchronous to ``clk``
+   * - both clocks, scan shift
+     - 40 ns (25 MHz)
+   * - clock uncertainty
+     - ``clk`` 0.2 ns setup and 0.05 ns hold, ``cfg_clk`` 1.0 ns
+   * - on-chip variation
+     - 5% derate, early and late
+   * - crossings
+     - at most one ``clk`` period (7.0 ns), no hold check
+
+The fast corner is 1.32 V at -40 C for the cells. The kit's fast SRAM view is
+characterized at -55 C, and we time the macros with it at that corner because
+no other is available.
+
+Port delays are counted from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 14 14 24
+
+   * - Interface
+     - Side
+     - Clock
+     - Input delay
+     - Output delay
+     - Left for the block
+   * - pixel and vector input
+     - west
+     - ``clk``
+     - 3.2 ns
+     - 3.5 ns
+     - 3.6 ns in, 3.3 ns out
+   * - pixel output
+     - east
+     - ``clk``
+     - 3.2 ns
+     - 3.5 ns
+     - 3.6 ns in, 3.3 ns out
+   * - frame store
+     - north
+     - ``clk``
+     - 3.8 ns
+     - 3.8 ns
+     - 3.0 ns each way
+   * - register port
+     - south
+     - ``cfg_clk``
+     - 15 ns
+     - 15 ns
+     - 21.0 ns each way
+
+The last column is the period less the delay and the setup uncertainty. Every
+link input lands in a register and every output comes from one, so only a
+register's setup or clock-to-output, buffers and the wire to the pin sit in
+that time, at least 3.0 ns. The port registers are placed next to their pins
+to keep that wire short.
+
+The SRAM read sets the clock. From 6.8 ns (the period less 0.2 ns of
+uncertainty) the macro's 5.3 ns access, derated by 5% to 5.57 ns, and the scan
+flop's setup of about 0.3 ns at the slow corner leave about 0.9 ns for the wire
+to the register and the skew. We therefore take the SRAM clock pins about
+0.5 ns ahead of the register leaves, which raises that to about 1.4 ns. The
+address and write paths pay for it. They start at a register beside the macro,
+and the macro's address setup at the slow corner is below zero, so they have
+most of a cycle. The early clock also helps the macros' address hold, which the
+Liberty view gives as 0.34 ns at fast and up to 0.9 ns at slow.
+
+The histogram scan makes two accesses a bin on the single-port macro, 512
+cycles for 256 bins, and the gain follows from the level. The whole of it must
+end within 1,024 cycles of the frame's last pixel. At 1080p60 a frame lasts
+2,380,952 cycles of 7.0 ns for 2,088,960 pixels, a load of 0.88, so the hold
+costs 0.04% of the frame. At the goal of 0.99 pixels per cycle within a frame,
+the frame, the hold and the drain take 2,111,105 cycles, 88.7% of the frame
+time.
+
+The fill needs 64 beats for each column of 128 pixels, so at full rate the
+store delivers one beat every two cycles and the window writer uses its banks'
+write ports for 64 of each 128 cycles. Each pixel of the previous frame is read
+twice, since a 16-line stripe fetches 32 rows, which makes 1,044,480 beats a
+1080p frame.
+
+
+Floorplan
+=========
+
+The core is a rectangle about twice as wide as tall. The window rows set the
+width. A row holds two banks of one 256x32 and one 256x16 macro each,
+2 x (702.83 + 419.95) = 2,245.56 um of macros. With a channel of at least 120 um
+at the centre and a gap of 40 um at each end, the core is about 2.45 mm wide
+(2,445.56 um). The north row, with three prefetch macros and the histogram
+macro, is 2,242.25 um and fits the same width.
+
+The height follows from the starting utilization of 54%, counted as cell and
+macro area over core area on the floorplan's netlist with the scan flops and the
+spares in. The twelve macros cover 0.915 mm2. At that width each 10 um of
+height holds 13,206 um2 of cells and macros at 54%, and at two to one (about
+1.22 mm) the core leaves room for 0.70 mm2 of cells. The height is set from the
+measured cell area at the first floorplan. If the bands turn out too thin for
+their logic, the height grows before the width does.
+
+The macros lie in three rows, each with its pin edge (all pins are on one long
+edge) facing the logic that it serves:
+
+- The north row has its pins facing south (R0). The three prefetch macros sit
+  below the frame-store pins and the histogram macro toward the east.
+- The north band holds the fill, the noise estimator and the register file.
+- The middle row has the banks of even rows, (0, 0) west and (0, 1) east, pins
+  facing south (R0), with a channel at the centre for the fill's write data.
+- The street holds the pixel path from the west pins to the east pins (input,
+  address generator, select, interpolation, match error, blend and curves),
+  with the bank address and read-data registers along both macro edges.
+- The south row has the banks of odd rows, pins facing north (MX), with the
+  south pins in a channel at its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Side
+     - Ports
+     - Pins
+   * - west
+     - ``vid_in_*``, ``mv_in_*``, at the height of the street
+     - 44
+   * - east
+     - ``vid_out_*``, at the height of the street
+     - 24
+   * - north
+     - ``fs_*``, above the prefetch macros
+     - 104
+   * - south
+     - clocks and resets, ``reg_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, in the centre channel
+     - 65
+
+The clock enters at the south centre. The scripts find macros by query on
+their masters and instance names.
+
+
+Power grid
+==========
+
+The standard-cell rows have Metal1 rails. TopMetal1 straps run north-south
+over the whole block, carry the block's supply pins (``VDD`` and ``VSS``), and
+reach the rails through via stacks. The macros block Metal1 to Metal4 and have
+their supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) upright on Metal4 along
+the pin edge, so Metal5 straps run east-west across each macro's pin edge and
+join its pins to the TopMetal1 straps above. Signals route on Metal2 to Metal5,
+with Metal1 left to the cells, and over the macros only Metal5 is free for
+them, between the straps. TopMetal2 is left to the chip.
+
+The static IR drop is held within 2% of the supply on each rail, counted from
+ideal sources at the block's TopMetal1 pins. This is the block's share only.
+The chip's drop from its pads to those pins adds to it, so the chip must keep
+the drop of its grid within its budget less 2%. For example, a chip budget of
+5% leaves 3% for the chip's grid up to our pins.
+
+
+Test
+====
+
+The RTL has the scan ports (``test_mode``, ``scan_en``, eight ``scan_in`` and
+eight ``scan_out``) with the outputs tied to 0, and the flow makes the chains.
+The flip-flops are replaced by scan flops after the floorplan, and the chains
+are stitched by location after global placement. A chain holds flops of one
+clock domain, so the ``cfg_clk`` flops form one chain and the ``clk``
+flops share the other seven, about 600 to a chain. A chain does not end on the
+first stage of a synchronizer. A 600-flop chain shifts in 24 us at 25 MHz.
+
+Clock gates are the kit's gate with a scan enable (``tnr_clock_gate``), whose
+test enable is ``scan_en``. ``test_mode`` only drives the reset bypass.
+
+
+Spare cells
+===========
+
+About 3% of the instances are spares, in clusters on a grid over the
+standard-cell area with neighbouring clusters at most 100 um apart. A cluster
+holds a scan flop, a mux2 and two or three of nand2, nor2, inv, a21oi and
+o21ai, with the mix alternating from one cluster to the next, so that either
+change of revision B finds what it needs nearby. With the core at two to one,
+the standard-cell area is about 2 mm2 and the grid gives about 200 clusters of
+four or five cells, close to 3% of 30,000. Spare inputs are tied off. The spare
+flops are clocked by ``clk``, reset by ``rst_n`` and stitched into the chains.
+
+
+Revision B
+==========
+
+Revision B makes two changes to A, each in at most 30 spare gates. No instance
+is added, moved or resized, the clock tree stays as it is, and every layer
+below Metal1 stays as in A. B is equivalent to A's RTL with B's patch applied
+and is held to A's targets.
+
+The first change reads the chroma curve at the larger of the two indices. A
+computes ``luma_index_q`` and ``chroma_index_q`` at cycle 13, and the
+comparator net ``chroma_above_luma`` (``chroma_index_q > luma_index_q``)
+feeds the ``STAT_CHROMA`` count. At cycle 14 A loads both ``luma_lookup_q`` and
+``chroma_lookup_q`` from ``luma_index_q``. B moves the six D inputs of
+``chroma_lookup_q`` to six spare mux2 cells that select ``chroma_index_q`` when
+``chroma_above_luma`` is high. The change stays inside cycle 14, which holds
+only the comparator and the multiplexer, and the lookup itself is untouched.
+This is why A keeps the two lookup registers apart in synthesis although they
+hold equal values.
+
+The second change adds the sticky bit ``STATUS.clamp_seen``. It is a spare flop
+that ``clamp_strobe`` (a clamped vector kept by the vector link) sets and
+``status_read`` (a read of ``STATUS`` performed) clears, with the set winning.
+Bit 2 of the read data, which A forms as ``status_selected ? 0 :
+read_bit2_rest``, becomes ``status_selected ? clamp_seen : read_bit2_rest``.
+With a flop, an a21oi, two inverters and a mux2 this takes about five spare
+cells.
+
+A keeps the nets and registers that B taps by name: ``luma_index_q``,
+``chroma_index_q``, ``chroma_above_luma``, ``luma_lookup_q``,
+``chroma_lookup_q``, ``clamp_strobe``, ``status_read``, ``status_selected``
+and ``read_bit2_rest``.
