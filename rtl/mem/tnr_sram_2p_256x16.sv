@@ -1,0 +1,61 @@
+// Two-port 256 x 16 SRAM, port A writes, port B reads
+module tnr_sram_2p_256x16 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [15:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [15:0] read_data
+);
+
+  logic [15:0] port_a_read_data;
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (port_a_read_data),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0),
+    .B_CLK       (clk),
+    .B_MEN       (read_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (read_enable),
+    .B_ADDR      (read_address),
+    .B_DIN       (16'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        ({16{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (16'd0),
+    .B_BIST_BM   (16'd0)
+  );
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_port_a;
+  assign unused_port_a = ^port_a_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // The macro has no conflict handling, so a read of the address being written returns undefined data.
+  no_read_during_write : assert property (
+    @(posedge clk) !(write_enable === 1'b1 && read_enable === 1'b1 && write_address === read_address)
+  ) else $error("tnr_sram_2p_256x16: read and write of address %0d in one cycle", write_address);
+
+endmodule
