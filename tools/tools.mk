@@ -1,0 +1,57 @@
+# Tool commands and the recipes that name them, included by the project's Makefile
+
+SYNTH ?= gatesyn
+ROUTER ?= laypnr
+SIMULATOR ?= poppy
+EQUIV ?= eqcheck
+
+TOOL_THREADS ?= 4
+TNR_BUILD ?= build/tnr
+RTL_FILES := $(wildcard rtl/*.sv rtl/mem/*.sv rtl/lib/*.sv)
+
+# Synthesis
+SYNTH_DIR := $(TNR_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tnr.v
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/tnr.sdc $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) \
+	  2> $(SYNTH_DIR)/synth.log || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# The router runs the layout flow in place of openroad
+ROUTER_EXE := $(shell command -v $(ROUTER))
+FLOW_TOOLS := OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Equivalence of the flow's last netlist with the RTL
+EQUIV_NETLIST ?= $(TNR_BUILD)/place/tnr.v
+EQUIV_DIR := $(TNR_BUILD)/equiv
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(TOOL_THREADS)
+
+# RTL simulation of one testbench run
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := $(KIT_VERILOG) \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_DIR := $(TNR_BUILD)/sim
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: sim
+sim:
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(SIM_DIR)/files.f
+	$(SIMULATOR) sim -DFUNCTIONAL -v $(KIT_VERILOG) $(filter-out $(KIT_VERILOG),$(KIT_MODELS)) \
+	  -f $(SIM_DIR)/files.f --top tnr_tb --seed $(SEED) +test=$(TEST) \
+	  > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; tail -n 20 $(SIM_DIR)/$(TEST).log; exit $$status
