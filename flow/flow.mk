@@ -1,0 +1,88 @@
+# Layout of tnr on OpenROAD-flow-scripts: floorplan and placement, their views and checks
+
+LAYOUT_CONFIG := $(abspath flow/config.mk)
+LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/base
+
+# TNR_BUILD, SYNTH_NETLIST and FLOW_TOOLS come from tools/tools.mk. The flow takes the
+# netlist and constraints as its synthesis results, and its own synthesis steps are marked
+# as old. A new netlist, constraint or layout script reruns the layout from the floorplan.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) $(FLOW_TOOLS) \
+  -o $(LAYOUT_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_SCRIPTS = $(LAYOUT_CONFIG) $(wildcard flow/scripts/*.tcl)
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SCRIPTS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: constraints/tnr.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Stages and their views
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+$(TNR_BUILD)/floorplan/%.def: $(LAYOUT_RESULTS)/%.odb
+	$(LAYOUT_FLOW) $*.odb.def
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/$*.odb.def $@
+	cp $< $(@:.def=.odb)
+
+$(TNR_BUILD)/place/%.def: $(LAYOUT_RESULTS)/%.odb
+	$(LAYOUT_FLOW) $*.odb.def
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/$*.odb.def $@
+	cp $< $(@:.def=.odb)
+
+$(TNR_BUILD)/place/tnr.def: $(TNR_BUILD)/place/3_5_place_dp.def
+	cp $< $@
+	cp $(<:.def=.odb) $(@:.def=.odb)
+
+$(TNR_BUILD)/place/tnr.v: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) 3_place.odb.v
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/3_place.odb.v $@
+
+.PHONY: floorplan
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) floorplan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-views
+
+.PHONY: floorplan-views
+floorplan-views: $(foreach stage,$(FLOORPLAN_STAGES),$(TNR_BUILD)/floorplan/$(stage).def)
+
+# Placement runs through detailed placement.
+.PHONY: place
+place: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-views place-views
+
+.PHONY: place-views
+place-views: $(foreach stage,$(PLACE_STAGES),$(TNR_BUILD)/place/$(stage).def) \
+  $(TNR_BUILD)/place/tnr.def $(TNR_BUILD)/place/tnr.v
+
+# Views of the placed layout
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach cell,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(cell).lef)
+PLACED_PICTURE ?= doc/images/tnr_placed.png
+
+.PHONY: placed-picture
+placed-picture: $(TNR_BUILD)/place/tnr.def
+	mkdir -p $(dir $(PLACED_PICTURE))
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< PICTURE=$(PLACED_PICTURE) \
+	  openroad -no_init -exit flow/scripts/picture.tcl
+
+.PHONY: check-floorplan
+check-floorplan: $(TNR_BUILD)/place/tnr.def
+	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< LAYOUT_SETTINGS=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,204 @@
+# Spare clusters on a grid over the standard-cell rows, after global placement
+
+set block [ord::get_db_block]
+
+proc to_microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc spare_cell {cluster kind master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_${cluster}_${kind}"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Rows and their area
+set rows [$block getRows]
+set row_area 0.0
+foreach row $rows {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+
+# Grid pitch
+# About SPARE_SHARE of the instances, 6.5 a cluster with its tie cells, spread evenly but
+# never further apart than SPARE_PITCH, less a tenth for the moves of legalization. Points
+# that fall on macros are lost, so pitches around the even one are tried and the one whose
+# count comes closest is kept.
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr cell_count
+  }
+}
+set wanted [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / 6.5))}]
+set pitch_limit [expr {0.9 * [to_dbu $::env(SPARE_PITCH)]}]
+set pitch [expr {min(sqrt($row_area / $wanted), $pitch_limit)}]
+
+# Grid points where a whole cluster fits on a row
+proc grid_points {rows pitch cluster_width} {
+  set core [[ord::get_db_block] getCoreArea]
+  set points {}
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
+      foreach row $rows {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x + $cluster_width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          lappend points [list [expr {int($x)}] [$box yMin]]
+          break
+        }
+      }
+    }
+  }
+  return $points
+}
+set cluster_width [to_dbu 32]
+set first_pitch $pitch
+set points {}
+for {set step 0} {$step <= 40} {incr step} {
+  set trial [expr {$first_pitch * (1.1 - 0.0075 * $step)}]
+  if {$trial > $pitch_limit} {
+    continue
+  }
+  set trial_points [grid_points $rows $trial $cluster_width]
+  if {[llength $points] == 0 || abs([llength $trial_points] - $wanted) < abs([llength $points] - $wanted)} {
+    set points $trial_points
+    set pitch $trial
+  }
+}
+
+# Clock and reset
+set clock_net [[$block findBTerm clk] getNet]
+
+# The synchronized reset leaves the clk reset synchronizer through its test bypass and any
+# buffers or inverters. Every net on that way that resets flops is a candidate, and each
+# spare flop takes the candidate with the nearest reset pin.
+set sync_stage ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_reset_sync[./_]stage2_q} [$inst getName]]} {
+    set sync_stage $inst
+  }
+}
+if {$sync_stage eq ""} {
+  utl::error FLW 920 "No clk reset synchronizer found."
+}
+set reset_pins {}
+set frontier [list [[$sync_stage findITerm Q] getNet]]
+set seen {}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins $iterm
+    } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {[llength $reset_pins] == 0} {
+  utl::error FLW 921 "The clk reset synchronizer resets no flops."
+}
+
+proc nearest_reset_net {reset_pins x y} {
+  set best ""
+  set best_distance 0
+  foreach iterm $reset_pins {
+    set origin [[$iterm getInst] getOrigin]
+    set distance [expr {abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$iterm getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Clusters
+# A cluster is a scan flop, a mux2 and either nand2, nor2 and inv or a21oi and o21ai, in
+# turn, so that neighbouring clusters offer both kinds of gate. The flop is clocked by clk
+# and reset by the synchronized rst_n, and the stitch step puts it on a chain.
+set gate_sets {
+  {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1}
+  {a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1}
+}
+set cluster 0
+set spare_count 0
+foreach point $points {
+  lassign $point x y
+
+  # Two tie cells keep each tied net within the fanout limit of eight.
+  set flop_tie [spare_cell $cluster flop_tie sg13g2_tielo $x $y]
+  set flop_low [odb::dbNet_create $block "spare_${cluster}_flop_low"]
+  [$flop_tie findITerm L_LO] connect $flop_low
+  set gate_tie [spare_cell $cluster gate_tie sg13g2_tielo $x $y]
+  set gate_low [odb::dbNet_create $block "spare_${cluster}_gate_low"]
+  [$gate_tie findITerm L_LO] connect $gate_low
+
+  set flop [spare_cell $cluster flop sg13g2_sdfrbp_1 $x $y]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm RESET_B] connect [nearest_reset_net $reset_pins $x $y]
+  [$flop findITerm D] connect $flop_low
+
+  set mux [spare_cell $cluster mux sg13g2_mux2_1 $x $y]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $flop_low
+    }
+  }
+
+  set gates {}
+  foreach {kind master} [lindex $gate_sets [expr {$cluster % 2}]] {
+    set gate [spare_cell $cluster $kind $master $x $y]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $gate_low
+      }
+    }
+    lappend gates $gate
+  }
+  set cells [list $flop_tie $gate_tie $flop $mux {*}$gates]
+
+  # Cells are set side by side from the grid point, and detailed placement legalizes them.
+  set offset 0
+  foreach inst $cells {
+    $inst setLocation [expr {$x + $offset}] $y
+    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+  }
+
+  # The tree builder must connect the flop, so only the other cells are held.
+  foreach inst $cells {
+    if {$inst ne $flop} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+
+  incr spare_count [llength $cells]
+  incr cluster
+}
+
+utl::info FLW 922 [format "Spares: %d clusters on a %.1f um grid, %d cells, %.2f%% of %d instances." \
+  $cluster [to_microns $pitch] $spare_count [expr {100.0 * $spare_count / ($cell_count + $spare_count)}] \
+  [expr {$cell_count + $spare_count}]]
+
+# Supplies of the new cells
+global_connect
