@@ -53,6 +53,21 @@ modes = ["shift"]
 input_ns = [0.0, 15.0]
 output_ns = [0.0, 15.0]
 
+# Scan ports
+# The tester gets a fifth of each chain's period on either side: 1.4 ns on the clk chains
+# and 7.4 ns on the cfg_clk chain in func mode, 8 ns on every chain while shifting.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Landing checks, each a make target, with a count of those that passed
+
+cd "$(dirname "$0")/.."
+mkdir -p build/tnr build/ci
+
+passed=0
+failed=0
+failures=""
+
+for step in lint function-checks place equiv early check-floorplan; do
+  echo "=== $step"
+  start=$(date +%s)
+  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    passed=$((passed + 1))
+    verdict=PASS
+  else
+    failed=$((failed + 1))
+    failures="$failures $step"
+    verdict=FAIL
+  fi
+  tail -n 15 "build/ci/$step.log"
+  echo "=== $step $verdict in $(( $(date +%s) - start )) s"
+done
+
+if [ -n "$failures" ]; then
+  echo "failed steps:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
