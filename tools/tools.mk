@@ -55,3 +55,10 @@ sim:
 	$(SIMULATOR) sim -DFUNCTIONAL -v $(KIT_VERILOG) $(filter-out $(KIT_VERILOG),$(KIT_MODELS)) \
 	  -f $(SIM_DIR)/files.f --top tnr_tb --seed $(SEED) +test=$(TEST) \
 	  > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; tail -n 20 $(SIM_DIR)/$(TEST).log; exit $$status
+
+# Every tool above must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
