@@ -1,7 +1,7 @@
 // Bit-exact reference model of the temporal noise reducer and its register map.
 package tnr_model_pkg;
 
-  localparam int CURVE_DEPTH = 64;
+  localparam int CURVE_DEPTH = 96;
   localparam int HISTOGRAM_BINS = 256;
   localparam int MIN_WIDTH = 64;
   localparam int MAX_WIDTH = 1920;

@@ -2,11 +2,11 @@
 package tnr_pkg;
 
   // Curves
-  localparam int CURVE_DEPTH = 64;
+  localparam int CURVE_DEPTH = 96;
   localparam int INDEX_BITS = $clog2(CURVE_DEPTH);
 
   // Test
-  localparam int SCAN_CHAINS = 8;
+  localparam int SCAN_CHAINS = 9;
 
   // Picture limits
   localparam int MAX_WIDTH = 1920;
