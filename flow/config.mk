@@ -62,7 +62,7 @@ export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Scan and spares
 # Chains are stitched and spare clusters placed after the first global placement.
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 9
 export SCAN_CHAIN_LENGTH = 600
 export SPARE_SHARE = 0.03
 export SPARE_PITCH = 100

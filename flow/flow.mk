@@ -86,3 +86,16 @@ placed-picture: $(TNR_BUILD)/place/tnr.def
 check-floorplan: $(TNR_BUILD)/place/tnr.def
 	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< LAYOUT_SETTINGS=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Slow-corner timing of the placed layout in func mode
+PLACED_TIMING ?= $(TNR_BUILD)/place/timing_func.txt
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+
+.PHONY: timing-placed
+timing-placed: $(TNR_BUILD)/place/tnr.def
+	LEF_FILES="$(LAYOUT_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" PLACED_DEF=$< TIMING_MODE=func \
+	  SDC=constraints/tnr.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -exit flow/scripts/report_placed.tcl > $(PLACED_TIMING) 2>&1 || { tail -n 20 $(PLACED_TIMING); exit 1; }
+	head -n 30 $(PLACED_TIMING)

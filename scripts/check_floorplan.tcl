@@ -61,7 +61,6 @@ set aspect_low 1.7
 set aspect_high 2.5
 set halo 40.0
 set channel_width 120.0
-set chain_count 8
 set chain_limit 630
 set spare_share_low 2.0
 set spare_share_high 4.0
@@ -316,6 +315,10 @@ foreach {variable wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
 }
 
 # Scan chains: from each scan_in through SCD and Q to its scan_out
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chain_count == 0} {
+  miss "the block has no scan_in ports"
+}
 # Repair may put buffers or delay cells into a link, so a link is followed through them.
 proc passes_data {inst} {
   return [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]
