@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack figures are in ns at the
+slow corner (hold at the fast corner) in func mode unless the row says otherwise; before
+the clock tree they use ideal clocks and placement wire estimates. Area is the standard
+cell area in um2 without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+   * - `floorplan trials <floorplan-trials.rst>`_
+     - before ee067ef
+     - detailed placement
+     - -0.29 to +0.63
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,292 instances
+   * - `curve depth 64 <curve-depth-64.rst>`_
+     - 3c846f6
+     - detailed placement
+     - +0.41 (flow mode)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,755 synthesized
+   * - `curve depth 96 <curve-depth-96.rst>`_
+     - 1188dfc
+     - detailed placement
+     - clk +0.670, crossing bound -0.196
+     - -0.196
+     - not run
+     - not run
+     - not run
+     - 19,661 synthesized, 25,861 placed
