@@ -5,10 +5,11 @@ Design review
 Each row is a fault found by reading the plan against the requirements, with
 a case that shows it. DR-1 to DR-13 come from the first reading, in three parts
 (ordinary operation, limits and mode changes, budgets). DR-14 to DR-18 come
-from a second reading of the revised plan, and all five held for it. DR-19 and
-DR-20 record further changes of the plan with the case that needed them. The last column names the bench run or
-flow check that is meant to show the fix, not a result. The bench runs are
-workload, stalls, edges, registers, resets and single.
+from a second reading of the revised plan, and all five held for it. DR-19 to
+DR-25 record further changes of the plan, each with the case that needed it.
+The last column names the bench run or flow check that is meant to show the
+fix, not a result. The bench runs are workload, stalls, edges, registers,
+resets and single.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +57,8 @@ workload, stalls, edges, registers, resets and single.
        index register, synthesis shared their decode and select trees, and
        re-driving the chroma side needed far more than 30 gates.
      - serious
-     - A has a lookup index register for each curve at cycle 14, kept apart in
-       synthesis. B moves the six D inputs of the chroma one to spare mux2
+     - A has a lookup index register for each curve at stage 14, kept apart in
+       synthesis. B moves the seven D inputs of the chroma one to spare mux2
        cells selected by A's kept comparator net.
      - netlist check of revision A for the kept registers and net, revision
        B's ECO run (gate count, frozen comparison with A, equivalence to
@@ -107,7 +108,8 @@ workload, stalls, edges, registers, resets and single.
        4.6% of the instances, not 3%.
      - minor
      - A cluster is a scan flop, a mux2 and two or three small gates of
-       alternating kinds, about 200 clusters in all.
+       alternating kinds, with two tie cells. The number of clusters is 3% of
+       the instances divided by the 6.5 cells of a cluster.
      - spare-cell check (share of instances, distance between neighbouring
        clusters, flops clocked and on chains)
    * - DR-11
@@ -190,3 +192,63 @@ workload, stalls, edges, registers, resets and single.
        other, and ``HIST_DATA`` reads the half of the latest scanned frame.
      - registers (``HIST_DATA`` read during traffic and compared with the
        model's histogram of the previous frame)
+   * - DR-21
+     - The fill started the next frame during the current frame's last stripe
+       and could ask for rows that the block had not yet sent. At 64 x 32 it
+       ran about eight columns ahead of the pixel input, and the first stripe
+       of frame n + 1 reads rows 16 to 23 of frame n, so the store returned
+       older pixels for some of them.
+     - serious
+     - The fill starts fetching frame n + 1 only after the last pixel of frame
+       n has been transferred on ``vid_out``, and the store must answer a
+       request with every pixel transferred before the request was accepted.
+       The start-of-frame hold is then the longer of the noise scan (about 540
+       cycles after the frame's last match error) and the fetch of the first
+       four columns (192 beats and up to 192 cycles of response time), both
+       within 1,024 cycles.
+     - edges (frames of 64 x 32, the store model answering from what was
+       sent, the bench's check that no request reads a pixel before it left
+       ``vid_out``)
+   * - DR-22
+     - Frame 0 after ``rst_n`` is matched against buffer 1, which holds no
+       output of this reset, and frame 1 took frame 0's estimate as its noise
+       level whenever ``CTRL.noise_manual`` was 0. Frame 1's output then
+       depended on what the store held before the reset.
+     - minor
+     - Frame 0's estimate is not used. Frames 0 and 1 take ``NOISE_MANUAL``'s
+       level, and the estimate takes over from frame 2 unless
+       ``CTRL.noise_manual`` is set. Frame 0's statistics are left unchecked.
+     - resets and registers (``NOISE_LEVEL`` and the output of frame 1 at
+       ``NOISE_MANUAL``'s level, from random store contents)
+   * - DR-23
+     - With one enable for the whole pixel path, a pixel p whose nine
+       followers were accepted in the nine cycles after it still stopped short
+       of the output when the input paused after pixel p + 9, because the
+       pause held every stage. Its latency grew with the pause.
+     - serious
+     - The pixel path is split into a front (stages 1 to 10), which advances
+       when a pixel enters or while a frame's tail drains, and a back (stages
+       11 to 19), which advances whenever the output has room. Stage 10 hands
+       each pixel to the back exactly once.
+     - the RTL's latency assertion in every run, stalls (gaps in the pixel
+       input)
+   * - DR-24
+     - The frame-store pins stood above the prefetch macros. The macros close
+       Metal1 to Metal4 over their whole area, so each of the 104 signals
+       could reach the fill only by a detour around a macro.
+     - minor
+     - The north row is spread out with three channels of about 40 um
+       between its macros, and the frame-store pins stand over those
+       channels, a third over each.
+     - floorplan check in CI (pin sides and layers, macro positions)
+   * - DR-25
+     - The first synthesis at depth 64 gave 17,755 cells against the 30,000
+       planned.
+     - minor
+     - ``CURVE_DEPTH`` is 96, the deepest the requirements accept, which gave
+       19,661 cells in the synthesis at depth 96. The block stays short of
+       30,000, because no logic is added to reach a size. The width is still
+       set by the window rows, so the core is lower and its aspect ratio is
+       above 2.
+     - cell count per unit in the run records at each synthesis, floorplan
+       check in CI (aspect ratio)

@@ -2,14 +2,14 @@
 Temporal noise reducer integration notes
 ==========================================
 
-``tnr`` is delivered as one hardened block in two revisions with the same
-pins and footprint. Revision A reads the chroma curve at the luma index and
-revision B at the larger of the two indices, and B adds the sticky
-``STATUS.clamp_seen`` bit. These notes list what the chip must provide around
-the block. The ports, registers and reset behaviour are specified in
-*Temporal noise reducer ports and registers* (cited as "the interface"), and
-the design, floorplan and timing budgets in *Temporal noise reducer
-specification*.
+``tnr`` is delivered as one hardened block in two revisions with the same pins
+and footprint. Revision A reads the chroma curve at the luma index and revision
+B at the larger of the two indices, and B adds the sticky ``STATUS.clamp_seen``
+bit. Both read the same ``ID`` (interface, section Open points). These notes
+list what the chip must provide around the block. The ports, registers and reset
+behaviour are specified in *Temporal noise reducer ports and registers* (cited
+as "the interface"), and the design, floorplan and timing budgets in *Temporal
+noise reducer specification*.
 
 
 Clocks and resets
@@ -33,9 +33,9 @@ Clocks and resets
      - asynchronous, active low, at least 4 ``cfg_clk`` cycles
 
 Both resets are released inside the block through synchronizers, so the chip
-needs none for them. They can be asserted and
-released in any order. After ``rst_n`` the block is idle with ``CTRL`` at 0 and
-its registers at their reset values, so software must program it again.
+needs none for them. They can be asserted and released in any order. After
+``rst_n`` the block is idle with ``CTRL`` at 0 and its registers at their reset
+values, so software must program it again.
 
 
 Frame store
@@ -46,19 +46,22 @@ of 480 beats of 80 bits, so the two take 10,444,800 bytes. The address of a
 beat is ``{parity, line[10:0], beat[8:0]}``.
 
 The store must answer each accepted request with one beat, in request order and
-with no back-pressure, between one and 192 ``clk`` cycles after acceptance
-(interface, section Frame-store port). A 1080p frame takes 1,044,480 read
-beats, about 627 MB/s at 60 Hz, and while the block runs at full rate it needs
-one beat every two cycles. The writer takes the pixels from ``vid_out`` and
-stores output frame n in the buffer that ``vid_out_parity`` names, at line y and
-beat x/4, which at 1080p60 is about 313 MB/s of writes. The block reads buffer
-(n - 1) & 1 while it sends frame n, so the writer must follow
+with no back-pressure, between one and 192 ``clk`` cycles after acceptance, and
+the beat must show every pixel that was transferred on ``vid_out`` before the
+request was accepted (interface, section Frame-store port). A 1080p frame takes
+1,044,480 read beats, about 627 MB/s at 60 Hz, and while the block runs at full
+rate it needs one beat every two cycles. The writer takes the pixels from
+``vid_out`` and stores output frame n in the buffer that ``vid_out_parity``
+names, at line y and beat x/4, which at 1080p60 is about 313 MB/s of writes. The
+block reads buffer (n - 1) & 1 while it sends frame n, so the writer must follow
 ``vid_out_parity`` and not count frames by itself. This keeps the two in step
 across a ``rst_n`` of the block alone.
 
-How soon after a pixel leaves on ``vid_out`` it may be read back is not yet
-specified. In large pictures it is read back most of a frame later, but see the
-interface, section Open points, for the smallest sizes.
+The block asks for a frame's pixels only after the last pixel of that frame
+has been transferred on ``vid_out``. A writer that queues pixels on their way
+into the buffer must therefore let a read see them, or hold the read, from the
+cycle after their transfer. The writer must also take the last pixel of a frame
+without waiting for the next frame, which starts only after that transfer.
 
 
 Video sources
@@ -70,7 +73,8 @@ source must not wait on the pixel link or on ``vid_out``, and the pixel source
 must not wait on ``vid_out`` (interface, section Vector timing). At 1080p60 the
 block takes 0.88 pixels per cycle on average and accepts at least 0.99 within a
 frame, and it may hold the first pixel of a frame for up to 1,024 cycles after
-the last pixel of the previous one. One line of vertical blanking covers that.
+the last pixel of the previous one when ``vid_out`` does not stall and the store
+answers in time. One line of vertical blanking covers that.
 
 
 Starting the block
@@ -78,12 +82,13 @@ Starting the block
 
 After both resets, software programs the block and then enables it:
 
-1. Write the 64 entries of ``LUMA_CURVE`` (0x40 to 0x7F) and of
-   ``CHROMA_CURVE`` (0xA0 to 0xDF). They reset to 0, which leaves the video
+1. Write the 96 entries of ``LUMA_CURVE`` (0x40 to 0x9F) and of
+   ``CHROMA_CURVE`` (0xA0 to 0xFF). They reset to 0, which leaves the video
    unfiltered.
 2. Write ``WIDTH`` and ``HEIGHT`` if the picture is not 1920 x 1088.
 3. Write ``INDEX_SHIFT``, ``HIST_CTRL`` and ``NOISE_MANUAL`` if the reset
-   values do not suit.
+   values do not suit. The first two frames after ``rst_n`` always use
+   ``NOISE_MANUAL``'s level.
 4. Set ``CTRL.enable``, together with ``CTRL.noise_manual`` if the noise level
    is to come from ``NOISE_MANUAL``.
 
@@ -99,12 +104,12 @@ again. The sources must stop at a frame boundary meanwhile.
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. One
-chain holds the ``cfg_clk`` flops and seven hold the ``clk`` flops, the spare
-flops among them. ``scan_en`` shifts the chains and opens the clock gates, and
-``test_mode`` makes ``rst_n`` and ``cfg_rst_n`` act directly, past their
-synchronizers. In shift both clocks run at 25 MHz. In functional use the chip
-ties ``test_mode`` and ``scan_en`` to 0.
+The block has nine scan chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains
+0 to 7 hold the ``clk`` flops, the spare flops among them, about 600 each, and
+chain 8 holds the 48 ``cfg_clk`` flops. ``scan_en`` shifts the chains and opens
+the clock gates, and ``test_mode`` makes ``rst_n`` and ``cfg_rst_n`` act
+directly, past their synchronizers. In shift both clocks run at 25 MHz. In
+functional use the chip ties ``test_mode`` and ``scan_en`` to 0.
 
 
 Power

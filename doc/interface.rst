@@ -209,13 +209,13 @@ Every output comes from a register and every link input lands in a register.
      - 0 in functional use, 1 shifts the scan chains
    * - ``scan_in``
      - in
-     - 8
+     - 9
      - south
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 8
+     - 9
      - south
      -
      - scan chain outputs, 0 until the chains are stitched in the layout
@@ -290,13 +290,19 @@ Frame start
 
 No frame starts until ``CTRL.enable`` is set. Apart from the first pixel after
 ``rst_n``, which discard mode takes early, the first pixel of a frame is
-accepted only when the previous frame has left the pipeline, the noise
-estimator is ready and the frame's first reference has been formed. After
-``rst_n`` the estimator is ready once it has cleared its 256 histogram words,
-about 260 cycles after the release. After each frame it scans the histogram and
-is ready again at most 1,024 cycles after that frame's last pixel was accepted.
-The first reference also needs vector 0 of the frame and the frame's first
-columns from the frame store.
+accepted only when the previous frame's last pixel has been transferred on
+``vid_out``, the noise estimator is ready and the frame's first reference has
+been formed. After ``rst_n`` the estimator is ready once it has cleared its 256
+histogram words, about 260 cycles after the release. The first reference needs
+vector 0 of the frame and the frame's first four columns from the frame store,
+which the block starts to fetch only after the previous frame's last pixel has
+been transferred on ``vid_out`` (section Frame-store port).
+
+Between frames the estimator scans the histogram while the block fetches those
+columns. When ``vid_out_ready`` stays high, the store takes each request at once
+and answers within its maximum time, and vector 0 is offered in time, the first
+pixel of a frame is accepted within 1,024 cycles of the acceptance of the
+previous frame's last pixel.
 
 Vector timing
 -------------
@@ -307,7 +313,9 @@ source offers vector b without waiting for pixel 64b, or any later pixel, to be
 accepted, and without waiting for any pixel on ``vid_out``. A late vector holds
 the pixel input and costs throughput but nothing else. Likewise the pixel
 source must not wait on ``vid_out``, because a pixel reaches ``vid_out`` only
-after the nine pixels behind it in its frame have been accepted.
+after the nine pixels behind it in its frame have been accepted. In turn the
+receiver on ``vid_out`` must take the last pixel of a frame without waiting for
+the next frame, which starts only after that transfer.
 
 Latency and throughput
 ----------------------
@@ -317,9 +325,13 @@ The latency is 20 cycles and does not vary. A pixel accepted in cycle a is on
 that follow it in the frame were accepted in cycles a + 1 to a + 9 and
 ``vid_out_ready`` stayed high. A frame's last nine pixels have no followers.
 Once the last pixel is in they drain one stage a cycle without input, so they
-too leave 20 cycles after acceptance when nothing stalls. The pixel pipeline
-advances only as pixels enter or a frame's tail drains, so a gap in the input
-holds the pixels in flight.
+too leave 20 cycles after acceptance when nothing stalls. A gap in the input
+holds only the pixels that still wait for followers. A pixel whose nine
+followers have been accepted goes on to ``vid_out`` whatever the input does.
+
+The one exception is the first pixel after ``rst_n``. Discard mode takes it
+before its reference exists, and it waits inside the block until its frame
+starts, so it can reach ``vid_out`` later than 20 cycles after its acceptance.
 
 When both input links always have data, ``vid_out_ready`` stays high and the
 frame store answers within its maximum time, the block accepts at least 0.99
@@ -338,20 +350,23 @@ bits [20k+19:20k].
 A request names ``{parity, line, beat}``. The line is a picture row (0 to H-1),
 the beat is x/4 for the four pixels x = 4 x beat to 4 x beat + 3 (0 to W/4-1),
 and the parity is the buffer, (n - 1) & 1 for the requests that serve frame n.
-The store answers each accepted request with exactly one beat,
-``fs_rsp_valid`` high for one cycle with the four pixels on ``fs_rsp_data``,
-holding what was last written to that place. Responses come in request order,
-with no ready, in a cycle from the one after the acceptance to 192 cycles after
-it. The block issues a request only when it has a prefetch-buffer entry free for
-the response, so it can always take a response.
+The store answers each accepted request with exactly one beat, ``fs_rsp_valid``
+high for one cycle with the four pixels on ``fs_rsp_data``. Each of its pixels
+must be the last one that was transferred on ``vid_out`` to that buffer, line
+and x before the request was accepted. Responses come in request order, with no
+ready, in a cycle from the one after the acceptance to 192 cycles after it. The
+block issues a request only when it has a prefetch-buffer entry free for the
+response, so it can always take a response.
 
 For each column (s, c) of a frame the block requests the rows
 ``max(0, 16s-8)`` to ``min(H-1, 16s+23)``, beats 2c and 2c+1 of each row, row
-by row. Columns are requested in frame order, and the first columns of frame
-n + 1 can be requested as soon as the last column of frame n has been. For
-frame 0 the requests name buffer 1, which holds no output of this reset. Since
-frame 0 is passed through, what the store returns then changes only frame 0's
-statistics and the next noise level (section Open points).
+by row, and the columns in frame order. The block makes the first request for
+frame n + 1 only after the last pixel of frame n has been transferred on
+``vid_out``, so every pixel that it asks for has been sent, whatever the frame
+size. For frame 0 the requests name buffer 1, which holds no output of this
+reset. Frame 0 is passed through and frames 0 and 1 take ``NOISE_MANUAL``'s
+level, so what the store returns then changes only frame 0's statistics
+(section Statistics).
 
 At full rate a column of 128 pixels needs 64 beats, so the store must deliver
 0.5 beats per cycle while the block runs at full rate. While ``rst_n`` holds
@@ -369,12 +384,16 @@ keeps it until the next read is acknowledged, since a write leaves it
 unchanged. A new transfer may start in the cycle after the acknowledge, so
 ``reg_req`` high in that cycle is a new request.
 
-Inside the block the request crosses into ``clk`` by a four-phase handshake,
-the access is performed there in one ``clk`` cycle, and the acknowledge crosses
-back. The time from ``reg_req`` to ``reg_ack`` is not fixed. It depends on the
-phase of the two clocks, and it grows when the access has to wait: a
-``HIST_DATA`` read waits for a free histogram cycle (at most until a scan or
-the clear after ``rst_n`` ends) and any access waits while ``rst_n`` holds the
+Inside the block the request crosses into ``clk`` by a four-phase handshake, the
+access is performed there in one ``clk`` cycle, and the acknowledge crosses
+back. The time from ``reg_req`` to ``reg_ack`` is not fixed. At the nominal
+clock rates, ``reg_ack`` is normally high after the third ``cfg_clk`` edge that
+follows the one that samples ``reg_req``, and back-to-back transfers complete
+one every seven ``cfg_clk`` cycles, because the request and the acknowledge must
+both return to 0 across the synchronizers before the next request is taken. The
+phase of the two clocks can add an edge to either figure. The time grows when
+the access has to wait. A ``HIST_DATA`` read waits for the noise estimator
+(section Requests that meet), and any access waits while ``rst_n`` holds the
 ``clk`` domain in reset.
 
 
@@ -383,8 +402,7 @@ Registers
 
 Registers are 16 bits. Unlisted addresses read 0 and ignore writes, bits not
 listed read 0, and writes to read-only registers are ignored. The curves take
-``CURVE_DEPTH`` entries each (64, at 0x40 to 0x7F and 0xA0 to 0xDF), and the
-map leaves room for 96.
+``CURVE_DEPTH`` = 96 entries each, at 0x40 to 0x9F and 0xA0 to 0xFF.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +431,7 @@ map leaves room for 96.
      - ro
      - [0] ready, [1] busy, [2] clamp_seen
      - 0x0000
-     - [0] rises after the clear, [2] clears on read, revision B only
+     - [2] clears on read, revision B only
    * - 0x03
      - ``WIDTH``
      - rw
@@ -497,25 +515,30 @@ map leaves room for 96.
      - rw
      - [7:0] factor
      - 0x0000
-     - i < ``CURVE_DEPTH``
+     - i < 96
    * - 0xA0 + i
      - ``CHROMA_CURVE[i]``
      - rw
      - [7:0] factor
      - 0x0000
-     - i < ``CURVE_DEPTH``
+     - i < 96
 
 ``CTRL.enable`` lets the block start frames. Clearing it stops the block after
-the frames that have already started. ``CTRL.bypass`` sets both factors to 0,
+the frame that it has already started. ``CTRL.bypass`` sets both factors to 0,
 so the output equals the input. ``CTRL.noise_manual`` makes each frame use
-``NOISE_MANUAL`` as its noise level.
+``NOISE_MANUAL`` as its noise level, which frames 0 and 1 after ``rst_n`` use in
+any case.
 
-``STATUS.ready`` is 1 while the noise estimator is ready: its clear after
-``rst_n`` is done and no scan is running. ``STATUS.busy`` is 1 while a frame
-has been started and its last pixel has not yet left on ``vid_out``.
-``STATUS.clamp_seen`` is set by each clamped vector that the vector link keeps
-(vectors dropped in discard mode do not count) and cleared by a read of
-``STATUS``, and reads 0 in revision A.
+``STATUS.ready`` is 1 while the noise estimator is ready for a frame to start.
+It is 0 during the clear after ``rst_n``, from a frame's last match error until
+the scan of its histogram has ended, and for 14 cycles whenever the level in use
+changes, after a scan or a write to ``NOISE_MANUAL`` or ``CTRL.noise_manual``,
+while the estimator turns the new level into a gain. ``STATUS.busy`` is 1 from
+the moment the block starts a frame until its last pixel has been transferred on
+``vid_out``. While ``CTRL.enable`` stays set it can read 0 for two cycles
+between frames. ``STATUS.clamp_seen`` is set by each clamped vector that the
+vector link keeps (vectors dropped in discard mode do not count) and cleared by
+a read of ``STATUS``, and reads 0 in revision A.
 
 ``WIDTH`` and ``HEIGHT`` read back as written. When the block starts a frame it
 uses W = clamp(``WIDTH``, 64, 1920) and H = clamp(``HEIGHT``, 32, 1088), for
@@ -524,18 +547,27 @@ example 64 for a written width of 0 and 1920 for 2040.
 ``HIST_CTRL.hist_shift`` sets the bin of a block, min(255, S >> hist_shift),
 where S is the sum of the block's 64 luma errors. ``HIST_CTRL.percentile`` sets
 the estimate as the smallest bin i for which bins 0 to i hold more than
-percentile/256 of the frame's blocks. The shifts of ``INDEX_SHIFT`` scale the
-errors into the curve indices. The exact use of each field is given in the
-specification, section Arithmetic.
+percentile/256 of the frame's blocks. Both fields, and the level from
+``NOISE_MANUAL``, are taken when a frame's first pixel enters the pipeline
+(normally the cycle after its acceptance), so a write applies from the next
+frame. The shifts of ``INDEX_SHIFT`` scale the errors into the curve indices.
+The exact use of each field is given in the specification, section
+Arithmetic.
 
 Statistics
 ----------
 
-The statistics describe the latest completed frame. A frame is completed when
-its last pixel leaves the blend's output register, which is no later than the
-edge that puts it on ``vid_out``. ``STAT_CLAMP``, ``STAT_CHROMA_LO``,
-``STAT_CHROMA_HI`` and ``FRAME_COUNT`` change together, only at that edge, and
-are 0 after ``rst_n``.
+The statistics describe the latest completed frame. A frame is completed at
+the edge that moves its last pixel from the blend's output samples into the
+output register or its skid entry, which is no later than the edge that puts it
+on ``vid_out``. ``STAT_CLAMP``, ``STAT_CHROMA_LO``, ``STAT_CHROMA_HI`` and
+``FRAME_COUNT`` change together, only at that edge, and are 0 after ``rst_n``.
+
+Frame 0 after ``rst_n`` is matched against buffer 1, which holds no output of
+this reset, so the statistics that come from its match errors depend on what
+the store held there. These are ``STAT_CHROMA_LO`` and ``STAT_CHROMA_HI`` after
+frame 0, and ``NOISE_EST`` and ``HIST_DATA`` after its scan. The block does not
+use them, and a testbench must not check them.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +583,8 @@ are 0 after ``rst_n``.
    * - ``FRAME_COUNT``
      - at completion, by one
    * - ``NOISE_LEVEL``
-     - when a frame's first pixel is accepted, to that frame's level (16 after
-       ``rst_n``)
+     - when a frame's first pixel enters the pipeline, to that frame's level
+       (16 after ``rst_n``)
    * - ``NOISE_EST``
      - when a scan ends, to its estimate (0 after ``rst_n``)
    * - ``HIST_DATA``
@@ -590,7 +622,8 @@ performed just before the reset can still be acknowledged during it.
 After the release both input links are in discard mode, the estimator clears
 its 256 histogram words (``STATUS.ready`` is 0 meanwhile, about 260 cycles),
 and ``CTRL`` is 0, so no frame starts until software sets ``CTRL.enable``. The
-next output frame is frame 0 and is passed through.
+next output frame is frame 0 and is passed through, and frames 0 and 1 take
+``NOISE_MANUAL``'s level.
 
 The minimum length is 256 ``clk`` cycles. A response can come up to 192 cycles
 after its request was accepted, so all responses to requests from before the
@@ -650,20 +683,21 @@ Requests that meet
        ``reg_req`` rose used the old entry, and pixels accepted after
        ``reg_ack`` use the new one. Where the switch falls in between is free.
    * - A ``HIST_DATA`` read against the estimator's increments and scan
-     - The increments, the clear after ``rst_n`` and the scan have priority
-       and the read waits for a free histogram cycle. A read that meets a scan
-       is performed after it and returns the bin of the frame just scanned.
+     - The increments, the clear after ``rst_n`` and the scan have priority and
+       the read waits for a free histogram cycle. From a frame's last match
+       error until its scan has ended no read is served, so a read that meets a
+       scan is performed after it and returns the bin of the frame just scanned.
        Otherwise it returns the bin of the latest scanned frame. The current
        frame's increments go to the other half of each word and do not change
        ``HIST_DATA``.
    * - The fill and the reads on one window address
-     - Never in one cycle. The fill writes a column only while at most four
-       columns are ahead of the reads, so the column that it writes is at most
-       four ahead of the column c being read. Its slot (the running column
-       count modulo 8) is the one slot that the reads of column c, from c-3 to
-       c+3, do not use. A column is read only once it is completely written,
-       and the extra reads at the picture edges stay in the same slot and row
-       pair.
+     - Never in one cycle. The fill starts writing a column only while at most
+       four columns are open (started and not yet finished by the reads), so the
+       column that it writes is at most four ahead of the column c being read.
+       Its slot (the running column count modulo 8) is the one slot that the
+       reads of column c, from c-3 to c+3, do not use. A column is read only
+       once it is completely written, and the extra reads at the picture edges
+       stay in the same slot and row pair.
    * - A response write and the window writer's read on one prefetch-buffer
        address
      - Never in one cycle. An entry is reserved for a response when the
@@ -676,23 +710,27 @@ Requests that meet
        afterwards, so the next read returns 1. In revision A the bit reads 0.
    * - ``WIDTH`` or ``HEIGHT`` written during a frame
      - Each frame uses one size throughout. A write applies from the first frame
-       that the block starts after it. The block can start frame n + 1 as soon
-       as it has requested the last column of frame n, so a write near the end of
-       frame n applies to frame n + 1 or n + 2, and which one is free. To
-       change the size at a known frame, clear ``CTRL.enable``, wait for
-       ``STATUS.busy`` to be 0, write the sizes and set ``CTRL.enable``.
+       that the block starts after it. The block starts frame n + 1 in the cycle
+       after the last pixel of frame n has been transferred on ``vid_out``, so a
+       write near that transfer applies to frame n + 1 or n + 2, and which one
+       is free. To change the size at a known frame, clear ``CTRL.enable``, wait
+       for ``STATUS.busy`` to be 0, write the sizes and set ``CTRL.enable``.
    * - ``CTRL.enable`` cleared during a frame
-     - The frames that the block has started complete, which can be the current
-       frame and the next one. No further frame starts. When it is set again
-       the next pixel and vector are taken as element 0 of a new frame.
+     - The frame that the block has started completes. That is the frame being
+       sent, or the next one when the clear comes after the last pixel of the
+       frame being sent has been transferred on ``vid_out``. No further frame
+       starts. When it is set again the next pixel and vector are taken as
+       element 0 of a new frame.
    * - ``CTRL.bypass`` or ``INDEX_SHIFT`` written during a frame
      - The same as a curve write, with the register's value in place of the
        curve entry.
    * - ``NOISE_MANUAL``, ``CTRL.noise_manual`` or ``HIST_CTRL`` written during
        a frame
      - The noise level and the histogram settings of a frame are fixed when
-       its first pixel is accepted, so the write applies from the next frame
-       whose first pixel comes after it.
+       its first pixel enters the pipeline, so the write applies from the next
+       frame whose first pixel enters after it. A write that changes the level
+       in use just before a frame starts holds the frame's first pixel while
+       the gain is calculated (section Registers).
    * - ``STAT_CHROMA_LO`` and ``STAT_CHROMA_HI`` read across a frame completion
      - The two reads can come from different frames. ``FRAME_COUNT`` changes
        at the same edge, so reading it before and after shows whether the pair
@@ -716,20 +754,6 @@ Requests that meet
 Open points
 ===========
 
-These are not yet specified, and a testbench must not rely on any outcome for
-them.
-
-1. The frame store's write-to-read distance. The block reads rows of frame n-1
-   that it has sent on ``vid_out``, and the fill can run about eight columns
-   ahead of the pixel input. The first stripe of frame n reads rows 16 to 23 of
-   frame n-1, which left the block about (H/16 - 1) x W/8 columns earlier
-   (16,080 at 1080p). At 64 x 32 that is 8 columns, so the block can request
-   pixels that it has not yet sent. No minimum distance and no limit on the
-   writer's delay is specified yet.
-2. The statistics of frame 0 and the noise level of frame 1. Frame 0's errors
-   are taken against buffer 1, which holds no output of this reset, so
-   ``NOISE_EST``, ``HIST_DATA`` and ``STAT_CHROMA`` after frame 0, and frame
-   1's level when ``CTRL.noise_manual`` is 0, depend on what the store holds
-   there. Keeping ``CTRL.noise_manual`` set until frame 1 has started avoids
-   the second.
-3. ``ID`` reads 0x7A01 in both revisions, so software cannot tell A from B.
+``ID`` reads 0x7A01 in both revisions, so a driver can tell them apart only
+through ``STATUS`` bit 2, which always reads 0 in revision A and is set in B by
+the first clamped vector after a read. This is not resolved here.

@@ -10,10 +10,11 @@ as the match gets worse. Still areas are smoothed over many frames and moving
 ones are left alone. The previous frame comes back through the frame store, so
 the recursion closes outside the block.
 
-The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). It is sized for
-about 30,000 cells and holds twelve SRAM macros, and it is built flat as one
-level, because a metal-only respin is simpler on one database. Revision A
-is closed with spare cells in place and revision B is a metal-only change of A.
+The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). It was planned at
+about 30,000 cells and came out smaller (section Curve indices and blend). It
+holds twelve SRAM macros and is built flat as one level, because a metal-only
+respin is simpler on one database. Revision A is closed with spare cells in
+place and revision B is a metal-only change of A.
 What is seen at the ports and registers is specified in *Temporal noise reducer
 ports and registers*, which this document cites as "the interface".
 
@@ -29,11 +30,12 @@ and the interpolator makes the luma and chroma reference, which waits in a
 16-entry FIFO. The fill keeps the window supplied with the previous frame from
 the frame store, through the prefetch buffer.
 
-When a pixel enters, it takes its reference from the FIFO. The match error
-sums its 3x3 luma and 3x1 chroma differences, and the blend scales the errors
-by the frame's noise gain into curve indices, looks up the recursion factors
-and mixes. The noise estimator histograms the block errors of each frame and
-sets the next frame's noise level.
+A pixel is accepted only once its reference is held, and it enters the pixel
+path together with that reference. The match error sums its 3x3 luma and 3x1
+chroma differences, and the blend scales the errors by the frame's noise gain
+into curve indices, looks up the recursion factors and mixes. The noise
+estimator histograms the block errors of each frame and sets the next frame's
+noise level.
 
 .. list-table::
    :header-rows: 1
@@ -131,49 +133,94 @@ issued (each row names the register loaded at the end of that cycle):
      - bilinear interpolation, result into the FIFO
 
 Cycles of the pixel path, counted in the same way from the cycle ``a`` in
-which a pixel is accepted on ``vid_in``:
+which a pixel is accepted on ``vid_in``. The stage of a register is the cycle
+in which it is loaded when nothing stalls:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 10 78
 
-   * - Cycle
-     - Step
+   * - Stage
+     - Part
+     - Register loaded
    * - 0
-     - pixel and its reference (popped from the FIFO) into the input registers
-   * - 9
-     - the pixel's last neighbour (position n + 9) is in, 3x3 complete
-   * - 10 to 11
-     - absolute differences, sums ``errY`` and ``errC``
-   * - 12 to 13
-     - errors times the frame gain, shift, clamp to the curve indices
-       (``luma_index_q``, ``chroma_index_q``)
+     - input
+     - the pixel into the two-entry input buffer, next to its reference in a
+       buffer of its own (``tnr_input``)
+   * - 1
+     - front
+     - absolute luma and chroma differences to the reference, the pixel and
+       its position flags (``tnr_match``)
+   * - 2 to 9
+     - front
+     - the differences move down a line of 18 stages, and at stage 9 the rows
+       above and through the pixel are summed
+   * - 10
+     - front
+     - sum of those two rows, and the pixel waits here to be handed over
+   * - 11
+     - back
+     - row below added, ``errY`` and ``errC``
+   * - 12
+     - back
+     - errors times the frame gain (``tnr_blend``)
+   * - 13
+     - back
+     - shift and limit to the curve indices (``luma_index_q``,
+       ``chroma_index_q``)
    * - 14
+     - back
      - index comparison (``chroma_above_luma``), lookup index registers
        (``luma_lookup_q``, ``chroma_lookup_q``)
    * - 15
-     - curve lookup
-   * - 16 to 17
-     - mix multiply, round, clip
+     - back
+     - curve lookup, factors (0 in pass-through and bypass)
+   * - 16
+     - back
+     - factor times the magnitude of ``ref - in``
+   * - 17
+     - back
+     - rounded step
    * - 18
-     - blend output register
+     - back
+     - output samples
    * - 19
-     - output port register, so the pixel is on ``vid_out`` from cycle a + 20
+     - back
+     - output register, with one skid entry behind it, so the pixel is on
+       ``vid_out`` from cycle a + 20
 
-The pixel path advances as one, on an enable that comes from registers and
-gates the clocks of its stage groups. It advances in a cycle when a pixel
-enters or when it is draining the tail of a frame, and holds when the input has
-a gap, when the reference of the next position is not in the FIFO, or when the
-output skid buffer is full. Because the match error of a pixel needs the nine
-pixels after it, a pixel moves on only as later pixels enter, and the latency is
-one constant, 20 cycles, whenever nothing stalls (interface, section Latency and
-throughput). The frame's last nine pixels drain without input.
+The pixel at stage 9 sees its row above at stages 16 to 18 and its own row at
+stages 8 to 10. When it moves to stage 10, the ninth pixel after it has entered
+stage 1, so stages 1 to 3 hold the row below and the 3x3 neighbourhood is
+complete.
 
-Pairing pixel n with reference n means that vector ``b`` is needed before
-pixel ``64b`` is accepted, and no earlier pixel waits for it. The first pixel
-of a frame is held until the noise estimator is ready and the frame's first
-reference is in the FIFO. By then the previous frame has drained, so a frame
-always starts on an empty pipeline.
+The pixel path is split in two, and each part has its own enable and clock
+gates. The front (stages 1 to 10) advances when the head pixel of the input
+buffer moves in with its reference, or while the tail of a frame drains, and
+holds when the skid entry behind the output register is full. So a pixel
+reaches stage 10 only as the ninth pixel after it enters. The back (stages 11
+to 19) advances whenever the output has room and a pixel is in it or waits in
+stage 10. Stage 10 hands each pixel to stage 11 exactly once, in the first
+cycle in which the back moves. Both enables come from registers.
+
+We split the path because one enable for all of it could not give a constant
+latency. Take a pixel p accepted in cycle a whose nine followers came in cycles
+a + 1 to a + 9. If the input then pauses, a single enable holds p in the
+back stages for as long as the pause lasts. With the split, the pause holds
+only pixels p + 1 to p + 9 in the front, and p goes on to the output. The
+latency is then one constant, 20 cycles, whenever nothing stalls (interface,
+section Latency and throughput). The frame's last nine pixels drain through
+the front without input.
+
+Pairing pixel n with reference n means that vector ``b`` is needed before pixel
+``64b`` is accepted, and no earlier pixel waits for it. The first pixel of a
+frame is held until the previous frame's last pixel has passed stage 18, the
+noise estimator is ready and the frame's first reference is held. That reference
+exists only after the previous frame's last pixel has been transferred on
+``vid_out`` (section Window cache and fill), so a frame always starts on an
+empty pipeline. The first pixel after ``rst_n`` is the exception to the latency:
+discard mode takes it before its reference exists, so it waits in the input
+buffer and can reach ``vid_out`` later than a + 20.
 
 
 Arithmetic
@@ -256,7 +303,7 @@ vector of its block.
 Curve indices and blend
 -----------------------
 
-With D = ``CURVE_DEPTH`` (64, so 6-bit indices), the frame gain G (13 bits) and
+With D = ``CURVE_DEPTH`` (96, so 7-bit indices), the frame gain G (13 bits) and
 the shifts ``sy`` and ``sc`` from ``INDEX_SHIFT``::
 
     idxY = min(D-1, (errY*G) >> sy)
@@ -280,9 +327,12 @@ and refY = 520 the output is 510, and with inY = 520 and refY = 500 it is also
 510, because the shift rounds halves toward minus infinity in both
 directions.
 
-Each curve holds ``CURVE_DEPTH`` 8-bit entries in flip-flops. The depth moves
-the block's size more than anything else. It is planned at 64 and accepted from
-32 to 96, and the register map leaves room for 96 entries of each curve.
+Each curve holds ``CURVE_DEPTH`` 8-bit entries in flip-flops, and the depth
+moves the block's size more than anything else. It was planned at 64 and is
+accepted from 32 to 96. The first synthesis at depth 64 gave 17,755 cells
+against the 30,000 planned, so the depth was raised to 96, the deepest
+accepted, and the synthesis at depth 96 gave 19,661 cells. The block stays
+short of 30,000 cells, because no logic is added to reach a size.
 
 Noise estimator
 ---------------
@@ -295,10 +345,13 @@ With B = N/64 blocks in the frame and ``pct`` the percentile from
 ``256 * (hist[0] + ... + hist[i]) > B * pct``. At 1080p B is 32,640, and at the
 reset percentile of 128 the estimate is the bin of the median block.
 
-A frame's noise level is fixed when its first pixel is accepted. It is
-``NOISE_MANUAL`` when ``CTRL.noise_manual`` is set or no scan has completed
-since ``rst_n``, and otherwise the latest estimate. The gain is
-``G = floor(4096 / (level + 1))``, so level 0 gives 4096 and level 16 gives 240.
+A frame's noise level, hist_shift and percentile are fixed when its first
+pixel enters the pipeline (stage 1). The level is ``NOISE_MANUAL`` when
+``CTRL.noise_manual`` is set and in frames 0 and 1 after ``rst_n``, and
+otherwise the estimate from the frame before. Frame 0 is matched against
+whatever the store held, so its estimate is not used. The gain is
+``G = floor(4096 / (level + 1))``, so level 0 gives 4096 and level 16 gives
+240. A serial divider forms it in 13 cycles whenever the level changes.
 
 Each histogram word holds two 16-bit counts, the even frames' in [15:0] and the
 odd frames' in [31:16]. Frame n (counted by the estimator from 0 after
@@ -335,13 +388,28 @@ column with running count k into banks (r & 1, 0) and (r & 1, 1) at address
 ``{r[4:1], k[2:0], j}``. The even pair of the beat goes to the p = 0 bank and
 the odd pair to the p = 1 bank.
 
-A counter of columns ahead (0 to 8) rises when a column is completely written
-and falls when the address generator reports that the last read of a column has
-been sampled by the macros. A new column may start being written only while the
-count is at most 4, and the address generator starts column c only when the
-count is at least ``1 + min(3, last - c)``, so the columns up to c+3, or to the
-stripe's last one, are in. A stripe start needs four new columns (256 beats),
-which is the depth of the prefetch buffer.
+Two counters keep the writes and the reads apart. The count of columns ahead
+(0 to 8) rises when a column is completely written and falls when the address
+generator reports that the last read of a column has been sampled by the
+macros. The count of open columns rises when the writer starts a column and
+falls with the same report. The writer starts a new column only while at most
+four are open, and the address generator issues a position of column c only
+while the count of columns ahead is at least ``1 + min(3, last - c)``, so the
+columns up to c+3, or to the stripe's last one, are in. It asks for one column
+more in the three cycles in which a finished column is still counted. A stripe
+start needs four new columns (256 beats), which is the depth of the prefetch
+buffer.
+
+The fill starts a frame when ``CTRL.enable`` is set and the last pixel of the
+frame that it started before has been transferred on ``vid_out``, and it
+samples ``WIDTH`` and ``HEIGHT`` at that moment. The new frame reads rows of
+that frame back from the store, so it must not ask for them before they have
+been sent, and the store must answer each request with every pixel transferred
+on ``vid_out`` before the request was accepted (interface, section Frame-store
+port). An earlier start broke at the smallest size. At 64 x 32 the fill ran
+about eight columns ahead of the pixel input, and the first stripe of frame
+n + 1 reads rows 16 to 23 of frame n, some of which the block had not yet
+sent.
 
 
 Memories
@@ -535,9 +603,18 @@ and the macro's address setup at the slow corner is below zero, so they have
 most of a cycle. The early clock also helps the macros' address hold, which the
 Liberty view gives as 0.34 ns at fast and up to 0.9 ns at slow.
 
-The histogram scan makes two accesses a bin on the single-port macro, 512
-cycles for 256 bins, and the gain follows from the level. The whole of it must
-end within 1,024 cycles of the frame's last pixel. At 1080p60 a frame lasts
+The hold before a frame's first pixel is the longer of two tasks that run side
+by side after the previous frame's last pixel, and it must end within 1,024
+cycles of that pixel's acceptance. The noise scan makes two accesses a bin on
+the single-port macro, 512 cycles for 256 bins, and the divider then takes 13
+cycles for the gain, so it ends about 540 cycles after the frame's last match
+error, which follows the last pixel by 12 cycles. The fill starts the next
+frame once the last pixel has been transferred on ``vid_out``, 20 cycles after
+its acceptance when the output does not stall. The first four columns of the
+top stripe have 24 rows each, 192 beats in all, requested one a cycle when the
+store takes them at once, and the last response can come 192 cycles after its
+request. With the window writer and the reference path this adds up to about
+420 cycles. Both tasks end well within the bound. At 1080p60 a frame lasts
 2,380,952 cycles of 7.0 ns for 2,088,960 pixels, a load of 0.88, so the hold
 costs 0.04% of the frame. At the goal of 0.99 pixels per cycle within a frame,
 the frame, the hold and the drain take 2,111,105 cycles, 88.7% of the frame
@@ -553,34 +630,58 @@ twice, since a 16-line stripe fetches 32 rows, which makes 1,044,480 beats a
 Floorplan
 =========
 
-The core is a rectangle about twice as wide as tall. The window rows set the
-width. A row holds two banks of one 256x32 and one 256x16 macro each,
-2 x (702.83 + 419.95) = 2,245.56 um of macros. With a channel of at least 120 um
-at the centre and a gap of 40 um at each end, the core is about 2.45 mm wide
-(2,445.56 um). The north row, with three prefetch macros and the histogram
-macro, is 2,242.25 um and fits the same width.
+The window rows set the width of the core. A row holds two banks of one 256x32
+and one 256x16 macro each, 2 x (702.83 + 419.95) = 2,245.56 um of macros. With a
+channel of at least 120 um at the centre and a gap of 40 um at each end, the
+core is about 2.45 mm wide (2,445.56 um before rounding to whole sites). The
+north row, three prefetch macros and the histogram macro, is 2,242.25 um of
+macros and fits the same width.
 
 The height follows from the starting utilization of 54%, counted as cell and
-macro area over core area on the floorplan's netlist with the scan flops and the
-spares in. The twelve macros cover 0.915 mm2. At that width each 10 um of
-height holds 13,206 um2 of cells and macros at 54%, and at two to one (about
-1.22 mm) the core leaves room for 0.70 mm2 of cells. The height is set from the
-measured cell area at the first floorplan. If the bands turn out too thin for
-their logic, the height grows before the width does.
+macro area over core area on the floorplan's netlist with the scan flops in and
+the spare clusters that placement will add. The twelve macros cover 0.915 mm2,
+and at that width each 10 um of height holds 13,206 um2 of cells and macros at
+54%. The floorplan script then shares the rows left between the macro rows out
+to the north band and the street by the flop area of their units, and grows the
+height, never the width, until each band holds its logic at the placement
+density.
+
+The planned 30,000 cells would have given about two to one. The logic came out
+smaller (section Curve indices and blend), while the width is fixed by the
+window rows, so the core is lower and the aspect ratio is above 2. The first
+placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38.
 
 The macros lie in three rows, each with its pin edge (all pins are on one long
 edge) facing the logic that it serves:
 
-- The north row has its pins facing south (R0). The three prefetch macros sit
-  below the frame-store pins and the histogram macro toward the east.
+- The north row has its pins facing south (R0), with its tops within a row of
+  the core's north edge. The three prefetch macros sit from the west and the
+  histogram macro at the east end, and the width left over is shared out as
+  three channels of about 40 um between them.
 - The north band holds the fill, the noise estimator and the register file.
 - The middle row has the banks of even rows, (0, 0) west and (0, 1) east, pins
-  facing south (R0), with a channel at the centre for the fill's write data.
+  facing south (R0), with the 16-bit macros toward a centre channel that
+  carries the fill's write data.
 - The street holds the pixel path from the west pins to the east pins (input,
   address generator, select, interpolation, match error, blend and curves),
   with the bank address and read-data registers along both macro edges.
 - The south row has the banks of odd rows, pins facing north (MX), with the
   south pins in a channel at its centre.
+
+The macros close Metal1 to Metal4 over their whole area, so a pin above a macro
+could reach the logic only by a detour around it. The frame-store pins
+therefore stand over the three channels of the north row, a third over each,
+with the request and response handshake in the middle channel between the data
+bits.
+
+Every macro has a halo of 40 um, in which no rows are made, so the gaps at the
+ends of the core stay free. The two centre channels of the window rows keep
+their rows for buffers and crossing wires, under a soft placement blockage. The
+north row's channels are narrower than two halos and have no rows. The register
+that takes a macro's read data is held to a strip four rows deep along the
+macro's pin edge, just outside the halo, because the data arrive 5.3 ns after
+the clock at the slow corner. The script finds these registers from the
+macro's outputs, through buffers and inverters.
 
 .. list-table::
    :header-rows: 1
@@ -590,18 +691,20 @@ edge) facing the logic that it serves:
      - Ports
      - Pins
    * - west
-     - ``vid_in_*``, ``mv_in_*``, at the height of the street
+     - ``vid_in_*``, ``mv_in_*``, on Metal3 over the middle half of the
+       street's height
      - 44
    * - east
-     - ``vid_out_*``, at the height of the street
+     - ``vid_out_*``, on Metal3 over the middle half of the street's height
      - 24
    * - north
-     - ``fs_*``, above the prefetch macros
+     - ``fs_*``, on Metal4 over the channels of the north row
      - 104
    * - south
-     - clocks and resets, ``reg_*``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``, in the centre channel
-     - 65
+     - on Metal4 in the centre channel: ``clk`` at the centre, ``reg_*``,
+       ``cfg_clk`` and ``cfg_rst_n`` to its west, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` to its east
+     - 67
 
 The clock enters at the south centre. The scripts find macros by query on
 their masters and instance names.
@@ -610,14 +713,14 @@ their masters and instance names.
 Power grid
 ==========
 
-The standard-cell rows have Metal1 rails. TopMetal1 straps run north-south
-over the whole block, carry the block's supply pins (``VDD`` and ``VSS``), and
-reach the rails through via stacks. The macros block Metal1 to Metal4 and have
-their supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) upright on Metal4 along
-the pin edge, so Metal5 straps run east-west across each macro's pin edge and
-join its pins to the TopMetal1 straps above. Signals route on Metal2 to Metal5,
-with Metal1 left to the cells, and over the macros only Metal5 is free for
-them, between the straps. TopMetal2 is left to the chip.
+The standard-cell rows have Metal1 rails. TopMetal1 straps run north-south over
+the whole block, carry the block's supply pins (``VDD`` and ``VSS``), and reach
+the rails through via stacks. The macros block Metal1 to Metal4 and have their
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) as upright Metal4 stripes
+across their width, so Metal5 straps run east-west over each macro at a 20 um
+pitch, take those pins and join them to the TopMetal1 straps above. Signals
+route on Metal2 to Metal5, with Metal1 left to the cells, and over the macros
+only Metal5 is free for them, between the straps. TopMetal2 is left to the chip.
 
 The static IR drop is held within 2% of the supply on each rail, counted from
 ideal sources at the block's TopMetal1 pins. This is the block's share only.
@@ -629,13 +732,14 @@ the drop of its grid within its budget less 2%. For example, a chip budget of
 Test
 ====
 
-The RTL has the scan ports (``test_mode``, ``scan_en``, eight ``scan_in`` and
-eight ``scan_out``) with the outputs tied to 0, and the flow makes the chains.
-The flip-flops are replaced by scan flops after the floorplan, and the chains
-are stitched by location after global placement. A chain holds flops of one
-clock domain, so the ``cfg_clk`` flops form one chain and the ``clk``
-flops share the other seven, about 600 to a chain. A chain does not end on the
-first stage of a synchronizer. A 600-flop chain shifts in 24 us at 25 MHz.
+The RTL has the scan ports (``test_mode``, ``scan_en``, nine ``scan_in`` and
+nine ``scan_out``) with the outputs tied to 0, and the flow makes the chains.
+The flip-flops are replaced by scan flops after the first floorplan, and the
+chains are stitched by location after global placement, in a serpentine over
+bands of ten rows. A chain holds flops of one clock domain. The ``clk`` flops,
+the spare flops among them, fill chains 0 to 7 with about 600 each, and the 48
+``cfg_clk`` flops form the last chain, 8. A chain does not end on the first
+stage of a synchronizer. A 600-flop chain shifts in 24 us at 25 MHz.
 
 Clock gates are the kit's gate with a scan enable (``tnr_clock_gate``), whose
 test enable is ``scan_en``. ``test_mode`` only drives the reset bypass.
@@ -645,13 +749,17 @@ Spare cells
 ===========
 
 About 3% of the instances are spares, in clusters on a grid over the
-standard-cell area with neighbouring clusters at most 100 um apart. A cluster
-holds a scan flop, a mux2 and two or three of nand2, nor2, inv, a21oi and
-o21ai, with the mix alternating from one cluster to the next, so that either
-change of revision B finds what it needs nearby. With the core at two to one,
-the standard-cell area is about 2 mm2 and the grid gives about 200 clusters of
-four or five cells, close to 3% of 30,000. Spare inputs are tied off. The spare
-flops are clocked by ``clk``, reset by ``rst_n`` and stitched into the chains.
+standard-cell rows with neighbouring clusters at most 100 um apart. A cluster
+holds a scan flop, a mux2 and either a nand2, a nor2 and an inv or an a21oi and
+an o21ai, the two kinds in turn, so that either change of revision B finds what
+it needs nearby. Two tie cells hold its inputs low, one for the flop and the
+mux2 and one for the gates, which keeps each tied net within the fanout limit
+of eight. That is 6.5 cells a cluster on average. The number of clusters is 3%
+of the placed instances divided by 6.5, and the grid pitch spreads them evenly
+over the rows but never exceeds 90 um, which leaves a tenth of the 100 um for
+the moves of legalization. The pitch came to about 88 um in the placement at
+depth 96. The spare flops are clocked by ``clk``, reset by ``rst_n`` and
+stitched into the chains.
 
 
 Revision B
@@ -663,15 +771,18 @@ below Metal1 stays as in A. B is equivalent to A's RTL with B's patch applied
 and is held to A's targets.
 
 The first change reads the chroma curve at the larger of the two indices. A
-computes ``luma_index_q`` and ``chroma_index_q`` at cycle 13, and the
+computes ``luma_index_q`` and ``chroma_index_q`` at stage 13, and the
 comparator net ``chroma_above_luma`` (``chroma_index_q > luma_index_q``)
-feeds the ``STAT_CHROMA`` count. At cycle 14 A loads both ``luma_lookup_q`` and
-``chroma_lookup_q`` from ``luma_index_q``. B moves the six D inputs of
-``chroma_lookup_q`` to six spare mux2 cells that select ``chroma_index_q`` when
-``chroma_above_luma`` is high. The change stays inside cycle 14, which holds
-only the comparator and the multiplexer, and the lookup itself is untouched.
+feeds the ``STAT_CHROMA`` count. At stage 14 A loads both ``luma_lookup_q`` and
+``chroma_lookup_q`` from ``luma_index_q``. B moves the seven D inputs of
+``chroma_lookup_q`` to seven spare mux2 cells that select ``chroma_index_q``
+when ``chroma_above_luma`` is high. The change stays in the logic between
+stages 13 and 14, which holds only the comparator and the multiplexer, and the
+lookup itself is untouched.
 This is why A keeps the two lookup registers apart in synthesis although they
-hold equal values.
+hold equal values. Each spare cluster offers one mux2, so the seven come from
+the clusters nearest the lookup registers, up to about one and a half grid
+pitches away, and their wires add to that short path.
 
 The second change adds the sticky bit ``STATUS.clamp_seen``. It is a spare flop
 that ``clamp_strobe`` (a clamped vector kept by the vector link) sets and
