@@ -62,3 +62,48 @@ tools-check:
 	@for tool in $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------------------------------
+# Scan shift and four-state runs of the simulator
+# ---------------------------------------------------------------------------------------
+
+KIT_PRIMITIVES := $(dir $(KIT_VERILOG))sg13g2_udp.v
+SIM_MODELS := -v $(KIT_PRIMITIVES) $(foreach model,$(KIT_MODELS),-v $(model))
+
+# Scan shift through every chain of a stitched netlist. SCAN_NETLIST_EDIT names a script
+# of tests/cases/scan_shift that edits a copy of the netlist, which is then run against
+# the chain map of the unedited one.
+SCAN_NETLIST ?= $(TNR_BUILD)/place/tnr.v
+SCAN_NETLIST_EDIT ?=
+SCAN_DIR ?= $(TNR_BUILD)/scan_shift
+SCAN_SIMULATED = $(if $(SCAN_NETLIST_EDIT),$(SCAN_DIR)/edited.v,$(SCAN_NETLIST))
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan_chain_table.svh
+	$(if $(SCAN_NETLIST_EDIT),tclsh $(SCAN_NETLIST_EDIT) $(SCAN_DIR)/chains.txt $(SCAN_NETLIST) $(SCAN_DIR)/edited.v)
+	$(SIMULATOR) sim -nospecify $(SIM_MODELS) $(SCAN_SIMULATED) tb/tnr_scan_shift_tb.sv -I $(SCAN_DIR) \
+	  --top tnr_scan_shift_tb --seed $(SEED) --threads $(TOOL_THREADS) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	  status=$$?; grep -v "warning:" $(SCAN_DIR)/scan_shift.log | tail -n 40; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
+
+# Four-state run of the RTL, or of FOUR_STATE_NETLIST where one is given. FOUR_STATE_PATCH
+# names a patch of tests/cases/four_state that is applied to a copy of the RTL.
+FOUR_STATE_NETLIST ?=
+FOUR_STATE_PATCH ?=
+FOUR_STATE_DIR ?= $(TNR_BUILD)/four_state
+FOUR_STATE_SOURCES = $(if $(FOUR_STATE_NETLIST),-nospecify rtl/tnr_pkg.sv $(FOUR_STATE_NETLIST) +netlist,-f $(FOUR_STATE_DIR)/files.f)
+
+.PHONY: four-state
+four-state: $(FOUR_STATE_NETLIST)
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(FOUR_STATE_DIR)/files.f
+	$(if $(FOUR_STATE_PATCH),cp -r rtl $(FOUR_STATE_DIR)/rtl && patch -d $(FOUR_STATE_DIR) -p1 < $(FOUR_STATE_PATCH) \
+	  && sed -i 's|^rtl/|$(FOUR_STATE_DIR)/rtl/|' $(FOUR_STATE_DIR)/files.f)
+	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) $(FOUR_STATE_SOURCES) tb/tnr_four_state_tb.sv \
+	  --top tnr_four_state_tb --seed $(SEED) --threads $(TOOL_THREADS) > $(FOUR_STATE_DIR)/four_state.log 2>&1; \
+	  status=$$?; grep -v "warning:" $(FOUR_STATE_DIR)/four_state.log | tail -n 40; \
+	  [ $$status -eq 0 ] && grep -q "^FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state.log
