@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/signoff.mk
 
 .DEFAULT_GOAL := ci
 

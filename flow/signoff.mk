@@ -1,0 +1,73 @@
+# Sign-off of the block and the project's own checks, included by the project's Makefile
+
+FINAL_NETLIST ?= $(TNR_BUILD)/final/tnr.v
+FINAL_GDS ?= $(TNR_BUILD)/final/tnr.gds
+OWN_CHECKS_LOG = $(SIGNOFF_OUT)/own
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Scan shift on the placed netlist and four-state runs of the RTL and that netlist, for
+# every landing
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	$(SUBMAKE) scan-shift || status=1; \
+	$(SUBMAKE) four-state || status=1; \
+	$(SUBMAKE) four-state-placed || status=1; \
+	exit $$status
+
+# The RTL leaves an unknown condition of an if to its else branch, so a register without
+# reset can stay hidden there. The netlist runs have no such blind spot.
+.PHONY: four-state-placed
+four-state-placed:
+	$(SUBMAKE) four-state FOUR_STATE_NETLIST=$(TNR_BUILD)/place/tnr.v FOUR_STATE_DIR=$(TNR_BUILD)/place/four_state
+
+.PHONY: four-state-final
+four-state-final:
+	test -f $(FINAL_NETLIST)
+	$(SUBMAKE) four-state FOUR_STATE_NETLIST=$(FINAL_NETLIST) FOUR_STATE_DIR=$(TNR_BUILD)/final/four_state
+
+# Whole sign-off run on the final layout
+.PHONY: signoff-run
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tnr
+
+.PHONY: scan-shift-final
+scan-shift-final:
+	test -f $(FINAL_NETLIST)
+	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
+
+# Every level from the sources to GDS, then the sign-off command and the own checks
+# The block is one level, so there is no flat timing across levels to run. Every step runs
+# even after another has failed, and the target fails if any step failed. A sign-off
+# verdict of OPEN is reported as it is and fails nothing.
+SIGNOFF_STEPS = signoff-run scan-shift-final four-state four-state-final check-floorplan
+
+.PHONY: signoff
+signoff: final $(FINAL_GDS)
+	test -f $(FINAL_NETLIST)
+	mkdir -p $(OWN_CHECKS_LOG)
+	@failed=""; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(SUBMAKE) $$step > $(OWN_CHECKS_LOG)/$$step.log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	    failed="$$failed $$step"; \
+	  fi; \
+	  tail -n 30 $(OWN_CHECKS_LOG)/$$step.log; \
+	  summary="$$summary$$(printf '%-18s %s in %d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
+	done; \
+	echo "=== summary"; \
+	printf "$$summary"; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(OWN_CHECKS_LOG)/signoff-run.log 2>/dev/null | tail -n 1); \
+	echo "sign-off verdict: $${verdict:-none printed}"; \
+	for step in $$failed; do \
+	  if grep -q "^$$step[[:space:]]" signoff/pending; then \
+	    echo "$$step failed and has a row in signoff/pending"; \
+	  else \
+	    echo "$$step failed and has no row in signoff/pending"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ]
