@@ -43,6 +43,9 @@ export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_CHANNEL = 120
 export FLOORPLAN_EDGE_GAP = 40
 export FLOORPLAN_HALO = 40
+# The memories' n-wells reach their edges, and the kit wants 3.2 um of p-well between the
+# wells of two memories (rule NBL.c), so the two halves of a bank stand 3.36 um apart.
+export FLOORPLAN_MACRO_GAP = 3.36
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
@@ -78,9 +81,12 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree's leaves too.
+# The kit's fanout limit of 8 binds the tree's leaves too. No buffer distance is given, so
+# the builder spaces the trunk itself. A forced 100 um on this 2.5 mm die nearly doubled
+# the buffers and took the depth from 11 to 28. With no skew bound the builder puts the
+# memory clock pins 0.4 to 0.8 ns ahead of the register leaves, which the hold of the
+# memory inputs needs.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 

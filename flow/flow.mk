@@ -1,4 +1,4 @@
-# Layout of tnr on OpenROAD-flow-scripts: floorplan and placement, their views and checks
+# Layout of tnr on OpenROAD-flow-scripts: floorplan to GDS, its views and checks
 
 LAYOUT_CONFIG := $(abspath flow/config.mk)
 LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
@@ -99,3 +99,42 @@ timing-placed: $(TNR_BUILD)/place/tnr.def
 	  SDC=constraints/tnr.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -no_init -exit flow/scripts/report_placed.tcl > $(PLACED_TIMING) 2>&1 || { tail -n 20 $(PLACED_TIMING); exit 1; }
 	head -n 30 $(PLACED_TIMING)
+
+# Clock tree, routing and the final layout
+# Each target runs the flow up to its stage, from the last stage whose inputs are unchanged.
+.PHONY: cts
+cts: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) cts
+
+.PHONY: route
+route: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) route
+
+# Final database, DEF, netlist, parasitics and GDS, at the paths that sign-off reads
+FINAL_DIR = $(TNR_BUILD)/final
+
+.PHONY: final
+final: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DIR)/tnr.odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/tnr.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/tnr.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/tnr.sdc
+	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/tnr.spef
+
+# The flow merges the cells' and memories' GDS into the routed layout with KLayout.
+.PHONY: gds
+gds: final
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/6_final.gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/tnr.gds
+
+ROUTED_PICTURE ?= doc/images/tnr_routed.png
+
+.PHONY: routed-picture
+routed-picture: final
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$(FINAL_DIR)/tnr.def PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=900 \
+	  openroad -no_init -exit flow/scripts/picture.tcl
+	# A palette of 32 colours keeps the committed picture small
+	convert $(ROUTED_PICTURE) -colors 32 $(ROUTED_PICTURE)

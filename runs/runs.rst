@@ -46,3 +46,39 @@ cell area in um2 without macros.
      - not run
      - not run
      - 19,661 synthesized, 25,861 placed
+   * - `clock tree trials <clock-tree-trials.rst>`_
+     - after 1188dfc
+     - clock tree (scratch)
+     - +0.52 (registers, before repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 858 to 1,705 clock buffers
+   * - `route 1 <route-a.rst>`_
+     - after 1188dfc
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 8 router markers
+     - not read
+   * - `route 2 <route-a.rst>`_
+     - after 1188dfc
+     - GDS, full sign-off
+     - +0.558
+     - 0
+     - +0.009
+     - 0
+     - 40 (NBL.c, NBL.d, NW.b1)
+     - 27,657 placed, 523,242 um2
+   * - `route 3 <route-a.rst>`_
+     - after 1188dfc
+     - GDS, full sign-off (open)
+     - +0.919 (shift +0.964)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 27,722 placed, 525,265 um2

@@ -116,8 +116,10 @@ set logic_area [expr {$cell_area + $spare_area}]
 
 # Core width from the window rows
 # A window row is two banks of a 256x32 and a 256x16 macro on each side of the centre
-# channel, with an edge gap at both ends. Two sites are added for rounding.
-set row_width [expr {2 * ($lo_width + $hi_width)}]
+# channel, with an edge gap at both ends and a macro gap between the two halves of a bank.
+# Two sites are added for rounding.
+set macro_gap [snap_up [to_dbu $::env(FLOORPLAN_MACRO_GAP)] $site_width]
+set row_width [expr {2 * ($lo_width + $hi_width + $macro_gap)}]
 set core_width [snap_up [expr {$row_width + $channel + 2 * $edge_gap + 2 * $site_width}] $site_width]
 
 # Core height from the starting utilization
@@ -190,9 +192,9 @@ proc place_row_macro {inst x y orientation} {
 # facing north, so that every bank's pins face the street. Bank (r,0) is west and (r,1)
 # east, with the 16-bit halves toward the centre channel.
 set west_lo_x [expr {$core_x0 + $edge_gap}]
-set west_hi_x [snap_up [expr {$west_lo_x + $lo_width}] $site_width]
+set west_hi_x [snap_up [expr {$west_lo_x + $lo_width + $macro_gap}] $site_width]
 set east_lo_x [expr {$core_x0 + [snap_down [expr {$core_width - $edge_gap - $lo_width}] $site_width]}]
-set east_hi_x [expr {$east_lo_x - [snap_up $hi_width $site_width]}]
+set east_hi_x [expr {$east_lo_x - [snap_up [expr {$hi_width + $macro_gap}] $site_width]}]
 set channel_x0 [expr {$west_hi_x + $hi_width}]
 set channel_x1 $east_hi_x
 if {$channel_x1 - $channel_x0 < $channel} {

@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacks. TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# The straps repeat every 50.4 um. At 75.6 um the drop along the cell rails between them
+# read 2.2% in the flow's estimate, over the 2% limit, in the dense logic of the street.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memory grids

@@ -301,5 +301,26 @@ foreach iterm $loads {
 }
 utl::info FLW 934 "Scan enable: $buffer_count buffers in $level levels."
 
+# Scan input buffers
+# Ports are buffered at global placement, while the scan inputs are still unread, so each
+# one gets its own buffer here.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_in_buffer_$chain"]
+  set buffered [new_net "scan_in_buffered_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMax]
+  $buffer setPlacementStatus PLACED
+}
+
 # Supplies of the new buffers
 global_connect
