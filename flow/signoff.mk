@@ -43,7 +43,7 @@ scan-shift-final:
 SIGNOFF_STEPS = signoff-run scan-shift-final four-state four-state-final check-floorplan
 
 .PHONY: signoff
-signoff: final $(FINAL_GDS)
+signoff: gds
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(OWN_CHECKS_LOG)
 	@failed=""; summary=""; \
