@@ -118,3 +118,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are added by the flow after synthesis. The RTL ties scan_out low and leaves scan_in unread."
+
+# Registers that the register comparison can't pair
+[[retimed]]
+registers = ["u_fill.queue_short_q", "u_fill.writer_rows_left_q"]
+reason = "Synthesis rewrote the next state of these nine bits (the short-column flags of the fill's column queue and bit 3 of the writer's row count); the equivalence check in mode replace proves the whole netlist equal to the RTL, and the random runs judge what these registers feed."
