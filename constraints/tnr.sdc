@@ -28,13 +28,13 @@ set_clock_uncertainty -hold 1.0 [get_clocks cfg_clk]
 
 # Test inputs
 if {$mode eq "func"} {
-  # Scan shifting is off in functional mode, and the clock gates follow their enables.
+  # Scan shifting is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
   # The reset bypass is off in functional mode, so the synchronized resets reach the registers.
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # While shifting, every scan flop takes its scan input and every clock gate is held open.
+  # While shifting, every scan flop takes its scan input.
   set_case_analysis 1 [get_ports scan_en]
   # While shifting, the resets bypass their synchronizers so that the tester controls them.
   set_case_analysis 1 [get_ports test_mode]

@@ -370,7 +370,6 @@ module tnr
   tnr_match u_match (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
-    .scan_en                (scan_en),
     .front_advance          (front_advance),
     .back_advance           (back_advance),
     .pair_valid             (pair_valid),
@@ -428,7 +427,6 @@ module tnr
   tnr_blend u_blend (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
-    .scan_en                (scan_en),
     .front_pending          (front_pending),
     .back_advance           (back_advance),
     .match_valid            (match_valid),
@@ -471,12 +469,13 @@ module tnr
   // Latency of 20 cycles
   // A pixel kept in cycle a is on the output from cycle a+20 when the nine
   // pixels after it were kept in the cycles after it and the output was
-  // ready throughout. Pixels dropped after reset are not kept.
+  // ready throughout. Pixels dropped after reset are not kept, and the first
+  // pixel after reset, kept before its frame can start, is exempt.
   // verilator lint_off SYNCASYNCNET
   // verilator lint_off TICKCOUNT
   latency_constant : assert property (
     @(posedge clk) disable iff (!clk_reset_n)
-    $past(u_input.keep, 20) && $past(u_input.keep, 19) && $past(u_input.keep, 18) && $past(u_input.keep, 17)
+    $past(u_input.keep && !u_input.discarding_q, 20) && $past(u_input.keep, 19) && $past(u_input.keep, 18) && $past(u_input.keep, 17)
     && $past(u_input.keep, 16) && $past(u_input.keep, 15) && $past(u_input.keep, 14) && $past(u_input.keep, 13)
     && $past(u_input.keep, 12) && $past(u_input.keep, 11)
     && $past(vid_out_ready, 1) && $past(vid_out_ready, 2) && $past(vid_out_ready, 3) && $past(vid_out_ready, 4)
