@@ -77,9 +77,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/tnr.sdc
 
 # Clock gates and revision B taps
-# An always-enabled clock gate would otherwise be removed. The nets that revision B taps
-# must keep their names and their own drivers.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+# The nets that revision B taps must keep their names and their own drivers.
 set revision_b_nets [list \
   u_blend/chroma_above_luma \
   u_input/clamp_strobe \
