@@ -103,29 +103,6 @@ package tnr_model_pkg;
     endcase
   endfunction
 
-  // Frame size that the block takes from the WIDTH and HEIGHT registers
-  function automatic int frame_width(int width_register);
-    int width = width_register & 16'h07F8;
-    if (width < MIN_WIDTH)
-      width = MIN_WIDTH;
-    if (width > MAX_WIDTH)
-      width = MAX_WIDTH;
-    return width;
-  endfunction
-
-  function automatic int frame_height(int height_register);
-    int height = height_register & 16'h07F0;
-    if (height < MIN_HEIGHT)
-      height = MIN_HEIGHT;
-    if (height > MAX_HEIGHT)
-      height = MAX_HEIGHT;
-    return height;
-  endfunction
-
-  function automatic int noise_gain(int level);
-    return 4096 / (level + 1);
-  endfunction
-
   function automatic int clamp(int value, int low, int high);
     if (value < low)
       return low;
@@ -133,6 +110,20 @@ package tnr_model_pkg;
       return high;
     return value;
   endfunction
+
+  // Frame size that the block takes from the WIDTH and HEIGHT registers
+  function automatic int frame_width(int width_register);
+    return clamp(width_register & 16'h07F8, MIN_WIDTH, MAX_WIDTH);
+  endfunction
+
+  function automatic int frame_height(int height_register);
+    return clamp(height_register & 16'h07F0, MIN_HEIGHT, MAX_HEIGHT);
+  endfunction
+
+  function automatic int noise_gain(int level);
+    return 4096 / (level + 1);
+  endfunction
+
 
   function automatic int absolute(int value);
     return value < 0 ? -value : value;
@@ -216,6 +207,7 @@ package tnr_model_pkg;
     int input_pixels[];
     int vectors[];
     int reference[];
+    int reference_reread[];
 
     int luma_curve[CURVE_DEPTH];
     int chroma_curve[CURVE_DEPTH];
@@ -244,9 +236,9 @@ package tnr_model_pkg;
     protected int reference_chroma[];
     protected bit reference_known[];
 
-    function new(int frame_width, int frame_height);
-      width = frame_width;
-      height = frame_height;
+    function new(int picture_width, int picture_height);
+      width = picture_width;
+      height = picture_height;
       columns = width / 8;
       pixel_count = width * height;
       block_count = pixel_count / 64;
@@ -288,14 +280,24 @@ package tnr_model_pkg;
           || vector_y[block] != vector_y_raw(vectors[block]);
     endfunction
 
-    function int reference_luma_at(int x, int y);
-      return pixel_luma(reference[clamp(y, 0, height - 1) * width + clamp(x, 0, width - 1)]);
+    // The store as the fetch for the pixel's stripe found it. Rows 16s-8 to
+    // 16s+7 are fetched again for stripe s after stripe s-1 read them, so when
+    // reference_reread holds those second reads, stripe s uses them.
+    function int reference_word(int x, int y, int stripe);
+      int index = y * width + x;
+      if (reference_reread.size() == pixel_count && y < 16 * stripe + 8)
+        return reference_reread[index];
+      return reference[index];
+    endfunction
+
+    function int reference_luma_at(int x, int y, int stripe);
+      return pixel_luma(reference_word(clamp(x, 0, width - 1), clamp(y, 0, height - 1), stripe));
     endfunction
 
     // Chroma of pair q, component 0 = Cb (even pixel), 1 = Cr (odd pixel)
-    function int reference_chroma_at(int component, int pair, int y);
-      int x = 2 * clamp(pair, 0, width / 2 - 1) + component;
-      return pixel_chroma(reference[clamp(y, 0, height - 1) * width + x]);
+    function int reference_chroma_at(int component, int pair, int y, int stripe);
+      return pixel_chroma(reference_word(2 * clamp(pair, 0, width / 2 - 1) + component,
+                                         clamp(y, 0, height - 1), stripe));
     endfunction
 
     // Motion-compensated bilinear reference of one pixel, with its own block's vector
@@ -312,20 +314,21 @@ package tnr_model_pkg;
       int qc = 8 * (x >> 1) + vector_x[block];
       int pair = qc >>> 3;
       int fc = qc & 7;
+      int stripe = y / 16;
       int y00, y01, y10, y11;
       int c00, c01, c10, c11;
 
-      y00 = reference_luma_at(ix, iy);
-      y01 = reference_luma_at(ix + 1, iy);
-      y10 = reference_luma_at(ix, iy + 1);
-      y11 = reference_luma_at(ix + 1, iy + 1);
+      y00 = reference_luma_at(ix, iy, stripe);
+      y01 = reference_luma_at(ix + 1, iy, stripe);
+      y10 = reference_luma_at(ix, iy + 1, stripe);
+      y11 = reference_luma_at(ix + 1, iy + 1, stripe);
       reference_luma[index] = ((y00 * (4 - fx) + y01 * fx) * (4 - fy)
                                + (y10 * (4 - fx) + y11 * fx) * fy + 8) >> 4;
 
-      c00 = reference_chroma_at(component, pair, iy);
-      c01 = reference_chroma_at(component, pair + 1, iy);
-      c10 = reference_chroma_at(component, pair, iy + 1);
-      c11 = reference_chroma_at(component, pair + 1, iy + 1);
+      c00 = reference_chroma_at(component, pair, iy, stripe);
+      c01 = reference_chroma_at(component, pair + 1, iy, stripe);
+      c10 = reference_chroma_at(component, pair, iy + 1, stripe);
+      c11 = reference_chroma_at(component, pair + 1, iy + 1, stripe);
       reference_chroma[index] = ((c00 * (8 - fc) + c01 * fc) * (4 - fy)
                                  + (c10 * (8 - fc) + c11 * fc) * fy + 16) >> 5;
       reference_known[index] = 1;
