@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of tnr.
-//
-// Every pixel on vid_out is compared with the reference model, computed from
-// what the block accepted and from the frame store as the block's own output
-// left it. Link sources, the sink, the frame store and the register master run
-// on seeded random streams, so a run repeats exactly for a given +seed.
+// Self-checking top-level testbench of tnr, one run for each +test=NAME.
 module tnr_tb;
   import tnr_model_pkg::*;
   import tnr_tb_pkg::*;
@@ -235,6 +230,7 @@ module tnr_tb;
   int pixels_checked = 0;
   int pixel_mismatches = 0;
   int frames_checked = 0;
+  int statistics_checked = 0;
 
   function automatic longint pixel_progress();
     if (pixel_current != null)
@@ -276,7 +272,8 @@ module tnr_tb;
     return frame.model.estimate;
   endfunction
 
-  // Settings in force when the frame's first pixel is accepted
+  // Settings in force once the frame runs. They are taken at its second pixel,
+  // because discard mode can take the first one long before the frame starts.
   function automatic void capture_settings(epoch_frame frame);
     bit manual = (shadow[ADDRESS_CTRL] & CTRL_NOISE_MANUAL) != 0;
     if (manual || frame.index == 0)
@@ -509,7 +506,6 @@ module tnr_tb;
       error($sformatf("frame %0d pixel %0d: vid_out_parity %0d", frame.index, position, parity));
     frame.received[position] = data;
     frame.output_edge[position] = edge_count;
-    frame.output_parity[position] = parity;
     u_store.write_pixel(parity, position_x(position, frame.width), position_y(position, frame.width), data,
                         frame.identifier);
     measure_latency(frame, position);
@@ -518,7 +514,6 @@ module tnr_tb;
       while (frame.checked < frame.outputs)
         check_output(frame, frame.checked++);
     if (frame.outputs == frame.pixel_count) begin
-      frame.output_done_edge = edge_count;
       frames_output++;
       if (auto_statistics)
         statistics_queue.push_back(frame.index);
@@ -533,7 +528,8 @@ module tnr_tb;
 
   // Frame-store requests: parity and range. A read of a pixel that the previous
   // output frame has not yet written is only counted, because the store's
-  // write-to-read distance is an open point of the specification.
+  // write-to-read distance is left open (Temporal noise reducer ports and
+  // registers, section Open points).
   function automatic void check_request(logic [20:0] address);
     int parity = address[20];
     int line = address[19:9];
@@ -967,8 +963,8 @@ module tnr_tb;
                first_read_ahead);
     if (u_store.bad_requests != 0)
       error($sformatf("%0d frame-store requests outside the store", u_store.bad_requests));
-    $display("summary: %0d frames and %0d pixels checked, %0d mismatches, %0d unstalled pixels, %0d errors",
-             frames_checked, pixels_checked, pixel_mismatches, unstalled_pixels, error_count);
+    $display("summary: %0d frames and %0d pixels checked, %0d mismatches, %0d unstalled pixels, statistics read after %0d frames, %0d errors",
+             frames_checked, pixels_checked, pixel_mismatches, unstalled_pixels, statistics_checked, error_count);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1075,6 +1071,7 @@ module tnr_tb;
       begin
         epoch_frame frame = epochs[first_count - 1];
         int chroma_value = (chroma_high & 16'h1F) << 16 | chroma_low;
+        statistics_checked++;
         if (frame.model == null)
           compute_model(frame);
         if (clamp_value != frame.model.clamp_count)
@@ -1103,22 +1100,7 @@ module tnr_tb;
       end
     endtask
 
-    task automatic run_clk();
-      forever begin
-        #(period_ns / 2.0);
-        clk = ~clk;
-      end
-    endtask
 
-    // Register clock: random phase, each half a little slower than nominal, never faster
-    task automatic run_cfg_clk();
-      tnr_random jitter = new(seed + 77);
-      #(jitter.range(0, 37000) * 1.0e-3);
-      forever begin
-        #(CFG_PERIOD_NS / 2.0 + jitter.range(0, 200) * 1.0e-3);
-        cfg_clk = ~cfg_clk;
-      end
-    endtask
 
     // rst_n low for exactly the given number of clk edges, asserted and released between edges
     task automatic clk_reset_pulse(int cycles);
@@ -1217,8 +1199,8 @@ module tnr_tb;
 
     // Frame 1's level would otherwise come from frame 0's estimate, which is
     // taken against a buffer that holds nothing of this reset. The manual level
-    // is kept until frame 1 runs, as the specification advises, so no check
-    // rests on that estimate.
+    // is kept until frame 1 runs, as Temporal noise reducer ports and
+    // registers, section Open points, advises, so no check rests on that estimate.
     task automatic start_frames();
       set_control(CTRL_ENABLE | CTRL_NOISE_MANUAL);
       fork
@@ -1797,6 +1779,29 @@ module tnr_tb;
 
   bench_steps steps = new;
 
+  // The clocks run in module processes. Verilator does not pass a write made
+  // inside a class method on to the design's latches, so clock gates fed from
+  // a clock toggled there never open.
+  initial begin
+    #0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Register clock: random phase, each half a little slower than nominal, never faster
+  initial begin
+    tnr_random jitter;
+    #0;
+    jitter = new(seed + 77);
+    #(jitter.range(0, 37000) * 1.0e-3);
+    forever begin
+      #(CFG_PERIOD_NS / 2.0 + jitter.range(0, 200) * 1.0e-3);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
   // a loop rather than an always block, because it waits inside the task
   initial
     forever begin
@@ -1832,10 +1837,6 @@ module tnr_tb;
     $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision %s", test_name, seed, period_ns,
              revision_b ? "B" : "A");
 
-    fork
-      steps.run_clk();
-      steps.run_cfg_clk();
-    join_none
     steps.power_up();
 
     case (test_name)

@@ -99,11 +99,9 @@ package tnr_tb_pkg;
 
     int received[];
     int output_edge[];
-    int output_parity[];
     int outputs;
     int checked;
     int mismatches;
-    int output_done_edge;
 
     int level;
     int luma_curve[CURVE_DEPTH];
@@ -137,12 +135,10 @@ package tnr_tb_pkg;
       accept_edge = new[pixel_count];
       received = new[pixel_count];
       output_edge = new[pixel_count];
-      output_parity = new[pixel_count];
       accepted = 0;
       outputs = 0;
       checked = 0;
       mismatches = 0;
-      output_done_edge = -1;
       curve_changed = 0;
       switched = 0;
       new_curve_pixels = 0;
