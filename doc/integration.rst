@@ -106,8 +106,8 @@ Scan
 
 The block has nine scan chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains
 0 to 7 hold the ``clk`` flops, the spare flops among them, about 600 each, and
-chain 8 holds the 48 ``cfg_clk`` flops. ``scan_en`` shifts the chains and opens
-the clock gates, and ``test_mode`` makes ``rst_n`` and ``cfg_rst_n`` act
+chain 8 holds the 48 ``cfg_clk`` flops. ``scan_en`` shifts the chains, and
+``test_mode`` makes ``rst_n`` and ``cfg_rst_n`` act
 directly, past their synchronizers. In shift both clocks run at 25 MHz. In
 functional use the chip ties ``test_mode`` and ``scan_en`` to 0.
 

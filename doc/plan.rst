@@ -194,8 +194,7 @@ stages 8 to 10. When it moves to stage 10, the ninth pixel after it has entered
 stage 1, so stages 1 to 3 hold the row below and the 3x3 neighbourhood is
 complete.
 
-The pixel path is split in two, and each part has its own enable and clock
-gates. The front (stages 1 to 10) advances when the head pixel of the input
+The pixel path is split in two, and each part has its own register enable. The front (stages 1 to 10) advances when the head pixel of the input
 buffer moves in with its reference, or while the tail of a frame drains, and
 holds when the skid entry behind the output register is full. So a pixel
 reaches stage 10 only as the ninth pixel after it enters. The back (stages 11
@@ -331,8 +330,9 @@ Each curve holds ``CURVE_DEPTH`` 8-bit entries in flip-flops, and the depth
 moves the block's size more than anything else. It was planned at 64 and is
 accepted from 32 to 96. The first synthesis at depth 64 gave 17,755 cells
 against the 30,000 planned, so the depth was raised to 96, the deepest
-accepted, and the synthesis at depth 96 gave 19,661 cells. The block stays
-short of 30,000 cells, because no logic is added to reach a size.
+accepted, and the synthesis at depth 96 gave 19,661 cells. Replacing the clock
+gates by register enables (section Test) then gave 25,812 (commit 6cfd002). The
+block stays short of 30,000 cells, because no logic is added to reach a size.
 
 Noise estimator
 ---------------
@@ -520,8 +520,8 @@ change them under the other side's sampling. Each crossing path is bounded by a
 maximum delay of one ``clk`` period with its hold check removed.
 
 The modes are functional and scan shift. In shift both clocks run at 25 MHz
-(40 ns), ``scan_en`` opens the clock gates and ``test_mode`` bypasses the reset
-synchronizers.
+(40 ns), ``scan_en`` selects the scan input of every flop and ``test_mode``
+bypasses the reset synchronizers.
 
 
 Timing budgets
@@ -741,8 +741,12 @@ the spare flops among them, fill chains 0 to 7 with about 600 each, and the 48
 ``cfg_clk`` flops form the last chain, 8. A chain does not end on the first
 stage of a synchronizer. A 600-flop chain shifts in 24 us at 25 MHz.
 
-Clock gates are the kit's gate with a scan enable (``tnr_clock_gate``), whose
-test enable is ``scan_en``. ``test_mode`` only drives the reset bypass.
+The design has no clock gates. The pixel pipeline and the curve entries hold
+their values by register enables, so that every simulator that the sign-off
+uses sees the same registers whatever it makes of a latch-based gate. This
+costs about 6,000 cells (25,812 cells in the synthesis of commit 6cfd002, against
+19,661 with gates) and brings the block nearer the planned 30,000.
+``test_mode`` only drives the reset bypass.
 
 
 Spare cells
