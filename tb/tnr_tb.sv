@@ -597,6 +597,17 @@ module tnr_tb;
   //--------------------------------------------------------------------------
   // clk side: checks, then the next values of the sources and the sink
 
+  // Sink holds the last pixel of the newest frame while set
+  bit hold_last_output = 0;
+
+  function automatic bit hold_last_output_now();
+    epoch_frame frame;
+    if (!hold_last_output || epochs.size() == 0)
+      return 0;
+    frame = epochs[epochs.size() - 1];
+    return frame.outputs == frame.pixel_count - 1;
+  endfunction
+
   bit out_held = 0;
   bit held_first = 0;
   bit held_parity = 0;
@@ -732,7 +743,7 @@ module tnr_tb;
       sink_state = sink_random.range(0, 99) < sink_ready_percent;
       sink_run_left = sink_random.range(0, sink_run_length - 1);
     end
-    vid_out_ready <= sink_state;
+    vid_out_ready <= sink_state && !hold_last_output_now();
 
     if (edge_count > watchdog_cycles)
       fatal($sformatf("watchdog: run still going after %0d clk cycles (%0d frames out, %0d register commands queued, %s)",
@@ -859,15 +870,48 @@ module tnr_tb;
   //--------------------------------------------------------------------------
   // Clocks and resets
 
+  // The steps never write a port themselves: they set the level and trigger
+  // these module processes. Verilator takes an input that only class methods
+  // write for a constant in the design's combinational logic, so a reset or
+  // request written there never reaches logic that lies between the pin and
+  // its registers.
+  bit clk_reset_level = 0;
+  bit cfg_reset_level = 0;
+  event clk_reset_change;
+  event cfg_reset_change;
+
+  initial
+    forever begin
+      @(clk_reset_change);
+      rst_n = clk_reset_level;
+    end
+
+  // An immediate command starts in the first cycle after cfg_rst_n ends
+  initial
+    forever begin
+      @(cfg_reset_change);
+      cfg_rst_n = cfg_reset_level;
+      if (!cfg_reset_level)
+        reg_req <= 0;
+      else if (!master_active && command_queue.size() > 0 && command_queue[0].immediate)
+        start_command();
+    end
+
   task automatic assert_clk_reset();
-    rst_n = 0;
+    clk_reset_level = 0;
+    -> clk_reset_change;
     epoch_reset();
+  endtask
+
+  task automatic release_clk_reset();
+    clk_reset_level = 1;
+    -> clk_reset_change;
   endtask
 
   // The master shares cfg_rst_n, so a transfer in flight is abandoned
   task automatic assert_cfg_reset();
-    cfg_rst_n = 0;
-    reg_req <= 0;
+    cfg_reset_level = 0;
+    -> cfg_reset_change;
     if (master_active) begin
       command_active.done = 1;
       command_active = null;
@@ -875,11 +919,33 @@ module tnr_tb;
     end
   endtask
 
-  // An immediate command starts in the first cycle after cfg_rst_n ends
   task automatic release_cfg_reset();
-    cfg_rst_n = 1;
-    if (!master_active && command_queue.size() > 0 && command_queue[0].immediate)
-      start_command();
+    cfg_reset_level = 1;
+    -> cfg_reset_change;
+  endtask
+
+  // A request raised by a step outside the master, held until it is dropped
+  bit raw_request = 0;
+  bit raw_write = 0;
+  logic [7:0] raw_address = 0;
+  logic [15:0] raw_write_data = 0;
+  event raw_request_change;
+
+  initial
+    forever begin
+      @(raw_request_change);
+      reg_req <= raw_request;
+      reg_write <= raw_write;
+      reg_addr <= raw_address;
+      reg_wdata <= raw_write_data;
+    end
+
+  task automatic drive_raw_request(bit request, bit write, int address, int data);
+    raw_request = request;
+    raw_write = write;
+    raw_address = address;
+    raw_write_data = data;
+    -> raw_request_change;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1110,7 +1176,7 @@ module tnr_tb;
       repeat (cycles)
         @(posedge clk);
       #(period_ns * test_random.range(10, 40) / 100.0);
-      rst_n = 1;
+      release_clk_reset();
     endtask
 
     task automatic cfg_reset_pulse(int cycles);
@@ -1132,7 +1198,7 @@ module tnr_tb;
           repeat (RESET_CYCLES)
             @(posedge clk);
           #(period_ns * test_random.range(10, 40) / 100.0);
-          rst_n = 1;
+          release_clk_reset();
         end
         begin
           repeat (CFG_RESET_CYCLES)
@@ -1484,19 +1550,40 @@ module tnr_tb;
       set_control(CTRL_ENABLE);
     endtask
 
+    // One frame of five stripes, its last pixel held on vid_out
     task automatic test_single();
+      int value;
       set_traffic(0, 1, 0, 0, 100, 1, 1, 100);
       wait_ready();
       read_expect(ADDRESS_NOISE_EST, 0, "before any frame");
       read_expect(ADDRESS_HIST_DATA, 0, "before any frame");
       read_expect(ADDRESS_FRAME_COUNT, 0, "before any frame");
-      program_block(128, 32, 0);
+      program_block(128, 80, 0);
       start_frames();
-      send_frame(make_frame(128, 32, 6, 2));
-      wait_frames_out(1, 20000);
+      hold_last_output = 1;
+      send_frame(make_frame(128, 80, 6, 2));
+      wait_last_output_held(40000);
+
+      // The fill is idle and the next frame starts only after this pixel, so
+      // vid_out_valid alone keeps STATUS.busy set here.
+      wait_clk(200);
+      register_read(ADDRESS_STATUS, value);
+      if ((value & STATUS_BUSY) == 0)
+        error($sformatf("STATUS 0x%04h with the last pixel waiting on vid_out, busy expected", value));
+      hold_last_output = 0;
+      wait_frames_out(1, 1000);
       wait_clk(3000);
       wait_idle(10000);
       check_quiet(HISTOGRAM_BINS, "single frame");
+    endtask
+
+    task automatic wait_last_output_held(int timeout_cycles);
+      int waited = 0;
+      while (!(hold_last_output_now() && vid_out_valid === 1'b1)) begin
+        @(posedge clk);
+        if (++waited > timeout_cycles)
+          fatal($sformatf("the last pixel did not reach vid_out in %0d cycles", timeout_cycles));
+      end
     endtask
 
     task automatic wait_started(register_command command);
@@ -1573,13 +1660,10 @@ module tnr_tb;
       #(CFG_PERIOD_NS * test_random.range(10, 90) / 100.0);
       assert_cfg_reset();
       @(posedge cfg_clk);
-      reg_req <= 1;
-      reg_write <= 1;
-      reg_addr <= address;
-      reg_wdata <= new_value;
+      drive_raw_request(1, 1, address, new_value);
       repeat (2)
         @(posedge cfg_clk);
-      reg_req <= 0;
+      drive_raw_request(0, 1, address, new_value);
       @(posedge cfg_clk);
       #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
       master_immediate = 1;
@@ -1608,7 +1692,7 @@ module tnr_tb;
       repeat (RESET_CYCLES)
         @(posedge clk);
       #(period_ns * test_random.range(10, 40) / 100.0);
-      rst_n = 1;
+      release_clk_reset();
       wait_command(command);
       wait_ready();
       register_read(ADDRESS_NOISE_MANUAL, value);
@@ -1752,7 +1836,7 @@ module tnr_tb;
           repeat (RESET_CYCLES)
             @(posedge clk);
           #(period_ns * test_random.range(10, 40) / 100.0);
-          rst_n = 1;
+          release_clk_reset();
         end
       join_none
       repeat (CFG_RESET_CYCLES)
