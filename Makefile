@@ -23,8 +23,8 @@ lint:
 	  grep -v "^ " $(TNR_BUILD)/lint.log | grep "%Warning\|%Error" | grep "rtl/" ; \
 	  ! grep -q "%Error" $(TNR_BUILD)/lint.log
 
-# Sign-off groups that need only the sources: lock, design and the testbench
-FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off groups that need only the sources: lock, design, testbench, mutants and coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-checks
 function-checks:
