@@ -81,6 +81,8 @@ placed-picture: $(TNR_BUILD)/place/tnr.def
 	mkdir -p $(dir $(PLACED_PICTURE))
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< PICTURE=$(PLACED_PICTURE) \
 	  openroad -no_init -exit flow/scripts/picture.tcl
+	# A smaller picture with a palette of 32 colours is the one committed
+	convert $(PLACED_PICTURE) -resize 900x -colors 32 $(PLACED_PICTURE)
 
 .PHONY: check-floorplan
 check-floorplan: $(TNR_BUILD)/place/tnr.def
