@@ -82,3 +82,12 @@ cell area in um2 without macros.
      - 0
      - 0
      - 27,722 placed, 525,265 um2
+   * - `route 4 <route-4-signoff.rst>`_
+     - 71e72c4 (RTL 6cfd002)
+     - GDS, full sign-off
+     - +0.410 (shift +0.410)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 33,643 placed, 564,393 um2
