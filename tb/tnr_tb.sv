@@ -276,7 +276,8 @@ module tnr_tb;
   // because discard mode can take the first one long before the frame starts.
   function automatic void capture_settings(epoch_frame frame);
     bit manual = (shadow[ADDRESS_CTRL] & CTRL_NOISE_MANUAL) != 0;
-    if (manual || frame.index == 0)
+    // frames 0 and 1 after a reset take the manual level
+    if (manual || frame.index <= 1)
       frame.level = shadow[ADDRESS_NOISE_MANUAL] & 8'hFF;
     else
       frame.level = estimate_of(frame.index - 1);
@@ -1263,10 +1264,8 @@ module tnr_tb;
       register_write(ADDRESS_NOISE_MANUAL, register_random.range(4, 40));
     endtask
 
-    // Frame 1's level would otherwise come from frame 0's estimate, which is
-    // taken against a buffer that holds nothing of this reset. The manual level
-    // is kept until frame 1 runs, as Temporal noise reducer ports and
-    // registers, section Open points, advises, so no check rests on that estimate.
+    // Automatic levels are switched on while frame 0 runs, so that frame 1
+    // shows that it still takes the manual level after a reset.
     task automatic start_frames();
       set_control(CTRL_ENABLE | CTRL_NOISE_MANUAL);
       fork
@@ -1274,11 +1273,10 @@ module tnr_tb;
           int generation;
           generation = epoch_generation;
           wait_epoch_frame(generation, 0);
-          if (generation == epoch_generation)
+          if (generation == epoch_generation) begin
             program_noise();
-          wait_epoch_frame(generation, 1);
-          if (generation == epoch_generation)
             set_control(CTRL_ENABLE);
+          end
         end
       join_none
     endtask
