@@ -649,7 +649,15 @@ density.
 The planned 30,000 cells would have given about two to one. The logic came out
 smaller (section Curve indices and blend), while the width is fixed by the
 window rows, so the core is lower and the aspect ratio is above 2. The first
-placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38.
+placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38. The
+layout signed off (route 4, with register enables and the bank gaps below) has a
+die of 2,474.4 x 1,107.5 um, a ratio of 2.23.
+
+The two halves of a window bank stand at least 3.36 um apart (3.41 and 3.73 um
+after snapping to sites). The macros' n-wells reach their cell edges, and the
+kit wants a p-well strip of 3.2 um between the wells of two macros (rules NBL.c,
+NBL.d and NW.b1). The core grows by the two gaps, so the centre channel keeps its
+120 um.
 
 The macros lie in three rows, each with its pin edge (all pins are on one long
 edge) facing the logic that it serves:
@@ -713,8 +721,8 @@ their masters and instance names.
 Power grid
 ==========
 
-The standard-cell rows have Metal1 rails. TopMetal1 straps run north-south over
-the whole block, carry the block's supply pins (``VDD`` and ``VSS``), and reach
+The standard-cell rows have Metal1 rails. TopMetal1 straps, 2.2 um wide at a
+50.4 um pitch, run north-south over the whole block, carry the block's supply pins (``VDD`` and ``VSS``), and reach
 the rails through via stacks. The macros block Metal1 to Metal4 and have their
 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) as upright Metal4 stripes
 across their width, so Metal5 straps run east-west over each macro at a 20 um
@@ -723,7 +731,10 @@ route on Metal2 to Metal5, with Metal1 left to the cells, and over the macros
 only Metal5 is free for them, between the straps. TopMetal2 is left to the chip.
 
 The static IR drop is held within 2% of the supply on each rail, counted from
-ideal sources at the block's TopMetal1 pins. This is the block's share only.
+ideal sources at the block's TopMetal1 pins. The strap pitch was halved from
+75.6 um after the flow's estimate read 2.18% on VDD along the Metal1 rails between
+straps (run record of route 3); sign-off reads 0.06% on VDD and 0.05% on VSS at
+the workload (route 4). This is the block's share only.
 The chip's drop from its pads to those pins adds to it, so the chip must keep
 the drop of its grid within its budget less 2%. For example, a chip budget of
 5% leaves 3% for the chip's grid up to our pins.
