@@ -731,8 +731,8 @@ route on Metal2 to Metal5, with Metal1 left to the cells, and over the macros
 only Metal5 is free for them, between the straps. TopMetal2 is left to the chip.
 
 The static IR drop is held within 2% of the supply on each rail, counted from
-ideal sources at the block's TopMetal1 pins. The strap pitch was halved from
-75.6 um after the flow's estimate read 2.18% on VDD along the Metal1 rails between
+ideal sources at the block's TopMetal1 pins. The strap pitch was cut from
+75.6 um to 50.4 um after the flow's estimate read 2.18% on VDD along the Metal1 rails between
 straps (run record of route 3); sign-off reads 0.06% on VDD and 0.05% on VSS at
 the workload (route 4). This is the block's share only.
 The chip's drop from its pads to those pins adds to it, so the chip must keep
