@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/signoff.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := ci
 

@@ -130,7 +130,8 @@ the rest.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database of each revision:
+``make views`` builds these views from the routed database into
+``build/tnr/views/``. Revision A has them; revision B is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +142,21 @@ The Makefile builds these views from the routed database of each revision:
    * - GDS
      - the block's layout, cells and SRAM macros merged in
    * - LEF
-     - the abstract with pins, supply pins on TopMetal1 and obstructions
+     - the abstract with pins on Metal3 and Metal4, supply pins on TopMetal1
+       and obstructions over Metal1 to TopMetal1
    * - Liberty
-     - a timing view of the block for each corner
+     - timing views at the slow, typical and fast corners, each written in a
+       session of its own from the constraints without their driving cells, so
+       that the fast view keeps the fast clock-to-output; they carry no OCV
+       derate, so the chip's derate applies to the block's arcs once
    * - netlist
      - the routed Verilog netlist with scan chains and spare cells
    * - SPEF
-     - parasitics of the routed block for each corner
+     - parasitics of the routed block from the flow's extraction, one file for
+       every corner
    * - SDC
-     - the block's constraints for the functional and scan shift modes
+     - the flow's constraints of the routed block, with ``scan_en`` and
+       ``test_mode`` free; the per-mode constraints are ``constraints/tnr.sdc``
 
-With them come both revisions' routed databases, the map of spare cells and
-the comparison of revision B's layers against A's.
+With them will come both revisions' routed databases, the map of spare cells
+and the comparison of revision B's layers against A's, once revision B is built.

@@ -49,7 +49,7 @@ Closed:
 - the reference model and the RTL with all twelve macros; the testbench's six runs pass, its
   mutants are caught (30 of 30, and 20 of 20 in control logic) and it covers at least 90% of
   lines and branches;
-- the layout flow from synthesis to GDS, and the own checks (floorplan and scan targets,
+- the layout flow from synthesis to GDS with the hand-off views, and the own checks (floorplan and scan targets,
   scan shift through every chain, four-state runs).
 
 Open:
@@ -57,8 +57,6 @@ Open:
 - revision B, the metal-only respin, is specified (kept nets and registers, the testbench's
   `+revision_b` model) but not built, so its ECO, sign-off configuration and layer
   comparison against A do not exist yet;
-- the hand-off views beyond GDS, netlist, SPEF and SDC (LEF and Liberty of the block) have no
-  make target yet;
 - both revisions report the same `ID` value (interface, open points);
 - with another draw (`--seed 2`) one mutant survives: `pixels_next == 2'd0` stuck at 1 in
   the input's ready (tnr_input), which no run reaches yet;
@@ -88,6 +86,7 @@ netlist, proves that netlist equal to the RTL, checks the constraints of the pla
 | `make final` | clock tree, routing, GDS in `build/tnr/final/` |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
+| `make views` | hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/tnr/views/` |
 
 `build/` is a scratch folder; it may be a link to a larger disk. Nothing in it is
 committed.
