@@ -6,10 +6,11 @@ Each row is a fault found by reading the plan against the requirements, with
 a case that shows it. DR-1 to DR-13 come from the first reading, in three parts
 (ordinary operation, limits and mode changes, budgets). DR-14 to DR-18 come
 from a second reading of the revised plan, and all five held for it. DR-19 to
-DR-25 record further changes of the plan, each with the case that needed it.
+DR-26 record further changes of the plan, each with the case that needed it.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
-resets and single.
+resets, single and sticky, and revision B's bench runs each of them with
+``+revision_b``.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,8 @@ resets and single.
        as a ``STATUS`` read.
      - minor
      - The set wins and the read returns the old value, as now specified.
-     - revision B's bench, not built yet
+     - sticky with ``+revision_b`` (a clamped vector swept across the cycles
+       of one ``STATUS`` read)
    * - DR-19
      - With vector b due before pixel 64b-9, a source that offers vector b
        only once pixel 64b-1 has been accepted (vectors and pixels in step)
@@ -252,3 +254,14 @@ resets and single.
        above 2.
      - cell count per unit in the run records at each synthesis, floorplan
        check in CI (aspect ratio)
+   * - DR-26
+     - Revision B taps ``clamp_strobe`` and ``status_read``, which have no
+       load in A, so the floorplan's removal of dead logic took them with
+       their drivers, and timing repair after the clock tree renamed the
+       comparator output ``chroma_above_luma``. The routed A then offered
+       none of the three nets to B.
+     - serious
+     - The layout holds the nets that B taps from the floorplan on, as
+       synthesis already does.
+     - revision B's change script, which stops on a missing net, and B's
+       sign-off run

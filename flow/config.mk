@@ -46,6 +46,8 @@ export FLOORPLAN_HALO = 40
 # The memories' n-wells reach their edges, and the kit wants 3.2 um of p-well between the
 # wells of two memories (rule NBL.c), so the two halves of a bank stand 3.36 um apart.
 export FLOORPLAN_MACRO_GAP = 3.36
+# Revision B taps nets that have no load in A, so they are held before dead logic is removed.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_nets.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl

@@ -10,6 +10,16 @@ set scan_twins {
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Nets kept for revision B refuse connection changes while they are held, so they are
+# released during the swap.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
 # Plain flops by master
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -44,6 +54,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $left] > 0} {
   utl::error FLW 901 "[llength $left] flip-flops have no scan twin, such as [lindex $left 0]."
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 utl::info FLW 902 "Scan replacement: [llength $plain_flops] flip-flops swapped for scan twins."
 

@@ -182,7 +182,11 @@ dict for {chain entry} $chains {
 
   set previous [port_net "scan_in\[$chain\]"]
   foreach flop $flops {
+    # A net kept for revision B refuses new connections while it is held.
+    set held [$previous isDoNotTouch]
+    $previous setDoNotTouch 0
     [$flop findITerm SCD] connect $previous
+    $previous setDoNotTouch $held
     set previous [output_net $flop $link]
     incr link
   }
