@@ -22,6 +22,22 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/tnr.sdc $(RTL_FILES)
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Synthesis of revision B, in the folder of its patched sources
+TNR_B_BUILD ?= build/tnr_b
+TNR_B_SOURCES := $(TNR_B_BUILD)/src
+TNR_B_SYNTH_DIR := $(TNR_B_BUILD)/synth
+TNR_B_SYNTH_NETLIST := $(TNR_B_SYNTH_DIR)/tnr.v
+
+$(TNR_B_SYNTH_NETLIST): tools/synth.tcl $(TNR_B_SOURCES)/patched
+	mkdir -p $(TNR_B_SYNTH_DIR)
+	cd $(TNR_B_SOURCES) && $(SYNTH) --run-record $(abspath $(TNR_B_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
+	  $(abspath $(TNR_B_SYNTH_DIR)) $(TOOL_THREADS) 2> $(abspath $(TNR_B_SYNTH_DIR))/synth.log \
+	  || { tail -n 20 $(TNR_B_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(TNR_B_SYNTH_DIR)/synth.log
+
+.PHONY: synth-b
+synth-b: $(TNR_B_SYNTH_NETLIST)
+
 # The router runs the layout flow in place of openroad
 ROUTER_EXE := $(shell command -v $(ROUTER))
 FLOW_TOOLS := OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
