@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := ci
 

@@ -783,31 +783,55 @@ Revision B
 Revision B makes two changes to A, each in at most 30 spare gates. No instance
 is added, moved or resized, the clock tree stays as it is, and every layer
 below Metal1 stays as in A. B is equivalent to A's RTL with B's patch applied
-and is held to A's targets.
+(``eco/revision_b.patch``) and is held to A's targets. A's RTL and layout
+scripts stay as they are, so that ``make`` rebuilds A's database, and B is a
+script on that database (``flow/scripts/eco_revision_b.tcl``). It wires the
+spares, removes the wires of every net that gained or lost a pin, and lets the
+global and detailed router route those nets again.
 
 The first change reads the chroma curve at the larger of the two indices. A
 computes ``luma_index_q`` and ``chroma_index_q`` at stage 13, and the
 comparator net ``chroma_above_luma`` (``chroma_index_q > luma_index_q``)
 feeds the ``STAT_CHROMA`` count. At stage 14 A loads both ``luma_lookup_q`` and
-``chroma_lookup_q`` from ``luma_index_q``. B moves the seven D inputs of
-``chroma_lookup_q`` to seven spare mux2 cells that select ``chroma_index_q``
-when ``chroma_above_luma`` is high. The change stays in the logic between
-stages 13 and 14, which holds only the comparator and the multiplexer, and the
-lookup itself is untouched.
-This is why A keeps the two lookup registers apart in synthesis although they
-hold equal values. Each spare cluster offers one mux2, so the seven come from
-the clusters nearest the lookup registers, up to about one and a half grid
-pitches away, and their wires add to that short path.
+``chroma_lookup_q`` from ``luma_index_q`` behind the stage enable. B moves the
+luma input of each chroma lookup bit's enable gate to a spare mux2 that
+selects ``chroma_index_q`` when ``chroma_above_luma`` is high. The change stays
+in the logic between stages 13 and 14, which holds only the comparator and
+the multiplexer, and the lookup itself is untouched. This is why A keeps the
+two lookup registers apart in synthesis although they hold equal values.
+
+Two details of A's netlist shape the change. For three of the seven bits,
+synthesis shares the nand2 that merges the enable with the luma index between
+the two lookup registers, so B gives the chroma side a spare nand2 of its own
+for those bits. The comparator output also drives the ``STAT_CHROMA`` counter,
+whose path is among the longest in the block. Hung directly on the seven mux
+selects, that net missed setup by 0.74 ns at the slow corner, so the selects
+hang on a spare inverter beside the comparator and the mux inputs are swapped.
+Change one takes 11 spare gates: seven mux2, three nand2 and one inverter. Each
+spare is the free one with the least wire to the cells that it joins.
 
 The second change adds the sticky bit ``STATUS.clamp_seen``. It is a spare flop
 that ``clamp_strobe`` (a clamped vector kept by the vector link) sets and
-``status_read`` (a read of ``STATUS`` performed) clears, with the set winning.
-Bit 2 of the read data, which A forms as ``status_selected ? 0 :
-read_bit2_rest``, becomes ``status_selected ? clamp_seen : read_bit2_rest``.
-With a flop, an a21oi, two inverters and a mux2 this takes about five spare
-cells.
+``status_read`` (a read of ``STATUS`` performed) clears, with the set winning:
+``clamp_seen <= clamp_strobe | (clamp_seen & !status_read)``. An o21ai forms
+this from the flop's inverted output, the read strobe and the inverted clamp
+strobe. A forms bit 2 of the read data as 0 while ``STATUS`` is addressed, so B
+puts a spare mux2 ahead of the read data register's bit 2 that takes the flag
+whenever ``status_read`` is high. Change two takes one spare flop, which keeps
+its clock leaf, reset and place on its scan chain, and three spare gates (an
+o21ai, an inverter and a mux2).
 
 A keeps the nets and registers that B taps by name: ``luma_index_q``,
 ``chroma_index_q``, ``chroma_above_luma``, ``luma_lookup_q``,
 ``chroma_lookup_q``, ``clamp_strobe``, ``status_read``, ``status_selected``
-and ``read_bit2_rest``.
+and ``read_bit2_rest``. Synthesis keeps them, and the layout holds the nets
+from the floorplan on, because the floorplan's removal of dead logic would
+otherwise take ``clamp_strobe`` and ``status_read``, which have no load in A,
+and timing repair would rename the comparator output.
+
+B's own checks compare the two GDS files on every layer below Metal1, cell by
+cell and instance by instance (``make compare-layers``), and compare the two
+netlists for the spare cells in use, the gates per change and the flop's clock,
+reset and scan pins (``make revision-b-spares``), which also writes the
+spare-cell map of every spare with its place and its use in B. A scan shift
+runs through B's chains as through A's.

@@ -13,8 +13,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-# Picture, report and view scripts read the layout and do not change it
-LAYOUT_SCRIPTS = $(LAYOUT_CONFIG) $(filter-out flow/scripts/picture.tcl flow/scripts/report_placed.tcl flow/scripts/views.tcl,$(wildcard flow/scripts/*.tcl))
+# Picture, report and view scripts read the layout and do not change it, and revision B's
+# change works on a copy of it.
+LAYOUT_SCRIPTS = $(LAYOUT_CONFIG) $(filter-out flow/scripts/picture.tcl flow/scripts/report_placed.tcl flow/scripts/views.tcl \
+  flow/scripts/eco_revision_b.tcl,$(wildcard flow/scripts/*.tcl))
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SCRIPTS)
 	mkdir -p $(@D)

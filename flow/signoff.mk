@@ -36,14 +36,15 @@ scan-shift-final:
 	test -f $(FINAL_NETLIST)
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
-# Every level from the sources to GDS, then the sign-off command and the own checks
+# Both revisions from the sources to GDS, then the sign-off command and the own checks
 # The block is one level, so there is no flat timing across levels to run. Every step runs
 # even after another has failed, and the target fails if any step failed. A sign-off
 # verdict of OPEN is reported as it is and fails nothing.
-SIGNOFF_STEPS = signoff-run scan-shift-final four-state four-state-final check-floorplan
+SIGNOFF_STEPS = signoff-run scan-shift-final four-state four-state-final check-floorplan \
+  signoff-run-b scan-shift-b compare-layers revision-b-spares
 
 .PHONY: signoff
-signoff: gds
+signoff: gds eco
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(OWN_CHECKS_LOG)
 	@failed=""; summary=""; \
@@ -61,8 +62,10 @@ signoff: gds
 	done; \
 	echo "=== summary"; \
 	printf "$$summary"; \
-	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(OWN_CHECKS_LOG)/signoff-run.log 2>/dev/null | tail -n 1); \
-	echo "sign-off verdict: $${verdict:-none printed}"; \
+	for run in signoff-run signoff-run-b; do \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(OWN_CHECKS_LOG)/$$run.log 2>/dev/null | tail -n 1); \
+	  echo "$$run verdict: $${verdict:-none printed}"; \
+	done; \
 	for step in $$failed; do \
 	  if grep -q "^$$step[[:space:]]" signoff/pending; then \
 	    echo "$$step failed and has a row in signoff/pending"; \

@@ -1,4 +1,5 @@
-# Hand-off views of the final layout: GDS, netlist, SPEF, SDC, LEF abstract and Liberty
+# Hand-off views of the final layout: database, DEF, GDS, netlist, SPEF, SDC, LEF abstract
+# and Liberty
 
 VIEWS_DIR = $(TNR_BUILD)/views
 VIEWS_SOURCE = $(TNR_BUILD)/final
@@ -7,11 +8,12 @@ VIEW_CORNERS = slow typ fast
 
 # The views are taken from the final layout and its GDS, which make gds builds.
 .PHONY: views
-views: $(foreach view,gds v spef sdc lef,$(VIEWS_DIR)/tnr.$(view)) \
+views: $(foreach view,odb def gds v spef sdc lef,$(VIEWS_DIR)/tnr.$(view)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tnr_$(corner).lib)
 
 # Copies of the final layout's files
-$(VIEWS_DIR)/tnr.gds $(VIEWS_DIR)/tnr.v $(VIEWS_DIR)/tnr.spef $(VIEWS_DIR)/tnr.sdc: $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
+$(VIEWS_DIR)/tnr.odb $(VIEWS_DIR)/tnr.def $(VIEWS_DIR)/tnr.gds $(VIEWS_DIR)/tnr.v $(VIEWS_DIR)/tnr.spef \
+  $(VIEWS_DIR)/tnr.sdc: $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -1,0 +1,81 @@
+# Revision B: the metal-only change on revision A's routed layout, included by the
+# project's Makefile
+
+ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/b
+ECO_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/tnr/b
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=b
+ECO_FINAL = $(TNR_B_BUILD)/final
+
+# Sources of revision B: the frozen RTL with the patch applied, and the constraints.
+# TNR_B_SOURCES comes from tools/tools.mk.
+$(TNR_B_SOURCES)/patched: $(RTL_FILES) eco/revision_b.patch constraints/tnr.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl constraints $(@D)/
+	patch -d $(@D) -p1 --no-backup-if-mismatch < eco/revision_b.patch
+	touch $@
+
+$(TNR_B_BUILD)/design.json: design.json scripts/revision_b_design.py $(TNR_B_SOURCES)/patched
+	python3 scripts/revision_b_design.py design.json $(TNR_B_SOURCES) $@
+
+.PHONY: revision-b-sources
+revision-b-sources: $(TNR_B_BUILD)/design.json
+
+# The change starts from revision A's final database, and the flow's report and GDS
+# steps finish it as a variant of its own.
+.PHONY: eco
+eco: gds $(TNR_B_BUILD)/design.json $(TNR_B_SYNTH_NETLIST)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_revision_b.tcl) RUN_LOG_NAME_STEM=5_eco
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/tnr.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/tnr.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/tnr.v
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_FINAL)/tnr.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/tnr.spef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/tnr.gds
+	cp $(ECO_REPORTS)/eco_spares.txt $(ECO_FINAL)/eco_spares.txt
+	cat $(ECO_FINAL)/eco_spares.txt
+
+# Checks of revision B that the sign-off command does not make: the layers below Metal1
+# against A, the spare cells in use, and a scan shift through its chains
+LAYER_COMPARISON = $(ECO_FINAL)/layer_comparison.txt
+SPARE_MAP = $(ECO_FINAL)/spare_map.csv
+
+.PHONY: compare-layers
+compare-layers:
+	test -f $(FINAL_DIR)/tnr.gds
+	test -f $(ECO_FINAL)/tnr.gds
+	$(PYTHON_EXE) scripts/compare_layers.py $(FINAL_DIR)/tnr.gds $(ECO_FINAL)/tnr.gds > $(LAYER_COMPARISON); \
+	  status=$$?; cat $(LAYER_COMPARISON); exit $$status
+
+.PHONY: revision-b-spares
+revision-b-spares:
+	python3 scripts/revision_b_spares.py $(FINAL_DIR)/tnr.v $(ECO_FINAL)/tnr.v $(ECO_FINAL)/tnr.def $(SPARE_MAP)
+
+.PHONY: scan-shift-b
+scan-shift-b:
+	test -f $(ECO_FINAL)/tnr.v
+	$(SUBMAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL)/tnr.v SCAN_DIR=$(TNR_B_BUILD)/scan_shift
+
+# Whole sign-off run on revision B's layout
+.PHONY: signoff-run-b
+signoff-run-b: $(TNR_B_BUILD)/design.json
+	signoff run signoff/tnr_b.toml --out $(SIGNOFF_OUT)/tnr_b
+
+# Hand-off of revision B: routed database, GDS, netlist, parasitics and constraints, with
+# the spare-cell map and the layer comparison against A
+ECO_VIEWS = $(TNR_B_BUILD)/views
+
+.PHONY: views-b
+views-b: eco
+	$(SUBMAKE) compare-layers revision-b-spares
+	mkdir -p $(ECO_VIEWS)
+	for view in odb def gds v spef sdc; do cp $(ECO_FINAL)/tnr.$$view $(ECO_VIEWS)/tnr_b.$$view; done
+	cp $(SPARE_MAP) $(LAYER_COMPARISON) $(ECO_VIEWS)/
+
+views: views-b
