@@ -44,7 +44,8 @@
       "+test=edges",
       "+test=registers",
       "+test=resets",
-      "+test=single"
+      "+test=single",
+      "+test=sticky"
     ]
   },
   "spec": "doc/plan.rst",

@@ -193,6 +193,16 @@ module tnr_tb;
   int vector_gap_left = 0;
   bit vectors_late = 0;
 
+  // Vector held back by the sticky run. It is offered held_vector_delay clk
+  // edges after the first edge that sees reg_req rise for a STATUS read.
+  int held_vector_frame = -1;
+  int held_vector_position = 0;
+  int held_vector_delay = -1;
+  int held_vector_release_edge = -1;
+  int held_vector_accept_edge = -1;
+  int status_request_edge = -1;
+  bit request_last = 0;
+
   int sink_ready_percent = 100;
   int sink_run_length = 1;
   int sink_run_left = 0;
@@ -656,8 +666,18 @@ module tnr_tb;
     if (fs_rsp_valid && clk_high_edges > 2)
       take_response(fs_rsp_data);
 
+    // STATUS read request as seen from clk
+    if (held_vector_delay >= 0 && held_vector_release_edge < 0 && reg_req === 1'b1 && !request_last
+        && reg_write === 1'b0 && reg_addr == ADDRESS_STATUS) begin
+      status_request_edge = edge_count;
+      held_vector_release_edge = edge_count + held_vector_delay;
+    end
+    request_last = reg_req === 1'b1;
+
     // vector link
     if (mv_in_valid && mv_in_ready === 1'b1) begin
+      if (vector_current.identifier == held_vector_frame && vector_position == held_vector_position)
+        held_vector_accept_edge = edge_count;
       take_vector(mv_in_first, mv_in_data);
       vector_position++;
       if (vector_position == vector_current.block_count)
@@ -717,7 +737,10 @@ module tnr_tb;
         vector_position = 0;
       end
       if (vector_current != null) begin
-        if (vectors_late
+        if (vector_current.identifier == held_vector_frame && vector_position == held_vector_position
+            && (held_vector_release_edge < 0 || edge_count < held_vector_release_edge))
+          vector_offer = 0;
+        else if (vectors_late
             && pixel_progress() < (longint'(vector_current.identifier) << 24) + 64 * vector_position)
           vector_offer = 0;
         else if (vector_gap_left > 0)
@@ -1575,6 +1598,167 @@ module tnr_tb;
       check_quiet(HISTOGRAM_BINS, "single frame");
     endtask
 
+    // Vector beyond the clamp on one axis and within it on the other
+    function automatic int clamped_vector();
+      int vector_x = test_random.range(-VECTOR_LIMIT_X, VECTOR_LIMIT_X);
+      int vector_y = test_random.range(-VECTOR_LIMIT_Y, VECTOR_LIMIT_Y);
+      case (test_random.range(0, 3))
+        0: vector_x = test_random.range(VECTOR_LIMIT_X + 1, 511);
+        1: vector_x = test_random.range(-512, -VECTOR_LIMIT_X - 1);
+        2: vector_y = test_random.range(VECTOR_LIMIT_Y + 1, 127);
+        default: vector_y = test_random.range(-128, -VECTOR_LIMIT_Y - 1);
+      endcase
+      return pack_vector(vector_x, vector_y);
+    endfunction
+
+    // Until the source holds the vector back and the block waits for it. The
+    // condition must hold on consecutive edges, because this task can see
+    // mv_in_ready before or after the edge that took the previous vector.
+    task automatic wait_vector_held(int identifier, int position, int timeout_cycles);
+      int waited = 0;
+      int steady = 0;
+      while (steady < 3) begin
+        @(posedge clk);
+        if (vector_current != null && vector_current.identifier == identifier && vector_position == position
+            && mv_in_valid === 1'b0 && mv_in_ready === 1'b1)
+          steady++;
+        else
+          steady = 0;
+        if (++waited > timeout_cycles)
+          fatal($sformatf("vector %0d of the frame was not awaited by the block within %0d cycles", position,
+                          timeout_cycles));
+      end
+    endtask
+
+    // STATUS reads against one clamped vector a frame, the vector offered in each
+    // clk cycle of a window that holds the read's access
+    task automatic test_sticky();
+      int window = 12;
+      int passes = 6;
+      int first_ones[];
+      int before_count = 0;
+      int after_count = 0;
+      int lost_count = 0;
+      int twice_count = 0;
+      int zero_reads = 0;
+      int last_all_ones = -1;
+      int first_all_zeros = -1;
+      string profile = "";
+
+      set_traffic(0, 1, 0, 0, 100, 1, 0, 100);
+      program_block(64, 32, 0);
+      program_noise();
+      set_control(CTRL_ENABLE | CTRL_NOISE_MANUAL);
+      first_ones = new[window];
+
+      for (int trial = 0; trial < window * passes; trial++) begin
+        int delay = trial % window;
+        int position = test_random.range(2, 29);
+        int clear_value;
+        int second_value;
+        int first_end_edge;
+        bit first_seen;
+        bit second_seen;
+        register_command first_read;
+        source_frame frame = make_frame(64, 32, 6, 0);
+
+        // every vector within the clamp but one
+        for (int block = 0; block < frame.block_count; block++)
+          frame.vectors[block] = pack_vector(test_random.range(-VECTOR_LIMIT_X, VECTOR_LIMIT_X),
+                                             test_random.range(-VECTOR_LIMIT_Y, VECTOR_LIMIT_Y));
+        frame.vectors[position] = clamped_vector();
+        held_vector_frame = frame.identifier;
+        held_vector_position = position;
+        held_vector_delay = -1;
+        held_vector_release_edge = -1;
+        held_vector_accept_edge = -1;
+        send_frame(frame);
+        wait_frames_out(trial, 60000);
+        wait_vector_held(frame.identifier, position, 60000);
+        wait_master_idle();
+
+        // No clamped vector has been kept since the last read, so the flag reads 0.
+        register_read(ADDRESS_STATUS, clear_value);
+        if ((clear_value & STATUS_CLAMP_SEEN) != 0)
+          error($sformatf("trial %0d: STATUS 0x%04h before the clamped vector, bit 2 expected 0", trial, clear_value));
+
+        // The old handshake must be idle, or the request would wait for it and
+        // its access could fall after the window.
+        repeat (8)
+          @(posedge cfg_clk);
+
+        held_vector_delay = delay;
+        first_read = queue_command(0, ADDRESS_STATUS, 0);
+        wait_command(first_read);
+        first_end_edge = transfer_end_edge;
+        if (!first_read.completed || held_vector_release_edge < 0)
+          fatal($sformatf("trial %0d: the STATUS read did not run", trial));
+        while (held_vector_accept_edge < 0) begin
+          @(posedge clk);
+          if (edge_count > held_vector_release_edge + 1000)
+            fatal($sformatf("trial %0d: the clamped vector was not taken", trial));
+        end
+        if (held_vector_accept_edge != status_request_edge + delay + 1)
+          error($sformatf("trial %0d: clamped vector taken %0d clk edges after the STATUS request, %0d planned",
+                          trial, held_vector_accept_edge - status_request_edge, delay + 1));
+        register_read(ADDRESS_STATUS, second_value);
+        held_vector_frame = -1;
+        held_vector_delay = -1;
+
+        first_seen = (first_read.read_data & STATUS_CLAMP_SEEN) != 0;
+        second_seen = (second_value & STATUS_CLAMP_SEEN) != 0;
+        if (!revision_b) begin
+          if (first_seen || second_seen)
+            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads %0d then %0d in revision A", trial, delay,
+                            first_seen, second_seen));
+          zero_reads += int'((clear_value & STATUS_CLAMP_SEEN) == 0) + int'(!first_seen) + int'(!second_seen);
+        end else begin
+          // set before the access: 1 then 0; in its cycle or after it: 0 then 1
+          if (first_seen && held_vector_accept_edge > first_end_edge)
+            error($sformatf("trial %0d: the first read shows a vector taken after its reg_ack", trial));
+          if (first_seen && !second_seen)
+            before_count++;
+          else if (!first_seen && second_seen)
+            after_count++;
+          else if (!first_seen) begin
+            lost_count++;
+            error($sformatf("trial %0d, offset %0d: clamped vector lost, STATUS bit 2 reads 0 in both reads", trial,
+                            delay));
+          end else begin
+            twice_count++;
+            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads 1 in both reads of one clamped vector", trial,
+                            delay));
+          end
+          if (first_seen)
+            first_ones[delay]++;
+        end
+      end
+
+      if (!revision_b)
+        $display("sticky: revision A, %0d trials at offsets 0 to %0d clk cycles, STATUS bit 2 read 0 in %0d of %0d reads",
+                 window * passes, window - 1, zero_reads, 3 * window * passes);
+      else begin
+        foreach (first_ones[i]) begin
+          profile = {profile, $sformatf(" %0d", first_ones[i])};
+          if (first_ones[i] == passes && first_all_zeros < 0)
+            last_all_ones = i;
+          if (first_ones[i] == 0 && last_all_ones >= 0 && first_all_zeros < 0)
+            first_all_zeros = i;
+        end
+        $display("sticky: %0d trials at offsets 0 to %0d clk cycles: %0d set before the access (1 then 0), %0d in its cycle or after (0 then 1), %0d lost (0 then 0), %0d set twice (1 then 1)",
+                 window * passes, window - 1, before_count, after_count, lost_count, twice_count);
+        $display("sticky: first reads of 1 by offset, out of %0d trials each:%s", passes, profile);
+        if (first_all_zeros < 0)
+          error("the offsets do not run from trials whose first read is 1 to trials whose first read is 0");
+        else
+          $display("sticky: the first reads go from all 1 at offset %0d to all 0 at offset %0d, in one-cycle steps",
+                   last_all_ones, first_all_zeros);
+      end
+
+      wait_idle(20000);
+      check_quiet(16, "sticky");
+    endtask
+
     task automatic wait_last_output_held(int timeout_cycles);
       int waited = 0;
       while (!(hold_last_output_now() && vid_out_valid === 1'b1)) begin
@@ -1928,6 +2112,7 @@ module tnr_tb;
       "registers": steps.test_registers();
       "resets": steps.test_resets();
       "single": steps.test_single();
+      "sticky": steps.test_sticky();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
