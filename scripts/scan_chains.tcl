@@ -97,19 +97,25 @@ dict for {port net} $aliases {
 proc is_flop {cell} {
   return [regexp {^sg13g2_sdf} $cell]
 }
-# Repair puts buffers and delay cells into long scan links.
+# Repair puts buffers and delay cells into long scan links, and it may hang an SCD pin on
+# an existing net that carries the same bit through two inverters.
 proc passes_data {cell} {
   return [regexp {^sg13g2_(buf_|dlygate)} $cell]
 }
 
-# Next links from a net: SCD pins and scan_out ports, through buffers and delay cells
+proc inverts_data {cell} {
+  return [regexp {^sg13g2_inv_} $cell]
+}
+
+# Next links from a net: SCD pins and scan_out ports, through buffers, delay cells and
+# inverters, each with the number of inverters on the way
 proc next_links {net} {
   global loads cells port_of
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverters
     set nets [lrange $nets 1 end]
     if {[dict exists $seen $net]} {
       continue
@@ -117,7 +123,7 @@ proc next_links {net} {
     dict set seen $net 1
     foreach name [list $net [expr {[dict exists $port_of $net] ? [dict get $port_of $net] : ""}]] {
       if {[regexp {^scan_out\[(\d+)\]$} $name -> index]} {
-        lappend found [list port $index]
+        lappend found [list port $index $inverters]
       }
     }
     if {![dict exists $loads $net]} {
@@ -127,9 +133,11 @@ proc next_links {net} {
       lassign $load name pin
       set cell [dict get $cells $name]
       if {[is_flop $cell] && $pin eq "SCD"} {
-        lappend found [list flop $name]
+        lappend found [list flop $name $inverters]
       } elseif {[passes_data $cell]} {
-        lappend nets [output_net $name X]
+        lappend nets [list [output_net $name X] $inverters]
+      } elseif {[inverts_data $cell]} {
+        lappend nets [list [output_net $name Y] [expr {$inverters + 1}]]
       }
     }
   }
@@ -152,21 +160,29 @@ proc output_net {name pin} {
 }
 
 # Trace every chain
+# A flop holds the bit shifted in, inverted where the links before it invert an odd
+# number of times.
 set chains {}
 set on_chain {}
+set flop_polarity {}
+set out_polarity {}
+set inverter_links 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [net_of "scan_in\[$chain\]"]
   set flops {}
   set ended ""
+  set polarity 0
   while {$ended eq ""} {
     set links [next_links $net]
     if {[llength $links] != 1} {
       set ended "[expr {[llength $flops] ? [lindex $flops end] : "scan_in\[$chain\]"}], which reaches [llength $links] scan inputs or ports"
       break
     }
-    lassign [lindex $links 0] kind object
+    lassign [lindex $links 0] kind object inverters
+    set polarity [expr {($polarity + $inverters) % 2}]
     if {$kind eq "port"} {
       set ended [expr {$object == $chain ? "end" : "scan_out\[$object\]"}]
+      dict set out_polarity $chain $polarity
       break
     }
     if {[dict exists $on_chain $object]} {
@@ -174,6 +190,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     dict set on_chain $object $chain
+    dict set flop_polarity $object $polarity
+    if {$inverters > 0} {
+      incr inverter_links
+    }
     lappend flops $object
     set net [output_net $object Q]
     if {$net eq ""} {
@@ -220,6 +240,8 @@ puts $table "localparam int CHAIN_COUNT = $chain_count;"
 set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
 puts $table "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $lengths {, }]};"
 puts $table "localparam int FLOP_COUNT = [tcl::mathop::+ 0 {*}$lengths];"
+set inversions [lmap chain [dict keys $chains] {expr {[dict exists $out_polarity $chain] ? [dict get $out_polarity $chain] : 0}}]
+puts $table "localparam bit CHAIN_INVERTED \[CHAIN_COUNT\] = '{[join $inversions {, }]};"
 puts $table ""
 puts $table "task automatic check_flops(input int cycle);"
 dict for {chain flops} $chains {
@@ -229,7 +251,8 @@ dict for {chain flops} $chains {
     if {[string index $reference 0] eq "\\"} {
       append reference " "
     }
-    puts $table "  check_flop(cycle, $chain, $position, dut.$reference.Q, \"[string map {\\ \\\\ \" \\\"} $name]\");"
+    set inversion [expr {[dict get $flop_polarity $name] ? " ^ 1'b1" : ""}]
+    puts $table "  check_flop(cycle, $chain, $position, dut.$reference.Q$inversion, \"[string map {\\ \\\\ \" \\\"} $name]\");"
     incr position
   }
 }
@@ -237,8 +260,8 @@ puts $table "endtask"
 close $table
 
 set longest [tcl::mathfunc::max {*}$lengths]
-puts [format "scan chains: %d chains, %d flops on them of %d scan flops, longest %d, read from %d statements of %s" \
-  $chain_count [tcl::mathop::+ 0 {*}$lengths] $flop_count $longest $statement_count $netlist_file]
+puts [format "scan chains: %d chains, %d flops on them of %d scan flops, longest %d, %d links through inverters, read from %d statements of %s" \
+  $chain_count [tcl::mathop::+ 0 {*}$lengths] $flop_count $longest $inverter_links $statement_count $netlist_file]
 dict for {chain flops} $chains {
   if {[llength $flops] > 0} {
     puts "  chain $chain: [llength $flops] flops, [lindex $flops 0] to [lindex $flops end]"

@@ -121,11 +121,11 @@ module tnr_scan_shift_tb;
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         if (cycle + 1 >= CHAIN_LENGTH[chain]) begin
           output_checks[chain]++;
-          if (scan_out[chain] !== history[chain][cycle + 1 - CHAIN_LENGTH[chain]]) begin
+          if (scan_out[chain] !== (history[chain][cycle + 1 - CHAIN_LENGTH[chain]] ^ CHAIN_INVERTED[chain])) begin
             output_misses[chain]++;
             if (output_misses[chain] <= REPORT_LIMIT) begin
               $display("scan_out[%0d]: cycle %0d gives %b, expected %b", chain, cycle + 1,
-                       scan_out[chain], history[chain][cycle + 1 - CHAIN_LENGTH[chain]]);
+                       scan_out[chain], history[chain][cycle + 1 - CHAIN_LENGTH[chain]] ^ CHAIN_INVERTED[chain]);
             end
           end
         end
