@@ -171,6 +171,57 @@ proc load_count {net} {
   return $count
 }
 
+# The kit's fanout limit, which no touched net may pass
+set max_fanout 8
+
+# A copy of a net that can take one more load. Repair has spread such nets over trees of
+# buffers and inverters, so the tree is followed from its root, and of the nets with the
+# same polarity the one nearest the cell that will load it is taken.
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc light_copy {net target} {
+  global max_fanout
+  set polarity 0
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set source [driver $net]
+    if {$source eq "" || ![is_repeater $source]} {
+      break
+    }
+    if {[string match "sg13g2_inv_*" [[$source getMaster] getName]]} {
+      set polarity [expr {1 - $polarity}]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  set copies [list [list $net 0]]
+  set best ""
+  set best_distance 0
+  while {[llength $copies] > 0} {
+    lassign [lindex $copies 0] copy inverted
+    set copies [lrange $copies 1 end]
+    if {$inverted == $polarity && [load_count $copy] < $max_fanout} {
+      set d [distance [driver $copy] $target]
+      if {$best eq "" || $d < $best_distance} {
+        set best $copy
+        set best_distance $d
+      }
+    }
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]}}] 0]
+        set flip [string match "sg13g2_inv_*" [[$inst getMaster] getName]]
+        lappend copies [list $output [expr {$inverted ^ $flip}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 948 "No copy of [$net getName] can take another load."
+  }
+  return $best
+}
+
 # Where a register's D cone takes in a source net. The cone is followed from D through
 # gates that drive nothing else. An entry is either an input pin of such a gate that
 # carries the source ("pin"), or an input pin fed by a nand2 that also serves another
@@ -246,11 +297,11 @@ for {set bit 0} {$bit < 7} {incr bit} {
 
   set mux [nearest_spare mux [list [driver $chroma] $entry_gate $select_inverter]]
   set selected [new_net "eco_chroma_lookup_index_$bit"]
-  wire_pin $mux A0 $chroma
+  wire_pin $mux A0 [light_copy $chroma $mux]
   wire_pin $mux S $select
   wire_pin $mux X $selected
   if {$kind eq "pin"} {
-    wire_pin $mux A1 [$pin getNet]
+    wire_pin $mux A1 [light_copy [$pin getNet] $mux]
     wire_pin $entry_gate [[$pin getMTerm] getName] $selected
   } else {
     # The spare nand2 takes the shared gate's other input, the enable, and the selected
@@ -260,12 +311,12 @@ for {set bit 0} {$bit < 7} {incr bit} {
     foreach input {A B} {
       set net [[$shared findITerm $input] getNet]
       if {[carries $net $luma]} {
-        wire_pin $mux A1 $net
+        wire_pin $mux A1 [light_copy $net $mux]
       } else {
         set enable $net
       }
     }
-    wire_pin $nand A $enable
+    wire_pin $nand A [light_copy $enable $nand]
     wire_pin $nand B $selected
     wire_pin $nand Y $merged
     wire_pin $entry_gate [[$pin getMTerm] getName] $merged
@@ -319,6 +370,11 @@ use_spare $inverter "clamp strobe inverted"
 use_spare $read_mux "STATUS bit 2 read select"
 
 # Routing of the touched nets
+foreach net $touched_nets {
+  if {[load_count $net] > $max_fanout} {
+    utl::error FLW 949 "Net [$net getName] now drives [load_count $net] loads, more than $max_fanout."
+  }
+}
 foreach net $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
