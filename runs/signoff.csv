@@ -1,0 +1,33 @@
+name,figure,value
+tnr,bench_cycles,259426
+tnr,bench_latency_cycles,20
+tnr,bench_pixels_per_cycle,1
+tnr,cell_area_um2,567191
+tnr,core_area_um2,2.26359e+06
+tnr,die_area_um2,2.7405e+06
+tnr,excepted_endpoints,11452
+tnr,exceptions,12
+tnr,hold_slack_ns,0.04546
+tnr,max_delays_ns,7
+tnr,period_ns,7
+tnr,power_mw,74.1538
+tnr,setup_slack_ns,0.326759
+tnr,synth_cells,25800
+tnr,timed_endpoints,25146
+tnr,wire_length_um,2.14178e+06
+tnr_b,bench_cycles,259426
+tnr_b,bench_latency_cycles,20
+tnr_b,bench_pixels_per_cycle,1
+tnr_b,cell_area_um2,567191
+tnr_b,core_area_um2,2.26359e+06
+tnr_b,die_area_um2,2.7405e+06
+tnr_b,excepted_endpoints,11456
+tnr_b,exceptions,12
+tnr_b,hold_slack_ns,0.045575
+tnr_b,max_delays_ns,7
+tnr_b,period_ns,7
+tnr_b,power_mw,74.1564
+tnr_b,setup_slack_ns,0.326492
+tnr_b,synth_cells,25872
+tnr_b,timed_endpoints,25148
+tnr_b,wire_length_um,2.14805e+06
