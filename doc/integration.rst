@@ -130,8 +130,12 @@ the rest.
 Hand-off views
 ==============
 
-``make views`` builds these views from the routed database into
-``build/tnr/views/``. Revision A has them; revision B is not built yet.
+``make views`` builds these views of revision A from the routed database into
+``build/tnr/views/``. Revision B's hand-off goes into ``build/tnr_b/views/``: its
+database, DEF, GDS, netlist, SPEF and SDC, the spare-cell map (``spare_map.csv``, every
+spare with its place and its use in B) and the layer comparison against A
+(``layer_comparison.txt``). B has the same pins and timing targets as A, so A's LEF
+abstract serves for both.
 
 .. list-table::
    :header-rows: 1

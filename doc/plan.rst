@@ -805,7 +805,8 @@ synthesis shares the nand2 that merges the enable with the luma index between
 the two lookup registers, so B gives the chroma side a spare nand2 of its own
 for those bits. The comparator output also drives the ``STAT_CHROMA`` counter,
 whose path is among the longest in the block. Hung directly on the seven mux
-selects, that net missed setup by 0.74 ns at the slow corner, so the selects
+selects, that net missed setup by 0.74 ns at the slow corner in the first
+trial of the change (revision B trials in the run records), so the selects
 hang on a spare inverter beside the comparator and the mux inputs are swapped.
 Change one takes 11 spare gates: seven mux2, three nand2 and one inverter. Each
 spare is the free one with the least wire to the cells that it joins.

@@ -7,6 +7,9 @@ slow corner (hold at the fast corner) in func mode unless the row says otherwise
 the clock tree they use ideal clocks and placement wire estimates. Area is the standard
 cell area in um2 without macros.
 
+``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
+figures of the last recorded sign-off run of each revision (route 5 and revision B).
+
 .. list-table::
    :header-rows: 1
 
@@ -91,3 +94,30 @@ cell area in um2 without macros.
      - 0
      - 0
      - 33,643 placed, 564,393 um2
+   * - `route 5 <route-5-signoff.rst>`_
+     - 0e9f40c (RTL 6cfd002)
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.327 (shift +0.327)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 33,954 placed, 567,191 um2
+   * - `revision B trials <revision-b.rst>`_
+     - before 1be6308
+     - metal-only change, frozen and slack checks
+     - -0.741, then +0.327
+     - not read
+     - +0.053, then +0.049
+     - 0
+     - 0 router markers
+     - 14 and 15 spare cells wired
+   * - `revision B <route-5-signoff.rst>`_
+     - 0e9f40c
+     - metal-only change to GDS, full sign-off, SIGNOFF PASS
+     - +0.327 (shift +0.326)
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 0 cells added or moved, 54 nets routed again
