@@ -92,6 +92,17 @@ foreach net $revision_b_nets {
 }
 set_dont_touch [get_nets $revision_b_nets]
 
+# Stepping bits of ID
+# Each bit has a tie-high and a tie-low cell, and the read multiplexer must read the one
+# that the bit is joined to, never a constant, so that a metal change can move the bit.
+set revision_ties [get_cells -quiet -hierarchical *g_revision*.u_bit.u_*]
+set revision_tie_nets [get_nets -quiet -hierarchical *g_revision*.u_bit.*]
+if {[llength $revision_ties] != 16 || [llength $revision_tie_nets] != 16} {
+  error "expected 16 tie cells and nets of the ID stepping bits, found [llength $revision_ties] and [llength $revision_tie_nets]"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_tie_nets
+
 synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.txt
 
 # Revision B taps after synthesis
