@@ -89,3 +89,9 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at 54% starting utilization with scan flops and spares, as frozen with the RTL
+# (2,474.4 x 1,107.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2750000
