@@ -4,6 +4,8 @@
     "rtl/tnr_pkg.sv",
     "rtl/lib/tnr_bit_sync.sv",
     "rtl/lib/tnr_reset_sync.sv",
+    "rtl/lib/tnr_clock_gate.sv",
+    "rtl/lib/tnr_metal_bit.sv",
     "rtl/mem/tnr_sram_1p_256x32.sv",
     "rtl/mem/tnr_sram_2p_256x16.sv",
     "rtl/mem/tnr_sram_2p_256x32.sv",

@@ -370,6 +370,7 @@ module tnr
   tnr_match u_match (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
+    .scan_en                (scan_en),
     .front_advance          (front_advance),
     .back_advance           (back_advance),
     .pair_valid             (pair_valid),
@@ -427,6 +428,7 @@ module tnr
   tnr_blend u_blend (
     .clk                    (clk),
     .rst_n                  (clk_reset_n),
+    .scan_en                (scan_en),
     .front_pending          (front_pending),
     .back_advance           (back_advance),
     .match_valid            (match_valid),

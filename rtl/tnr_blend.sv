@@ -10,6 +10,7 @@ module tnr_blend
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  front_pending,
   output logic                  back_advance,
 
@@ -62,6 +63,21 @@ module tnr_blend
 
   assign back_advance = !skid_valid_q && (front_pending || match_valid || (valid_q != '0));
 
+  // The gates also open while the reset is asserted, so that every register
+  // behind them takes its reset value even when the reset arrives without an
+  // edge, as it does in a simulation from a random start.
+  logic in_reset;
+  logic pipeline_clk;
+
+  assign in_reset = !rst_n;
+
+  tnr_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (back_advance || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // Pixel records, stages 12 to 18
   logic [18:12] frame_first_q;
   logic [18:12] frame_last_q;
@@ -72,32 +88,30 @@ module tnr_blend
   logic [9:0]   luma_magnitude_q [12:15];
   logic [9:0]   chroma_magnitude_q [12:15];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-    end else if (back_advance) begin
+    end else begin
       valid_q <= {valid_q[17:12], match_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      frame_first_q <= {frame_first_q[17:12], match_frame_first};
-      frame_last_q <= {frame_last_q[17:12], match_frame_last};
-      luma_negative_q <= {luma_negative_q[16:12], match_luma_negative};
-      chroma_negative_q <= {chroma_negative_q[16:12], match_chroma_negative};
-      luma_q[12] <= match_luma;
-      chroma_q[12] <= match_chroma;
-      luma_magnitude_q[12] <= match_luma_magnitude;
-      chroma_magnitude_q[12] <= match_chroma_magnitude;
-      for (int stage = 13; stage <= 17; stage++) begin
-        luma_q[stage] <= luma_q[stage - 1];
-        chroma_q[stage] <= chroma_q[stage - 1];
-      end
-      for (int stage = 13; stage <= 15; stage++) begin
-        luma_magnitude_q[stage] <= luma_magnitude_q[stage - 1];
-        chroma_magnitude_q[stage] <= chroma_magnitude_q[stage - 1];
-      end
+  always_ff @(posedge pipeline_clk) begin
+    frame_first_q <= {frame_first_q[17:12], match_frame_first};
+    frame_last_q <= {frame_last_q[17:12], match_frame_last};
+    luma_negative_q <= {luma_negative_q[16:12], match_luma_negative};
+    chroma_negative_q <= {chroma_negative_q[16:12], match_chroma_negative};
+    luma_q[12] <= match_luma;
+    chroma_q[12] <= match_chroma;
+    luma_magnitude_q[12] <= match_luma_magnitude;
+    chroma_magnitude_q[12] <= match_chroma_magnitude;
+    for (int stage = 13; stage <= 17; stage++) begin
+      luma_q[stage] <= luma_q[stage - 1];
+      chroma_q[stage] <= chroma_q[stage - 1];
+    end
+    for (int stage = 13; stage <= 15; stage++) begin
+      luma_magnitude_q[stage] <= luma_magnitude_q[stage - 1];
+      chroma_magnitude_q[stage] <= chroma_magnitude_q[stage - 1];
     end
   end
 
@@ -129,11 +143,9 @@ module tnr_blend
   logic [26:0] luma_product_q;
   logic [24:0] chroma_product_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_product_q <= match_error_luma * gain_q;
-      chroma_product_q <= match_error_chroma * gain_q;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_product_q <= match_error_luma * gain_q;
+    chroma_product_q <= match_error_chroma * gain_q;
   end
 
   // Stage 13: curve indices, limited to the last entry
@@ -150,11 +162,9 @@ module tnr_blend
   logic [INDEX_BITS-1:0] luma_index_q;
   logic [INDEX_BITS-1:0] chroma_index_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_index_q <= luma_index;
-      chroma_index_q <= chroma_index;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_index_q <= luma_index;
+    chroma_index_q <= chroma_index;
   end
 
   // Stage 14: lookup registers
@@ -168,11 +178,9 @@ module tnr_blend
 
   assign chroma_above_luma = (chroma_index_q > luma_index_q);
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_lookup_q <= luma_index_q;
-      chroma_lookup_q <= luma_index_q;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_lookup_q <= luma_index_q;
+    chroma_lookup_q <= luma_index_q;
   end
 
   // Pixels of the frame whose chroma index is above the luma index
@@ -187,30 +195,48 @@ module tnr_blend
   end
 
   // Curves
+  // Each entry has a clock gate of its own in place of a hold multiplexer on
+  // every bit, since entries change only on register writes.
   logic [7:0] luma_curve [CURVE_DEPTH];
   logic [7:0] chroma_curve [CURVE_DEPTH];
 
   for (genvar entry = 0; entry < CURVE_DEPTH; entry++) begin : g_entry
     logic       luma_write;
     logic       chroma_write;
+    logic       luma_entry_clk;
+    logic       chroma_entry_clk;
     logic [7:0] luma_entry_q;
     logic [7:0] chroma_entry_q;
 
-    assign luma_write = (curve_write && !curve_chroma && curve_address == INDEX_BITS'(entry));
-    assign chroma_write = (curve_write && curve_chroma && curve_address == INDEX_BITS'(entry));
+    assign luma_write = in_reset || (curve_write && !curve_chroma && curve_address == INDEX_BITS'(entry));
+    assign chroma_write = in_reset || (curve_write && curve_chroma && curve_address == INDEX_BITS'(entry));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    tnr_clock_gate u_luma_gate (
+      .clk         (clk),
+      .enable      (luma_write),
+      .test_enable (scan_en),
+      .gated_clk   (luma_entry_clk)
+    );
+
+    tnr_clock_gate u_chroma_gate (
+      .clk         (clk),
+      .enable      (chroma_write),
+      .test_enable (scan_en),
+      .gated_clk   (chroma_entry_clk)
+    );
+
+    always_ff @(posedge luma_entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         luma_entry_q <= '0;
-      end else if (luma_write) begin
+      end else begin
         luma_entry_q <= curve_write_data;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge chroma_entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         chroma_entry_q <= '0;
-      end else if (chroma_write) begin
+      end else begin
         chroma_entry_q <= curve_write_data;
       end
     end
@@ -225,22 +251,18 @@ module tnr_blend
   logic [7:0] luma_factor_q;
   logic [7:0] chroma_factor_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_factor_q <= pass_through_q ? 8'd0 : luma_curve[luma_lookup_q];
-      chroma_factor_q <= pass_through_q ? 8'd0 : chroma_curve[chroma_lookup_q];
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_factor_q <= pass_through_q ? 8'd0 : luma_curve[luma_lookup_q];
+    chroma_factor_q <= pass_through_q ? 8'd0 : chroma_curve[chroma_lookup_q];
   end
 
   // Stage 16: factor times the difference magnitude
   logic [17:0] luma_mix_q;
   logic [17:0] chroma_mix_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_mix_q <= luma_factor_q * luma_magnitude_q[15];
-      chroma_mix_q <= chroma_factor_q * chroma_magnitude_q[15];
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_mix_q <= luma_factor_q * luma_magnitude_q[15];
+    chroma_mix_q <= chroma_factor_q * chroma_magnitude_q[15];
   end
 
   // Stage 17: rounded step
@@ -249,11 +271,9 @@ module tnr_blend
   logic [9:0] luma_step_q;
   logic [9:0] chroma_step_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_step_q <= 10'((luma_mix_q + 18'd128 - 18'(luma_negative_q[16])) >> 8);
-      chroma_step_q <= 10'((chroma_mix_q + 18'd128 - 18'(chroma_negative_q[16])) >> 8);
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_step_q <= 10'((luma_mix_q + 18'd128 - 18'(luma_negative_q[16])) >> 8);
+    chroma_step_q <= 10'((chroma_mix_q + 18'd128 - 18'(chroma_negative_q[16])) >> 8);
   end
 
   // Stage 18: output samples
@@ -262,11 +282,9 @@ module tnr_blend
   logic [9:0] luma_out_q;
   logic [9:0] chroma_out_q;
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_out_q <= luma_negative_q[17] ? luma_q[17] - luma_step_q : luma_q[17] + luma_step_q;
-      chroma_out_q <= chroma_negative_q[17] ? chroma_q[17] - chroma_step_q : chroma_q[17] + chroma_step_q;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    luma_out_q <= luma_negative_q[17] ? luma_q[17] - luma_step_q : luma_q[17] + luma_step_q;
+    chroma_out_q <= chroma_negative_q[17] ? chroma_q[17] - chroma_step_q : chroma_q[17] + chroma_step_q;
   end
 
   // Output register and skid entry

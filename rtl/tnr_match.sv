@@ -11,6 +11,7 @@
 module tnr_match (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        front_advance,
   input  logic        back_advance,
 
@@ -44,6 +45,38 @@ module tnr_match (
   output logic        match_frame_first,
   output logic        match_frame_last
 );
+
+  // Clock groups
+  // The gates also open while the reset is asserted, so that every register
+  // behind them takes its reset value even when the reset arrives without an
+  // edge, as it does in a simulation from a random start.
+  logic in_reset;
+  logic record_clk;
+  logic line_clk;
+  logic back_clk;
+
+  assign in_reset = !rst_n;
+
+  tnr_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (front_advance || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  tnr_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (front_advance || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  tnr_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (back_advance || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
 
   // Differences
   logic [9:0] in_luma;
@@ -79,36 +112,34 @@ module tnr_match (
   logic [10:1] frame_last_q;
   logic [10:1] frame_first_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-    end else if (front_advance) begin
+    end else begin
       valid_q <= {valid_q[9:1], pair_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (front_advance) begin
-      luma_q[1] <= in_luma;
-      chroma_q[1] <= in_chroma;
-      chroma_difference_q[1] <= chroma_magnitude;
-      for (int stage = 2; stage <= 10; stage++) begin
-        luma_q[stage] <= luma_q[stage - 1];
-        chroma_q[stage] <= chroma_q[stage - 1];
-      end
-      for (int stage = 2; stage <= 11; stage++) begin
-        chroma_difference_q[stage] <= chroma_difference_q[stage - 1];
-      end
-      luma_negative_q <= {luma_negative_q[9:1], luma_negative};
-      chroma_negative_q <= {chroma_negative_q[9:1], chroma_negative};
-      column_first_q <= {column_first_q[9:1], pair_column_first};
-      column_last_q <= {column_last_q[9:1], pair_column_last};
-      line_first_q <= {line_first_q[8:1], pair_line_first};
-      line_last_q <= {line_last_q[9:1], pair_line_last};
-      block_last_q <= {block_last_q[9:1], pair_block_last};
-      frame_last_q <= {frame_last_q[9:1], pair_frame_last};
-      frame_first_q <= {frame_first_q[9:1], pair_frame_first};
+  always_ff @(posedge record_clk) begin
+    luma_q[1] <= in_luma;
+    chroma_q[1] <= in_chroma;
+    chroma_difference_q[1] <= chroma_magnitude;
+    for (int stage = 2; stage <= 10; stage++) begin
+      luma_q[stage] <= luma_q[stage - 1];
+      chroma_q[stage] <= chroma_q[stage - 1];
     end
+    for (int stage = 2; stage <= 11; stage++) begin
+      chroma_difference_q[stage] <= chroma_difference_q[stage - 1];
+    end
+    luma_negative_q <= {luma_negative_q[9:1], luma_negative};
+    chroma_negative_q <= {chroma_negative_q[9:1], chroma_negative};
+    column_first_q <= {column_first_q[9:1], pair_column_first};
+    column_last_q <= {column_last_q[9:1], pair_column_last};
+    line_first_q <= {line_first_q[8:1], pair_line_first};
+    line_last_q <= {line_last_q[9:1], pair_line_last};
+    block_last_q <= {block_last_q[9:1], pair_block_last};
+    frame_last_q <= {frame_last_q[9:1], pair_frame_last};
+    frame_first_q <= {frame_first_q[9:1], pair_frame_first};
   end
 
   // Luma difference line, stages 1 to 18
@@ -117,12 +148,10 @@ module tnr_match (
   // reaches stage 10, at stages 1 to 3.
   logic [9:0] luma_difference_q [1:18];
 
-  always_ff @(posedge clk) begin
-    if (front_advance) begin
-      luma_difference_q[1] <= luma_magnitude;
-      for (int stage = 2; stage <= 18; stage++) begin
-        luma_difference_q[stage] <= luma_difference_q[stage - 1];
-      end
+  always_ff @(posedge line_clk) begin
+    luma_difference_q[1] <= luma_magnitude;
+    for (int stage = 2; stage <= 18; stage++) begin
+      luma_difference_q[stage] <= luma_difference_q[stage - 1];
     end
   end
 
@@ -146,11 +175,9 @@ module tnr_match (
   logic [12:0] upper_sum_q;
   logic [11:0] center_row_q;
 
-  always_ff @(posedge clk) begin
-    if (front_advance) begin
-      upper_sum_q <= upper_sum;
-      center_row_q <= center_row;
-    end
+  always_ff @(posedge record_clk) begin
+    upper_sum_q <= upper_sum;
+    center_row_q <= center_row;
   end
 
   // Row below at stage 10, and the chroma row
@@ -206,28 +233,26 @@ module tnr_match (
   logic        frame_last_11_q;
   logic        frame_first_11_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge back_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_11_q <= 1'b0;
-    end else if (back_advance) begin
+    end else begin
       valid_11_q <= send;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (back_advance) begin
-      luma_error_q <= luma_sum;
-      chroma_error_q <= chroma_sum;
-      luma_11_q <= luma_q[10];
-      chroma_11_q <= chroma_q[10];
-      luma_negative_11_q <= luma_negative_q[10];
-      chroma_negative_11_q <= chroma_negative_q[10];
-      luma_magnitude_11_q <= luma_difference_q[10];
-      chroma_magnitude_11_q <= chroma_difference_q[10];
-      block_last_11_q <= block_last_q[10];
-      frame_last_11_q <= frame_last_q[10];
-      frame_first_11_q <= frame_first_q[10];
-    end
+  always_ff @(posedge back_clk) begin
+    luma_error_q <= luma_sum;
+    chroma_error_q <= chroma_sum;
+    luma_11_q <= luma_q[10];
+    chroma_11_q <= chroma_q[10];
+    luma_negative_11_q <= luma_negative_q[10];
+    chroma_negative_11_q <= chroma_negative_q[10];
+    luma_magnitude_11_q <= luma_difference_q[10];
+    chroma_magnitude_11_q <= chroma_difference_q[10];
+    block_last_11_q <= block_last_q[10];
+    frame_last_11_q <= frame_last_q[10];
+    frame_first_11_q <= frame_first_q[10];
   end
 
   // One error a pixel to the noise estimator

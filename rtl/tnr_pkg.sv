@@ -40,7 +40,9 @@ package tnr_pkg;
   localparam logic [7:0] ADDR_LUMA_CURVE = 8'h40;
   localparam logic [7:0] ADDR_CHROMA_CURVE = 8'hA0;
 
-  localparam logic [15:0] ID_VALUE = 16'h7A01;
+  // ID: block code, and the stepping, which is set in metal
+  localparam logic [7:0] ID_BLOCK = 8'h7A;
+  localparam logic [7:0] ID_REVISION = 8'h01;
 
   // Reset values
   localparam logic [10:0] WIDTH_RESET = 11'd1920;

@@ -253,6 +253,17 @@ module tnr_regs
   assign curve_address = INDEX_BITS'(cfg_address_q - (chroma_curve_selected ? ADDR_CHROMA_CURVE : ADDR_LUMA_CURVE));
   assign curve_write_data = cfg_write_data_q[7:0];
 
+  // stepping bits of ID
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    tnr_metal_bit #(
+      .VALUE (ID_REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   // read mux, STATUS apart
   logic [15:0] rest_value;
   logic [1:0]  status_bits;
@@ -264,7 +275,7 @@ module tnr_regs
       rest_value = {8'h00, curve_read_data};
     end else begin
       case (cfg_address_q)
-        ADDR_ID:             rest_value = ID_VALUE;
+        ADDR_ID:             rest_value = {ID_BLOCK, revision};
         ADDR_CTRL:           rest_value = {13'h0000, ctrl_q};
         ADDR_WIDTH:          rest_value = {5'h00, width_reg};
         ADDR_HEIGHT:         rest_value = {5'h00, height_reg};
