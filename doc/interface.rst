@@ -417,9 +417,9 @@ listed read 0, and writes to read-only registers are ignored. The curves take
    * - 0x00
      - ``ID``
      - ro
-     - [15:0] 0x7A01
-     - 0x7A01
-     -
+     - [15:8] block, 0x7A; [7:0] stepping
+     - 0x7A01 (A), 0x7A02 (B)
+     - the stepping is set in metal
    * - 0x01
      - ``CTRL``
      - rw
@@ -750,10 +750,3 @@ Requests that meet
    * - A first flag during a frame
      - Ignored.
 
-
-Open points
-===========
-
-``ID`` reads 0x7A01 in both revisions, so a driver can tell them apart only
-through ``STATUS`` bit 2, which always reads 0 in revision A and is set in B by
-the first clamped vector after a read. This is not resolved here.

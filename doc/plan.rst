@@ -10,9 +10,9 @@ as the match gets worse. Still areas are smoothed over many frames and moving
 ones are left alone. The previous frame comes back through the frame store, so
 the recursion closes outside the block.
 
-The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). It was planned at
-about 30,000 cells and came out smaller (section Curve indices and blend). It
-holds twelve SRAM macros and is built flat as one level, because a metal-only
+The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). Its size is the
+synthesized count at curve depth 96, about 19,700 cells (section Curve indices
+and blend), against an early estimate of about 30,000. It holds twelve SRAM macros and is built flat as one level, because a metal-only
 respin is simpler on one database. Revision A is closed with spare cells in
 place and revision B is a metal-only change of A.
 What is seen at the ports and registers is specified in *Temporal noise reducer
@@ -194,7 +194,8 @@ stages 8 to 10. When it moves to stage 10, the ninth pixel after it has entered
 stage 1, so stages 1 to 3 hold the row below and the 3x3 neighbourhood is
 complete.
 
-The pixel path is split in two, and each part has its own register enable. The front (stages 1 to 10) advances when the head pixel of the input
+The pixel path is split in two, and each part has its own enable, which gates
+the clock of its registers (section Clock gates). The front (stages 1 to 10) advances when the head pixel of the input
 buffer moves in with its reference, or while the tail of a frame drains, and
 holds when the skid entry behind the output register is full. So a pixel
 reaches stage 10 only as the ninth pixel after it enters. The back (stages 11
@@ -328,11 +329,21 @@ directions.
 
 Each curve holds ``CURVE_DEPTH`` 8-bit entries in flip-flops, and the depth
 moves the block's size more than anything else. It was planned at 64 and is
-accepted from 32 to 96. The first synthesis at depth 64 gave 17,755 cells
-against the 30,000 planned, so the depth was raised to 96, the deepest
-accepted, and the synthesis at depth 96 gave 19,661 cells. Replacing the clock
-gates by register enables (section Test) then gave 25,812 (commit 6cfd002). The
-block stays short of 30,000 cells, because no logic is added to reach a size.
+accepted from 32 to 96. The first synthesis at depth 64 gave 17,755 cells, so
+the depth was raised to 96, the deepest accepted, and the synthesis at depth 96
+gave 19,661 cells. With the tie cells of the metal-programmable ``ID`` bits
+(section Revision B) it is 19,662 cells, 4,695 of them registers, and this is
+the block's size.
+
+The figure of about 30,000 cells was an estimate made before the RTL. It is
+further off than the curve depth can explain because the window, the prefetch
+buffer and the histogram are all in macros, and the pipeline carries pixel
+records of 10-bit samples rather than wide words. The difference is not made
+up with logic. For a while the design held its pipeline and curve entries by
+register enables in place of clock gates, which gave 25,812 cells (commit
+6cfd002). That choice rested on a wrong reading of a testbench fault (run
+record Testbench in the sign-off's simulator and the clock gates) and has been
+undone.
 
 Noise estimator
 ---------------
@@ -752,12 +763,57 @@ the spare flops among them, fill chains 0 to 7 with about 600 each, and the 48
 ``cfg_clk`` flops form the last chain, 8. A chain does not end on the first
 stage of a synchronizer. A 600-flop chain shifts in 24 us at 25 MHz.
 
-The design has no clock gates. The pixel pipeline and the curve entries hold
-their values by register enables, so that every simulator that the sign-off
-uses sees the same registers whatever it makes of a latch-based gate. This
-costs about 6,000 cells (25,812 cells in the synthesis of commit 6cfd002, against
-19,661 with gates) and brings the block nearer the planned 30,000.
-``test_mode`` only drives the reset bypass.
+``test_mode`` only drives the reset bypass. Every clock gate opens while
+``scan_en`` is high, so that each scan flop behind a gate shifts (section Clock
+gates).
+
+
+Clock gates
+===========
+
+Registers that hold their value for many cycles get their clock through a gate
+in place of a hold multiplexer on every bit. The gate is the kit's latch-based
+cell with a test enable (``sg13g2_slgcp_1``) behind the wrapper
+``tnr_clock_gate``. There are 196 gates in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops behind each
+     - Enable
+   * - match stage (``tnr_match``)
+     - 3
+     - 434 and 180 (front), 72 (back)
+     - front enable (two gates), back enable
+   * - blend pipeline (``tnr_blend``)
+     - 1
+     - 405
+     - back enable
+   * - curve entries (``tnr_blend``)
+     - 192
+     - 8
+     - write of that entry
+
+The grouping follows power and the clock tree. The pipeline groups switch with
+the pixel rate, which is 88% of the clock at 1080p60 and lower in the blanking,
+so a gate per group saves the multiplexers and little clock power. The 1,536
+curve flops change only on register writes, a few hundred per frame at most,
+so behind their gates they take almost no clock power. One gate per entry has
+eight flops behind it, which is exactly one leaf cluster at the kit's fanout
+limit of eight, so the gate takes the place of a leaf buffer of the tree rather
+than adding a level. The front enable drives two gates, one for the pixel
+records and one for the luma difference line, so that the tree below each gate
+stays near the size of the other pipeline groups.
+
+The enable of each gate is timed by the gating checks of the sign-off's timing
+(setup and hold of the enable at the gate's latch). The test enable of every
+gate is ``scan_en``, so in shift mode every scan flop behind a gate gets the
+clock. The gates also open while their domain's reset is asserted, so that a
+register with an asynchronous reset behind a gate takes its reset value in a
+simulation in which the reset arrives without an edge. The spare flops and the
+memories have no gate.
 
 
 Spare cells
@@ -780,7 +836,7 @@ stitched into the chains.
 Revision B
 ==========
 
-Revision B makes two changes to A, each in at most 30 spare gates. No instance
+Revision B makes three changes to A, each in at most 30 spare gates. No instance
 is added, moved or resized, the clock tree stays as it is, and every layer
 below Metal1 stays as in A. B is equivalent to A's RTL with B's patch applied
 (``eco/revision_b.patch``) and is held to A's targets. A's RTL and layout
@@ -793,23 +849,23 @@ The first change reads the chroma curve at the larger of the two indices. A
 computes ``luma_index_q`` and ``chroma_index_q`` at stage 13, and the
 comparator net ``chroma_above_luma`` (``chroma_index_q > luma_index_q``)
 feeds the ``STAT_CHROMA`` count. At stage 14 A loads both ``luma_lookup_q`` and
-``chroma_lookup_q`` from ``luma_index_q`` behind the stage enable. B moves the
-luma input of each chroma lookup bit's enable gate to a spare mux2 that
+``chroma_lookup_q`` from ``luma_index_q``, behind the blend pipeline's clock
+gate, so the D input of each chroma lookup bit takes the luma index bit with no
+gate in between. B puts a spare mux2 in front of each of these D inputs that
 selects ``chroma_index_q`` when ``chroma_above_luma`` is high. The change stays
 in the logic between stages 13 and 14, which holds only the comparator and
 the multiplexer, and the lookup itself is untouched. This is why A keeps the
 two lookup registers apart in synthesis although they hold equal values.
 
-Two details of A's netlist shape the change. For three of the seven bits,
-synthesis shares the nand2 that merges the enable with the luma index between
-the two lookup registers, so B gives the chroma side a spare nand2 of its own
-for those bits. The comparator output also drives the ``STAT_CHROMA`` counter,
-whose path is among the longest in the block. Hung directly on the seven mux
-selects, that net missed setup by 0.74 ns at the slow corner in the first
-trial of the change (revision B trials in the run records), so the selects
-hang on a spare inverter beside the comparator and the mux inputs are swapped.
-Change one takes 11 spare gates: seven mux2, three nand2 and one inverter. Each
-spare is the free one with the least wire to the cells that it joins.
+The comparator output also drives the ``STAT_CHROMA`` counter, whose path is
+among the longest in the block. Hung directly on the seven mux selects, that
+net missed setup by 0.74 ns at the slow corner in the first trial of the change
+(revision B trials in the run records), so the selects hang on a spare inverter
+beside the comparator and the mux inputs are swapped. Change one takes eight
+spare gates: seven mux2 and one inverter. Each spare is the free one with the
+least wire to the cells that it joins. (With register enables in place of the
+clock gates, the luma index reached the lookup registers through enable gates
+that synthesis partly shared, and the change took 11 gates.)
 
 The second change adds the sticky bit ``STATUS.clamp_seen``. It is a spare flop
 that ``clamp_strobe`` (a clamped vector kept by the vector link) sets and
@@ -821,6 +877,17 @@ puts a spare mux2 ahead of the read data register's bit 2 that takes the flag
 whenever ``status_read`` is high. Change two takes one spare flop, which keeps
 its clock leaf, reset and place on its scan chain, and three spare gates (an
 o21ai, an inverter and a mux2).
+
+The third change sets the stepping in ``ID``. Bits [7:0] of ``ID`` each come
+from a wrapper (``tnr_metal_bit``) that holds one tie-high and one tie-low cell,
+and the bit is joined to one of them. A joins bit 0 to its tie-high cell and
+bits 1 to 7 to their tie-low cells, which reads 0x01. B moves the load of bit 0
+to its tie-low cell and the load of bit 1 to its tie-high cell, which reads
+0x02. Only these joins move, in metal: the change takes no spare gate, and the
+four nets concerned are routed again. Synthesis keeps all sixteen tie cells and
+their nets, and the read multiplexer reads the tie net, never a constant. The
+layout holds them from the floorplan on, so that the flow's tie fanout repair
+neither copies the used cell to its load nor removes the unused one.
 
 A keeps the nets and registers that B taps by name: ``luma_index_q``,
 ``chroma_index_q``, ``chroma_above_luma``, ``luma_lookup_q``,
