@@ -20,3 +20,16 @@ foreach name $revision_b_nets {
   set_dont_touch $net
 }
 utl::info FLW 931 "Kept [llength $revision_b_nets] nets for revision B."
+
+# Tie cells of the ID stepping bits
+# Both cells of each bit stay with their nets through every step, so that a later stepping
+# can move the bit from one to the other in metal. Tie fanout repair would otherwise put a
+# new tie cell at the load and remove the unloaded one.
+set revision_ties [get_cells -quiet {u_regs.g_revision*.u_bit.u_high u_regs.g_revision*.u_bit.u_low}]
+set revision_tie_nets [get_nets -quiet {u_regs.g_revision*.u_bit.high u_regs.g_revision*.u_bit.low}]
+if {[llength $revision_ties] != 16 || [llength $revision_tie_nets] != 16} {
+  utl::error FLW 932 "Expected 16 tie cells and nets of the ID stepping bits, found [llength $revision_ties] and [llength $revision_tie_nets]."
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_tie_nets
+utl::info FLW 933 "Kept [llength $revision_ties] tie cells of the ID stepping bits."

@@ -200,5 +200,32 @@ utl::info FLW 922 [format "Spares: %d clusters on a %.1f um grid, %d cells, %.2f
   $cluster [to_microns $pitch] $spare_count [expr {100.0 * $spare_count / ($cell_count + $spare_count)}] \
   [expr {$cell_count + $spare_count}]]
 
+# Tie cells of the ID stepping bits
+# The unused cell of each bit has no load, so global placement leaves it where it fell,
+# up to 1.8 mm from its twin. It is set beside the used one, so that a later stepping's
+# change of metal joins the bit over a few microns.
+set tie_pairs 0
+foreach used [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_regs\.g_revision\\?\[(\d)\\?\]\.u_bit\.u_(high|low)$} [$used getName] -> bit kind]} {
+    continue
+  }
+  set output [lindex [lmap pin [$used getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  if {[llength [[$output getNet] getITerms]] < 2} {
+    continue
+  }
+  set twin_name [string map [list u_$kind u_[expr {$kind eq "high" ? "low" : "high"}]] [$used getName]]
+  set twin [[ord::get_db_block] findInst $twin_name]
+  if {$twin eq "NULL"} {
+    utl::error FLW 923 "Tie cell $twin_name of ID stepping bit $bit is missing."
+  }
+  lassign [$used getLocation] x y
+  $twin setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  incr tie_pairs
+}
+if {$tie_pairs != 8} {
+  utl::error FLW 924 "Expected 8 joined tie cells of the ID stepping, found $tie_pairs."
+}
+utl::info FLW 925 "Set the unused tie cell of each of the $tie_pairs ID stepping bits beside its twin."
+
 # Supplies of the new cells
 global_connect
