@@ -1,5 +1,5 @@
 diff --git a/rtl/tnr.sv b/rtl/tnr.sv
-index 916971c..acc6c6d 100644
+index 58701bd..0e0acf6 100644
 --- a/rtl/tnr.sv
 +++ b/rtl/tnr.sv
 @@ -94,6 +94,7 @@ module tnr
@@ -29,7 +29,7 @@ index 916971c..acc6c6d 100644
  
    // Match error
 diff --git a/rtl/tnr_blend.sv b/rtl/tnr_blend.sv
-index b1464da..92a2383 100644
+index 50d95d4..99a12c5 100644
 --- a/rtl/tnr_blend.sv
 +++ b/rtl/tnr_blend.sv
 @@ -1,9 +1,9 @@
@@ -45,7 +45,7 @@ index b1464da..92a2383 100644
  // result leaves through an output register with one skid entry behind it.
  module tnr_blend
    import tnr_pkg::*;
-@@ -158,10 +158,8 @@ module tnr_blend
+@@ -168,10 +168,8 @@ module tnr_blend
    end
  
    // Stage 14: lookup registers
@@ -58,15 +58,15 @@ index b1464da..92a2383 100644
    (* keep *) logic                  chroma_above_luma;
    (* keep *) logic [INDEX_BITS-1:0] luma_lookup_q;
    (* keep *) logic [INDEX_BITS-1:0] chroma_lookup_q;
-@@ -171,7 +169,7 @@ module tnr_blend
-   always_ff @(posedge clk) begin
-     if (back_advance) begin
-       luma_lookup_q <= luma_index_q;
--      chroma_lookup_q <= luma_index_q;
-+      chroma_lookup_q <= chroma_above_luma ? chroma_index_q : luma_index_q;
-     end
+@@ -180,7 +178,7 @@ module tnr_blend
+ 
+   always_ff @(posedge pipeline_clk) begin
+     luma_lookup_q <= luma_index_q;
+-    chroma_lookup_q <= luma_index_q;
++    chroma_lookup_q <= chroma_above_luma ? chroma_index_q : luma_index_q;
    end
  
+   // Pixels of the frame whose chroma index is above the luma index
 diff --git a/rtl/tnr_input.sv b/rtl/tnr_input.sv
 index 1a25b0e..fab6a06 100644
 --- a/rtl/tnr_input.sv
@@ -102,8 +102,21 @@ index 1a25b0e..fab6a06 100644
    assign mv_in_ready = mv_ready_q;
    assign vector_valid = vector_valid_q;
    assign vector_x = vector_x_q;
+diff --git a/rtl/tnr_pkg.sv b/rtl/tnr_pkg.sv
+index d4f96b1..4cc05e6 100644
+--- a/rtl/tnr_pkg.sv
++++ b/rtl/tnr_pkg.sv
+@@ -42,7 +42,7 @@ package tnr_pkg;
+ 
+   // ID: block code, and the stepping, which is set in metal
+   localparam logic [7:0] ID_BLOCK = 8'h7A;
+-  localparam logic [7:0] ID_REVISION = 8'h01;
++  localparam logic [7:0] ID_REVISION = 8'h02;
+ 
+   // Reset values
+   localparam logic [10:0] WIDTH_RESET = 11'd1920;
 diff --git a/rtl/tnr_regs.sv b/rtl/tnr_regs.sv
-index e86757e..cd0e30f 100644
+index 5594ba5..a6b0d43 100644
 --- a/rtl/tnr_regs.sv
 +++ b/rtl/tnr_regs.sv
 @@ -47,6 +47,7 @@ module tnr_regs
@@ -124,7 +137,7 @@ index e86757e..cd0e30f 100644
    (* keep *) logic read_bit2_rest;
  
    assign status_selected = cfg_address_q == ADDR_STATUS;
-@@ -256,6 +255,7 @@ module tnr_regs
+@@ -267,6 +266,7 @@ module tnr_regs
    // read mux, STATUS apart
    logic [15:0] rest_value;
    logic [1:0]  status_bits;
@@ -132,7 +145,7 @@ index e86757e..cd0e30f 100644
    logic [15:0] read_value;
  
    always_comb begin
-@@ -283,10 +283,21 @@ module tnr_regs
+@@ -294,10 +294,21 @@ module tnr_regs
      end
    end
  

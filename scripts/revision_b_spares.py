@@ -4,8 +4,9 @@
 revision_b_spares.py A.v B.v B.def MAP.csv
 
 Fails unless each change uses at most 30 spare gates, the sticky flag is one spare flop
-that keeps its clock, reset and scan connections, and every other changed cell only had an
-input moved to a net of the change.
+that keeps its clock, reset and scan connections, every other changed cell only had an
+input moved to a net of the change, and the ID stepping change uses no spare cell and
+only moves loads between the two tie nets of one bit.
 """
 
 import re
@@ -15,7 +16,11 @@ GATE_LIMIT = 30
 CHANGES = {
     "chroma lookup at the larger index": re.compile(r"^eco_chroma_"),
     "sticky clamp flag": re.compile(r"^eco_(clamp|read)_"),
+    "ID stepping": re.compile(r"^u_regs\.g_revision\[\d\]\.u_bit\.(high|low)$"),
 }
+# Changes made in metal alone, with no spare cell
+JOIN_CHANGES = ("ID stepping",)
+STEPPING_BIT = re.compile(r"^u_regs\.g_revision\[(\d)\]\.u_bit\.(high|low)$")
 HELD_FLOP_PINS = ("CLK", "RESET_B", "SCD", "SCE")
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
@@ -71,6 +76,7 @@ def main():
     uses = {}
     gates = {change: 0 for change in CHANGES}
     flops = {change: [] for change in CHANGES}
+    joins = {change: 0 for change in CHANGES}
 
     for name in sorted(set(cells_a) | set(cells_b)):
         if name not in cells_a or name not in cells_b:
@@ -94,6 +100,14 @@ def main():
             wrong = [pin for pin in moved if not CHANGES[change].match(pins_b.get(pin, ""))]
             if wrong:
                 errors.append(f"{name}: pins {', '.join(sorted(wrong))} moved to other nets")
+            if change in JOIN_CHANGES:
+                for pin in moved:
+                    before = STEPPING_BIT.match(pins_a.get(pin, ""))
+                    after = STEPPING_BIT.match(pins_b.get(pin, ""))
+                    if not before or not after or before.group(1) != after.group(1):
+                        errors.append(f"{name}: pin {pin} moved from {pins_a.get(pin)} to {pins_b.get(pin)}, "
+                                      "not to the other tie cell of its bit")
+                    joins[change] += 1
             continue
         uses[name] = change
         if "CLK" in pins_b:
@@ -105,7 +119,13 @@ def main():
             gates[change] += 1
 
     for change in CHANGES:
-        print(f"{change}: {gates[change]} spare gates, {len(flops[change])} spare flops")
+        print(f"{change}: {gates[change]} spare gates, {len(flops[change])} spare flops, {joins[change]} joins moved")
+        if change in JOIN_CHANGES:
+            if gates[change] or flops[change]:
+                errors.append(f"{change} uses spare cells, but is made in metal alone")
+            if joins[change] == 0:
+                errors.append(f"{change} moves no join")
+            continue
         if gates[change] == 0:
             errors.append(f"{change} uses no spare gate")
         if gates[change] > GATE_LIMIT:

@@ -1,9 +1,10 @@
 # Revision B: metal-only change of the routed revision A
 #
-# Two changes are wired from spare cells that revision A placed, and only the touched nets
-# are routed again. The chroma lookup register takes the larger curve index through seven
-# spare mux2 cells, and a spare flop becomes the sticky clamp flag of STATUS bit 2. No
-# instance is added, moved or resized, so every layer below Metal1 stays as in A.
+# Two changes are wired from spare cells that revision A placed, a third moves the joins of
+# the ID stepping bits between their tie cells, and only the touched nets are routed again.
+# The chroma lookup register takes the larger curve index through seven spare mux2 cells,
+# and a spare flop becomes the sticky clamp flag of STATUS bit 2. No instance is added,
+# moved or resized, so every layer below Metal1 stays as in A.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
@@ -230,6 +231,9 @@ proc light_copy {net target} {
 # its data.
 proc data_entry {flop source} {
   set d_net [[$flop findITerm D] getNet]
+  if {[carries $d_net $source]} {
+    return [list direct [$flop findITerm D] ""]
+  }
   set first [driver $d_net]
   if {$first eq "" || [load_count $d_net] != 1} {
     utl::error FLW 944 "The D input of [$flop getName] has no gate of its own."
@@ -274,10 +278,12 @@ proc data_entry {flop source} {
 global_route -start_incremental
 
 # Change 1: chroma lookup at the larger index
-# Revision A loads chroma_lookup_q from luma_index_q behind the stage enable. The enable
-# gate's luma input moves to a spare mux2 that selects chroma_index_q while
-# chroma_above_luma is high. Where synthesis shares that gate with the luma register, a
-# spare nand2 stands in for it on the chroma side. The comparator output also feeds the
+# Revision A loads chroma_lookup_q from luma_index_q behind the blend pipeline's clock
+# gate, so each bit's D input takes the luma index directly, and it moves to a spare mux2
+# that selects chroma_index_q while chroma_above_luma is high. Where the register holds its
+# value by an enable gate instead, that gate's luma input moves to the mux, and where
+# synthesis shares the gate with the luma register, a spare nand2 stands in for it on the
+# chroma side. The comparator output also feeds the
 # STAT_CHROMA count, whose path is long, so the seven selects hang on a spare inverter
 # beside the comparator, and the mux inputs are swapped to match.
 set above [find_net u_blend.chroma_above_luma]
@@ -300,7 +306,10 @@ for {set bit 0} {$bit < 7} {incr bit} {
   wire_pin $mux A0 [light_copy $chroma $mux]
   wire_pin $mux S $select
   wire_pin $mux X $selected
-  if {$kind eq "pin"} {
+  if {$kind eq "direct"} {
+    wire_pin $mux A1 [light_copy [$pin getNet] $mux]
+    wire_pin $flop D $selected
+  } elseif {$kind eq "pin"} {
     wire_pin $mux A1 [light_copy [$pin getNet] $mux]
     wire_pin $entry_gate [[$pin getMTerm] getName] $selected
   } else {
@@ -368,6 +377,37 @@ use_spare $flag "clamp_seen flag"
 use_spare $gate "clamp_seen next state"
 use_spare $inverter "clamp strobe inverted"
 use_spare $read_mux "STATUS bit 2 read select"
+
+# Change 3: stepping in ID
+# Each stepping bit is joined to the tie-high or the tie-low cell of its wrapper. Where
+# B's value differs from A's, the loads of the bit move to the other cell's net. The
+# joins of A are checked first, so that the script stops on a database of another
+# stepping.
+set stepping_a 0x01
+set stepping_b 0x02
+set moved_joins 0
+
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [find_net "u_regs.g_revision\\\[$bit\\\].u_bit.high"]
+  set low [find_net "u_regs.g_revision\\\[$bit\\\].u_bit.low"]
+  if {($stepping_a >> $bit) & 1} {
+    lassign [list $high $low] joined other
+  } else {
+    lassign [list $low $high] joined other
+  }
+  if {[load_count $joined] == 0 || [load_count $other] != 0} {
+    utl::error FLW 950 "ID stepping bit $bit is not joined as in stepping $stepping_a."
+  }
+  if {(($stepping_a ^ $stepping_b) >> $bit) & 1} {
+    foreach iterm [$joined getITerms] {
+      if {[$iterm isInputSignal]} {
+        wire_pin [$iterm getInst] [[$iterm getMTerm] getName] $other
+        incr moved_joins
+      }
+    }
+  }
+}
+utl::info FLW 951 "ID stepping $stepping_b: $moved_joins joins moved."
 
 # Routing of the touched nets
 foreach net $touched_nets {
