@@ -7,6 +7,8 @@ a case that shows it. DR-1 to DR-13 come from the first reading, in three parts
 (ordinary operation, limits and mode changes, budgets). DR-14 to DR-18 come
 from a second reading of the revised plan, and all five held for it. DR-19 to
 DR-26 record further changes of the plan, each with the case that needed it.
+DR-27 to DR-31 come from a reading of the plan with the clock gates restored
+and the ``ID`` stepping set in metal, by a reviewer who had no part in either.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -265,3 +267,45 @@ resets, single and sticky, and revision B's bench runs each of them with
        synthesis already does.
      - revision B's change script, which stops on a missing net, and B's
        sign-off run
+   * - DR-27
+     - The gate table put all pipeline flops of the blend behind the back
+       enable, which is true only while the skid entry is empty. With the output
+       register and the skid entry behind that gate, a full skid entry and
+       ``vid_out_ready`` high would hold both forever and repeat one pixel. The
+       same holds for the flag that stage 10 has handed its pixel on.
+     - serious (in the plan's text)
+     - The RTL keeps these registers on the free clock, each loading on its
+       own condition. The plan now lists which stages are behind each gate and
+       which registers stay free.
+     - stalls (output back-pressure with a full skid entry, input pauses with
+       the back draining), the bench's latency assertion
+   * - DR-28
+     - The plan's size of 19,662 cells did not add up from 19,661 and sixteen
+       tie cells.
+     - minor
+     - The figure is the synthesis of the restored RTL with the tie cells in,
+       not a sum. The tie cells replace constants and the gate enables merge
+       with their decodes.
+     - cell count per unit in the closure run record
+   * - DR-29
+     - The unused tie cell of each ``ID`` stepping bit has no load, so global
+       placement left it up to 1.8 mm from its twin, and revision B's joins
+       would run across the street.
+     - minor
+     - After global placement the layout sets each unused tie cell beside its
+       twin, 3 to 17 um apart.
+     - revision B's change script (two joins moved), spare-cell check
+   * - DR-30
+     - The floorplan and power grid sections quoted the die, ratio and drop
+       of route 4, which had the register enables.
+     - minor
+     - The figures are replaced by those of the rebuilt layout of the gated
+       design.
+     - floorplan check in CI, whole sign-off runs of both revisions
+   * - DR-31
+     - The spare cluster count (3% of instances over 6.5) and the 90 um pitch
+       cap can disagree on the smaller gated design.
+     - minor
+     - The pitch wins, and the share is reported. The gated layout has 135
+       clusters on an 88.9 um grid, 3.48% of instances.
+     - floorplan check in CI (share 2 to 4%, neighbours within 100 um)

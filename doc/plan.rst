@@ -796,6 +796,13 @@ cell with a test enable (``sg13g2_slgcp_1``) behind the wrapper
      - 8
      - write of that entry
 
+Behind the blend gate are the records and data of stages 12 to 18 with their
+valid bits. Behind the match gates are stages 1 to 10 (front) and stage 11
+(back). The registers that decide when a stage loads stay on the free clock:
+the output register and its skid entry, the flag that stage 10 has handed its
+pixel on, the frame settings, the chroma statistic and the frame counter. Each
+of them loads on a condition of its own, which no group enable expresses.
+
 The grouping follows power and the clock tree. The pipeline groups switch with
 the pixel rate, which is 88% of the clock at 1080p60 and lower in the blanking,
 so a gate per group saves the multiplexers and little clock power. The 1,536
@@ -828,7 +835,8 @@ mux2 and one for the gates, which keeps each tied net within the fanout limit
 of eight. That is 6.5 cells a cluster on average. The number of clusters is 3%
 of the placed instances divided by 6.5, and the grid pitch spreads them evenly
 over the rows but never exceeds 90 um, which leaves a tenth of the 100 um for
-the moves of legalization. The pitch came to about 88 um in the placement at
+the moves of legalization. Where the two rules disagree the pitch wins, and the
+share comes out above 3%. The pitch came to about 88 um in the placement at
 depth 96. The spare flops are clocked by ``clk``, reset by ``rst_n`` and
 stitched into the chains.
 
