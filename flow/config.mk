@@ -89,6 +89,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 # memory clock pins 0.4 to 0.8 ns ahead of the register leaves, which the hold of the
 # memory inputs needs.
 export CTS_CLUSTER_SIZE = 8
+# The tree is built from buf_4, buf_8 and buf_16 alone. With the kit's whole list the
+# builder put a buf_2 and an inv_1 in the trunk above 168 registers of route 5, which came
+# 0.29 ns after the earliest leaf, and the port registers 0.23 ns apart.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 
