@@ -67,15 +67,33 @@ scan-shift-b:
 signoff-run-b: $(TNR_B_BUILD)/design.json
 	signoff run signoff/tnr_b.toml --out $(SIGNOFF_OUT)/tnr_b
 
-# Hand-off of revision B: routed database, GDS, netlist, parasitics and constraints, with
-# the spare-cell map and the layer comparison against A
+# Hand-off of revision B: the same views as A's, each corner's model in a session of its
+# own, with the spare-cell map, the layer comparison against A and the comparison of the
+# two LEF abstracts
 ECO_VIEWS = $(TNR_B_BUILD)/views
+LEF_COMPARISON = $(ECO_VIEWS)/lef_comparison.txt
 
 .PHONY: views-b
 views-b: eco
 	$(SUBMAKE) compare-layers revision-b-spares
-	mkdir -p $(ECO_VIEWS)
-	for view in odb def gds v spef sdc; do cp $(ECO_FINAL)/tnr.$$view $(ECO_VIEWS)/tnr_b.$$view; done
+	$(SUBMAKE) views-files
+	$(SUBMAKE) views-files TNR_BUILD=$(TNR_B_BUILD)
 	cp $(SPARE_MAP) $(LAYER_COMPARISON) $(ECO_VIEWS)/
+	$(SUBMAKE) compare-lef
+
+# B's abstract must equal A's in outline, pins and obstructions. Only the header lines
+# may differ.
+LEF_A ?= $(VIEWS_DIR)/tnr.lef
+LEF_B ?= $(ECO_VIEWS)/tnr.lef
+
+.PHONY: compare-lef
+compare-lef:
+	test -f $(LEF_A)
+	test -f $(LEF_B)
+	diff -I '^#' -I '^VERSION' -I '^BUSBITCHARS' -I '^DIVIDERCHAR' $(LEF_A) $(LEF_B) > $(LEF_COMPARISON); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "PASS: B's LEF abstract equals A's in outline, pins and obstructions" >> $(LEF_COMPARISON); \
+	  else echo "FAIL: B's LEF abstract differs from A's" >> $(LEF_COMPARISON); fi; \
+	  cat $(LEF_COMPARISON); exit $$status
 
 views: views-b

@@ -37,18 +37,26 @@ scan-shift-final:
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
 # Both revisions from the sources to GDS, then the sign-off command and the own checks
-# The block is one level, so there is no flat timing across levels to run. Every step runs
-# even after another has failed, and the target fails if any step failed. A sign-off
-# verdict of OPEN is reported as it is and fails nothing.
-SIGNOFF_STEPS = signoff-run scan-shift-final four-state four-state-final check-floorplan \
-  signoff-run-b scan-shift-b compare-layers revision-b-spares
+# The block is one level, so there is no flat timing across levels to run. The two sign-off
+# runs read only the built layouts, so they run side by side while the own checks run.
+# Every step runs even after another has failed, and the target fails if any step failed.
+# A sign-off verdict of OPEN is reported as it is and fails nothing.
+SIGNOFF_RUNS = signoff-run signoff-run-b
+OWN_STEPS = scan-shift-final four-state four-state-final check-floorplan \
+  scan-shift-b compare-layers revision-b-spares
 
 .PHONY: signoff
 signoff: gds eco
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(OWN_CHECKS_LOG)
-	@failed=""; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@failed=""; summary=""; pids=""; \
+	begin=$$(date +%s); \
+	for run in $(SIGNOFF_RUNS); do \
+	  ( $(SUBMAKE) $$run > $(OWN_CHECKS_LOG)/$$run.log 2>&1; echo $$? > $(OWN_CHECKS_LOG)/$$run.status; \
+	    date +%s > $(OWN_CHECKS_LOG)/$$run.end ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for step in $(OWN_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
 	  if $(SUBMAKE) $$step > $(OWN_CHECKS_LOG)/$$step.log 2>&1; then \
@@ -60,9 +68,16 @@ signoff: gds eco
 	  tail -n 30 $(OWN_CHECKS_LOG)/$$step.log; \
 	  summary="$$summary$$(printf '%-18s %s in %d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
 	done; \
+	wait $$pids; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "=== $$run"; \
+	  tail -n 30 $(OWN_CHECKS_LOG)/$$run.log; \
+	  if [ "$$(cat $(OWN_CHECKS_LOG)/$$run.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; failed="$$failed $$run"; fi; \
+	  summary="$$summary$$(printf '%-18s %s in %d s' $$run $$result $$(( $$(cat $(OWN_CHECKS_LOG)/$$run.end) - begin )))\n"; \
+	done; \
 	echo "=== summary"; \
 	printf "$$summary"; \
-	for run in signoff-run signoff-run-b; do \
+	for run in $(SIGNOFF_RUNS); do \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(OWN_CHECKS_LOG)/$$run.log 2>/dev/null | tail -n 1); \
 	  echo "$$run verdict: $${verdict:-none printed}"; \
 	done; \
