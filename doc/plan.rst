@@ -11,8 +11,8 @@ ones are left alone. The previous frame comes back through the frame store, so
 the recursion closes outside the block.
 
 The block is hardened in IHP SG13G2 at 143 MHz (7.0 ns). Its size is the
-synthesized count at curve depth 96, about 19,700 cells (section Curve indices
-and blend), against an early estimate of about 30,000. It holds twelve SRAM macros and is built flat as one level, because a metal-only
+synthesized count at curve depth 96, 19,650 cells and twelve macros (section
+Curve indices and blend), against an early estimate of about 30,000. It holds twelve SRAM macros and is built flat as one level, because a metal-only
 respin is simpler on one database. Revision A is closed with spare cells in
 place and revision B is a metal-only change of A.
 What is seen at the ports and registers is specified in *Temporal noise reducer
@@ -332,8 +332,9 @@ moves the block's size more than anything else. It was planned at 64 and is
 accepted from 32 to 96. The first synthesis at depth 64 gave 17,755 cells, so
 the depth was raised to 96, the deepest accepted, and the synthesis at depth 96
 gave 19,661 cells. With the tie cells of the metal-programmable ``ID`` bits
-(section Revision B) it is 19,662 cells, 4,695 of them registers, and this is
-the block's size.
+(section Revision B) synthesis reports 19,662 instances, which are 19,650
+cells (4,695 of them registers) and the twelve macros, and this is the block's
+size.
 
 The figure of about 30,000 cells was an estimate made before the RTL. It is
 further off than the curve depth can explain because the window, the prefetch

@@ -2,19 +2,19 @@ name,figure,value
 tnr,bench_cycles,259426
 tnr,bench_latency_cycles,20
 tnr,bench_pixels_per_cycle,1
-tnr,cell_area_um2,567191
-tnr,core_area_um2,2.26359e+06
-tnr,die_area_um2,2.7405e+06
-tnr,excepted_endpoints,11452
+tnr,cell_area_um2,520450
+tnr,core_area_um2,2.17082e+06
+tnr,die_area_um2,2.64696e+06
+tnr,excepted_endpoints,12592
 tnr,exceptions,12
-tnr,hold_slack_ns,0.04546
+tnr,hold_slack_ns,0.022989
 tnr,max_delays_ns,7
 tnr,period_ns,7
-tnr,power_mw,74.1538
-tnr,setup_slack_ns,0.326759
-tnr,synth_cells,25800
-tnr,timed_endpoints,25146
-tnr,wire_length_um,2.14178e+06
+tnr,power_mw,62.2757
+tnr,setup_slack_ns,0.799075
+tnr,synth_cells,19650
+tnr,timed_endpoints,25498
+tnr,wire_length_um,1.95535e+06
 tnr_b,bench_cycles,259426
 tnr_b,bench_latency_cycles,20
 tnr_b,bench_pixels_per_cycle,1
