@@ -284,9 +284,9 @@ resets, single and sticky, and revision B's bench runs each of them with
        tie cells.
      - minor
      - The figure is the synthesis of the restored RTL with the tie cells in,
-       not a sum. The tie cells replace constants and the gate enables merge
-       with their decodes.
-     - cell count per unit in the closure run record
+       not a sum, and it counted the twelve macros. The plan now gives 19,650
+       cells and twelve macros, as sign-off counts them.
+     - cell count of the sign-off's size check in the route 6 run record
    * - DR-29
      - The unused tie cell of each ``ID`` stepping bit has no load, so global
        placement left it up to 1.8 mm from its twin, and revision B's joins
