@@ -68,7 +68,7 @@ sim:
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  > $(SIM_DIR)/files.f
-	$(SIMULATOR) sim -DFUNCTIONAL -v $(KIT_VERILOG) $(filter-out $(KIT_VERILOG),$(KIT_MODELS)) \
+	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) \
 	  -f $(SIM_DIR)/files.f --top tnr_tb --seed $(SEED) +test=$(TEST) \
 	  > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; tail -n 20 $(SIM_DIR)/$(TEST).log; exit $$status
 
@@ -123,3 +123,32 @@ four-state: $(FOUR_STATE_NETLIST)
 	  --top tnr_four_state_tb --seed $(SEED) --threads $(TOOL_THREADS) > $(FOUR_STATE_DIR)/four_state.log 2>&1; \
 	  status=$$?; grep -v "warning:" $(FOUR_STATE_DIR)/four_state.log | tail -n 40; \
 	  [ $$status -eq 0 ] && grep -q "^FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state.log
+
+# Resets run of the testbench from a random start. Every register and memory word of the
+# block starts at a value drawn from the run's seed, and the first resets come in the run's
+# order. A run fails on any error or failed assertion, and without its last line BENCH PASS.
+RANDOM_START_RUNS ?= together:11 clk_first:12 cfg_first:13
+RANDOM_START_DIR ?= $(TNR_BUILD)/random_start
+
+.PHONY: random-start
+random-start:
+	rm -rf $(RANDOM_START_DIR)
+	mkdir -p $(RANDOM_START_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(RANDOM_START_DIR)/files.f
+	@status=0; \
+	for run in $(RANDOM_START_RUNS); do \
+	  order=$${run%%:*}; seed=$${run##*:}; log=$(RANDOM_START_DIR)/resets_$$order.log; \
+	  echo "random start: resets run, first resets $$order, seed $$seed"; \
+	  $(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) -f $(RANDOM_START_DIR)/files.f tb/tnr_random_start_check.sv \
+	    --top tnr_tb --seed $$seed --two-state=random:$$seed --two-state-module tnr \
+	    +test=resets +power_up=$$order +seed=$$seed > $$log 2>&1; \
+	  run_status=$$?; \
+	  grep -v "warning:" $$log | grep -v "^random start: bank\|^random start: prefetch" | tail -n 12; \
+	  if [ $$run_status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL\|ERROR\|Error" $$log; then \
+	    echo "random start, $$order: FAIL"; status=1; \
+	  else \
+	    echo "random start, $$order: PASS"; \
+	  fi; \
+	done; \
+	exit $$status
