@@ -30,7 +30,8 @@ package tnr_model_pkg;
   localparam int ADDRESS_LUMA_CURVE = 8'h40;
   localparam int ADDRESS_CHROMA_CURVE = 8'hA0;
 
-  localparam int ID_VALUE = 16'h7A01;
+  // ID: block code, then the stepping (1 in revision A, 2 in revision B)
+  localparam int ID_BLOCK = 8'h7A;
   localparam int CTRL_ENABLE = 1;
   localparam int CTRL_BYPASS = 2;
   localparam int CTRL_NOISE_MANUAL = 4;
@@ -64,9 +65,13 @@ package tnr_model_pkg;
     endcase
   endfunction
 
-  function automatic int register_reset_value(int address);
+  function automatic int id_value(bit revision_b);
+    return ID_BLOCK << 8 | (revision_b ? 8'h02 : 8'h01);
+  endfunction
+
+  function automatic int register_reset_value(int address, bit revision_b);
     case (address)
-      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_ID: return id_value(revision_b);
       ADDRESS_WIDTH: return 16'h0780;
       ADDRESS_HEIGHT: return 16'h0440;
       ADDRESS_NOISE_MANUAL: return 16;

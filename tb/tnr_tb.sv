@@ -8,6 +8,7 @@ module tnr_tb;
   localparam int RESET_CYCLES = 256;
   localparam int CFG_RESET_CYCLES = 4;
   localparam real CFG_PERIOD_NS = 37.037;
+  localparam int CFG_HALF_PS = 18519;
   localparam int STORE_MAX_DELAY = 192;
   localparam int STORE_LINES = 128;
   localparam int SCAN_WAIT_CYCLES = 1200;
@@ -21,11 +22,20 @@ module tnr_tb;
   bit revision_b = 0;
   int watchdog_cycles = 400000;
 
+  // The resets run starts with both resets released, from whatever state the
+  // block powers up in, and power_up_order sets how the first resets come.
+  bit random_start = 0;
+  string power_up_order = "together";
+
+  // Nothing at the ports is judged before the first reset of its domain
+  bit clk_reset_seen = 0;
+  bit cfg_reset_seen = 0;
+
   // ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic cfg_clk = 0;
-  logic cfg_rst_n = 0;
+  logic cfg_rst_n = 1;
   logic vid_in_valid = 0;
   logic vid_in_first = 0;
   logic [19:0] vid_in_data = 0;
@@ -153,7 +163,7 @@ module tnr_tb;
 
   function automatic void reset_shadow();
     for (int address = 0; address < 256; address++)
-      shadow[address] = register_reset_value(address);
+      shadow[address] = register_reset_value(address, revision_b);
   endfunction
 
   function automatic void shadow_write(int address, int data);
@@ -169,7 +179,7 @@ module tnr_tb;
     if (!register_listed(address))
       return 0;
     if (address == ADDRESS_ID)
-      return ID_VALUE;
+      return id_value(revision_b);
     known = 0;
     return 0;
   endfunction
@@ -193,15 +203,21 @@ module tnr_tb;
   int vector_gap_left = 0;
   bit vectors_late = 0;
 
-  // Vector held back by the sticky run. It is offered held_vector_delay clk
-  // edges after the first edge that sees reg_req rise for a STATUS read.
+  // Vector held back by the sticky run and kept in a chosen clk cycle around
+  // the access of one STATUS read. The request is taken on a cfg_clk edge, two
+  // clk edges later it leaves the synchronizer, and the access takes the cycle
+  // up to the third. A vector kept on the second edge (held_vector_offset 0)
+  // therefore has its clamp strobe in the access cycle.
   int held_vector_frame = -1;
   int held_vector_position = 0;
-  int held_vector_delay = -1;
+  bit held_vector_armed = 0;
+  int held_vector_offset = 0;
   int held_vector_release_edge = -1;
   int held_vector_accept_edge = -1;
-  int status_request_edge = -1;
-  bit request_last = 0;
+  int held_vector_accept_cycle = 0;
+  register_command status_command = null;
+  longint status_sample_ps = -1;
+  longint status_seen_ps = -1;
 
   int sink_ready_percent = 100;
   int sink_run_length = 1;
@@ -233,6 +249,7 @@ module tnr_tb;
   bit auto_statistics = 1;
 
   int clk_high_edges = 0;
+  bit powered_up = 0;
   int ready_low_edge = -1000;
   int latency_value = -1;
   int unstalled_pixels = 0;
@@ -241,6 +258,20 @@ module tnr_tb;
   int pixel_mismatches = 0;
   int frames_checked = 0;
   int statistics_checked = 0;
+
+  function automatic longint now_ps();
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // clk edges counted from the cfg_clk edge that takes the STATUS request: 1 is
+  // the first edge after it, 0 the last edge at or before it
+  function automatic int request_cycle(longint edge_ps);
+    longint period_ps = longint'(period_ns * 1000.0);
+    if (edge_ps > status_sample_ps)
+      return int'((edge_ps - status_sample_ps + period_ps - 1) / period_ps);
+    return -int'((status_sample_ps - edge_ps) / period_ps);
+  endfunction
 
   function automatic longint pixel_progress();
     if (pixel_current != null)
@@ -631,13 +662,17 @@ module tnr_tb;
     bit vector_offer;
 
     edge_count = edge_count + 1;
-    if (rst_n)
+    if (!rst_n) begin
+      clk_reset_seen = 1;
+      u_store.serving = 1;
+    end
+    if (rst_n && clk_reset_seen)
       clk_high_edges = clk_high_edges + 1;
     else
       clk_high_edges = 0;
 
     // nothing is accepted or offered while rst_n or its synchronizer holds the block
-    if (edge_count > 2 && clk_high_edges <= 2) begin
+    if (clk_reset_seen && edge_count > 2 && clk_high_edges <= 2) begin
       if (vid_in_ready !== 1'b0)
         error("vid_in_ready is not 0 in reset");
       if (mv_in_ready !== 1'b0)
@@ -666,18 +701,26 @@ module tnr_tb;
     if (fs_rsp_valid && clk_high_edges > 2)
       take_response(fs_rsp_data);
 
-    // STATUS read request as seen from clk
-    if (held_vector_delay >= 0 && held_vector_release_edge < 0 && reg_req === 1'b1 && !request_last
-        && reg_write === 1'b0 && reg_addr == ADDRESS_STATUS) begin
-      status_request_edge = edge_count;
-      held_vector_release_edge = edge_count + held_vector_delay;
+    // STATUS read of the sticky run. Its request is taken on the first cfg_clk
+    // rise after the edge that raised reg_req, whose time the clock source sets
+    // in cfg_rise_ps at the fall before it.
+    if (held_vector_armed && status_sample_ps < 0 && status_command.started
+        && cfg_rise_ps > status_command.start_ps)
+      status_sample_ps = cfg_rise_ps;
+    if (held_vector_armed && status_sample_ps >= 0 && held_vector_release_edge < 0
+        && request_cycle(now_ps()) >= held_vector_offset + 1) begin
+      if (request_cycle(now_ps()) > held_vector_offset + 1)
+        error($sformatf("sticky: the vector for offset %0d could be offered only at request cycle %0d",
+                        held_vector_offset, request_cycle(now_ps())));
+      held_vector_release_edge = edge_count;
     end
-    request_last = reg_req === 1'b1;
 
     // vector link
     if (mv_in_valid && mv_in_ready === 1'b1) begin
-      if (vector_current.identifier == held_vector_frame && vector_position == held_vector_position)
+      if (vector_current.identifier == held_vector_frame && vector_position == held_vector_position) begin
         held_vector_accept_edge = edge_count;
+        held_vector_accept_cycle = request_cycle(now_ps());
+      end
       take_vector(mv_in_first, mv_in_data);
       vector_position++;
       if (vector_position == vector_current.block_count)
@@ -701,7 +744,7 @@ module tnr_tb;
     // output link
     if (!vid_out_ready)
       ready_low_edge = edge_count;
-    if (vid_out_valid === 1'b1 && vid_out_ready)
+    if (clk_reset_seen && vid_out_valid === 1'b1 && vid_out_ready)
       take_output(vid_out_first, vid_out_parity, vid_out_data);
     if (clk_high_edges > 2 && (vid_out_valid !== 1'b0 && vid_out_valid !== 1'b1))
       error("vid_out_valid is unknown");
@@ -784,17 +827,19 @@ module tnr_tb;
 
   always @(posedge cfg_clk) begin
     cfg_edge_count = cfg_edge_count + 1;
-    if (cfg_rst_n)
+    if (!cfg_rst_n)
+      cfg_reset_seen = 1;
+    if (cfg_rst_n && cfg_reset_seen)
       cfg_high_edges = cfg_high_edges + 1;
     else
       cfg_high_edges = 0;
 
-    if (cfg_edge_count > 2 && cfg_high_edges <= 2) begin
+    if (cfg_reset_seen && cfg_edge_count > 2 && cfg_high_edges <= 2) begin
       if (reg_ack !== 1'b0)
         error("reg_ack is not 0 in cfg reset");
       if (reg_rdata !== 16'h0)
         error($sformatf("reg_rdata is 0x%04h in cfg reset, 0 expected", reg_rdata));
-    end else if (cfg_edge_count > 2) begin
+    end else if (cfg_reset_seen && cfg_edge_count > 2) begin
       if (reg_ack === 1'b1 && !reg_req)
         error("reg_ack without a request");
       if (reg_ack === 1'b1 && ack_last)
@@ -806,6 +851,9 @@ module tnr_tb;
     end
     ack_last = reg_ack === 1'b1;
     rdata_last = reg_rdata;
+
+    if (held_vector_armed && status_seen_ps < 0 && status_command.started && reg_req === 1'b1)
+      status_seen_ps = now_ps();
   end
 
   //--------------------------------------------------------------------------
@@ -816,7 +864,6 @@ module tnr_tb;
   int master_edge = 0;
   realtime last_ack_time = -1.0;
   int transfer_start_edge = 0;
-  int transfer_end_edge = 0;
   int transfer_cfg_cycles = 0;
 
   function automatic void start_command();
@@ -825,6 +872,7 @@ module tnr_tb;
     master_active = 1;
     next_command.started = 1;
     next_command.start_edge = master_edge;
+    next_command.start_ps = now_ps();
     reg_req <= 1;
     reg_write <= next_command.write;
     reg_addr <= next_command.address;
@@ -844,7 +892,6 @@ module tnr_tb;
     reg_addr <= register_random.next();
     reg_wdata <= register_random.next();
     last_ack_time = $realtime;
-    transfer_end_edge = edge_count;
     transfer_cfg_cycles = master_edge - finished.start_edge;
     if (finished.write)
       shadow_write(finished.address, finished.data);
@@ -1217,20 +1264,67 @@ module tnr_tb;
     task automatic power_up();
       reset_shadow();
       epoch_reset();
-      fork
-        begin
-          repeat (RESET_CYCLES)
+      if (!random_start)
+        fork
+          begin
+            repeat (RESET_CYCLES)
+              @(posedge clk);
+            #(period_ns * test_random.range(10, 40) / 100.0);
+            release_clk_reset();
+          end
+          begin
+            repeat (CFG_RESET_CYCLES)
+              @(posedge cfg_clk);
+            #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+            release_cfg_reset();
+          end
+        join
+      else begin
+        // the block runs unreset for a while first
+        repeat (test_random.range(8, 40))
+          @(posedge clk);
+        case (power_up_order)
+          "together": begin
             @(posedge clk);
-          #(period_ns * test_random.range(10, 40) / 100.0);
-          release_clk_reset();
-        end
-        begin
-          repeat (CFG_RESET_CYCLES)
-            @(posedge cfg_clk);
-          #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
-          release_cfg_reset();
-        end
-      join
+            #(period_ns * test_random.range(10, 90) / 100.0);
+            assert_clk_reset();
+            assert_cfg_reset();
+            fork
+              begin
+                repeat (RESET_CYCLES)
+                  @(posedge clk);
+                #(period_ns * test_random.range(10, 40) / 100.0);
+                release_clk_reset();
+              end
+              begin
+                repeat (CFG_RESET_CYCLES)
+                  @(posedge cfg_clk);
+                #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+                release_cfg_reset();
+              end
+            join
+          end
+          // cfg_rst_n comes and goes inside rst_n
+          "clk_first":
+            fork
+              clk_reset_pulse(RESET_CYCLES);
+              begin
+                repeat (test_random.range(20, 120))
+                  @(posedge clk);
+                cfg_reset_pulse(CFG_RESET_CYCLES);
+              end
+            join
+          "cfg_first": begin
+            cfg_reset_pulse(CFG_RESET_CYCLES);
+            repeat (test_random.range(4, 40))
+              @(posedge clk);
+            clk_reset_pulse(RESET_CYCLES);
+          end
+          default: fatal($sformatf("unknown power-up order %s", power_up_order));
+        endcase
+      end
+      powered_up = 1;
+      $display("power-up: %s, resets released at %0.1f ns", random_start ? power_up_order : "from time 0", $realtime);
     endtask
 
     task automatic wait_master_idle();
@@ -1505,7 +1599,7 @@ module tnr_tb;
       for (int address = ADDRESS_NOISE_LEVEL; address <= ADDRESS_HIST_DATA; address++)
         if (register_write_mask(address) == 0)
           read_expect(address, address == ADDRESS_NOISE_LEVEL ? 16 : 0, "read-only after writes");
-      read_expect(ADDRESS_ID, ID_VALUE, "read-only after writes");
+      read_expect(ADDRESS_ID, id_value(revision_b), "read-only after writes");
       read_expect(ADDRESS_STATUS, STATUS_READY, "read-only after writes");
 
       // traffic: 128x48, then 192x32 from a geometry write during frame 1's first stripe
@@ -1630,33 +1724,28 @@ module tnr_tb;
       end
     endtask
 
-    // STATUS reads against one clamped vector a frame, the vector offered in each
-    // clk cycle of a window that holds the read's access
+    // STATUS reads against one clamped vector a frame, the vector kept in each
+    // clk cycle from two before the read's access to two after it
     task automatic test_sticky();
-      int window = 12;
-      int passes = 6;
-      int first_ones[];
+      int first_offset = -2;
+      int last_offset = 2;
+      int passes = 4;
+      int offsets = last_offset - first_offset + 1;
       int before_count = 0;
       int after_count = 0;
-      int lost_count = 0;
-      int twice_count = 0;
+      int meet_count = 0;
       int zero_reads = 0;
-      int last_all_ones = -1;
-      int first_all_zeros = -1;
-      string profile = "";
 
       set_traffic(0, 1, 0, 0, 100, 1, 0, 100);
       program_block(64, 32, 0);
       program_noise();
       set_control(CTRL_ENABLE | CTRL_NOISE_MANUAL);
-      first_ones = new[window];
 
-      for (int trial = 0; trial < window * passes; trial++) begin
-        int delay = trial % window;
+      for (int trial = 0; trial < offsets * passes; trial++) begin
+        int offset = first_offset + trial % offsets;
         int position = test_random.range(2, 29);
         int clear_value;
         int second_value;
-        int first_end_edge;
         bit first_seen;
         bit second_seen;
         register_command first_read;
@@ -1669,7 +1758,7 @@ module tnr_tb;
         frame.vectors[position] = clamped_vector();
         held_vector_frame = frame.identifier;
         held_vector_position = position;
-        held_vector_delay = -1;
+        held_vector_armed = 0;
         held_vector_release_edge = -1;
         held_vector_accept_edge = -1;
         send_frame(frame);
@@ -1682,15 +1771,18 @@ module tnr_tb;
         if ((clear_value & STATUS_CLAMP_SEEN) != 0)
           error($sformatf("trial %0d: STATUS 0x%04h before the clamped vector, bit 2 expected 0", trial, clear_value));
 
-        // The old handshake must be idle, or the request would wait for it and
-        // its access could fall after the window.
+        // The old handshake must be idle, so that the request is taken on the
+        // first cfg_clk edge that sees it.
         repeat (8)
           @(posedge cfg_clk);
 
-        held_vector_delay = delay;
+        status_sample_ps = -1;
+        status_seen_ps = -1;
+        held_vector_offset = offset;
         first_read = queue_command(0, ADDRESS_STATUS, 0);
+        status_command = first_read;
+        held_vector_armed = 1;
         wait_command(first_read);
-        first_end_edge = transfer_end_edge;
         if (!first_read.completed || held_vector_release_edge < 0)
           fatal($sformatf("trial %0d: the STATUS read did not run", trial));
         while (held_vector_accept_edge < 0) begin
@@ -1698,62 +1790,49 @@ module tnr_tb;
           if (edge_count > held_vector_release_edge + 1000)
             fatal($sformatf("trial %0d: the clamped vector was not taken", trial));
         end
-        if (held_vector_accept_edge != status_request_edge + delay + 1)
-          error($sformatf("trial %0d: clamped vector taken %0d clk edges after the STATUS request, %0d planned",
-                          trial, held_vector_accept_edge - status_request_edge, delay + 1));
+        held_vector_armed = 0;
+        if (status_seen_ps != status_sample_ps)
+          error($sformatf("trial %0d: reg_req was first seen high on the cfg_clk edge at %0d ps, %0d ps expected",
+                          trial, status_seen_ps, status_sample_ps));
+        if (held_vector_accept_cycle != offset + 2)
+          error($sformatf("trial %0d: clamped vector kept on clk edge %0d after the request edge, %0d planned", trial,
+                          held_vector_accept_cycle, offset + 2));
+        else if (offset == 0)
+          meet_count++;
         register_read(ADDRESS_STATUS, second_value);
         held_vector_frame = -1;
-        held_vector_delay = -1;
 
         first_seen = (first_read.read_data & STATUS_CLAMP_SEEN) != 0;
         second_seen = (second_value & STATUS_CLAMP_SEEN) != 0;
         if (!revision_b) begin
           if (first_seen || second_seen)
-            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads %0d then %0d in revision A", trial, delay,
+            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads %0d then %0d in revision A", trial, offset,
                             first_seen, second_seen));
           zero_reads += int'((clear_value & STATUS_CLAMP_SEEN) == 0) + int'(!first_seen) + int'(!second_seen);
         end else begin
-          // set before the access: 1 then 0; in its cycle or after it: 0 then 1
-          if (first_seen && held_vector_accept_edge > first_end_edge)
-            error($sformatf("trial %0d: the first read shows a vector taken after its reg_ack", trial));
+          // set before the access: 1 then 0; in its cycle (the set wins) or after it: 0 then 1
+          if (offset < 0 && !(first_seen && !second_seen))
+            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads %0d then %0d, 1 then 0 expected", trial,
+                            offset, first_seen, second_seen));
+          else if (offset >= 0 && !(!first_seen && second_seen))
+            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads %0d then %0d, 0 then 1 expected", trial,
+                            offset, first_seen, second_seen));
           if (first_seen && !second_seen)
             before_count++;
           else if (!first_seen && second_seen)
             after_count++;
-          else if (!first_seen) begin
-            lost_count++;
-            error($sformatf("trial %0d, offset %0d: clamped vector lost, STATUS bit 2 reads 0 in both reads", trial,
-                            delay));
-          end else begin
-            twice_count++;
-            error($sformatf("trial %0d, offset %0d: STATUS bit 2 reads 1 in both reads of one clamped vector", trial,
-                            delay));
-          end
-          if (first_seen)
-            first_ones[delay]++;
         end
       end
 
       if (!revision_b)
-        $display("sticky: revision A, %0d trials at offsets 0 to %0d clk cycles, STATUS bit 2 read 0 in %0d of %0d reads",
-                 window * passes, window - 1, zero_reads, 3 * window * passes);
-      else begin
-        foreach (first_ones[i]) begin
-          profile = {profile, $sformatf(" %0d", first_ones[i])};
-          if (first_ones[i] == passes && first_all_zeros < 0)
-            last_all_ones = i;
-          if (first_ones[i] == 0 && last_all_ones >= 0 && first_all_zeros < 0)
-            first_all_zeros = i;
-        end
-        $display("sticky: %0d trials at offsets 0 to %0d clk cycles: %0d set before the access (1 then 0), %0d in its cycle or after (0 then 1), %0d lost (0 then 0), %0d set twice (1 then 1)",
-                 window * passes, window - 1, before_count, after_count, lost_count, twice_count);
-        $display("sticky: first reads of 1 by offset, out of %0d trials each:%s", passes, profile);
-        if (first_all_zeros < 0)
-          error("the offsets do not run from trials whose first read is 1 to trials whose first read is 0");
-        else
-          $display("sticky: the first reads go from all 1 at offset %0d to all 0 at offset %0d, in one-cycle steps",
-                   last_all_ones, first_all_zeros);
-      end
+        $display("sticky: revision A, %0d trials at offsets %0d to %0d, STATUS bit 2 read 0 in %0d of %0d reads",
+                 offsets * passes, first_offset, last_offset, zero_reads, 3 * offsets * passes);
+      else
+        $display("sticky: %0d trials at offsets %0d to %0d: %0d read 1 then 0, %0d read 0 then 1",
+                 offsets * passes, first_offset, last_offset, before_count, after_count);
+      $display("sticky: %0d trials kept the clamped vector in the clk cycle of the STATUS access", meet_count);
+      if (meet_count == 0)
+        error("sticky: no clamped vector was kept in the clk cycle of a STATUS access");
 
       wait_idle(20000);
       check_quiet(16, "sticky");
@@ -1826,8 +1905,8 @@ module tnr_tb;
       wait_started(command);
       repeat (offset)
         @(posedge cfg_clk);
-      if (command.completed && command.read_data != ID_VALUE)
-        error($sformatf("ID reads 0x%04h", command.read_data));
+      if (command.completed && command.read_data != id_value(revision_b))
+        error($sformatf("ID reads 0x%04h, 0x%04h expected", command.read_data, id_value(revision_b)));
       cfg_reset_then_read(ADDRESS_WIDTH, read_back);
       if (read_back.read_data != expected)
         error($sformatf("first read after a cfg reset %0d cycles into a read: WIDTH reads 0x%04h, 0x%04h expected",
@@ -1878,9 +1957,9 @@ module tnr_tb;
       wait_command(command);
       wait_ready();
       register_read(ADDRESS_NOISE_MANUAL, value);
-      if (acked_before_reset && value != register_reset_value(ADDRESS_NOISE_MANUAL))
+      if (acked_before_reset && value != register_reset_value(ADDRESS_NOISE_MANUAL, revision_b))
         error($sformatf("rst_n after a completed write: NOISE_MANUAL reads 0x%04h, reset value expected", value));
-      else if (value != new_value && value != register_reset_value(ADDRESS_NOISE_MANUAL))
+      else if (value != new_value && value != register_reset_value(ADDRESS_NOISE_MANUAL, revision_b))
         error($sformatf("rst_n %0d cycles into a write: NOISE_MANUAL reads 0x%04h", offset, value));
       if (value == new_value)
         sweep_landed++;
@@ -2045,6 +2124,13 @@ module tnr_tb;
 
   bench_steps steps = new;
 
+  // The block's assertions judge only states that its first resets have set up
+  initial begin
+    $assertoff(0, dut);
+    wait (powered_up);
+    $asserton(0, dut);
+  end
+
   // The clocks run in module processes. Verilator does not pass a write made
   // inside a class method on to the design's latches, so clock gates fed from
   // a clock toggled there never open.
@@ -2056,14 +2142,22 @@ module tnr_tb;
     end
   end
 
-  // Register clock: random phase, each half a little slower than nominal, never faster
+  // Register clock: random phase, each half a little slower than nominal, never
+  // faster. Halves are whole picoseconds, so that the time of the next rise is
+  // known exactly once the fall before it is scheduled.
+  longint cfg_rise_ps = -1;
+
   initial begin
     tnr_random jitter;
+    int half_ps;
     #0;
     jitter = new(seed + 77);
     #(jitter.range(0, 37000) * 1.0e-3);
     forever begin
-      #(CFG_PERIOD_NS / 2.0 + jitter.range(0, 200) * 1.0e-3);
+      half_ps = CFG_HALF_PS + jitter.range(0, 200);
+      if (!cfg_clk)
+        cfg_rise_ps = now_ps() + half_ps;
+      #(half_ps * 1.0e-3);
       cfg_clk = ~cfg_clk;
     end
   end
@@ -2088,8 +2182,15 @@ module tnr_tb;
       ;
     if ($test$plusargs("revision_b"))
       revision_b = 1;
+    if ($value$plusargs("power_up=%s", power_up_order))
+      ;
     if (test_name == "workload")
       watchdog_cycles = 600000;
+    random_start = test_name == "resets";
+    if (!random_start) begin
+      rst_n = 0;
+      cfg_rst_n = 0;
+    end
 
     pixel_random = new(seed * 16 + 1);
     vector_random = new(seed * 16 + 2);

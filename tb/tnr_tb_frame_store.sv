@@ -18,6 +18,7 @@ module tnr_tb_frame_store #(
   // delay_mode: 0 prompt (1 to 8 cycles), 1 random up to the maximum, 2 always the maximum
   int delay_mode = 0;
   int ready_percent = 100;
+  bit serving = 0;
   int edge_count = 0;
   int outstanding = 0;
   int accepted_requests = 0;
@@ -115,7 +116,8 @@ module tnr_tb_frame_store #(
     end
     outstanding = due_edge.size();
 
-    fs_req_ready <= random_stream.range(0, 99) < ready_percent;
+    // no request is taken before the testbench has reset the block once
+    fs_req_ready <= random_stream.range(0, 99) < ready_percent && serving;
   end
 
 endmodule
