@@ -5,11 +5,52 @@ Temporal noise reducer integration notes
 ``tnr`` is delivered as one hardened block in two revisions with the same pins
 and footprint. Revision A reads the chroma curve at the luma index and revision
 B at the larger of the two indices, and B adds the sticky ``STATUS.clamp_seen``
-bit. Both read the same ``ID`` (interface, section Open points). These notes
+bit. ``ID`` tells them apart. These notes
 list what the chip must provide around the block. The ports, registers and reset
 behaviour are specified in *Temporal noise reducer ports and registers* (cited
 as "the interface"), and the design, floorplan and timing budgets in *Temporal
 noise reducer specification*.
+
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``ID``
+     - 0x7A01
+     - 0x7A02
+   * - ``STATUS`` bits
+     - [0] ready, [1] busy; [2] reads 0
+     - [0] ready, [1] busy, [2] clamp_seen (set by a clamped vector, cleared
+       by a read of ``STATUS``; a clamp in the read's cycle is kept for the
+       next read)
+   * - chroma curve index
+     - the luma index
+     - the larger of the luma and chroma indices
+   * - views (``make views``)
+     - ``build/tnr/views/``
+     - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
+       and the LEF comparison against A
+   * - clock latency at the registers, slow corner
+     - 1.46 ns
+     - 1.46 ns
+   * - port skew, slow corner
+     - 0.10 ns
+     - 0.10 ns
+   * - static IR drop at the workload, block alone
+     - 0.07% of VDD
+     - 0.07% of VDD
+
+The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
+(run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
+(``make compare-lef``), so one abstract serves both steppings in the chip's floorplan.
+Each revision has its own Liberty views, because 47 of B's nets were routed again.
 
 
 Clocks and resets
@@ -130,12 +171,11 @@ the rest.
 Hand-off views
 ==============
 
-``make views`` builds these views of revision A from the routed database into
-``build/tnr/views/``. Revision B's hand-off goes into ``build/tnr_b/views/``: its
-database, DEF, GDS, netlist, SPEF and SDC, the spare-cell map (``spare_map.csv``, every
-spare with its place and its use in B) and the layer comparison against A
-(``layer_comparison.txt``). B has the same pins and timing targets as A, so A's LEF
-abstract serves for both.
+``make views`` builds the views below of revision A from its routed database into
+``build/tnr/views/``, and the same views of revision B into ``build/tnr_b/views/``. B's
+folder also holds the spare-cell map (``spare_map.csv``, every spare with its place and
+its use in B), the layer comparison against A (``layer_comparison.txt``) and the
+comparison of the two LEF abstracts (``lef_comparison.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -162,5 +202,17 @@ abstract serves for both.
      - the flow's constraints of the routed block, with ``scan_en`` and
        ``test_mode`` free; the per-mode constraints are ``constraints/tnr.sdc``
 
-With them will come both revisions' routed databases, the map of spare cells
-and the comparison of revision B's layers against A's, once revision B is built.
+Both folders also hold the routed database (``tnr.odb``) and DEF.
+
+
+Estimates
+=========
+
+The memories come as abstract views: LEF, Liberty at the three corners and a
+behavioural model, with their GDS merged into the layout. Every figure that passes
+through a memory is therefore an estimate: the timing at the memory pins (from the
+Liberty tables, not from an extraction of the macro), the memories' share of the power
+(25.4 mW of 62.3 mW at the workload, from the Liberty internal power), the static drop,
+which takes the memories' current from the same power figure, and the fast-corner hold
+into the memories, which pairs the cells at -40 C with the memories' -55 C view. LVS
+treats the three memory kinds as black boxes and checks only the nets at their pins.

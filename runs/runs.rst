@@ -8,7 +8,7 @@ the clock tree they use ideal clocks and placement wire estimates. Area is the s
 cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each revision (route 5 and revision B).
+figures of the last recorded sign-off run of each revision (route 6 and revision B on it).
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,21 @@ figures of the last recorded sign-off run of each revision (route 5 and revision
      - 0
      - 0
      - 0 cells added or moved, 54 nets routed again
+   * - `route 6 <route-6-closure.rst>`_
+     - 08092f3
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.799 (shift +0.799)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 27,332 placed, 520,450 um2
+   * - `revision B on route 6 <route-6-closure.rst>`_
+     - 08092f3 (change script of e0cb43d)
+     - metal-only change to GDS, full sign-off, SIGNOFF PASS
+     - +0.184 (shift +0.184)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 0 cells added or moved, 47 nets routed again

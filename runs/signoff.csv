@@ -15,19 +15,19 @@ tnr,setup_slack_ns,0.799075
 tnr,synth_cells,19650
 tnr,timed_endpoints,25498
 tnr,wire_length_um,1.95535e+06
-tnr_b,bench_cycles,259426
+tnr_b,bench_cycles,259427
 tnr_b,bench_latency_cycles,20
 tnr_b,bench_pixels_per_cycle,1
-tnr_b,cell_area_um2,567191
-tnr_b,core_area_um2,2.26359e+06
-tnr_b,die_area_um2,2.7405e+06
-tnr_b,excepted_endpoints,11456
+tnr_b,cell_area_um2,520450
+tnr_b,core_area_um2,2.17082e+06
+tnr_b,die_area_um2,2.64696e+06
+tnr_b,excepted_endpoints,12596
 tnr_b,exceptions,12
-tnr_b,hold_slack_ns,0.045575
+tnr_b,hold_slack_ns,0.02301
 tnr_b,max_delays_ns,7
 tnr_b,period_ns,7
-tnr_b,power_mw,74.1564
-tnr_b,setup_slack_ns,0.326492
-tnr_b,synth_cells,25872
-tnr_b,timed_endpoints,25148
-tnr_b,wire_length_um,2.14805e+06
+tnr_b,power_mw,62.2792
+tnr_b,setup_slack_ns,0.184195
+tnr_b,synth_cells,19809
+tnr_b,timed_endpoints,25500
+tnr_b,wire_length_um,1.96146e+06

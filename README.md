@@ -6,76 +6,94 @@ reference from the previous filtered frame, which it reads back from the frame s
 through a 32 x 64 pixel window cache, and mixes the two by recursion factors from
 programmable luma and chroma curves scaled by a per-frame noise estimate. One pixel enters
 and one leaves each cycle, with a constant latency of 20 cycles. The block holds twelve
-SRAM macros. Revision A is built with spare cells in place; revision B, its metal-only
-respin, reads the chroma curve at the larger of the two curve indices and adds the sticky
-`STATUS.clamp_seen` flag, wired from 15 of A's spare cells. Both revisions are signed off.
+SRAM macros, and its pipeline and curve entries are clock-gated. Revision A is built with
+spare cells in place; revision B, its metal-only respin, reads the chroma curve at the
+larger of the two curve indices, adds the sticky `STATUS.clamp_seen` flag and reads its own
+stepping in `ID` (0x7A02 against A's 0x7A01), wired from 12 of A's spare cells and two
+moved tie joins.
 
 ![Routed layout of revision A](doc/images/tnr_routed.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs (`signoff run --record`) of route 5, revision A
-at commit 0e9f40c (RTL of commit 6cfd002), and of revision B on that commit, both
-SIGNOFF PASS, and from the testbench's workload run. The floorplan figures come from
-`make check-floorplan` on route 5's placement, and B's own figures from
-`make compare-layers revision-b-spares`. The run records are in [runs/](runs/runs.rst).
+Figures come from the whole sign-off runs (`signoff run --record`) of route 6, revision A
+at commit 08092f3, and of revision B on that layout, both SIGNOFF PASS, and from the
+testbench's workload run. The floorplan figures come from `make check-floorplan` on route
+6's placement, and B's own figures from `make compare-layers revision-b-spares
+compare-lef`. The run records are in [runs/](runs/runs.rst), route 6 in
+[runs/route-6-closure.rst](runs/route-6-closure.rst).
 
-| Target (the specification's) | Revision A (route 5) | Revision B |
+| Target (the specification's) | Revision A (route 6) | Revision B |
 |---|---|---|
-| `clk` 143 MHz (7.0 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup slack +0.327 ns (func), +0.327 ns (shift), TNS 0 | +0.327 ns (func), +0.326 ns (shift) |
-| hold at fast and every corner, 50 ps uncertainty | +0.045 ns (fast), +0.195 ns (slow) | +0.046 ns (fast), +0.195 ns (slow) |
+| `clk` 143 MHz (7.0 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup slack +0.799 ns (func), +0.799 ns (shift), TNS 0 | +0.184 ns (func), +0.184 ns (shift) |
+| hold at fast and every corner, 50 ps uncertainty | +0.023 ns (fast), +0.137 ns (slow) | +0.023 ns (fast), +0.137 ns (slow) |
 | `cfg_clk` 27 MHz asynchronous, 1.0 ns uncertainty; shift at 25 MHz | met in both modes; crossings bounded by one `clk` period | same |
-| port budgets: 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south) | met (sign-off sdc and slack checks) | met |
+| port budgets: 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south) | met (sign-off sdc and slack checks); port skew 0.10 ns | met; port skew 0.10 ns |
 | one constant latency of at most 24 cycles | 20 cycles in every run | 20 cycles |
 | throughput at least 0.99 pixel per cycle (1920-wide frames) | 1.00 | 1.00 |
-| about 30,000 cells, twelve SRAM macros | 25,800 synthesized, 33,954 placed (with scan, spares, tree and repair), 12 macros | the same instances |
-| rectangle about twice as wide as tall | die 2,474.4 x 1,107.5 um, ratio 2.23 | unchanged |
-| 54% starting utilization | 55.0% after placement (scan flops and spares in); 65.5% at sign-off | unchanged |
+| twelve SRAM macros; size (an estimate of about 30,000 cells) | 19,650 cells synthesized and 12 macros; 27,332 placed (with scan, spares, tree and repair) | the same instances |
+| rectangle about twice as wide as tall | die 2,474.4 x 1,069.7 um (2.65 mm2, goal at most 2.75), ratio 2.31 | unchanged |
+| 54% starting utilization | 55.2% after placement (scan flops and spares in); 66.1% at sign-off | unchanged |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | met; no wire on TopMetal1 or TopMetal2 | met, TopMetal1 and TopMetal2 frozen |
-| static IR drop within 2% per rail | 0.09% fed at the TopMetal1 pins | 0.09% |
-| spares about 3% of instances, clusters at most 100 um apart, flops clocked and on chains | 2.94% (943 cells, 145 clusters), nearest neighbour at most 89.8 um, every spare flop on a chain | 15 spares in use, the flag's flop on its leaf and chain |
-| each change of B in at most 30 spare gates | - | 11 gates (lookup change), 3 gates and one flop (flag) |
-| no instance added, moved or resized; clock tree unchanged | - | 0 added, 0 moved, 0 resized, 54 nets routed again (frozen check) |
-| every layer below Metal1 as in A | - | 10 layers equal, 97,146 instances |
+| static IR drop within 2% per rail | 0.07% fed at the TopMetal1 pins | 0.07% |
+| spares about 3% of instances, clusters at most 100 um apart, flops clocked and on chains | 3.48% (878 cells, 135 clusters on an 88.9 um grid), nearest neighbour at most 92.2 um, every spare flop on a chain | 12 spares in use, the flag's flop on its leaf and chain |
+| each change of B in at most 30 spare gates | - | 8 gates (lookup change), 3 gates and one flop (flag), none (ID stepping, two joins moved) |
+| no instance added, moved or resized; clock tree unchanged | - | 0 added, 0 moved, 0 resized, 47 nets routed again (frozen check) |
+| every layer below Metal1 as in A | - | 10 layers equal, 85,245 instances |
 | DRC and LVS | 0 markers (kit deck with the extra rules), LVS clean | 0 markers, LVS clean |
-| power at the workload | 74.2 mW | 74.2 mW |
+| power at the workload | 62.3 mW (74.2 mW at route 5, with register enables) | 62.3 mW |
 
 ## Status
 
 Both revisions are routed to GDS, and each whole sign-off run ends in SIGNOFF PASS with
-the own checks passing. The figures above come from commit 0e9f40c; later commits change
-only documents and records. The RTL is frozen at commit 6cfd002: after it, an RTL change
-needs a reason from a report, a review or a failing test, written in its commit and in
-`runs/`. Revision B's RTL change is `eco/revision_b.patch`, which make applies to a copy.
+the own checks passing. The layout figures above come from commit 08092f3 and the
+testbench of commit 5853159; later commits change only documents and records. The RTL is
+frozen: an RTL change needs a reason from a report, a review or a failing test, written in
+its commit and in `runs/`. The last ones (commit 55d074d) restored the clock gates and set
+the `ID` stepping in metal, on the review recorded in route 6. Revision B's RTL change is
+`eco/revision_b.patch`, which make applies to a copy.
 
-`make signoff` from a clean clone of commit 86d7342 was started to show the whole rebuild
-of both revisions; it had not finished when this status was written, so only the two
-sign-off runs above, made from the same commit's build, stand as the sign-off.
+CLEAN_STATUS
 
 Closed:
 
 - specification, ports and registers, integration notes and the design review table
-  (`doc/`);
-- the reference model and the RTL with all twelve macros; the testbench's seven runs pass
-  on A and, with `+revision_b`, on B; its mutants are caught and it covers at least 90% of
-  lines and branches;
-- the layout flow from synthesis to GDS with the hand-off views, and the own checks
-  (floorplan and scan targets, scan shift through every chain, four-state runs);
-- revision B: the patch, the metal-only change script, its sign-off configuration with a
-  frozen table, the layer comparison against A and the spare-cell map.
+  (`doc/`), with the review of the restored clock gates and the `ID` stepping (DR-27 to
+  DR-31);
+- the reference model and the RTL with all twelve macros and 196 clock gates; the
+  testbench's seven runs pass on A and, with `+revision_b`, on B; the resets run passes from
+  a random start of every register and memory word (`make random-start`, in CI); the RTL's
+  assertions are on from the end of the first resets; the sticky run fails unless a clamped
+  vector meets a STATUS access in its cycle;
+- the layout flow from synthesis to GDS with the hand-off views of both revisions, and the
+  own checks (floorplan and scan targets, scan shift through every chain, four-state runs);
+- revision B: the patch, the metal-only change script with its three changes, its sign-off
+  configuration with a frozen table, the layer comparison, the LEF comparison and the
+  spare-cell map;
+- clock skew: route 5's rise came from weak trunk cells, and the tree is now built from
+  buf_4, buf_8 and buf_16 (route 6 record).
 
 Open:
 
-- both revisions report the same `ID` value (interface, open points);
-- with another draw (`--seed 2`) one mutant survives: `pixels_next == 2'd0` stuck at 1 in
-  the input's ready (tnr_input), which no run reaches yet;
+- with the draw `--seed 2` one mutant survives: `pixels_next == 2'd0` stuck at 1 in the
+  input's ready (tnr_input). By reasoning it changes `vid_in_ready` only while a pixel is
+  buffered between frames with no frame active, which needs the clock gates forced open by
+  `scan_en` in functional use; an assertion on that condition never fired in the seven
+  runs or the three random-start runs, and a proof on a reduced model gave no answer in 25
+  minutes. No test kills it;
+- with the clock gates, a mutant that inverts one curve entry's gate clock survives in both
+  draws: the write then lands half a cycle early, and the interface leaves free which
+  pixel first uses a new curve entry, so no test within the specification sees it;
+- the sticky run's alignment in revision A rests on the request synchronizer's two stages,
+  since A shows nothing of it at the ports; only B's checks confirm it;
+- the order in which `rst_n` is released before `cfg_rst_n` is first asserted at power-up
+  is not run: a pending random request on the `cfg_clk` side can then perform one access,
+  which the `cfg_rst_n` rules allow (random-start run `clk_first` nests `cfg_rst_n` inside
+  `rst_n`);
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an
   `if` condition; the netlist run covers it;
-- the fill's `credits_in_range` assertion fires on a run from a random start before the
-  first reset, so the RTL runs start from reset;
-- the sticky run shows a coinciding read and clamp only by its sweep, since the access
-  cycle is not visible at the ports; with the fixed seed the clear-wins fault is caught,
-  and a draw that misses both coinciding offsets is possible (about 5e-5 by estimate);
+- fast-corner hold is +0.023 ns into a window bank's data pin, the smallest margin of any
+  signed-off route;
 - the static drop is fed at every TopMetal1 pin of the block; the chip's share of the 2%
   depends on its own bumps and grid (integration notes).
 
@@ -85,8 +103,8 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It lints the RTL, runs the sign-off command on the sources (lock, design, testbench),
-synthesizes and places the block, runs the scan-shift and four-state checks on the placed
+It lints the RTL, runs the sign-off command on the sources (lock, design, testbench,
+mutants, coverage), runs the resets run from a random start, synthesizes and places the block, runs the scan-shift and four-state checks on the placed
 netlist, proves that netlist equal to the RTL, checks the constraints of the placed layout
 (`signoff run --early`) and holds the placed design to its floorplan and scan targets.
 
@@ -101,7 +119,9 @@ netlist, proves that netlist equal to the RTL, checks the constraints of the pla
 | `make revision-b-spares` | spare use of B against A, and the spare-cell map |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
-| `make views` | hand-off views of A (database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/tnr/views/`, and of B (database, DEF, GDS, netlist, SPEF, SDC, spare-cell map, layer comparison) in `build/tnr_b/views/` |
+| `make views` | hand-off views of A and of B (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/` and `build/tnr_b/views/`, with B's spare-cell map, layer comparison and LEF comparison |
+| `make random-start` | the resets run from a random start of every register and memory word, three orders of the first resets |
+| `make compare-lef` | B's LEF abstract against A's |
 
 `build/` is a scratch folder; it may be a link to a larger disk. Nothing in it is
 committed.
