@@ -9,6 +9,8 @@ from a second reading of the revised plan, and all five held for it. DR-19 to
 DR-26 record further changes of the plan, each with the case that needed it.
 DR-27 to DR-31 come from a reading of the plan with the clock gates restored
 and the ``ID`` stepping set in metal, by a reviewer who had no part in either.
+DR-32 to DR-37 record the other findings of the same review of route 5, which
+read what had landed.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -309,3 +311,53 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The pitch wins, and the share is reported. The gated layout has 135
        clusters on an 88.9 um grid, 3.48% of instances.
      - floorplan check in CI (share 2 to 4%, neighbours within 100 um)
+   * - DR-32
+     - The clock gates had been replaced by register enables on a wrong
+       diagnosis, at a cost of 6,151 cells, 0.36 ns of placed slack and the
+       clock power of the curve flops.
+     - serious
+     - The gates are restored behind ``tnr_clock_gate`` (196 gates, test
+       enable ``scan_en``, none on spare flops or memories). Power at the
+       workload fell from 74.2 to 62.3 mW.
+     - all seven bench runs, scan shift through every chain, whole sign-off of
+       route 6 (slack, clocks, power)
+   * - DR-33
+     - Both revisions read ``ID`` 0x7A01, so a driver could not tell them
+       apart, and B's ``STATUS.clamp_seen`` also reads 0 after a frame without
+       a clamped vector.
+     - serious
+     - Bits [7:0] of ``ID`` are metal-programmable, and B moves two joins: A
+       reads 0x7A01 and B 0x7A02.
+     - registers run (A and ``+revision_b``), spare-cell check, whole sign-off
+       of revision B (equiv, frozen)
+   * - DR-34
+     - The RTL runs started from reset, because an assertion fired on state
+       before any reset, so the resets were never run from a random start.
+     - serious
+     - The RTL's assertions are on from the end of the first resets. The
+       resets run starts unreset, and runs in CI from a random start of every
+       register and memory word in three orders of the first resets.
+     - ``make random-start`` (seeds 11, 12, 13)
+   * - DR-35
+     - With the draw ``--seed 2`` the mutant ``pixels_next == 2'd0`` stuck at
+       1 in the input's ready survives.
+     - minor
+     - Not fixed. By reasoning the mutant acts only while a pixel is buffered
+       with no frame active, which needs the gates opened by ``scan_en`` in
+       functional use, and an assertion on that condition never fired. No
+       test kills it; it stays open.
+     - mutants with ``--seed 2`` (survivor listed)
+   * - DR-36
+     - The sticky run met a coinciding clamp and STATUS read only by a sweep,
+       so a pass did not prove that the case ran.
+     - minor
+     - The run places each clamped vector at a set offset from the access
+       cycle and fails when none lands in it.
+     - sticky, with ``tests/cases/sticky/never_meets.patch`` failing it
+   * - DR-37
+     - Clock skew rose from 0.17 to 0.39 ns and port skew from 0.10 to 0.23 ns
+       between routes 4 and 5, with no cause recorded.
+     - minor
+     - The skew lay at register leaves under weak trunk cells. The tree is
+       built from buf_4, buf_8 and buf_16: 0.17 and 0.10 ns at route 6.
+     - clocks check of the whole sign-off of route 6
