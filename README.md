@@ -53,7 +53,20 @@ its commit and in `runs/`. The last ones (commit 55d074d) restored the clock gat
 the `ID` stepping in metal, on the review recorded in route 6. Revision B's RTL change is
 `eco/revision_b.patch`, which make applies to a copy.
 
-CLEAN_STATUS
+Release 1.0 is commit 81e4e91 (record in [runs/release-1.0.rst](runs/release-1.0.rst)).
+`signoff run --release` on both configurations at that commit ended in SIGNOFF PASS, with
+every recorded figure within its bound; those runs do not apply the kit's extra DRC rules
+to a block of this size, and the recorded runs did (0 markers). `make signoff` from a clean
+clone of commit 5853159 rebuilt both revisions to GDS and passed every own check; its
+revision A run ended in SIGNOFF PASS with every figure equal to the record, and its
+revision B run failed only its record check, because that commit still held B's route-5
+record. Its B figures equal B's route-6 record, which landed after it. A sign-off run of B alone on that clean build, from commit 7850da1 with the new record,
+was started after it and had not finished when this status was written.
+
+Hand-off views of both revisions (`make views`): GDS, LEF abstract (B's equals A's),
+Liberty at the slow, typical and fast corners, routed netlist, SPEF, SDC, database and DEF,
+in `build/tnr/views/` and `build/tnr_b/views/`, with B's spare-cell map, layer comparison
+and LEF comparison. Integration notes: [doc/integration.rst](doc/integration.rst).
 
 Closed:
 
