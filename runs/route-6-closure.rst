@@ -23,6 +23,10 @@ Route 6 is revision A at commit 08092f3, built by ``make gds`` and signed off in
   PASS  lvs 12 of 12 (603 s), drc 3 of 3 (2459 s), goals 3 of 3
   SIGNOFF PASS tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+That run read the testbench of commit 08092f3, from before the random-start, sticky and
+``ID`` changes of commit 5853159. The release run of A at commit 81e4e91 reads the new one
+and passed bench, gatesim and mutants with it.
+
 Clock skew
 ----------
 

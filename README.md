@@ -46,8 +46,10 @@ compare-lef`. The run records are in [runs/](runs/runs.rst), route 6 in
 ## Status
 
 Both revisions are routed to GDS, and each whole sign-off run ends in SIGNOFF PASS with
-the own checks passing. The layout figures above come from commit 08092f3 and the
-testbench of commit 5853159; later commits change only documents and records. The RTL is
+the own checks passing. The layout figures above come from commit 08092f3. A's recorded
+run read the testbench of that commit, B's recorded run a state of the testbench just
+before commit 5853159, and the release runs the testbench of commit 5853159; later commits
+change only documents and records. The RTL is
 frozen: an RTL change needs a reason from a report, a review or a failing test, written in
 its commit and in `runs/`. The last ones (commit 55d074d) restored the clock gates and set
 the `ID` stepping in metal, on the review recorded in route 6. Revision B's RTL change is
@@ -60,8 +62,9 @@ to a block of this size, and the recorded runs did (0 markers). `make signoff` f
 clone of commit 5853159 rebuilt both revisions to GDS and passed every own check; its
 revision A run ended in SIGNOFF PASS with every figure equal to the record, and its
 revision B run failed only its record check, because that commit still held B's route-5
-record. Its B figures equal B's route-6 record, which landed after it. A sign-off run of B alone on that clean build, from commit 7850da1 with the new record,
-was started after it and had not finished when this status was written.
+record. Its B figures equal B's route-6 record, which landed after it. A sign-off run of
+B alone on that clean build, from commit 7850da1 with the new record, was started after it
+and had not finished when this status was written.
 
 Hand-off views of both revisions (`make views`): GDS, LEF abstract (B's equals A's),
 Liberty at the slow, typical and fast corners, routed netlist, SPEF, SDC, database and DEF,
