@@ -139,3 +139,12 @@ figures of the last recorded sign-off run of each revision (route 6 and revision
      - 0
      - 0
      - 0 cells added or moved, 47 nets routed again
+   * - `release 1.0 <release-1.0.rst>`_
+     - 81e4e91 (clean rebuild of 5853159)
+     - release runs of A and B, SIGNOFF PASS; clean rebuild to GDS with both sign-off runs
+     - +0.799 (A), +0.184 (B)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - as route 6 and revision B
