@@ -87,5 +87,7 @@ after it, in commit 81e4e91. Every figure of the rebuilt B equals that new recor
 was added to the pending list, because at the release commit nothing fails.
 
 A sign-off run of B alone on the clean build, from a checkout of commit 7850da1 that holds
-the new record (``make signoff-run-b``), was started after the rebuild. It had not finished
-when this record was written.
+the new record (``make signoff-run-b``), was run after the rebuild and ended in SIGNOFF PASS::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS tnr_b: 31 passed; not applicable: rebuilt, levels, faults

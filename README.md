@@ -63,8 +63,10 @@ clone of commit 5853159 rebuilt both revisions to GDS and passed every own check
 revision A run ended in SIGNOFF PASS with every figure equal to the record, and its
 revision B run failed only its record check, because that commit still held B's route-5
 record. Its B figures equal B's route-6 record, which landed after it. A sign-off run of
-B alone on that clean build, from commit 7850da1 with the new record, was started after it
-and had not finished when this status was written.
+B alone on that clean build, from commit 7850da1 with the new record, then ended in
+SIGNOFF PASS with its record check at 18 of 18. So both revisions, rebuilt from a clean
+checkout, pass the whole sign-off, and every figure of the targets table lies within the
+record's 2%.
 
 Hand-off views of both revisions (`make views`): GDS, LEF abstract (B's equals A's),
 Liberty at the slow, typical and fast corners, routed netlist, SPEF, SDC, database and DEF,
