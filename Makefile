@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/eco.mk
+include formal/formal.mk
 
 .DEFAULT_GOAL := ci
 
