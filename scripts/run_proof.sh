@@ -1,15 +1,11 @@
 #!/usr/bin/env bash
-# Runs one task of the proof of the input's ready between frames on a copy of the RTL and
-# compares its result with the expected one.
+# One task of the ready proof on a copy of the RTL, held to its expected result
 #
-#   run_proof.sh SOURCE_ROOT WORK TASK EXPECT [PATCH]
+# usage: run_proof.sh SOURCE_ROOT WORK TASK pass|trace|no-pass [PATCH]
 #
-# SOURCE_ROOT holds the rtl/ tree to prove (the project's root for revision A, the patched
-# sources for revision B). PATCH, if given, is applied to the copy. EXPECT is one of
-#   pass     the task must end in PASS
-#   trace    the task must end in FAIL with a counterexample trace
-#   no-pass  the task must end in FAIL or UNKNOWN (a proof that does not go through)
-# Anything else, a missing status file or an error of the solver included, fails.
+# SOURCE_ROOT holds the rtl/ tree (revision B's patched sources for B). A trace means FAIL
+# with a counterexample, and no-pass means FAIL or UNKNOWN. Any other result fails, a
+# missing status file or a solver error included.
 set -u
 
 if [ $# -lt 4 ] || [ $# -gt 5 ]; then

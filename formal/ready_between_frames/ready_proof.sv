@@ -1,21 +1,4 @@
-// Proof harness: the input's ready between frames
-//
-// The input's ready between frames asks for an empty pixel buffer, a held
-// reference, a ready noise estimator and no active frame. The harness gives
-// the property that the first term is implied by the others in every state
-// that the input, the match stages and the blend reach after a reset,
-// whatever the other units and the ports do, while scan_en is low: between
-// frames a pixel is buffered only while its own frame is still active. Then
-// the term decides nothing in functional use. The proof's top asserts the
-// property together with the lemmas below, and k-induction proves them.
-// With scan_en free (the test enable opens every clock gate) a bounded run is
-// expected to reach the condition.
-//
-// Every input of the three units that another unit drives in the block is
-// left free here, except vector_take, which the address generator raises
-// only while a vector is held (the input's own vector_held assertion). A
-// free input covers whatever that unit can do, so a proof here holds in the
-// block.
+// Harness for the proof of the input's ready between frames
 module ready_proof
   import tnr_pkg::*;
 (
@@ -27,7 +10,8 @@ module ready_proof
   output logic [10:0]           lemma_bad
 );
 
-  // Free inputs of the three units
+  // Free inputs
+  // Whatever drives these in the block, a free input covers it.
   typedef struct packed {
     logic                  vid_in_valid;
     logic                  vid_in_first;
@@ -107,6 +91,7 @@ module ready_proof
     .vector_x           (vector_x),
     .vector_y           (vector_y),
     .vector_first       (vector_first),
+    // The address generator takes a vector only while one is held.
     .vector_take        (free_in.vector_take && vector_valid),
     .ref_width_cols     (free_in.ref_width_cols),
     .ref_height_stripes (free_in.ref_height_stripes),
@@ -236,9 +221,10 @@ module ready_proof
     .frame_count            (frame_count)
   );
 
-  // The property, read by the proof's top: the between-frames branch of
-  // ready_next never sees a buffered pixel together with the other three
-  // terms.
+  // Property
+  // The between-frames branch of ready_next must never see a buffered pixel
+  // together with its other three terms, so its empty-buffer term decides
+  // nothing.
   logic between_frames;
   logic other_terms;
 
@@ -246,11 +232,11 @@ module ready_proof
   assign other_terms = (u_input.references_next != 2'd0) && free_in.noise_ready && !u_input.frame_active_next;
   assign bad = between_frames && other_terms && (u_input.pixels_next != 2'd0);
 
-  // Lemmas for the induction task: an invariant of the input's frame
-  // phases, its position counters and the last pixel's way through the
-  // pipeline. Each is a register property; lemma_bad[n] is high where lemma n
-  // fails. Phases: discarding after reset, accepting a frame, and between
-  // frames once its last pixel is kept.
+  // Lemmas
+  // k-induction needs these to prove the property. Each is a property of
+  // registers, and lemma_bad[n] is high where lemma n fails. The input is
+  // discarding after reset, accepting while a frame comes in, and between
+  // frames once the frame's last pixel is kept.
   logic discarding;
   logic accepting;
   logic between;

@@ -1,16 +1,4 @@
-// Top of the proof: environment and properties of the harness ready_proof
-//
-// The harness is read by the SystemVerilog front end, which takes no formal
-// statements, so the assumptions and assertions stand here. Defines:
-//   READY_PROOF_LEMMAS     the harness's lemmas are asserted as well, in every
-//                          step, so that k-induction proves them together
-//   READY_PROOF_DIRECTED   a narrowed environment for a short bounded trace:
-//                          the clock steps every step, and the smallest frames
-//                          (one column of one stripe) arrive with pixels,
-//                          references and a ready noise estimator in every cycle
-//   READY_PROOF_SCAN_FREE  scan_en is left free (the test enable then opens
-//                          every clock gate); otherwise it is held low, as in
-//                          functional use
+// Environment and assertions of the ready proof
 module ready_proof_top (
   input         clk,
   input         rst_n,
@@ -30,7 +18,7 @@ module ready_proof_top (
     .lemma_bad (lemma_bad)
   );
 
-  // The proof starts in reset, which is held until the first clock edge.
+  // Reset until the first clock edge
   reg started = 1'b0;
 
   always @(posedge clk) begin
@@ -43,15 +31,19 @@ module ready_proof_top (
     end
   end
 
+  // scan_en is low in functional use. Left free, it opens every clock gate.
 `ifndef READY_PROOF_SCAN_FREE
   always @* begin
     assume (!scan_en);
   end
 `endif
 
-  // Bits of free, from the harness's free_inputs_t: vid_in_valid 121,
-  // vid_in_first 120, ref_width_cols 78:71, ref_height_stripes 70:64,
-  // ref_valid 61, noise_ready 40.
+  // Narrowed environment for short traces
+  // The clock steps every step, and frames of one column and one stripe
+  // arrive with a pixel, a reference and a ready noise estimator in every
+  // cycle. The bits of free are vid_in_valid (121), vid_in_first (120),
+  // ref_width_cols (78:71), ref_height_stripes (70:64), ref_valid (61) and
+  // noise_ready (40), as in the harness's free_inputs_t.
 `ifdef READY_PROOF_DIRECTED
   reg clk_q = 1'b0;
 
@@ -70,14 +62,14 @@ module ready_proof_top (
   end
 `endif
 
-  // The property, at each rising clock edge out of reset
+  // Property at each clock edge
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!bad);
     end
   end
 
-  // The lemmas are properties of registers, and hold in every step, reset included.
+  // Lemmas in every step, reset included
 `ifdef READY_PROOF_LEMMAS
   always @* begin
     assert (lemma_bad == 11'd0);
