@@ -42,7 +42,7 @@ scan-shift-final:
 # Every step runs even after another has failed, and the target fails if any step failed.
 # A sign-off verdict of OPEN is reported as it is and fails nothing.
 SIGNOFF_RUNS = signoff-run signoff-run-b
-OWN_STEPS = scan-shift-final four-state four-state-final check-floorplan \
+OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   scan-shift-b compare-layers revision-b-spares
 
 .PHONY: signoff

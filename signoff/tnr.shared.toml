@@ -116,3 +116,8 @@ reason = "Scan flops and chains are added by the flow after synthesis. The RTL t
 [[retimed]]
 registers = ["u_fill.queue_short_q", "u_fill.writer_rows_left_q"]
 reason = "Synthesis rewrote the next state of these nine bits (the short-column flags of the fill's column queue and bit 3 of the writer's row count); the equivalence check in mode replace proves the whole netlist equal to the RTL, and the random runs judge what these registers feed."
+
+# The sticky run on a testbench whose clamped vectors never meet a STATUS access
+[[fault]]
+patch = "tests/cases/sticky/never_meets.patch"
+fails = "bench"
