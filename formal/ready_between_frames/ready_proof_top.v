@@ -38,6 +38,17 @@ module ready_proof_top (
   end
 `endif
 
+  // For the shortest trace with the gates open, scan_en is held high and
+  // reset comes only once.
+`ifdef READY_PROOF_SCAN_HIGH
+  always @* begin
+    assume (scan_en);
+    if (started) begin
+      assume (rst_n);
+    end
+  end
+`endif
+
   // Narrowed environment for short traces
   // The clock steps every step, and frames of one column and one stripe
   // arrive with a pixel, a reference and a ready noise estimator in every
