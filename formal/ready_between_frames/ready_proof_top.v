@@ -31,23 +31,10 @@ module ready_proof_top (
     end
   end
 
-  // scan_en is low in functional use. Left free, it opens every clock gate.
-`ifndef READY_PROOF_SCAN_FREE
+  // scan_en is low in functional use.
   always @* begin
     assume (!scan_en);
   end
-`endif
-
-  // For the shortest trace with the gates open, scan_en is held high and
-  // reset comes only once.
-`ifdef READY_PROOF_SCAN_HIGH
-  always @* begin
-    assume (scan_en);
-    if (started) begin
-      assume (rst_n);
-    end
-  end
-`endif
 
   // Narrowed environment for short traces
   // The clock steps every step, and frames of one column and one stripe
