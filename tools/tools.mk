@@ -152,3 +152,36 @@ random-start:
 	  fi; \
 	done; \
 	exit $$status
+
+# Random runs of the ready harness of formal/ready_between_frames. With scan_en toggled
+# the run must reach the condition that the proof excludes while scan_en is low; with
+# scan_en low it must not reach it in two million cycles. READY_SEARCH_SCAN_SEEDS and
+# READY_SEARCH_LOW_SEEDS name the runs' seeds, and READY_SEARCH_RTL the RTL folder, which
+# may be a patched copy.
+READY_SEARCH_SCAN_SEEDS ?= 4
+READY_SEARCH_LOW_SEEDS ?= 3
+READY_SEARCH_DIR ?= build/formal/ready_search
+READY_SEARCH_RTL ?= rtl
+READY_SEARCH_FILES = $(addprefix $(READY_SEARCH_RTL)/,tnr_pkg.sv tnr_input.sv tnr_match.sv tnr_blend.sv lib/tnr_clock_gate.sv) \
+  formal/ready_between_frames/sg13g2_slgcp_1.sv formal/ready_between_frames/ready_proof.sv \
+  formal/ready_between_frames/ready_search_tb.sv
+
+.PHONY: ready-search
+ready-search:
+	rm -rf $(READY_SEARCH_DIR)
+	mkdir -p $(READY_SEARCH_DIR)
+	@status=0; \
+	for run in $(foreach seed,$(READY_SEARCH_SCAN_SEEDS),scan_toggle:$(seed):REACHED) \
+	  $(foreach seed,$(READY_SEARCH_LOW_SEEDS),scan_low:$(seed):NOT_REACHED); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr _ ' '); \
+	  log=$(READY_SEARCH_DIR)/$${mode}_$$seed.log; \
+	  $(SIMULATOR) sim $(READY_SEARCH_FILES) --top ready_search_tb --seed $$seed \
+	    $$( [ $$mode = scan_toggle ] && echo +scan_toggle ) > $$log 2>&1; \
+	  run_status=$$?; \
+	  line=$$(grep "^READY SEARCH" $$log | tail -n 1); \
+	  echo "ready search, $$mode, seed $$seed: $${line:-no result line}"; \
+	  if [ $$run_status -ne 0 ] || ! echo "$$line" | grep -q "^READY SEARCH $$expect "; then \
+	    echo "ready search, $$mode, seed $$seed: FAIL (expected $$expect)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
