@@ -5,10 +5,11 @@ READY_PROOF_FILES = $(wildcard formal/ready_between_frames/*) scripts/run_proof.
 READY_PROOF_CASE = tests/cases/ready_proof/frame_ends_early.patch
 
 .PHONY: prove prove-ready prove-ready-b prove-ready-cases
-prove: prove-ready prove-ready-b prove-ready-cases
+prove: prove-ready prove-ready-b prove-ready-cases ready-search
 
 # The proof runs on revision A and on revision B's patched RTL, and must fail on a copy
-# in which a frame ends too early.
+# in which a frame ends too early. ready-search, in the tools' include, runs the harness at
+# random, and must reach the excluded condition with scan_en toggled and only then.
 prove-ready: $(READY_PROOF_FILES)
 	bash scripts/run_proof.sh . $(FORMAL_BUILD)/ready_a functional pass
 

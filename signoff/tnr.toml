@@ -14,6 +14,12 @@ command = "make prove-ready"
 says = "expected pass"
 
 [[fault]]
+name = "frame_ends_early_search"
+patch = "tests/cases/ready_proof/frame_ends_early.patch"
+command = "make ready-search"
+says = "expected NOT REACHED"
+
+[[fault]]
 patch = "tests/cases/four_state/output_register_unreset.patch"
 command = "make four-state"
 says = "vid_out_first was unknown"
