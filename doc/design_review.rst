@@ -342,11 +342,18 @@ resets, single and sticky, and revision B's bench runs each of them with
      - With the draw ``--seed 2`` the mutant ``pixels_next == 2'd0`` stuck at
        1 in the input's ready survives.
      - minor
-     - Not fixed. By reasoning the mutant acts only while a pixel is buffered
-       with no frame active, which needs the gates opened by ``scan_en`` in
-       functional use, and an assertion on that condition never fired. No
-       test kills it; it stays open.
-     - mutants with ``--seed 2`` (survivor listed)
+     - No test can kill it, and the design stays as it is. A proof on the
+       input, the match stages and the blend, with every other input free and
+       ``scan_en`` low, shows that between frames a pixel is buffered only
+       while its frame is active, so the term never decides ``vid_in_ready``
+       and the mutant changes no output in functional use. A random run of the
+       same units reaches the condition once ``scan_en`` toggles, which on the
+       netlist also shifts the scan chains, so no testbench run can use it. The
+       sign-off's mutant run still lists it as a survivor, because its own
+       analysis of such mutants gives no answer on this design.
+     - ``make prove`` on A and B, and its random runs, failing on
+       ``tests/cases/ready_proof/frame_ends_early.patch`` (also a planted
+       fault of the sign-off); mutants with ``--seed 2`` (survivor listed)
    * - DR-36
      - The sticky run met a coinciding clamp and STATUS read only by a sweep,
        so a pass did not prove that the case ran.

@@ -148,3 +148,21 @@ figures of the last recorded sign-off run of each revision (route 6 and revision
      - 0
      - 0
      - as route 6 and revision B
+   * - `ready proof <ready-proof.rst>`_
+     - 6f9b10b (RTL of 55d074d)
+     - RTL proof, A and B: PASS; random runs; fault case fails both
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+   * - `clean rebuild <clean-rebuild-33779f6.rst>`_
+     - 33779f6
+     - clean rebuild to GDS of A and B, whole sign-off of both with planted faults, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - as route 6 and revision B

@@ -48,9 +48,16 @@ compare-lef`. The run records are in [runs/](runs/runs.rst), route 6 in
 Both revisions are routed to GDS, and each whole sign-off run ends in SIGNOFF PASS with
 the own checks passing. The layout figures above come from commit 08092f3. A's recorded
 run read the testbench of that commit, B's recorded run a state of the testbench just
-before commit 5853159, and the release runs the testbench of commit 5853159; later commits
-change only documents and records. The RTL is
-frozen: an RTL change needs a reason from a report, a review or a failing test, written in
+before commit 5853159, and the release runs the testbench of commit 5853159. Later commits
+change only documents and records, and add the proof of the input's ready between frames
+(commit 6f9b10b) to the landing checks, which passed on a clean clone of commit 681d418,
+and planted faults to the sign-off runs. `make signoff` on a clean clone of commit
+33779f6 rebuilt both revisions and ended in SIGNOFF PASS for each, with every own check
+and every planted fault caught and the figures equal to route 6's
+([runs/clean-rebuild-33779f6.rst](runs/clean-rebuild-33779f6.rst)). The fourth fault of
+A (the random run on the early frame end) came after it, at commit 9149d4d, and was run
+with the faults group alone (4 of 4 caught).
+The RTL is frozen: an RTL change needs a reason from a report, a review or a failing test, written in
 its commit and in `runs/`. The last ones (commit 55d074d) restored the clock gates and set
 the `ID` stepping in metal, on the review recorded in route 6. Revision B's RTL change is
 `eco/revision_b.patch`, which make applies to a copy.
@@ -89,16 +96,20 @@ Closed:
   configuration with a frozen table, the layer comparison, the LEF comparison and the
   spare-cell map;
 - clock skew: route 5's rise came from weak trunk cells, and the tree is now built from
-  buf_4, buf_8 and buf_16 (route 6 record).
+  buf_4, buf_8 and buf_16 (route 6 record);
+- the proof that the input's ready between frames needs no empty-buffer term in
+  functional use, on A and on B, with random runs of the same units (`make prove`, in
+  CI); both fail on a copy in which a frame ends too early, which the sign-off also
+  plants as a fault.
 
 Open:
 
 - with the draw `--seed 2` one mutant survives: `pixels_next == 2'd0` stuck at 1 in the
-  input's ready (tnr_input). By reasoning it changes `vid_in_ready` only while a pixel is
-  buffered between frames with no frame active, which needs the clock gates forced open by
-  `scan_en` in functional use; an assertion on that condition never fired in the seven
-  runs or the three random-start runs, and a proof on a reduced model gave no answer in 25
-  minutes. No test kills it;
+  input's ready (tnr_input). `make prove` shows that it changes no output while `scan_en`
+  is low, and a random run reaches its condition only with `scan_en` toggled
+  ([runs/ready-proof.rst](runs/ready-proof.rst)), so no testbench run can kill it. The
+  sign-off's own analysis of such mutants gives no answer on this design, and it stays a
+  survivor of that draw;
 - with the clock gates, a mutant that inverts one curve entry's gate clock survives in both
   draws: the write then lands half a cycle early, and the interface leaves free which
   pixel first uses a new curve entry, so no test within the specification sees it;
@@ -121,7 +132,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It lints the RTL, runs the sign-off command on the sources (lock, design, testbench,
+It lints the RTL, runs the proof of the input's ready between frames, runs the sign-off command on the sources (lock, design, testbench,
 mutants, coverage), runs the resets run from a random start, synthesizes and places the block, runs the scan-shift and four-state checks on the placed
 netlist, proves that netlist equal to the RTL, checks the constraints of the placed layout
 (`signoff run --early`) and holds the placed design to its floorplan and scan targets.
@@ -140,6 +151,7 @@ netlist, proves that netlist equal to the RTL, checks the constraints of the pla
 | `make views` | hand-off views of A and of B (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/` and `build/tnr_b/views/`, with B's spare-cell map, layer comparison and LEF comparison |
 | `make random-start` | the resets run from a random start of every register and memory word, three orders of the first resets |
 | `make compare-lef` | B's LEF abstract against A's |
+| `make prove` | the proof of the input's ready between frames on A and B, its fault case and the random runs of its harness |
 
 `build/` is a scratch folder; it may be a link to a larger disk. Nothing in it is
 committed.
@@ -147,8 +159,8 @@ committed.
 ## Tools
 
 The build needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
-the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator, Tcl and Python 3, the IHP SG13G2 PDK
-under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools listed with
+the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator, Tcl and Python 3, Yosys with
+SymbiYosys, ABC and Yices for the proof, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools listed with
 their versions and steps in [tools/README.rst](tools/README.rst).
 
 ## Documents
