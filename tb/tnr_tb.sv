@@ -1320,6 +1320,13 @@ module tnr_tb;
               @(posedge clk);
             clk_reset_pulse(RESET_CYCLES);
           end
+          // cfg_rst_n only once rst_n has ended
+          "clk_then_cfg": begin
+            clk_reset_pulse(RESET_CYCLES);
+            repeat (test_random.range(20, 120))
+              @(posedge clk);
+            cfg_reset_pulse(CFG_RESET_CYCLES);
+          end
           default: fatal($sformatf("unknown power-up order %s", power_up_order));
         endcase
       end
