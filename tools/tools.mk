@@ -127,7 +127,7 @@ four-state: $(FOUR_STATE_NETLIST)
 # Resets run of the testbench from a random start. Every register and memory word of the
 # block starts at a value drawn from the run's seed, and the first resets come in the run's
 # order. A run fails on any error or failed assertion, and without its last line BENCH PASS.
-RANDOM_START_RUNS ?= together:11 clk_first:12 cfg_first:13
+RANDOM_START_RUNS ?= together:11 clk_first:12 cfg_first:13 clk_then_cfg:14
 RANDOM_START_DIR ?= $(TNR_BUILD)/random_start
 
 .PHONY: random-start
