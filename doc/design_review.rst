@@ -336,8 +336,8 @@ resets, single and sticky, and revision B's bench runs each of them with
      - serious
      - The RTL's assertions are on from the end of the first resets. The
        resets run starts unreset, and runs in CI from a random start of every
-       register and memory word in three orders of the first resets.
-     - ``make random-start`` (seeds 11, 12, 13)
+       register and memory word in four orders of the first resets.
+     - ``make random-start`` (seeds 11, 12, 13, 14)
    * - DR-35
      - With the draw ``--seed 2`` the mutant ``pixels_next == 2'd0`` stuck at
        1 in the input's ready survives.

@@ -115,10 +115,11 @@ Open:
   pixel first uses a new curve entry, so no test within the specification sees it;
 - the sticky run's alignment in revision A rests on the request synchronizer's two stages,
   since A shows nothing of it at the ports; only B's checks confirm it;
-- the order in which `rst_n` is released before `cfg_rst_n` is first asserted at power-up
-  is not run: a pending random request on the `cfg_clk` side can then perform one access,
-  which the `cfg_rst_n` rules allow (random-start run `clk_first` nests `cfg_rst_n` inside
-  `rst_n`);
+- the power-up order in which `rst_n` has ended before `cfg_rst_n` is first asserted now
+  runs from a random start (`clk_then_cfg`, seed 14 in `make random-start`, and seeds 15
+  to 17 once) and passes, but the runs do not report whether a random request was pending
+  on the `cfg_clk` side, which could then perform one access as the `cfg_rst_n` rules
+  allow, so that case may not have been reached;
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an
   `if` condition; the netlist run covers it;
 - fast-corner hold is +0.023 ns into a window bank's data pin, the smallest margin of any
@@ -149,7 +150,7 @@ netlist, proves that netlist equal to the RTL, checks the constraints of the pla
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
 | `make views` | hand-off views of A and of B (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/` and `build/tnr_b/views/`, with B's spare-cell map, layer comparison and LEF comparison |
-| `make random-start` | the resets run from a random start of every register and memory word, three orders of the first resets |
+| `make random-start` | the resets run from a random start of every register and memory word, four orders of the first resets |
 | `make compare-lef` | B's LEF abstract against A's |
 | `make prove` | the proof of the input's ready between frames on A and B, its fault case and the random runs of its harness |
 
