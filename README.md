@@ -50,7 +50,7 @@ the own checks passing. The layout figures above come from commit 08092f3. A's r
 run read the testbench of that commit, B's recorded run a state of the testbench just
 before commit 5853159, and the release runs the testbench of commit 5853159. Later commits
 change only documents and records, and add the proof of the input's ready between frames
-(commit 6f9b10b) to the landing checks, which passed on a clean clone of commit 9306778,
+(commit 6f9b10b) to the landing checks, which passed on a clean clone of commit 455bba4,
 and planted faults to the sign-off runs. `make signoff` on a clean clone of commit
 33779f6 rebuilt both revisions and ended in SIGNOFF PASS for each, with every own check
 and every planted fault caught and the figures equal to route 6's
