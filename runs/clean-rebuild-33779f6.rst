@@ -71,3 +71,24 @@ These were not release runs, so the kit's DRC deck ran with its extra rules (862
 0 markers). As in every earlier run, the deck's density rules were not checked (the
 sign-off's note "density was not checked"). The runs had no ``--record``, and
 ``runs/signoff.csv`` is unchanged.
+
+Sign-off again at commit 03f7916
+--------------------------------
+
+After the fourth planted fault (the random run of the ready harness on the early frame
+end) and the testbench's fourth power-up order had landed, ``make signoff`` ran again in
+the same clone, pulled to commit 03f7916. The layout's sources had not changed, so the
+build was reused up to the GDS merge, and both whole sign-off runs read the new
+testbench and faults::
+
+  prove              PASS in 18 s
+  signoff-run        PASS in 1409 s
+  signoff-run-b      PASS in 1434 s
+  signoff-run verdict: SIGNOFF PASS tnr: 31 passed; not applicable: frozen, rebuilt, levels
+  signoff-run-b verdict: SIGNOFF PASS tnr_b: 32 passed; not applicable: rebuilt, levels
+
+  PASS  faults       4 of 4 items passed, 29 s      (revision A)
+  PASS  faults       1 of 1 items passed, 20 s      (revision B)
+  PASS  record       18 of 18 items passed, 0 s     (both)
+
+Every other own check passed as before, and the figures are again those of route 6.

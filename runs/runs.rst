@@ -158,7 +158,7 @@ figures of the last recorded sign-off run of each revision (route 6 and revision
      - not run
      - RTL
    * - `clean rebuild <clean-rebuild-33779f6.rst>`_
-     - 33779f6
+     - 33779f6, again at 03f7916
      - clean rebuild to GDS of A and B, whole sign-off of both with planted faults, SIGNOFF PASS
      - +0.799 (A), +0.184 (B)
      - 0

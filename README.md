@@ -58,7 +58,9 @@ and every planted fault caught and the figures equal to route 6's
 A (the random run on the early frame end) came after it, at commit 9149d4d, and was run
 with the faults group alone (4 of 4 caught). Commit 823ea5c adds a power-up order to the
 testbench that only the random-start runs take; the sign-off's bench runs are unchanged by
-it (bench 11 of 11 on that commit).
+it (bench 11 of 11 on that commit). `make signoff` again at commit 03f7916, on the same
+clone with the layout reused, ended in SIGNOFF PASS for both revisions with all four of
+A's faults and B's one caught.
 The RTL is frozen: an RTL change needs a reason from a report, a review or a failing test, written in
 its commit and in `runs/`. The last ones (commit 55d074d) restored the clock gates and set
 the `ID` stepping in metal, on the review recorded in route 6. Revision B's RTL change is
