@@ -85,12 +85,18 @@ set revision_b_nets [list \
   u_regs/status_selected \
   u_regs/read_bit2_rest \
 ]
+# The fast grade already has revision B's function, so it has no taps to hold.
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) eq "fast"} {
+  set revision_b_nets {}
+}
 foreach net $revision_b_nets {
   if {![llength [get_nets -quiet $net]]} {
     error "kept net $net is missing from the RTL"
   }
 }
-set_dont_touch [get_nets $revision_b_nets]
+if {[llength $revision_b_nets]} {
+  set_dont_touch [get_nets $revision_b_nets]
+}
 
 # Stepping bits of ID
 # Each bit has a tie-high and a tie-low cell, and the read multiplexer must read the one

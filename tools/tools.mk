@@ -13,10 +13,17 @@ RTL_FILES := $(wildcard rtl/*.sv rtl/mem/*.sv rtl/lib/*.sv)
 SYNTH_DIR := $(TNR_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tnr.v
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/tnr.sdc $(RTL_FILES)
+# Synthesis runs in SYNTH_SOURCES, the project's root or a patched copy of its sources, and
+# TNR_GRADE selects the grade's constraints.
+SYNTH_SOURCES ?= .
+SYNTH_INPUTS ?= tools/synth.tcl constraints/tnr.sdc $(RTL_FILES)
+TNR_GRADE ?=
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) \
-	  2> $(SYNTH_DIR)/synth.log || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cd $(SYNTH_SOURCES) && TNR_GRADE=$(TNR_GRADE) $(SYNTH) --run-record $(abspath $(SYNTH_DIR))/run.json \
+	  $(abspath tools/synth.tcl) $(abspath $(SYNTH_DIR)) $(TOOL_THREADS) 2> $(abspath $(SYNTH_DIR))/synth.log \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 .PHONY: synth
@@ -105,10 +112,11 @@ scan-shift: $(SCAN_NETLIST)
 	  status=$$?; grep -v "warning:" $(SCAN_DIR)/scan_shift.log | tail -n 40; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
-# Four-state run of the RTL, or of FOUR_STATE_NETLIST where one is given. FOUR_STATE_PATCH
-# names a patch of tests/cases/four_state that is applied to a copy of the RTL.
+# Four-state run of the RTL of FOUR_STATE_DESIGN, or of FOUR_STATE_NETLIST where one is given.
+# FOUR_STATE_PATCH names a patch of tests/cases/four_state that is applied to a copy of the RTL.
 FOUR_STATE_NETLIST ?=
 FOUR_STATE_PATCH ?=
+FOUR_STATE_DESIGN ?= design.json
 FOUR_STATE_DIR ?= $(TNR_BUILD)/four_state
 FOUR_STATE_SOURCES = $(if $(FOUR_STATE_NETLIST),-nospecify rtl/tnr_pkg.sv $(FOUR_STATE_NETLIST) +netlist,-f $(FOUR_STATE_DIR)/files.f)
 
@@ -116,7 +124,7 @@ FOUR_STATE_SOURCES = $(if $(FOUR_STATE_NETLIST),-nospecify rtl/tnr_pkg.sv $(FOUR
 four-state: $(FOUR_STATE_NETLIST)
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(FOUR_STATE_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(FOUR_STATE_DESIGN)"))["files"]))' > $(FOUR_STATE_DIR)/files.f
 	$(if $(FOUR_STATE_PATCH),cp -r rtl $(FOUR_STATE_DIR)/rtl && patch -d $(FOUR_STATE_DIR) -p1 < $(FOUR_STATE_PATCH) \
 	  && sed -i 's|^rtl/|$(FOUR_STATE_DIR)/rtl/|' $(FOUR_STATE_DIR)/files.f)
 	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) $(FOUR_STATE_SOURCES) tb/tnr_four_state_tb.sv \
