@@ -1,14 +1,18 @@
 # Temporal noise reducer: RTL checks, synthesis, layout and sign-off
 
 TNR_BUILD ?= build/tnr
-SIGNOFF_CONFIG := signoff/tnr.toml
+TNR_LEVEL ?= tnr
+SIGNOFF_CONFIG ?= signoff/tnr.toml
 SIGNOFF_OUT := build/signoff
+EARLY_OUT ?= $(SIGNOFF_OUT)/early
+FUNCTION_OUT ?= $(SIGNOFF_OUT)/function
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/fast.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci
@@ -31,12 +35,12 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-checks
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(FUNCTION_OUT)
 
 # Constraints and taps of the placed layout
 .PHONY: early
 early: $(TNR_BUILD)/place/tnr.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT)
 
 # Landing checks
 .PHONY: ci

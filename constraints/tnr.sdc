@@ -9,12 +9,27 @@ if {[info exists ::tnr_mode]} {
   set mode flow
 }
 
+# Grade
+# The 143 MHz grade is the default. The fast grade (TNR_GRADE=fast) runs clk at 166.7 MHz,
+# and its port budgets keep the shares of the period that the 143 MHz grade leaves the chip.
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) eq "fast"} {
+  set functional_period 6.0
+  set link_input_budget 2.75
+  set link_output_budget 3.0
+  set store_budget 3.25
+} else {
+  set functional_period 7.0
+  set link_input_budget 3.2
+  set link_output_budget 3.5
+  set store_budget 3.8
+}
+
 # Clocks
 if {$mode eq "shift"} {
   set clk_period 40.0
   set cfg_clk_period 40.0
 } else {
-  set clk_period 7.0
+  set clk_period $functional_period
   set cfg_clk_period 37.037
 }
 
@@ -60,25 +75,25 @@ set cfg_clk_edge [at_mean_arrival cfg_clk]
 
 # Pixel and vector input links, west
 set link_inputs [get_ports {vid_in_valid vid_in_first vid_in_data* mv_in_valid mv_in_first mv_in_data*}]
-set_input_delay {*}$clk_edge -max 3.2 $link_inputs
+set_input_delay {*}$clk_edge -max $link_input_budget $link_inputs
 set_input_delay {*}$clk_edge -min 0.0 $link_inputs
 set link_readies [get_ports {vid_in_ready mv_in_ready}]
-set_output_delay {*}$clk_edge -max 3.5 $link_readies
+set_output_delay {*}$clk_edge -max $link_output_budget $link_readies
 set_output_delay {*}$clk_edge -min 0.0 $link_readies
 
 # Pixel output link, east
 set pixel_outputs [get_ports {vid_out_valid vid_out_first vid_out_parity vid_out_data*}]
-set_output_delay {*}$clk_edge -max 3.5 $pixel_outputs
+set_output_delay {*}$clk_edge -max $link_output_budget $pixel_outputs
 set_output_delay {*}$clk_edge -min 0.0 $pixel_outputs
-set_input_delay {*}$clk_edge -max 3.2 [get_ports vid_out_ready]
+set_input_delay {*}$clk_edge -max $link_input_budget [get_ports vid_out_ready]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports vid_out_ready]
 
 # Frame-store port, north
 set store_inputs [get_ports {fs_req_ready fs_rsp_valid fs_rsp_data*}]
-set_input_delay {*}$clk_edge -max 3.8 $store_inputs
+set_input_delay {*}$clk_edge -max $store_budget $store_inputs
 set_input_delay {*}$clk_edge -min 0.0 $store_inputs
 set store_outputs [get_ports {fs_req_valid fs_req_addr*}]
-set_output_delay {*}$clk_edge -max 3.8 $store_outputs
+set_output_delay {*}$clk_edge -max $store_budget $store_outputs
 set_output_delay {*}$clk_edge -min 0.0 $store_outputs
 
 # Register port, south, on cfg_clk
@@ -109,7 +124,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Bound on crossings and asynchronous inputs
 # One functional clk period in every mode, the specification's longest maximum delay.
-set crossing_bound 7.0
+set crossing_bound $functional_period
 
 # Test inputs while the flow runs
 # Sign-off holds scan_en and test_mode by case analysis. The flow times them on clk, as

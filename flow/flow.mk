@@ -1,6 +1,7 @@
 # Layout of tnr on OpenROAD-flow-scripts: floorplan to GDS, its views and checks
 
 LAYOUT_CONFIG := $(abspath flow/config.mk)
+LAYOUT_SETTINGS ?= flow/config.mk
 LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/base
 
@@ -15,7 +16,7 @@ LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Picture, report and view scripts read the layout and do not change it, and revision B's
 # change works on a copy of it.
-LAYOUT_SCRIPTS = $(LAYOUT_CONFIG) $(filter-out flow/scripts/picture.tcl flow/scripts/report_placed.tcl flow/scripts/views.tcl \
+LAYOUT_SCRIPTS = $(sort $(LAYOUT_CONFIG) $(abspath flow/config.mk)) $(filter-out flow/scripts/picture.tcl flow/scripts/report_placed.tcl flow/scripts/views.tcl \
   flow/scripts/eco_revision_b.tcl,$(wildcard flow/scripts/*.tcl))
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SCRIPTS)
@@ -89,7 +90,7 @@ placed-picture: $(TNR_BUILD)/place/tnr.def
 
 .PHONY: check-floorplan
 check-floorplan: $(TNR_BUILD)/place/tnr.def
-	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< LAYOUT_SETTINGS=flow/config.mk \
+	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$< LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Slow-corner timing of the placed layout in func mode

@@ -29,7 +29,7 @@ four-state-final:
 # Whole sign-off run on the final layout
 .PHONY: signoff-run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tnr
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TNR_LEVEL)
 
 .PHONY: scan-shift-final
 scan-shift-final:

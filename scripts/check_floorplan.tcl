@@ -301,11 +301,20 @@ if {$offset > $channel_width / 2} {
 }
 
 # Routing layers in the settings
-set settings [open $::env(LAYOUT_SETTINGS)]
-set text [read $settings]
-close $settings
+# LAYOUT_SETTINGS may list a grade's file after the base file that it includes, and the
+# last setting of a variable wins.
+set text ""
+foreach path $::env(LAYOUT_SETTINGS) {
+  set settings [open $path]
+  append text [read $settings] "\n"
+  close $settings
+}
 foreach {variable wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
-  if {![regexp -line "^\\s*export\\s+$variable\\s*\\??=\\s*(\\S+)\\s*\$" $text -> value]} {
+  set matches [regexp -all -inline -line "^\\s*export\\s+$variable\\s*\\??=\\s*(\\S+)\\s*\$" $text]
+  if {[llength $matches] > 0} {
+    set value [lindex $matches end]
+  }
+  if {[llength $matches] == 0} {
     miss "$variable is not set in $::env(LAYOUT_SETTINGS)"
   } elseif {$value ne $wanted} {
     miss "$variable is $value, not $wanted"

@@ -146,6 +146,24 @@ while {1} {
   }
   set core_height [expr {$core_height + $row_height}]
 }
+
+# Given outline
+# A grade that must drop into another's place takes that grade's core height and street
+# from FLOORPLAN_CORE_HEIGHT and FLOORPLAN_STREET_HEIGHT, so that macros and pins land
+# where they do in the other grade. Its logic must still fit at the placement density.
+if {[info exists ::env(FLOORPLAN_CORE_HEIGHT)] && $::env(FLOORPLAN_CORE_HEIGHT) ne ""} {
+  set core_height [to_dbu $::env(FLOORPLAN_CORE_HEIGHT)]
+  set street_rows [to_dbu $::env(FLOORPLAN_STREET_HEIGHT)]
+  set free_height [expr {$core_height - $north_height - 2 * $bank_height - 4 * $halo}]
+  set north_rows [expr {$free_height - $street_rows}]
+  set free_need [expr {$logic_area / $density / $core_width}]
+  if {$free_height < $free_need} {
+    utl::error FLW 916 [format "The given outline leaves %.1f um of rows for %.1f um of logic at the placement density." \
+      [to_microns $free_height] [to_microns $free_need]]
+  }
+}
+utl::info FLW 915 [format "Bands: core height %.2f um, street %.2f um, north %.2f um, north share %.3f." \
+  [to_microns $core_height] [to_microns $street_rows] [to_microns $north_rows] $north_share]
 set street_bottom [expr {$bank_height + $halo}]
 set street_top [expr {$street_bottom + $street_rows}]
 set middle_y [snap_up [expr {$street_top + $halo}] $row_height]

@@ -12,6 +12,11 @@ set revision_b_nets {
   u_regs.read_bit2_rest
 }
 
+# The fast grade already has revision B's function, so it has no such nets to hold.
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) eq "fast"} {
+  set revision_b_nets {}
+}
+
 foreach name $revision_b_nets {
   set net [get_nets -quiet $name]
   if {![llength $net]} {

@@ -1,0 +1,14 @@
+# Layout settings of the fast grade tnr_fast, by stage: those of the 143 MHz grade with the
+# changes below
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Constraints
+# The constraint file selects the 6.0 ns period and the fast grade's port budgets.
+export TNR_GRADE = fast
+
+# Floorplan
+# The grade drops into the 143 MHz grade's place in the chip, so it takes that grade's core
+# height and street (FLW-0915 of its floorplan) in place of sizing them from its own cells.
+export FLOORPLAN_CORE_HEIGHT = 1047.06
+export FLOORPLAN_STREET_HEIGHT = 393.12

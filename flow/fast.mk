@@ -1,0 +1,23 @@
+# Fast grade tnr_fast: revision B's function at 166.7 MHz, laid out afresh in revision A's
+# outline, included by the project's Makefile
+
+TNR_FAST_BUILD ?= build/tnr_fast
+
+# Every target of the 143 MHz grade runs for the fast grade as fast-TARGET, in its own
+# build folder, on revision B's patched sources and with the fast grade's constraints,
+# settings and sign-off configuration.
+FAST_MAKE = $(SUBMAKE) TNR_BUILD=$(TNR_FAST_BUILD) TNR_LEVEL=tnr_fast TNR_GRADE=fast \
+  SYNTH_SOURCES=$(TNR_B_SOURCES) SYNTH_INPUTS="tools/synth.tcl $(TNR_B_SOURCES)/patched" \
+  LAYOUT_CONFIG=$(abspath flow/config_fast.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_fast.mk" \
+  SIGNOFF_CONFIG=signoff/tnr_fast.toml EARLY_OUT=$(SIGNOFF_OUT)/tnr_fast_early \
+  FUNCTION_OUT=$(SIGNOFF_OUT)/tnr_fast_function FOUR_STATE_DESIGN=$(TNR_FAST_BUILD)/design.json
+
+$(TNR_FAST_BUILD)/design.json: design.json scripts/revision_b_design.py $(TNR_B_SOURCES)/patched
+	mkdir -p $(@D)
+	python3 scripts/revision_b_design.py design.json $(TNR_B_SOURCES) $@ 6.0 flow/config_fast.mk
+
+.PHONY: fast-sources
+fast-sources: $(TNR_FAST_BUILD)/design.json
+
+fast-%: fast-sources
+	$(FAST_MAKE) $*
