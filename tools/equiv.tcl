@@ -1,9 +1,13 @@
 # eqcheck job: a netlist of the flow against the RTL, run from the project's root as
-#   tclsh tools/equiv.tcl NETLIST STAGES_DIR WORK_DIR [THREADS]
+#   tclsh tools/equiv.tcl NETLIST STAGES_DIR WORK_DIR [THREADS [SOURCE_DIR]]
+# SOURCE_DIR holds the RTL folder, the project's root or a patched copy of it.
 
-lassign $argv netlist stages_dir work_dir threads
+lassign $argv netlist stages_dir work_dir threads source_dir
 if {$threads eq ""} {
   set threads 4
+}
+if {$source_dir eq ""} {
+  set source_dir .
 }
 
 # eqcheck refuses paths through links and inputs in its own folder, so the job runs in
@@ -29,9 +33,9 @@ foreach file $lib_files {
 }
 
 # Reference from the RTL, without the scan outputs that the flow rewires
-set sources [list rtl/tnr_pkg.sv]
+set sources [list $source_dir/rtl/tnr_pkg.sv]
 foreach pattern {rtl/*.sv rtl/mem/*.sv rtl/lib/*.sv} {
-  foreach file [lsort [glob $pattern]] {
+  foreach file [lsort [glob $source_dir/$pattern]] {
     if {$file ni $sources} {
       lappend sources $file
     }

@@ -55,7 +55,7 @@ EQUIV_DIR := $(TNR_BUILD)/equiv
 
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST)
-	tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(TOOL_THREADS)
+	tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(TOOL_THREADS) $(SYNTH_SOURCES)
 
 # RTL simulation of one testbench run
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
