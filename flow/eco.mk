@@ -71,7 +71,7 @@ signoff-run-b: $(TNR_B_BUILD)/design.json
 # own, with the spare-cell map, the layer comparison against A and the comparison of the
 # two LEF abstracts
 ECO_VIEWS = $(TNR_B_BUILD)/views
-LEF_COMPARISON = $(ECO_VIEWS)/lef_comparison.txt
+LEF_COMPARISON ?= $(ECO_VIEWS)/lef_comparison.txt
 
 .PHONY: views-b
 views-b: eco
@@ -82,7 +82,7 @@ views-b: eco
 	$(SUBMAKE) compare-lef
 
 # B's abstract must equal A's in outline, pins and obstructions. Only the header lines
-# may differ.
+# may differ. The fast grade's abstract is compared with A's in the same way, as LEF_B.
 LEF_A ?= $(VIEWS_DIR)/tnr.lef
 LEF_B ?= $(ECO_VIEWS)/tnr.lef
 
@@ -92,8 +92,8 @@ compare-lef:
 	test -f $(LEF_B)
 	diff -I '^#' -I '^VERSION' -I '^BUSBITCHARS' -I '^DIVIDERCHAR' $(LEF_A) $(LEF_B) > $(LEF_COMPARISON); \
 	  status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "PASS: B's LEF abstract equals A's in outline, pins and obstructions" >> $(LEF_COMPARISON); \
-	  else echo "FAIL: B's LEF abstract differs from A's" >> $(LEF_COMPARISON); fi; \
+	  if [ $$status -eq 0 ]; then echo "PASS: $(LEF_B) equals A's LEF abstract in outline, pins and obstructions" >> $(LEF_COMPARISON); \
+	  else echo "FAIL: $(LEF_B) differs from A's LEF abstract" >> $(LEF_COMPARISON); fi; \
 	  cat $(LEF_COMPARISON); exit $$status
 
 views: views-b

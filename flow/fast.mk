@@ -21,3 +21,29 @@ fast-sources: $(TNR_FAST_BUILD)/design.json
 
 fast-%: fast-sources
 	$(FAST_MAKE) $*
+
+# Checks of the fast grade that the sign-off command does not make: its LEF abstract
+# against A's, and the map of its spare cells
+FAST_VIEWS = $(TNR_FAST_BUILD)/views
+
+.PHONY: compare-lef-fast
+compare-lef-fast:
+	$(SUBMAKE) $(VIEWS_DIR)/tnr.lef
+	$(FAST_MAKE) $(FAST_VIEWS)/tnr.lef
+	$(SUBMAKE) compare-lef LEF_B=$(FAST_VIEWS)/tnr.lef LEF_COMPARISON=$(FAST_VIEWS)/lef_comparison.txt
+
+.PHONY: spare-map-fast
+spare-map-fast:
+	test -f $(TNR_FAST_BUILD)/final/tnr.v
+	mkdir -p $(FAST_VIEWS)
+	python3 scripts/spare_map.py $(TNR_FAST_BUILD)/final/tnr.v $(TNR_FAST_BUILD)/final/tnr.def $(FAST_VIEWS)/spare_map.csv
+
+# Hand-off of the fast grade: the same views as A's, each corner's model in a session of
+# its own, with the spare-cell map and the comparison of its LEF abstract with A's
+.PHONY: views-fast
+views-fast: gds fast-gds
+	$(SUBMAKE) views-files
+	$(SUBMAKE) fast-views-files
+	$(SUBMAKE) spare-map-fast compare-lef-fast
+
+views: views-fast

@@ -8,7 +8,8 @@ passed=0
 failed=0
 failures=""
 
-for step in lint prove function-checks random-start place own-checks equiv early check-floorplan; do
+for step in lint prove function-checks random-start place own-checks equiv early check-floorplan \
+  fast-place fast-equiv fast-early fast-check-floorplan; do
   echo "=== $step"
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
