@@ -82,18 +82,29 @@ views-b: eco
 	$(SUBMAKE) compare-lef
 
 # B's abstract must equal A's in outline, pins and obstructions. Only the header lines
-# may differ. The fast grade's abstract is compared with A's in the same way, as LEF_B.
+# may differ. The fast grade's abstract is compared with A's as LEF_B with
+# LEF_ANTENNA=report: its pins' antenna attributes describe its own wiring behind each
+# pin and cannot equal A's, so they are counted and listed rather than compared.
 LEF_A ?= $(VIEWS_DIR)/tnr.lef
 LEF_B ?= $(ECO_VIEWS)/tnr.lef
+LEF_ANTENNA ?= compare
+LEF_IGNORED = -I '^\#' -I '^VERSION' -I '^BUSBITCHARS' -I '^DIVIDERCHAR' $(if $(filter report,$(LEF_ANTENNA)),-I 'ANTENNA')
+lef_antenna = awk '/^ *PIN /{pin = $$2} /ANTENNA/{print pin, $$0}' $(1)
 
 .PHONY: compare-lef
 compare-lef:
 	test -f $(LEF_A)
 	test -f $(LEF_B)
-	diff -I '^#' -I '^VERSION' -I '^BUSBITCHARS' -I '^DIVIDERCHAR' $(LEF_A) $(LEF_B) > $(LEF_COMPARISON); \
+	diff $(LEF_IGNORED) $(LEF_A) $(LEF_B) > $(LEF_COMPARISON); \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "PASS: $(LEF_B) equals A's LEF abstract in outline, pins and obstructions" >> $(LEF_COMPARISON); \
 	  else echo "FAIL: $(LEF_B) differs from A's LEF abstract" >> $(LEF_COMPARISON); fi; \
+	  if [ "$(LEF_ANTENNA)" = report ]; then \
+	    $(call lef_antenna,$(LEF_A)) > $(LEF_COMPARISON).a; $(call lef_antenna,$(LEF_B)) > $(LEF_COMPARISON).b; \
+	    pins=$$(diff $(LEF_COMPARISON).a $(LEF_COMPARISON).b | awk '/^[<>]/{print $$2}' | sort -u); \
+	    echo "not compared: antenna attributes differ on $$(echo "$$pins" | grep -c .) of $$(grep -c '^ *PIN ' $(LEF_B)) pins:" $$pins >> $(LEF_COMPARISON); \
+	    rm -f $(LEF_COMPARISON).a $(LEF_COMPARISON).b; \
+	  fi; \
 	  cat $(LEF_COMPARISON); exit $$status
 
 views: views-b

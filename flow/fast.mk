@@ -30,7 +30,7 @@ FAST_VIEWS = $(TNR_FAST_BUILD)/views
 compare-lef-fast:
 	$(SUBMAKE) $(VIEWS_DIR)/tnr.lef
 	$(FAST_MAKE) $(FAST_VIEWS)/tnr.lef
-	$(SUBMAKE) compare-lef LEF_B=$(FAST_VIEWS)/tnr.lef LEF_COMPARISON=$(FAST_VIEWS)/lef_comparison.txt
+	$(SUBMAKE) compare-lef LEF_B=$(FAST_VIEWS)/tnr.lef LEF_COMPARISON=$(FAST_VIEWS)/lef_comparison.txt LEF_ANTENNA=report
 
 .PHONY: spare-map-fast
 spare-map-fast:

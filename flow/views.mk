@@ -8,7 +8,7 @@ VIEW_CORNERS = slow typ fast
 
 # The views are taken from the final layout and its GDS, which make gds builds.
 .PHONY: views views-files
-views: views-files
+views: gds views-files
 views-files: $(foreach view,odb def gds v spef sdc lef,$(VIEWS_DIR)/tnr.$(view)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tnr_$(corner).lib)
 
