@@ -10,7 +10,9 @@ DR-26 record further changes of the plan, each with the case that needed it.
 DR-27 to DR-31 come from a reading of the plan with the clock gates restored
 and the ``ID`` stepping set in metal, by a reviewer who had no part in either.
 DR-32 to DR-37 record the other findings of the same review of route 5, which
-read what had landed.
+read what had landed. DR-38 to DR-46 come from a reading of the fast grade's
+section of the plan by a reviewer who had no part in it and was given only the
+requirements, the plan, the two grades' limits and the kit's Liberty views.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -368,3 +370,81 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The skew lay at register leaves under weak trunk cells. The tree is
        built from buf_4, buf_8 and buf_16: 0.17 and 0.10 ns at route 6.
      - clocks check of the whole sign-off of route 6
+   * - DR-38
+     - The plan's floorplan and the locked limits' comment gave A's die as
+       2,474.4 x 1,107.5 um, while the fast grade takes a core of 1,047.06 um,
+       37.8 um lower, so either the grade would not match A's outline or the
+       documents were wrong.
+     - minor
+     - The documents were wrong: 1,107.5 um was route 4's height, and the
+       released route 6 is 2,474.4 x 1,069.7 um. The plan now says so. The
+       grade's core height and street are A's from its floorplan log, and its
+       outline equals A's.
+     - ``make compare-lef-fast`` (outline and pins equal)
+   * - DR-39
+     - The register port's crossing had 0.80 ns against 7.0 ns, so about
+       -0.20 ns against the 6.0 ns bound, and nothing showed that repair
+       recovers it.
+     - serious
+     - No RTL change. Repair works on the maximum delay as on any setup path;
+       the fast grade's record run has +0.49 ns on it.
+     - slack check of the fast grade's sign-off
+   * - DR-40
+     - The read-margin derivation did not add up (0.33 ns of early clock
+       on 0.22 ns of margin gave +0.30), and a skew rule of 0.1 ns ignored the
+       derate on the unshared clock branches.
+     - minor
+     - The plan states the rule after derate and common-path credit and quotes
+       the sign-off's arrivals (0.96 ns late at the macro, 1.29 ns early at
+       the register) and slack (+0.30 ns).
+     - slack check of the fast grade's sign-off
+   * - DR-41
+     - The grade is B's RTL, and B's comparator with its seven mux selects
+       missed by 0.74 ns at 7.0 ns in B's first metal trial, which would be
+       -1.74 ns at 6.0 ns.
+     - serious
+     - That miss came from wiring the selects through spares. In the fast grade
+       the comparator and multiplexers are synthesized and placed with the
+       rest. The grade's worst setup path is the blend's luma product at
+       +0.26 ns.
+     - slack check of the fast grade's sign-off
+   * - DR-42
+     - The grade builds B's chroma index into its base layers, so a refusal
+       of B's change by the set maker would need a full respin.
+     - minor
+     - No change. The index and lookup registers keep their RTL names, so the
+       chroma lookup bits can be joined to the luma index bits in metal, and
+       the grade has its own spares.
+     - none, since no metal change of the grade is built
+   * - DR-43
+     - A fixed outline may not hold a netlist sized for 6.0 ns at A's 54%
+       starting utilization, and the band check gave no margin.
+     - minor
+     - The floorplan script stops when the logic does not fit the given rows at
+       the placement density. The grade's placement has 55.2% utilization,
+       inside the floorplan check's range of 52 to 58%.
+     - ``make fast-check-floorplan``
+   * - DR-44
+     - Hold at the macro inputs at the slow corner is about 1.0 ns for the
+       write data, not up to 0.9 ns, and with 0.33 ns of early clock a register
+       beside a macro misses it by about 0.36 ns.
+     - minor
+     - The plan gives 0.9 ns (address) to 1.0 ns (write data). The flow's hold
+       repair adds the delay cells, as in A (482 hold buffers at the fast
+       grade's clock tree).
+     - hold checks of the fast grade's sign-off, slow and fast
+   * - DR-45
+     - A scan-port budget of 1.2 ns, a fifth of the functional period, may
+       not hold a chain head placed far from the south pins.
+     - minor
+     - No change. It is the same rule as A's (1.4 ns at 7.0 ns) and both
+       grades meet it in func mode. Shift mode gives the ports 8 ns.
+     - slack and sdc checks of the fast grade's sign-off
+   * - DR-46
+     - The port shares were said to be kept, but 2.75 and 3.25 ns are 2.74
+       and 3.26 ns rounded, and the write data were said to start beside the
+       macros although they cross the centre channel.
+     - minor
+     - The plan says that the shares are rounded to 0.05 ns and describes the
+       write-data route as the floorplan has it.
+     - none (wording)

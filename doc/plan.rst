@@ -613,7 +613,8 @@ to the register and the skew. We therefore take the SRAM clock pins about
 address and write paths pay for it. They start at a register beside the macro,
 and the macro's address setup at the slow corner is below zero, so they have
 most of a cycle. The early clock also helps the macros' address hold, which the
-Liberty view gives as 0.34 ns at fast and up to 0.9 ns at slow.
+Liberty view gives as 0.34 ns at fast and about 0.9 ns (address) to 1.0 ns
+(write data) at slow.
 
 The hold before a frame's first pixel is the longer of two tasks that run side
 by side after the previous frame's last pixel, and it must end within 1,024
@@ -661,9 +662,10 @@ density.
 The planned 30,000 cells would have given about two to one. The logic came out
 smaller (section Curve indices and blend), while the width is fixed by the
 window rows, so the core is lower and the aspect ratio is above 2. The first
-placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38. The
-layout signed off (route 4, with register enables and the bank gaps below) has a
-die of 2,474.4 x 1,107.5 um, a ratio of 2.23.
+placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38.
+Route 4, with register enables and the bank gaps below, had a die of 2,474.4 x
+1,107.5 um. The released layout (route 6), with the clock gates in place of the
+enables, has a die of 2,474.4 x 1,069.7 um, a ratio of 2.31.
 
 The two halves of a window bank stand at least 3.36 um apart (3.41 and 3.73 um
 after snapping to sites). The macros' n-wells reach their cell edges, and the
@@ -912,3 +914,119 @@ netlists for the spare cells in use, the gates per change and the flop's clock,
 reset and scan pins (``make revision-b-spares``), which also writes the
 spare-cell map of every spare with its place and its use in B. A scan shift
 runs through B's chains as through A's.
+
+
+Fast grade
+==========
+
+The fast grade (``tnr_fast``) is revision B's function at 166.7 MHz (6.0 ns),
+so that the converter can run 1080p72 (149.3 Mpixel/s) at about the load that
+1080p60 puts on the 143 MHz grade: 1920 x 1088 pixels a frame at 72 frames a
+second is 150.4 Mpixel/s, 0.90 of one pixel per 6.0 ns cycle. Function,
+registers, ``ID`` (0x7A02), the 20-cycle latency and every cycle at the ports
+are revision B's. Its RTL is A's with ``eco/revision_b.patch`` applied, the
+same copy that make builds for B, and the testbench runs on it with
+``+revision_b``. The chip, not the block, tells the grades apart.
+
+The grade is laid out afresh from that RTL, not from A's database. It keeps A's
+outline and pins, so that it drops into the same place in the chip, and its
+LEF abstract must equal A's in outline, pins and obstructions. The antenna
+figures of its pins describe its own wiring behind each pin, so they differ
+from A's, and the chip's antenna check must read the grade's own abstract. The
+floorplan script therefore takes A's core
+height (1,047.06 um) and street (393.12 um) as given instead of sizing them
+from the grade's own cells. The macros, halos, rows, pins and power grid then
+land where they do in A. The grade's logic must still fit the rows at the
+placement density, which the script checks, and the starting utilization is
+held to the same range as A's by the floorplan check. Scan (nine chains), the
+clock gates and the spare clusters are built by A's scripts, so that the grade
+can take metal-only changes of its own later. Nothing of revision B's metal
+change is held: the nets that B taps in A are ordinary nets here. Should the set
+maker refuse B's chroma index, the grade can go back to A's in metal, as B
+went the other way: the index and lookup registers keep their RTL names, so
+the D input of each chroma lookup bit can be joined to the output of its luma
+index bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Target
+     - 143 MHz grade
+     - Fast grade
+   * - ``clk``, functional
+     - 7.0 ns
+     - 6.0 ns
+   * - ``cfg_clk``, scan shift, uncertainty, OCV
+     - as in Timing budgets
+     - the same
+   * - crossings
+     - 7.0 ns
+     - 6.0 ns, one ``clk`` period
+   * - pixel and vector links, input and output delay
+     - 3.2 ns, 3.5 ns
+     - 2.75 ns, 3.0 ns
+   * - frame store, each way
+     - 3.8 ns
+     - 3.25 ns
+   * - register port, each way
+     - 15 ns
+     - 15 ns
+   * - die area
+     - at most 2.75 mm2
+     - A's outline, 2,474.4 x 1,069.7 um
+
+The port budgets keep the shares of the period that the 143 MHz grade leaves
+the chip, rounded to 0.05 ns: 3.2 of 7.0 ns is 45.7%, which gives 2.74 ns of
+6.0 and is rounded to 2.75; 3.5 of 7.0 is 50%, which gives 3.0 ns; and 3.8 of
+7.0 is 54.3%, which gives 3.26 ns and is rounded to 3.25. The block is
+left the period less the delay and 0.2 ns of setup uncertainty: 3.05 ns behind
+a link input, 2.8 ns ahead of a link output and 2.55 ns each way at the frame
+store. Each of these paths is one register and a buffer or two, about 1 ns at
+the slow corner with the pin wire, so they keep more than half of their time.
+The scan ports keep a fifth of the chain's period, 1.2 ns on the ``clk``
+chains.
+
+The SRAM read binds first. From 5.8 ns (the period less the uncertainty) the
+macro's access (5.25 ns at the slow corner in its Liberty view, 5.58 ns with
+the 5% derate and its load in the record run) and the read register's setup of
+about 0.33 ns leave about -0.1 ns, so with balanced clocks every bank and
+prefetch read misses. The memories' clock pins must therefore
+arrive ahead of the read registers' leaves by more than 0.1 ns, counted after
+the 5% derate of both branches below their common point, which takes about a
+tenth of the unshared branch from the skew. The read registers stay in their
+strips along the macros' pin edges, as in A, so that the wire adds almost
+nothing. The tree builder gives the macros a shallower branch than the register
+leaves. In the fast grade's record run a bank's clock pin is reached at 0.96 ns
+(late) and its read register at 1.29 ns (early), and with 0.07 ns of common-path
+credit the read keeps +0.30 ns, the sign-off's figure. The address and
+write-data paths pay for the early clock. Addresses start at registers beside
+the macros, while the fill's write data cross the centre channel. The macros'
+address and data setup is below zero, so both kinds keep most of the cycle.
+The early clock also takes from the hold requirement at the macro inputs, which
+is about 0.9 ns (address) to 1.0 ns (write data) at the slow corner. A register
+beside the macro gives about 0.4 ns, so the flow's hold repair adds delay
+cells there, as in A.
+
+The other paths of the 143 MHz grade lose 1.0 ns. At 7.0 ns the blend's luma
+product, the noise block sum, the curve lookup into the luma factor and the
+bank read data had between 1.09 and 1.18 ns, and the register port's crossing
+from the held address to the read data had 0.80 ns against its bound. Each of
+these but the crossing is a single cycle of logic that synthesis and the
+flow's repair can size for 6.0 ns. The crossing is a maximum delay on the path
+from the held address through the register read multiplexer, which repair
+sizes against the bound in the same way. Revision B's own logic, the larger of
+the two curve indices and the seven multiplexer selects on the comparator,
+is synthesized with the rest and not wired from spares, so it carries none of
+the detour that B's metal change had. The grade is synthesized and repaired
+against the 6.0 ns constraints with no change to the RTL. A change of the
+RTL for this grade alone would need a reason from a placed timing report, must keep every cycle at the
+ports, and would be confined to the grade's own copy of the sources.
+
+The grade's power at the workload is reported at 166.7 MHz, and no power
+target is set. Its own checks are those of A: the floorplan and scan targets,
+a scan shift through every chain, the four-state runs of its RTL and its
+routed netlist, and the comparison of its LEF abstract with A's. The grade's
+targets are built with ``make fast-TARGET`` (``make fast-place``, ``make
+fast-gds``) in ``build/tnr_fast/``, and its sign-off configuration is
+``signoff/tnr_fast.toml``.
