@@ -12,3 +12,8 @@ export TNR_GRADE = fast
 # height and street (FLW-0915 of its floorplan) in place of sizing them from its own cells.
 export FLOORPLAN_CORE_HEIGHT = 1047.06
 export FLOORPLAN_STREET_HEIGHT = 393.12
+
+# Placement
+# A first setup repair follows detailed placement, so that placed timing is judged with
+# long wires buffered, as after the clock tree.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
