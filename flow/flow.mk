@@ -106,6 +106,15 @@ timing-placed: $(TNR_BUILD)/place/tnr.def
 	  openroad -no_init -exit flow/scripts/report_placed.tcl > $(PLACED_TIMING) 2>&1 || { tail -n 20 $(PLACED_TIMING); exit 1; }
 	head -n 30 $(PLACED_TIMING)
 
+# Worst setup slack by class of path, from the layout and parasitics of a whole sign-off run
+TIMING_CLASSES_RUN ?= $(SIGNOFF_OUT)/$(TNR_LEVEL)
+
+.PHONY: timing-classes
+timing-classes:
+	test -f $(TIMING_CLASSES_RUN)/layout/final.odb
+	RUN_DIR=$(TIMING_CLASSES_RUN) SLOW_LIBS="$(SLOW_LIBS)" SDC=constraints/tnr.sdc \
+	  openroad -no_init -exit scripts/timing_classes.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING STA-1010\|^OpenROAD\|^Features\|^This program\|^Components'
+
 # Clock tree, routing and the final layout
 # Each target runs the flow up to its stage, from the last stage whose inputs are unchanged.
 .PHONY: cts
