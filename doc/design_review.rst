@@ -387,7 +387,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        recovers it.
      - serious
      - No RTL change. Repair works on the maximum delay as on any setup path;
-       the fast grade's record run has +0.49 ns on it.
+       the fast grade's record run has +0.12 ns on it, its worst setup path.
      - slack check of the fast grade's sign-off
    * - DR-40
      - The read-margin derivation did not add up (0.33 ns of early clock
@@ -395,8 +395,8 @@ resets, single and sticky, and revision B's bench runs each of them with
        derate on the unshared clock branches.
      - minor
      - The plan states the rule after derate and common-path credit and quotes
-       the sign-off's arrivals (0.96 ns late at the macro, 1.29 ns early at
-       the register) and slack (+0.30 ns).
+       the sign-off's arrivals (1.03 ns late at the macro, 1.34 ns early at
+       the register) and slack (+0.31 ns).
      - slack check of the fast grade's sign-off
    * - DR-41
      - The grade is B's RTL, and B's comparator with its seven mux selects
@@ -405,8 +405,8 @@ resets, single and sticky, and revision B's bench runs each of them with
      - serious
      - That miss came from wiring the selects through spares. In the fast grade
        the comparator and multiplexers are synthesized and placed with the
-       rest. The grade's worst setup path is the blend's luma product at
-       +0.26 ns.
+       rest. In the grade's record run the curve lookup into the luma factor
+       has +0.25 ns and the luma product +0.40 ns.
      - slack check of the fast grade's sign-off
    * - DR-42
      - The grade builds B's chroma index into its base layers, so a refusal
@@ -421,7 +421,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        starting utilization, and the band check gave no margin.
      - minor
      - The floorplan script stops when the logic does not fit the given rows at
-       the placement density. The grade's placement has 55.2% utilization,
+       the placement density. The grade's placement has 55.0% utilization,
        inside the floorplan check's range of 52 to 58%.
      - ``make fast-check-floorplan``
    * - DR-44
@@ -430,7 +430,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        beside a macro misses it by about 0.36 ns.
      - minor
      - The plan gives 0.9 ns (address) to 1.0 ns (write data). The flow's hold
-       repair adds the delay cells, as in A (482 hold buffers at the fast
+       repair adds the delay cells, as in A (559 hold buffers at the fast
        grade's clock tree).
      - hold checks of the fast grade's sign-off, slow and fast
    * - DR-45

@@ -5,52 +5,80 @@ Temporal noise reducer integration notes
 ``tnr`` is delivered as one hardened block in two revisions with the same pins
 and footprint. Revision A reads the chroma curve at the luma index and revision
 B at the larger of the two indices, and B adds the sticky ``STATUS.clamp_seen``
-bit. ``ID`` tells them apart. These notes
+bit. ``ID`` tells them apart. A fast grade, ``tnr_fast``, has revision B's
+function at 166.7 MHz in the same outline and pins. It reads the same ``ID`` as
+B, so the chip tells the two apart itself. These notes
 list what the chip must provide around the block. The ports, registers and reset
 behaviour are specified in *Temporal noise reducer ports and registers* (cited
 as "the interface"), and the design, floorplan and timing budgets in *Temporal
 noise reducer specification*.
 
 
-Revisions
-=========
+Revisions and grades
+====================
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 22 28 25
 
    * - Item
      - Revision A
      - Revision B
+     - Fast grade
+   * - ``clk``
+     - 143 MHz (7.0 ns)
+     - 143 MHz (7.0 ns)
+     - 166.7 MHz (6.0 ns)
    * - ``ID``
      - 0x7A01
+     - 0x7A02
      - 0x7A02
    * - ``STATUS`` bits
      - [0] ready, [1] busy; [2] reads 0
      - [0] ready, [1] busy, [2] clamp_seen (set by a clamped vector, cleared
        by a read of ``STATUS``; a clamp in the read's cycle is kept for the
        next read)
+     - as B
    * - chroma curve index
      - the luma index
      - the larger of the luma and chroma indices
+     - as B
+   * - port budgets (in, out)
+     - links 3.2 and 3.5 ns, frame store 3.8 ns, register port 15 ns
+     - as A
+     - links 2.75 and 3.0 ns, frame store 3.25 ns, register port 15 ns
    * - views (``make views``)
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
        and the LEF comparison against A
+     - ``build/tnr_fast/views/``, with the spare-cell map and the LEF
+       comparison against A
    * - clock latency at the registers, slow corner
+     - 1.46 ns
      - 1.46 ns
      - 1.46 ns
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
+     - 0.16 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
+     - 0.08% of VDD
+   * - power at the workload
+     - 62.3 mW
+     - 62.3 mW
+     - 72.5 mW
 
 The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
 (run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
 (``make compare-lef``), so one abstract serves both steppings in the chip's floorplan.
 Each revision has its own Liberty views, because 47 of B's nets were routed again.
+The fast grade's figures come from its whole sign-off run (run records, fast grade,
+route 3). Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
+the same place. The antenna figures of 238 of its 241 pins differ from A's, because they
+describe its own wiring behind each pin, so the chip's antenna check must read the fast
+grade's own abstract. Its Liberty views are its own.
 
 
 Clocks and resets
@@ -63,8 +91,8 @@ Clocks and resets
    * - Pin
      - What the chip provides
    * - ``clk``
-     - 143 MHz (7.0 ns) in functional mode and 25 MHz in scan shift. It must
-       run while ``rst_n`` is held.
+     - 143 MHz (7.0 ns) in functional mode (166.7 MHz, 6.0 ns, for the fast
+       grade) and 25 MHz in scan shift. It must run while ``rst_n`` is held.
    * - ``cfg_clk``
      - 27 MHz, asynchronous to ``clk``, and 25 MHz in scan shift. It must run
        while ``cfg_rst_n`` is held.
@@ -172,10 +200,12 @@ Hand-off views
 ==============
 
 ``make views`` builds the views below of revision A from its routed database into
-``build/tnr/views/``, and the same views of revision B into ``build/tnr_b/views/``. B's
-folder also holds the spare-cell map (``spare_map.csv``, every spare with its place and
-its use in B), the layer comparison against A (``layer_comparison.txt``) and the
-comparison of the two LEF abstracts (``lef_comparison.txt``).
+``build/tnr/views/``, and the same views of revision B into ``build/tnr_b/views/`` and
+of the fast grade into ``build/tnr_fast/views/``. B's folder also holds the spare-cell
+map (``spare_map.csv``, every spare with its place and its use in B), the layer
+comparison against A (``layer_comparison.txt``) and the comparison of the two LEF
+abstracts (``lef_comparison.txt``). The fast grade's folder holds its own spare-cell map
+(every spare free) and the comparison of its abstract with A's.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +232,7 @@ comparison of the two LEF abstracts (``lef_comparison.txt``).
      - the flow's constraints of the routed block, with ``scan_en`` and
        ``test_mode`` free; the per-mode constraints are ``constraints/tnr.sdc``
 
-Both folders also hold the routed database (``tnr.odb``) and DEF.
+Each folder also holds the routed database (``tnr.odb``) and DEF.
 
 
 Estimates
@@ -212,7 +242,8 @@ The memories come as abstract views: LEF, Liberty at the three corners and a
 behavioural model, with their GDS merged into the layout. Every figure that passes
 through a memory is therefore an estimate: the timing at the memory pins (from the
 Liberty tables, not from an extraction of the macro), the memories' share of the power
-(25.4 mW of 62.3 mW at the workload, from the Liberty internal power), the static drop,
+(25.4 mW of 62.3 mW at the workload in A, 29.3 mW of 72.5 mW in the fast grade, from
+the Liberty internal power), the static drop,
 which takes the memories' current from the same power figure, and the fast-corner hold
 into the memories, which pairs the cells at -40 C with the memories' -55 C view. LVS
 treats the three memory kinds as black boxes and checks only the nets at their pins.

@@ -997,9 +997,9 @@ the 5% derate of both branches below their common point, which takes about a
 tenth of the unshared branch from the skew. The read registers stay in their
 strips along the macros' pin edges, as in A, so that the wire adds almost
 nothing. The tree builder gives the macros a shallower branch than the register
-leaves. In the fast grade's record run a bank's clock pin is reached at 0.96 ns
-(late) and its read register at 1.29 ns (early), and with 0.07 ns of common-path
-credit the read keeps +0.30 ns, the sign-off's figure. The address and
+leaves. In the fast grade's record run a bank's clock pin is reached at 1.03 ns
+(late) and its read register at 1.34 ns (early), and with 0.08 ns of common-path
+credit the read keeps +0.31 ns, the sign-off's figure. The address and
 write-data paths pay for the early clock. Addresses start at registers beside
 the macros, while the fill's write data cross the centre channel. The macros'
 address and data setup is below zero, so both kinds keep most of the cycle.

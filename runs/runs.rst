@@ -8,7 +8,8 @@ the clock tree they use ideal clocks and placement wire estimates. Area is the s
 cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each revision (route 6 and revision B on it).
+figures of the last recorded sign-off run of each revision (route 6 and revision B on it)
+and of the fast grade (its route 3).
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,30 @@ figures of the last recorded sign-off run of each revision (route 6 and revision
      - 0
      - 0
      - as route 6 and revision B
+   * - `fast grade, route 1 <fast-grade.rst>`_
+     - 922ee7e
+     - GDS, whole sign-off PASS (record not kept); placed -0.472
+     - +0.259
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 19,675 synthesized, 27,434 placed, 520,833 um2
+   * - `fast grade, route 2 <fast-grade.rst>`_
+     - before 9304c1e
+     - placed -0.085, floorplan and scan check failed (chains rebuilt with inverters), stopped after the flow's GDS
+     - flow +0.27
+     - 0
+     - not run
+     - 0
+     - not run
+     - 530 repair buffers at placement
+   * - `fast grade, route 3 <fast-grade.rst>`_
+     - 9304c1e
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS; placed -0.085
+     - +0.120
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 19,675 synthesized, 27,303 placed, 521,003 um2
