@@ -311,7 +311,8 @@ resets, single and sticky, and revision B's bench runs each of them with
        cap can disagree on the smaller gated design.
      - minor
      - The pitch wins, and the share is reported. The gated layout has 135
-       clusters on an 88.9 um grid, 3.48% of instances.
+       clusters on an 88.9 um grid, 3.40% of 25,798 instances in the floorplan
+       check of its clean rebuild.
      - floorplan check in CI (share 2 to 4%, neighbours within 100 um)
    * - DR-32
      - The clock gates had been replaced by register enables on a wrong

@@ -102,7 +102,12 @@ DRC markers                         0               0
 
 Own checks on route 6: the floorplan and scan targets (utilization 55.2%, die 2,474.4 x
 1,069.7 um, aspect ratio 2.31, spares 3.48% in 135 clusters at most 92.2 um apart), scan
-shift through all nine chains of the placed netlist and the four-state runs passed.
+shift through all nine chains of the placed netlist and the four-state runs passed. The
+spare figures were not reproduced later: ``make check-floorplan`` on the placed layout of
+the clean rebuilds of commits 33779f6 and 9304c1e, whose sign-off figures equal route 6's,
+prints 878 spare cells, 3.40% of 25,798 instances, nearest neighbour at most 93.7 um
+(``spare_16_flop``). No log of route 6's own check was kept to show which placed DEF it
+read, and the README gives the rebuilt figures.
 
 The fast hold margin of +0.023 ns is the smallest of any signed-off route. Its path runs
 from ``u_fill.beat_q[1]`` into a data pin of the window bank ``u_bank00_lo``, and the next

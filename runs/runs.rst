@@ -194,3 +194,12 @@ and of the fast grade (its route 3).
      - 0
      - 0
      - 19,675 synthesized, 27,303 placed, 521,003 um2
+   * - `release 1.1 <release-1.1.rst>`_
+     - 9304c1e built, 0855122 signed off
+     - clean rebuild of A, B and the fast grade to GDS, whole sign-off of all three and the fast grade's release run, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B), +0.120 (fast)
+     - 0
+     - +0.023 (A, B), +0.063 (fast)
+     - 0
+     - 0
+     - as route 6, revision B and fast route 3
