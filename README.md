@@ -62,7 +62,9 @@ record check at 18 of 18. A's and B's release runs are those of release 1.0. Lik
 release runs of a block of this size, they leave out the kit's extra DRC rules, which the
 recorded and clean runs applied (0 markers). The fast grade's layout figures come from
 commit 9304c1e, A's from commit 08092f3, and later commits change only documents and
-records. The fast grade needed no RTL change: its RTL is revision B's patched copy.
+records. The fast grade needed no RTL change: its RTL is revision B's patched copy. The
+landing checks (`.ci/run` with an empty HOME) passed on a clean clone of commit e97da6d,
+13 of 13 steps in 5 minutes, the fast grade's placement and checks among them.
 
 Closed:
 
