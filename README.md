@@ -102,8 +102,9 @@ Open, and what no run checked:
   the chip's fill and density check must cover it;
 - the rtl check's register comparison is not a full proof: 448 of 17,045 compare points in
   A, 442 of 17,051 in B and 415 of 17,051 in the fast grade rest on 20,000 random cycles
-  (the blend's mix registers among them); the separate equivalence check (eqcheck, mode
-  replace) proves each whole netlist equal to its RTL;
+  (the blend's mix registers among them); the sign-off's equivalence check (with `scan_en`
+  at 0 and the scan outputs left out) passes on each level, and the project's equivalence
+  run proves the placed netlists of A and the fast grade equal to their RTL in CI;
 - the fast grade's LEF abstract is compared with A's in outline, pins and obstructions
   only: the antenna figures of 238 of its 241 pins differ, because they describe its own
   wiring behind each pin, so the chip's antenna check must read the fast grade's abstract;
