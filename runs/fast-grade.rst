@@ -68,6 +68,11 @@ registers, and its repair inserted 559 hold buffers. The whole sign-off run with
   figures: power_mw=72.525 period_ns=6 setup_slack_ns=0.12038 hold_slack_ns=0.063406
   SIGNOFF PASS tnr_fast: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The routed layout of route 3, drawn by ``make fast-routed-picture
+ROUTED_PICTURE=doc/images/tnr_fast_routed.png``, has A's macro rows, pins and grid:
+
+.. image:: ../doc/images/tnr_fast_routed.png
+
 Paths by class
 --------------
 
