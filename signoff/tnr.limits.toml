@@ -90,8 +90,8 @@ min = 0.99
 figure = "bench_latency_cycles"
 max = 24
 
-# Outline at 54% starting utilization with scan flops and spares, as frozen with the RTL
-# (2,474.4 x 1,107.5 um)
+# Outline at 54% starting utilization with scan flops and spares. The released outline is
+# 2,474.4 x 1,069.7 um (2,646,965 um2); the one frozen with the RTL was 1,107.5 um tall.
 [[goal]]
 figure = "die_area_um2"
 max = 2750000

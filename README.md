@@ -134,9 +134,6 @@ Open, and what no run checked:
   margin of any signed-off route;
 - the static drop is fed at every TopMetal1 pin of the block; the chip's share of the 2%
   depends on its own bumps and grid (integration notes);
-- the comment of the locked 143 MHz limits gives the outline frozen with the RTL as
-  2,474.4 x 1,107.5 um, route 4's; the released outline is 2,474.4 x 1,069.7 um. The
-  limit itself (die area at most 2.75 mm2) holds for both.
 
 Release 1.0 is commit 81e4e91 (record in [runs/release-1.0.rst](runs/release-1.0.rst)).
 
