@@ -13,6 +13,7 @@ include flow/signoff.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/fast.mk
+include flow/compact.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci

@@ -121,6 +121,29 @@ timing-classes:
 cts: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) cts
 
+# Global routing alone, to judge a floorplan before detailed routing
+.PHONY: grt
+grt: $(LAYOUT_INPUTS)
+	$(LAYOUT_FLOW) grt
+
+# Congestion map of the global route, drawn from its DEF
+$(TNR_BUILD)/grt/tnr.def: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_FLOW) 5_1_grt.odb.def
+	mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/5_1_grt.odb.def $@
+
+CONGESTION_PICTURE ?= $(TNR_BUILD)/grt/congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: $(TNR_BUILD)/grt/tnr.def
+	mkdir -p $(dir $(CONGESTION_PICTURE))
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$< LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)" \
+	  PICTURE=$(CONGESTION_PICTURE) PICTURE_WIDTH=1200 openroad -no_init -exit scripts/congestion_picture.tcl \
+	  > $(TNR_BUILD)/grt/congestion.log 2>&1 || { tail -n 20 $(TNR_BUILD)/grt/congestion.log; exit 1; }
+	grep -A 10 "GRT-0096" $(TNR_BUILD)/grt/congestion.log
+	# A palette of 32 colours keeps the committed picture small
+	convert $(CONGESTION_PICTURE) -resize 900x -colors 32 $(CONGESTION_PICTURE)
+
 .PHONY: route
 route: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) route

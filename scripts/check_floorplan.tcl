@@ -50,6 +50,24 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
+# Layout settings
+# LAYOUT_SETTINGS may list a grade's file after the base file that it includes, and the
+# last setting of a variable wins.
+set settings_text ""
+foreach path $::env(LAYOUT_SETTINGS) {
+  set settings [open $path]
+  append settings_text [read $settings] "\n"
+  close $settings
+}
+proc setting {name} {
+  global settings_text
+  set matches [regexp -all -inline -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S+)\\s*\$" $settings_text]
+  if {[llength $matches] == 0} {
+    return ""
+  }
+  return [lindex $matches end]
+}
+
 # The specification's targets and floorplan
 # The placed design carries repair buffers and the scan enable tree on top of the starting
 # 54%, so up to four points more are allowed. "About" twice as wide as tall, 600 flops a
@@ -59,7 +77,23 @@ set utilization_low 52.0
 set utilization_high 58.0
 set aspect_low 1.7
 set aspect_high 2.5
-set halo 40.0
+# The halos are those of the settings: FLOORPLAN_HALO on every edge, or on the west and
+# east edges where FLOORPLAN_HALO_Y gives the south and north ones.
+set halo [setting FLOORPLAN_HALO]
+set halo_y [setting FLOORPLAN_HALO_Y]
+if {$halo_y eq ""} {
+  set halo_y $halo
+}
+if {![string is double -strict $halo] || ![string is double -strict $halo_y]} {
+  puts "MISS: FLOORPLAN_HALO is not set to a number in $::env(LAYOUT_SETTINGS)"
+  exit 1
+}
+# A derivative with an outline of its own is held to its die's area and width
+# (FLOORPLAN_DIE_AREA_MAX, FLOORPLAN_DIE_WIDTH_MAX), and its utilization and aspect ratio
+# are reported against the 143 MHz grade's targets, not held to them.
+set die_area_max [setting FLOORPLAN_DIE_AREA_MAX]
+set die_width_max [setting FLOORPLAN_DIE_WIDTH_MAX]
+set own_outline [expr {$die_area_max ne "" || $die_width_max ne ""}]
 set channel_width 120.0
 set chain_limit 630
 set spare_share_low 2.0
@@ -87,7 +121,9 @@ set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set text [format "utilization %.1f%% (target %.0f%%, allowed %.0f to %.0f%%)" $utilization \
   $utilization_target $utilization_low $utilization_high]
-if {$utilization < $utilization_low || $utilization > $utilization_high} {
+if {$own_outline} {
+  puts "report: $text"
+} elseif {$utilization < $utilization_low || $utilization > $utilization_high} {
   miss $text
 } else {
   pass $text
@@ -97,10 +133,29 @@ if {$utilization < $utilization_low || $utilization > $utilization_high} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set text [format "die %.1f x %.1f um, aspect ratio %.2f (allowed %.1f to %.1f)" \
   [um [$die dx]] [um [$die dy]] $aspect $aspect_low $aspect_high]
-if {$aspect < $aspect_low || $aspect > $aspect_high} {
+if {$own_outline} {
+  puts "report: $text"
+} elseif {$aspect < $aspect_low || $aspect > $aspect_high} {
   miss $text
 } else {
   pass $text
+}
+
+# Die area and width of an outline of its own
+if {$own_outline} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  foreach {figure value limit unit} [list "die area" $die_area $die_area_max um2 "die width" [um [$die dx]] $die_width_max um] {
+    if {![string is double -strict $limit]} {
+      miss "$figure has no limit in $::env(LAYOUT_SETTINGS)"
+      continue
+    }
+    set text [format "%s %.1f %s (at most %s)" $figure $value $unit $limit]
+    if {$value > $limit} {
+      miss $text
+    } else {
+      pass $text
+    }
+  }
 }
 
 # Macros: rows, orientations, grid, halos
@@ -120,7 +175,7 @@ proc macro {unit wrapper} {
 
 set site [[lindex [$block getRows] 0] getSite]
 proc check_macro {inst row orientations} {
-  global core_x0 core_y0 core_y1 site halo
+  global core_x0 core_y0 core_y1 site halo halo_y
   if {$inst eq ""} {
     return
   }
@@ -142,9 +197,9 @@ proc check_macro {inst row orientations} {
     miss "$name is off the placement grid"
   }
   set inst_halo [$inst getHalo]
-  if {$inst_halo eq "NULL" || [um [$inst_halo xMin]] < $halo || [um [$inst_halo yMin]] < $halo \
-      || [um [$inst_halo xMax]] < $halo || [um [$inst_halo yMax]] < $halo} {
-    miss "$name has no halo of $halo um"
+  if {$inst_halo eq "NULL" || [um [$inst_halo xMin]] < $halo || [um [$inst_halo yMin]] < $halo_y \
+      || [um [$inst_halo xMax]] < $halo || [um [$inst_halo yMax]] < $halo_y} {
+    miss "$name has no halo of $halo um west and east and $halo_y um south and north"
   }
   if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
     miss "$name is not fixed"
@@ -205,6 +260,7 @@ foreach inst [$block getInsts] {
   }
 }
 set reach [expr {round($halo * $dbu) - 1}]
+set reach_y [expr {round($halo_y * $dbu) - 1}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
@@ -212,16 +268,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach macro_box $macros {
     if {[$box xMax] > [$macro_box xMin] - $reach && [$box xMin] < [$macro_box xMax] + $reach \
-        && [$box yMax] > [$macro_box yMin] - $reach && [$box yMin] < [$macro_box yMax] + $reach} {
+        && [$box yMax] > [$macro_box yMin] - $reach_y && [$box yMin] < [$macro_box yMax] + $reach_y} {
       lappend intruders [$inst getName]
       break
     }
   }
 }
 if {[llength $intruders] > 0} {
-  miss "[llength $intruders] cells lie within $halo um of a macro, such as [lindex $intruders 0]"
+  miss "[llength $intruders] cells lie within a macro's halo ($halo um west and east, $halo_y um south and north), such as [lindex $intruders 0]"
 } else {
-  pass "no cell within $halo um of a macro"
+  pass "no cell within a macro's halo ($halo um west and east, $halo_y um south and north)"
 }
 
 # Supplies: every cell's supply pins on a net
@@ -301,16 +357,8 @@ if {$offset > $channel_width / 2} {
 }
 
 # Routing layers in the settings
-# LAYOUT_SETTINGS may list a grade's file after the base file that it includes, and the
-# last setting of a variable wins.
-set text ""
-foreach path $::env(LAYOUT_SETTINGS) {
-  set settings [open $path]
-  append text [read $settings] "\n"
-  close $settings
-}
 foreach {variable wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
-  set matches [regexp -all -inline -line "^\\s*export\\s+$variable\\s*\\??=\\s*(\\S+)\\s*\$" $text]
+  set matches [regexp -all -inline -line "^\\s*export\\s+$variable\\s*\\??=\\s*(\\S+)\\s*\$" $settings_text]
   if {[llength $matches] > 0} {
     set value [lindex $matches end]
   }

@@ -73,6 +73,14 @@ foreach inst [list $prefetch_lo $prefetch_mid $prefetch_hi $histogram] {
 set channel [to_dbu $::env(FLOORPLAN_CHANNEL)]
 set edge_gap [snap_up [to_dbu $::env(FLOORPLAN_EDGE_GAP)] $site_width]
 set halo [to_dbu $::env(FLOORPLAN_HALO)]
+# FLOORPLAN_HALO_Y, where given, is the halo on the macros' south and north edges, and
+# FLOORPLAN_HALO stays on their west and east edges. The flow sources this script in the
+# scope of its own macro placement step, whose names halo_x and halo_y are left alone.
+set row_halo_um $::env(FLOORPLAN_HALO)
+if {[info exists ::env(FLOORPLAN_HALO_Y)] && $::env(FLOORPLAN_HALO_Y) ne ""} {
+  set row_halo_um $::env(FLOORPLAN_HALO_Y)
+}
+set row_halo [to_dbu $row_halo_um]
 set margin_x [snap_up [to_dbu $::env(CORE_MARGIN)] $site_width]
 set margin_y [snap_up [to_dbu $::env(CORE_MARGIN)] $row_height]
 
@@ -81,6 +89,13 @@ set macro_area 0.0
 set cell_area 0.0
 set cell_count 0
 set north_flop_area 0.0
+# The units whose flops size the north band: FLOORPLAN_NORTH_UNITS, or the fill, noise
+# estimator and register file
+set north_units {fill noise regs}
+if {[info exists ::env(FLOORPLAN_NORTH_UNITS)] && $::env(FLOORPLAN_NORTH_UNITS) ne ""} {
+  set north_units $::env(FLOORPLAN_NORTH_UNITS)
+}
+set north_pattern "^u_([join $north_units |])\[./_\]"
 set flop_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -93,7 +108,7 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {[regexp {^sg13g2_sdf} [$master getName]]} {
     set flop_area [expr {$flop_area + $area}]
-    if {[regexp {^u_(fill|noise|regs)[./_]} [$inst getName]]} {
+    if {[regexp $north_pattern [$inst getName]]} {
       set north_flop_area [expr {$north_flop_area + $area}]
     }
   }
@@ -136,7 +151,7 @@ set north_share [expr {$flop_area > 0 ? $north_flop_area / $flop_area : 0.25}]
 set north_share [expr {min(max($north_share, 0.15), 0.5)}]
 set density $::env(PLACE_DENSITY)
 while {1} {
-  set free_height [expr {$core_height - $north_height - 2 * $bank_height - 4 * $halo}]
+  set free_height [expr {$core_height - $north_height - 2 * $bank_height - 4 * $row_halo}]
   set street_rows [snap_down [expr {$free_height * (1.0 - $north_share)}] $row_height]
   set north_rows [expr {$free_height - $street_rows}]
   set street_need [expr {$logic_area * (1.0 - $north_share) / $density / $core_width}]
@@ -150,11 +165,17 @@ while {1} {
 # Given outline
 # A grade that must drop into another's place takes that grade's core height and street
 # from FLOORPLAN_CORE_HEIGHT and FLOORPLAN_STREET_HEIGHT, so that macros and pins land
-# where they do in the other grade. Its logic must still fit at the placement density.
+# where they do in the other grade. An outline given by its core height alone shares its
+# rows out by the north share, as above. Either way the logic must still fit at the
+# placement density.
 if {[info exists ::env(FLOORPLAN_CORE_HEIGHT)] && $::env(FLOORPLAN_CORE_HEIGHT) ne ""} {
   set core_height [to_dbu $::env(FLOORPLAN_CORE_HEIGHT)]
-  set street_rows [to_dbu $::env(FLOORPLAN_STREET_HEIGHT)]
-  set free_height [expr {$core_height - $north_height - 2 * $bank_height - 4 * $halo}]
+  set free_height [expr {$core_height - $north_height - 2 * $bank_height - 4 * $row_halo}]
+  if {[info exists ::env(FLOORPLAN_STREET_HEIGHT)] && $::env(FLOORPLAN_STREET_HEIGHT) ne ""} {
+    set street_rows [to_dbu $::env(FLOORPLAN_STREET_HEIGHT)]
+  } else {
+    set street_rows [snap_down [expr {$free_height * (1.0 - $north_share)}] $row_height]
+  }
   set north_rows [expr {$free_height - $street_rows}]
   set free_need [expr {$logic_area / $density / $core_width}]
   if {$free_height < $free_need} {
@@ -164,9 +185,9 @@ if {[info exists ::env(FLOORPLAN_CORE_HEIGHT)] && $::env(FLOORPLAN_CORE_HEIGHT) 
 }
 utl::info FLW 915 [format "Bands: core height %.2f um, street %.2f um, north %.2f um, north share %.3f." \
   [to_microns $core_height] [to_microns $street_rows] [to_microns $north_rows] $north_share]
-set street_bottom [expr {$bank_height + $halo}]
+set street_bottom [expr {$bank_height + $row_halo}]
 set street_top [expr {$street_bottom + $street_rows}]
-set middle_y [snap_up [expr {$street_top + $halo}] $row_height]
+set middle_y [snap_up [expr {$street_top + $row_halo}] $row_height]
 
 # Die and core
 set core_x0 $margin_x
@@ -249,9 +270,9 @@ set north_channels [lrange $north_channels 0 2]
 # Keep-outs
 # Each macro gets a halo, and no row lies within it, so the gaps at the core's ends stay free.
 foreach inst $macros {
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  odb::dbBox_create $inst $halo $row_halo $halo $row_halo
 }
-cut_rows -halo_width_x $::env(FLOORPLAN_HALO) -halo_width_y $::env(FLOORPLAN_HALO)
+cut_rows -halo_width_x $::env(FLOORPLAN_HALO) -halo_width_y $row_halo_um
 
 # The centre channels of the window rows keep a strip of rows for buffers and the wires that
 # cross the rows. Soft blockages keep global placement from filling them with logic. The
@@ -308,9 +329,9 @@ foreach inst $macros {
   }
   set box [$inst getBBox]
   if {[$inst getOrient] in {MX R180}} {
-    set y0 [expr {[$box yMax] + $halo}]
+    set y0 [expr {[$box yMax] + $row_halo}]
   } else {
-    set y0 [expr {[$box yMin] - $halo - $strip_depth}]
+    set y0 [expr {[$box yMin] - $row_halo - $strip_depth}]
   }
   set region [odb::dbRegion_create $block "[$inst getName]_reads"]
   $region setRegionType INCLUSIVE

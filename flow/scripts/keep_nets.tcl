@@ -12,8 +12,9 @@ set revision_b_nets {
   u_regs.read_bit2_rest
 }
 
-# The fast grade already has revision B's function, so it has no such nets to hold.
-if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) eq "fast"} {
+# The fast grade and the compact derivative already have revision B's function, so they
+# have no such nets to hold.
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) in {fast compact}} {
   set revision_b_nets {}
 }
 
