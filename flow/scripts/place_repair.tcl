@@ -9,39 +9,37 @@ source [file join [file dirname [info script]] connect_supplies.tcl]
 # The chain links and the scan enable tree are left alone here. Repair would time them
 # against the functional period and rebuild them with inverter pairs, although they
 # shift at 25 MHz. The repair after the clock tree still sees them.
-proc scan_nets {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin {SCD SCE} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set held [[$iterm getNet] getName] [$iterm getNet]
-      }
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin {SCD SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set held [[$iterm getNet] getName] [$iterm getNet]
     }
   }
-  # Up the enable tree and through buffers on the links, to the ports
-  set nets [dict values $held]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-        continue
-      }
-      set input [[$driver findITerm A] getNet]
-      if {$input ne "NULL" && ![dict exists $held [$input getName]]} {
-        dict set held [$input getName] $input
-        lappend nets $input
-      }
-    }
-  }
-  return [dict values $held]
 }
-set held_nets [scan_nets]
+
+# Up the enable tree and through buffers on the links, to the ports
+set nets [dict values $held]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input ne "NULL" && ![dict exists $held [$input getName]]} {
+      dict set held [$input getName] $input
+      lappend nets $input
+    }
+  }
+}
+set held_nets [dict values $held]
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
