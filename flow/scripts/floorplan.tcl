@@ -182,6 +182,12 @@ if {[info exists ::env(FLOORPLAN_CORE_HEIGHT)] && $::env(FLOORPLAN_CORE_HEIGHT) 
     utl::error FLW 916 [format "The given outline leaves %.1f um of rows for %.1f um of logic at the placement density." \
       [to_microns $free_height] [to_microns $free_need]]
   }
+  set street_need [expr {$logic_area * (1.0 - $north_share) / $density / $core_width}]
+  set north_need [expr {$logic_area * $north_share / $density / $core_width}]
+  if {$street_rows < $street_need || $north_rows < $north_need} {
+    utl::error FLW 917 [format "The given outline leaves %.1f um of street and %.1f um of north band for %.1f and %.1f um of logic at the placement density." \
+      [to_microns $street_rows] [to_microns $north_rows] [to_microns $street_need] [to_microns $north_need]]
+  }
 }
 utl::info FLW 915 [format "Bands: core height %.2f um, street %.2f um, north %.2f um, north share %.3f." \
   [to_microns $core_height] [to_microns $street_rows] [to_microns $north_rows] $north_share]
