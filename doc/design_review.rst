@@ -13,6 +13,10 @@ DR-32 to DR-37 record the other findings of the same review of route 5, which
 read what had landed. DR-38 to DR-46 come from a reading of the fast grade's
 section of the plan by a reviewer who had no part in it and was given only the
 requirements, the plan, the two grades' limits and the kit's Liberty views.
+DR-47 to DR-55 come from a reading of the compact derivative's section by a
+reviewer who had no part in it, given the requirements, the plan, the locked
+limits, the derivative's targets, its layout settings and floorplan script and
+the macros' LEF views.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -449,3 +453,83 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The plan says that the shares are rounded to 0.05 ns and describes the
        write-data route as the floorplan has it.
      - none (wording)
+   * - DR-47
+     - The pin-edge halo is halved without counting the wires that must run
+       along the edge: the fill's write data and addresses (about 50 a bank)
+       enter from the centre channel, and after the layer adjustments 20 um
+       hold only 23 Metal3 and 40 Metal5 tracks.
+     - major
+     - The plan counts the tracks after adjustment and the wires that run along
+       the edge. Global routes 4 and 5 of the derivative have no overflow at
+       any pin edge, and their tightest gcells lie in the street.
+     - global route of each derivative run (congestion report and map)
+   * - DR-48
+     - The section cited global routes and congestion figures with no record
+       of the derivative's runs behind them.
+     - major
+     - The runs record of the compact derivative holds every trial with its
+       congestion report lines and the congestion map. A's figures (Metal3
+       22%, Metal5 15%) are from its final global route's report.
+     - runs record of the compact derivative
+   * - DR-49
+     - Street demand was counted by rows only (85%). With the pin-edge halos
+       the street's horizontal tracks fall to 79% of A's, and die averages
+       hide the street's hot spots.
+     - major
+     - The plan gives 79% and the derivative's tightest gcell (88% of what
+       detailed routing can fill, in the street) beside A's (80%).
+     - global route of route 5
+   * - DR-50
+     - The north band, 14 rows against a spare grid pitch of up to 90 um,
+       could fall between two lines of clusters, leaving the fill and the
+       noise estimator more than 100 um from a spare.
+     - major
+     - Route 5's grid (89.6 um) puts three lines of clusters in the north band,
+       and every cell is within 95.3 um of a spare flop. The plan keeps the
+       band's lower share of 0.15 for this reason. The floorplan check holds
+       only the clusters' spacing, not each cell's distance to a spare, so a
+       later floorplan change must look at it again.
+     - ``make compact-check-floorplan``, and the distance measured on route 5's
+       placed DEF
+   * - DR-51
+     - The bands are split by flop share, not by the units' cell area, and the
+       north band is sized for more than the fill and the noise estimator
+       hold, so it stays under-filled.
+     - major
+     - No change of the split. By cell area the two units are 13.1% of the
+       placed cells, one row less than the flop share's lower bound gives. The
+       north band is 35% full and the street 51% in route 5, and the global
+       route has no overflow. The plan states both figures.
+     - global route of route 5
+   * - DR-52
+     - The table gave band heights between the halos, not whole rows (87
+       street rows, 328.86 um, and 14 north rows, 52.92 um), and with a given
+       outline the script checked only the total rows, not each band.
+     - minor
+     - The plan quotes the whole rows, and the floorplan script now stops when a
+       given outline leaves either band too small for its share at the
+       placement density (FLW-0917, seen failing with a street of 380 um).
+     - floorplan step of every level
+   * - DR-53
+     - The spare share was explained by the row area, and 2.9% was not said to
+       be a share of all instances.
+     - minor
+     - The plan says that the count aims at 3% of the cells before the spares
+       on a grid of at most 90 um, and that route 5's 728 cells are 2.91% of all
+       instances at placement.
+     - ``make compact-check-floorplan``
+   * - DR-54
+     - Metal2 was counted among the horizontal layers, moving the north row into
+       the window rows was said to double the width (it adds 1.45 times), and
+       the curves were placed in the register file.
+     - minor
+     - Wording fixed.
+     - none (wording)
+   * - DR-55
+     - The section left out several targets (drop, chains, clock gates,
+       layers, throughput), and the rows carry 1.21 times A's cell area a
+       micron, which raises the drop.
+     - minor
+     - The section ends with a table of the targets and the check that holds
+       each.
+     - sign-off's drop check and the checks in that table

@@ -76,7 +76,9 @@ The figures come from the whole sign-off runs of route 6 (A) and of revision B o
 Each revision has its own Liberty views, because 47 of B's nets were routed again.
 The fast grade's figures come from its whole sign-off run (run records, fast grade,
 route 3). Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
-the same place. The antenna figures of 238 of its 241 pins differ from A's, because they
+the same place. That comparison (``make compare-lef-fast``) is also the check that the
+grade still takes A's core height and street, which its settings copy from A's floorplan,
+because a change of A's floorplan moves A's outline, pins or obstructions and fails it. The antenna figures of 238 of its 241 pins differ from A's, because they
 describe its own wiring behind each pin, so the chip's antenna check must read the fast
 grade's own abstract. Its Liberty views are its own.
 

@@ -1023,6 +1023,14 @@ against the 6.0 ns constraints with no change to the RTL. A change of the
 RTL for this grade alone would need a reason from a placed timing report, must keep every cycle at the
 ports, and would be confined to the grade's own copy of the sources.
 
+The two numbers that the grade takes from A's floorplan log (``FLW-0915``)
+stand in ``flow/config_fast.mk`` and would not follow a change of A's
+floorplan by themselves. The check that catches such a change is the
+comparison of the grade's LEF abstract with A's (``make compare-lef-fast``).
+It fails when the outline, a pin or an obstruction differs, and a new core
+height or street moves the die's edge, the link pins and the macro
+obstructions, so the numbers must be copied again whenever it fails there.
+
 The grade's power at the workload is reported at 166.7 MHz, and no power
 target is set. Its own checks are those of A: the floorplan and scan targets,
 a scan shift through every chain, the four-state runs of its RTL and its
@@ -1030,3 +1038,183 @@ routed netlist, and the comparison of its LEF abstract with A's. The grade's
 targets are built with ``make fast-TARGET`` (``make fast-place``, ``make
 fast-gds``) in ``build/tnr_fast/``, and its sign-off configuration is
 ``signoff/tnr_fast.toml``.
+
+
+Compact derivative
+==================
+
+The compact derivative (``tnr_compact``) is revision B's function at 143 MHz
+in an outline of at most 2.25 mm2, 85% of the 143 MHz grade's 2,646,965 um2,
+for a chip with less room. Its RTL is B's patched copy, as for the fast grade,
+so ``ID`` reads 0x7A02 and the latency is 20 cycles, and the testbench runs on
+it with ``+revision_b``. Clocks, modes and port budgets are the 143 MHz
+grade's, from the constraint file's default grade. Pins stay on the same sides and in the same order as in A, so
+the chip sees the same block in a smaller box. Its targets are built with
+``make compact-TARGET`` in ``build/tnr_compact/``, and its sign-off
+configuration is ``signoff/tnr_compact.toml``.
+
+We keep A's arrangement. The width is set by the window rows, two banks of
+702.83 + 419.95 um on each side of the 120 um centre channel, and the height by
+the three macro rows with the bands between them. Moving the north row's four
+macros (2,242 um of them) into the two window rows would add about 1,121 um to
+each, a die about 1.45 times the 2,474.4 um that the derivative may have. So
+only the height shrinks, at A's die width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (south to north)
+     - 143 MHz grade, um
+     - Compact, um
+   * - south macro row (odd window banks)
+     - 136.97
+     - 136.97
+   * - halo on its pin edge
+     - 40
+     - 20
+   * - street
+     - 393.12
+     - 332.64
+   * - halo on the middle row's pin edge
+     - 40
+     - 20
+   * - middle macro row (even window banks)
+     - 136.97
+     - 136.97
+   * - halo on the middle row's back edge
+     - 40
+     - 20
+   * - north band
+     - 83.03
+     - 60.97
+   * - halo on the north row's pin edge
+     - 40
+     - 20
+   * - north macro row
+     - 136.97
+     - 136.97
+   * - core height
+     - 1,047.06
+     - 884.52
+   * - die
+     - 2,474.4 x 1,069.7
+     - 2,474.4 x 907.2
+
+The band heights in the table are the room between the halos. The rows that
+touch a halo are cut, so the street has 87 whole rows (328.86 um) and the north
+band 14 (52.92 um) in route 5.
+
+The die must stay within 2,250,000 um2 at 2,474.4 um, so it can be 909.3 um
+tall. Less the two margins of 11.34 um, the core can be 886.6 um, and the
+largest whole number of rows is 234 rows of 3.78 um, 884.52 um. That die is
+2,474.4 x 907.2 um, 2,244,776 um2 (84.8% of A's), with an aspect ratio of
+2.73. The three macro rows take 410.91 um of it, which leaves 473.61 um for the
+halos and the rows.
+
+A's halos of 40 um on the south and north edges of each macro took 160 um, a
+third of that room. A halo on a pin edge has to leave the pins reachable and
+put the read registers close. The signal pins are 0.26 um squares on Metal2
+along the edge, and a wire leaves a pin on Metal2, which runs north and south,
+and turns onto Metal3 or Metal5 on its way along the edge. At 20 um the strip
+below a macro holds 47 horizontal tracks on each of those two layers before the
+first row, with no cell pins in it, or 23 on Metal3 and 40 on Metal5 after the
+global router's layer adjustments. A 256x32 two-port macro has 372 signal pins.
+About 250 of them (bit masks, BIST inputs, delay selects and the unused write
+port's data) are tied by tie cells in the rows beside the pins. Its read data
+run straight down to their registers in the strip below, and its addresses come
+from registers beside it. The wires that run along the edge are mainly the
+fill's write data and addresses, about 50 a bank, which enter from the centre
+channel. The global routes of the derivative (routes 4 and 5) have no overflow
+at any pin edge, and their tightest gcells lie in the street. The read
+registers' strips of four rows (15.12 um) then start 20 um from the pins instead
+of 40, so the read path's wire gets shorter. The supply needs nothing in the
+halo. The memory grid's Metal5 straps lie over the macro, the TopMetal1 straps
+pass over everything, and the cell rails end with the rows. The spare clusters
+sit on rows and never in a halo. The kit's well rules ask for a few microns
+(NBL.c wants 3.2 um of p-well between the wells of two macros), so 20 um is
+clear of them. The middle row's back edge has no pins and could take less, but
+the row cutter takes one halo for the south and north edges, and the extra
+20 um there cost about 2% of the height (20 of 884.52 um). The west and east halos stay at 40 um,
+because they set the rows of the centre channels and the free gaps at the
+core's ends and cost no height. The four halos so take 80 um, and 393.61 um of
+rows remain, against A's 476.15 um.
+
+The rows are shared between the street and the north band by the flop area of
+the units that the north band holds, as in A. In the derivative's second global
+route (runs record of the compact derivative), the north band held only the
+fill, the noise estimator and some of the match, 50,847 um2 of cells in
+168,000 um2 of rows (30%), while the street held 398,108 um2 in 798,000 um2
+(50%). Placement had put the register file's 26,000 um2 beside the blend in
+the street, since the register file's settings and curve writes go to the
+blend. So the north band is sized by the fill's and the noise estimator's flops
+alone (``FLOORPLAN_NORTH_UNITS``), a share of 0.147, which the script raises to
+its lower bound of 0.15. The north band then has 60.97 um and the street
+332.64 um, two rows more than before. By cell area the fill and the noise
+estimator are 13.1% of the placed cells (route 5), which would give one row
+less. Even so the north band is 35% full in route 5 and the street 51%, because
+the placer draws part of the fill and the noise estimator toward the street.
+We keep the lower bound, because a band much thinner than the spare grid's
+pitch could fall between two of its lines and get no cluster. In route 5 the
+north band holds three lines of clusters, and every cell is within 95.3 um of a
+spare flop.
+
+The floorplan's netlist has 461,084 um2 of cells with the scan flops, and the
+spare clusters add 104 x 120.7 um2. With the twelve macros' 914,691 um2, the
+starting utilization is 64.0%, against A's 54.0%. Each band must hold its
+logic at the placement density of 0.62, which asks for 264.6 um of street and
+46.7 um of north band, so both fit. After repair and the clock tree, A's cells
+took 520,450 um2, which would fill about 54% of the compact rows. A
+given outline must hold each band's share at that density, and the floorplan
+script stops otherwise (FLW-0917).
+
+The street carries the pixel path from west to east, so its horizontal tracks
+take the links' traffic. With its two pin-edge halos the street is 372.64 um
+tall, against A's 473.12 um, so it has 79% of A's horizontal tracks for the
+same wires. In A's final global route (route 6) Metal3 was 22% used and Metal5
+15%, and the tightest gcell was at 80% of what detailed routing can fill. The
+derivative's route 5 uses 31% of Metal3 and 19% of Metal5, with its tightest
+gcell at 88%, in the street.
+The derivative must route globally with no overflow before it is routed in
+detail, and its placed timing at the slow corner, with the scan flops, the
+clock gates, the OCV derate and the uncertainty, must be within 5% of the
+period (-0.35 ns). The floorplan above was chosen at global route 4, and the
+runs record of the compact derivative holds the trials, their congestion and
+the picture of the congestion map.
+
+The pins keep A's rules. The links spread over the middle half of the street
+on the west and east edges, so they move with the street, and the frame-store
+pins stand over the north row's channels, whose width is A's. The register
+port, clocks, resets and test ports stay in the south centre channel. The spare
+clusters are laid by A's rule, on a grid of at most 90 um whose count comes
+closest to 3% of the cells before the spares. Route 5 has 112 clusters of 6.5
+cells on an 89.6 um grid, 728 cells, which are 2.91% of all instances at
+placement. The derivative's own checks are those of the fast grade: the
+floorplan and scan targets, with the die held to its area and width and the
+utilization and aspect ratio reported against A's, a scan shift through every
+chain, and the four-state runs of its RTL and routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target, as in A unless given
+     - Where it is held
+   * - die at most 2,250,000 um2 and 2,474.4 um wide, a rectangle
+     - floorplan check, sign-off goal ``die_area_um2``
+   * - pins on A's sides and in A's order
+     - floorplan check (sides and layers), floorplan script (order)
+   * - 12 macros, nine scan chains, spares about 3% in clusters at most
+       100 um apart with the flops clocked and on chains
+     - floorplan check, scan shift through every chain
+   * - 196 clock gates
+     - the routed netlist (196 gate cells in route 5)
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no wire
+       on TopMetal2
+     - floorplan check (routing layers), sign-off's routing and grid checks
+   * - static drop within 2%, with 1.21 times A's cell area a micron of row
+     - sign-off's drop check
+   * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner
+     - sign-off's timing checks with the 143 MHz grade's modes
+   * - throughput at least 0.99, latency at most 24 cycles
+     - testbench on B's RTL
