@@ -9,7 +9,7 @@ cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each revision (route 6 and revision B on it)
-and of the fast grade (its route 3).
+of the fast grade (its route 3) and of the compact derivative (its route 5).
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +203,30 @@ and of the fast grade (its route 3).
      - 0
      - 0
      - as route 6, revision B and fast route 3
+   * - `compact derivative, route 1 <compact-derivative.rst>`_
+     - before 9dc99a6
+     - GDS, whole sign-off (not recorded), SIGNOFF FAIL on one unbuffered port; placed +0.609
+     - +0.291
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 19,779 synthesized, 27,626 placed, 522,801 um2
+   * - `compact derivative, global routes 2 to 4 <compact-derivative.rst>`_
+     - before 9dc99a6
+     - global route (2 and 3 overflowed, 4 chose the floorplan)
+     - flow +0.87 to +1.13
+     - 0
+     - not run
+     - 1, 2, 0
+     - not run
+     - as route 1
+   * - `compact derivative, route 5 <compact-derivative.rst>`_
+     - 9dc99a6
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS; placed +0.435
+     - +0.655
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 19,779 synthesized, 27,272 placed, 520,579 um2

@@ -31,6 +31,22 @@ tnr_b,setup_slack_ns,0.184195
 tnr_b,synth_cells,19809
 tnr_b,timed_endpoints,25500
 tnr_b,wire_length_um,1.96146e+06
+tnr_compact,bench_cycles,259427
+tnr_compact,bench_latency_cycles,20
+tnr_compact,bench_pixels_per_cycle,1
+tnr_compact,cell_area_um2,520579
+tnr_compact,core_area_um2,1.8183e+06
+tnr_compact,die_area_um2,2.24478e+06
+tnr_compact,excepted_endpoints,12552
+tnr_compact,exceptions,12
+tnr_compact,hold_slack_ns,0.054957
+tnr_compact,max_delays_ns,7
+tnr_compact,period_ns,7
+tnr_compact,power_mw,62.9438
+tnr_compact,setup_slack_ns,0.654551
+tnr_compact,synth_cells,19779
+tnr_compact,timed_endpoints,25412
+tnr_compact,wire_length_um,1.8968e+06
 tnr_fast,bench_cycles,261151
 tnr_fast,bench_latency_cycles,20
 tnr_fast,bench_pixels_per_cycle,1
