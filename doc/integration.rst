@@ -19,18 +19,21 @@ Revisions and grades
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 22 28 25
+   :widths: 20 18 22 20 20
 
    * - Item
      - Revision A
      - Revision B
      - Fast grade
+     - Compact derivative
    * - ``clk``
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
      - 166.7 MHz (6.0 ns)
+     - 143 MHz (7.0 ns)
    * - ``ID``
      - 0x7A01
+     - 0x7A02
      - 0x7A02
      - 0x7A02
    * - ``STATUS`` bits
@@ -39,36 +42,49 @@ Revisions and grades
        by a read of ``STATUS``; a clamp in the read's cycle is kept for the
        next read)
      - as B
+     - as B
    * - chroma curve index
      - the luma index
      - the larger of the luma and chroma indices
+     - as B
      - as B
    * - port budgets (in, out)
      - links 3.2 and 3.5 ns, frame store 3.8 ns, register port 15 ns
      - as A
      - links 2.75 and 3.0 ns, frame store 3.25 ns, register port 15 ns
+     - as A
+   * - outline
+     - 2,474.4 x 1,069.7 um
+     - as A
+     - as A
+     - 2,474.4 x 907.2 um
    * - views (``make views``)
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
        and the LEF comparison against A
      - ``build/tnr_fast/views/``, with the spare-cell map and the LEF
        comparison against A
+     - ``build/tnr_compact/views/``, with the spare-cell map
    * - clock latency at the registers, slow corner
      - 1.46 ns
      - 1.46 ns
      - 1.46 ns
+     - 1.42 ns
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
      - 0.16 ns
+     - 0.11 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.08% of VDD
+     - 0.07% of VDD
    * - power at the workload
      - 62.3 mW
      - 62.3 mW
      - 72.5 mW
+     - 62.9 mW
 
 The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
 (run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
@@ -81,6 +97,12 @@ grade still takes A's core height and street, which its settings copy from A's f
 because a change of A's floorplan moves A's outline, pins or obstructions and fails it. The antenna figures of 238 of its 241 pins differ from A's, because they
 describe its own wiring behind each pin, so the chip's antenna check must read the fast
 grade's own abstract. Its Liberty views are its own.
+The compact derivative's figures come from its whole sign-off run of route 5 (run
+records, compact derivative). Its die is 162.5 um lower than A's, so its LEF abstract,
+Liberty views and the places of its pins are its own. The pins keep A's sides, layers and
+order. The 64 south pins stand exactly where they are in A, the 104 frame-store pins keep
+their x positions on the lower north edge, and the 68 link pins on the west and east edges
+spread over the middle half of the lower street (comparison of the two routed DEFs).
 
 
 Clocks and resets
