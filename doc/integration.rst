@@ -100,7 +100,7 @@ grade's own abstract. Its Liberty views are its own.
 The compact derivative's figures come from its whole sign-off run of route 5 (run
 records, compact derivative). Its die is 162.5 um lower than A's, so its LEF abstract,
 Liberty views and the places of its pins are its own. The pins keep A's sides, layers and
-order. The 64 south pins stand exactly where they are in A, the 104 frame-store pins keep
+order. The 67 south pins stand exactly where they are in A, the 104 frame-store pins keep
 their x positions on the lower north edge, and the 68 link pins on the west and east edges
 spread over the middle half of the lower street (comparison of the two routed DEFs).
 
