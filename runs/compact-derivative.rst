@@ -163,10 +163,10 @@ signoff/tnr_compact.toml --record``) ended in SIGNOFF PASS::
 Route 5's clock reaches the registers 1.42 ns after the pin at the slow corner,
 and its port skew is 0.11 ns. The floorplan and scan check on its placed DEF
 passes: die 2,244,776 um2 and 2,474.4 um wide (held), utilization 65.3% and
-aspect ratio 2.73 (reported against A's 54% and 2.31), nine chains of 595 flops
-on ``clk`` and 48 on ``cfg_clk``, 728 spare cells in 112 clusters (2.82% of
-25,793 instances) with the nearest neighbour at most 93.6 um away
-(``spare_108_flop``). The scan shift through every chain and the four-state runs
+aspect ratio 2.73 (reported against A's 54% and 2.31), eight chains of 595 flops
+on ``clk`` and one of 48 on ``cfg_clk``, 728 spare cells in 112 clusters (2.84% of
+25,671 instances) with the nearest neighbour at most 97.0 um away
+(``spare_105_flop``). The scan shift through every chain and the four-state runs
 of the RTL and of the placed and routed netlists pass. A copy of the settings
 with a die limit of 2.2 mm2 and 2,400 um
 (``tests/cases/check_floorplan/compact_small_die_settings.mk``) fails the
