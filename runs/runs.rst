@@ -230,3 +230,12 @@ of the fast grade (its route 3) and of the compact derivative (its route 5).
      - 0
      - 0
      - 19,779 synthesized, 27,272 placed, 520,579 um2
+   * - `release 1.2 <release-1.2.rst>`_
+     - fefe15a
+     - clean rebuild of A, B and both derivatives to GDS, whole sign-off of all four and the compact derivative's release run, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B), +0.120 (fast), +0.655 (compact)
+     - 0
+     - +0.023 (A, B), +0.063 (fast), +0.055 (compact)
+     - 0
+     - 0
+     - as route 6, revision B, fast route 3 and compact route 5

@@ -1,0 +1,217 @@
+Status in detail
+================
+
+Release 1.2 is commit fefe15a (run record Release 1.2). It adds the compact derivative
+(route 5, layout from commit 9dc99a6) to the levels of release 1.1, which are unchanged. A
+fresh clone of commit fefe15a rebuilt all four levels from the RTL to GDS, and ``make
+signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and each
+record check at 18 of 18. The netlists and DEFs of A, B and the fast grade equal those that
+release 1.1's commit rebuilds. ``signoff run --release`` on the compact derivative at
+commit fefe15a ended in SIGNOFF PASS. The landing checks passed on a clean clone of commit
+6be7c4d, 17 of 17 steps.
+
+Release 1.1 is commit 0855122 (run record Release 1.1). It adds the fast grade to the two
+revisions of release 1.0, whose RTL, constraints in effect and layouts are unchanged. A's
+and B's synthesized netlists and routed DEFs rebuilt from commit 9304c1e equal those of
+release 1.0's clean rebuild byte for byte. A fresh clone of commit 9304c1e rebuilt A, B
+and the fast grade from the RTL to GDS, and ``make signoff`` on that build at commit
+0855122 (which adds only the fast grade's record) ended in SIGNOFF PASS for all three
+levels, with every own check passing, A's four planted faults and B's and the fast grade's
+one caught, and each record check at 18 of 18.
+
+``signoff run --release`` on the fast grade at commit 0855122 ended in SIGNOFF PASS with
+its record check at 18 of 18. A's and B's release runs are those of release 1.0. Like all
+release runs of a block of this size, they leave out the kit's extra DRC rules, which the
+recorded and clean runs applied (0 markers). The fast grade's layout figures come from
+commit 9304c1e, A's from commit 08092f3, and later commits change only documents and
+records. The fast grade needed no RTL change, because its RTL is revision B's patched
+copy. The landing checks (``.ci/run`` with an empty HOME) passed on a clean clone of
+commit e97da6d, 13 of 13 steps in 5 minutes, the fast grade's placement and checks among
+them.
+
+Release 1.0 is commit 81e4e91 (run record Release 1.0).
+
+Fast grade against the targets
+------------------------------
+
+The fast grade's figures come from its whole sign-off run with ``--record`` on route 3, at
+commit 9304c1e, SIGNOFF PASS (run record Fast grade, routes 1 to 3). The spare figures
+come from ``make fast-check-floorplan`` in the clean rebuild of commit 9304c1e
+(``make signoff``). The targets are the specification's, with the fast grade's period and
+port budgets. The rows of revision B's metal-only change have no figure for the fast grade
+and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's)
+     - Fast grade (route 3)
+   * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 166.7 MHz
+       (6.0 ns)
+     - setup slack +0.120 ns (func), +0.120 ns (shift), TNS 0
+   * - hold at fast and every corner, 50 ps uncertainty
+     - +0.063 ns (fast), +0.131 ns (slow)
+   * - ``cfg_clk`` 27 MHz asynchronous, 1.0 ns uncertainty, shift at 25 MHz
+     - met in both modes, crossings bounded by 6.0 ns
+   * - port budgets of 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns
+       (south)
+     - met, port skew 0.16 ns
+   * - one constant latency of at most 24 cycles
+     - 20 cycles
+   * - throughput at least 0.99 pixel per cycle (1920-wide frames)
+     - 1.00
+   * - twelve SRAM macros, size (an estimate of about 30,000 cells)
+     - 19,675 synthesized and 12 macros, 27,303 placed
+   * - rectangle about twice as wide as tall
+     - A's outline, LEF equal to A's in outline, pins and obstructions
+   * - 54% starting utilization
+     - 55.0% after placement, 66.1% at sign-off
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
+     - met, no wire on TopMetal1 or TopMetal2
+   * - static IR drop within 2% per rail
+     - 0.08%
+   * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
+       chains
+     - 3.42% (878 cells of 25,636 instances, 135 clusters), nearest neighbour at most
+       95.0 um (``spare_108_flop``), every spare flop on a chain, none in use
+   * - DRC and LVS
+     - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
+   * - power at the workload
+     - 72.5 mW at 166.7 MHz (no target)
+
+Compact derivative against the targets
+--------------------------------------
+
+The compact derivative's figures come from its whole sign-off run with ``--record`` on
+route 5, at commit 9dc99a6, SIGNOFF PASS (run record Compact derivative, routes 1 to 5),
+and its floorplan and spare figures from ``make compact-check-floorplan`` on that route's
+placed DEF. The targets are the specification's at 143 MHz, with the derivative's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Compact derivative (route 5)
+   * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
+     - setup slack +0.655 ns (func), +0.655 ns (shift), TNS 0
+   * - hold at fast and every corner, 50 ps uncertainty
+     - +0.055 ns (fast), +0.128 ns (typical), +0.166 ns (slow)
+   * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
+     - met, port skew 0.11 ns
+   * - one constant latency of at most 24 cycles, throughput at least 0.99
+     - 20 cycles, 1.00
+   * - twelve SRAM macros, size
+     - 19,779 synthesized and 12 macros, 27,272 placed at sign-off
+   * - die at most 2,250,000 um2, at most 2,474.4 um wide, a rectangle
+     - 2,474.4 x 907.2 um, 2,244,776 um2, aspect ratio 2.73 (reported)
+   * - starting utilization, reported against A's 54%
+     - 64.0% at the floorplan, 65.3% after placement
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
+     - met, no wire on TopMetal1 or TopMetal2
+   * - static IR drop within 2% per rail
+     - 0.07%
+   * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
+       chains
+     - 2.84% (728 cells of 25,671 instances, 112 clusters), nearest neighbour at most
+       97.0 um (``spare_105_flop``), every spare flop on a chain, none in use
+   * - DRC and LVS
+     - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
+   * - power at the workload
+     - 62.9 mW
+
+Hand-off views
+--------------
+
+``make views`` builds the GDS, LEF abstract, Liberty at the slow, typical and fast corners,
+routed netlist, SPEF, SDC, database and DEF of A, B and the two derivatives in
+``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_fast/views/`` and
+``build/tnr_compact/views/``, with B's spare-cell map, layer comparison and LEF
+comparison, the fast grade's spare-cell map and LEF comparison, and the compact
+derivative's spare-cell map. The integration notes describe each view in their section Hand-off
+views.
+
+Closed
+------
+
+- The specification, ports and registers, integration notes and the design review table
+  (``doc/``), with the review of the restored clock gates and the ``ID`` stepping (DR-27
+  to DR-31) and of the fast grade (DR-38 to DR-46).
+- The reference model and the RTL with all twelve macros and 196 clock gates. The
+  testbench's seven runs pass on A and, with ``+revision_b``, on B and on both derivatives.
+  The resets run passes from a random start of every register and memory word
+  (``make random-start``, in CI). The RTL's assertions are on from the end of the first resets.
+  The sticky run fails unless a clamped vector meets a STATUS access in its cycle.
+- The layout flow from synthesis to GDS with the hand-off views of both revisions and the
+  two derivatives, and the own checks (floorplan and scan targets, scan shift through every
+  chain, four-state runs).
+- Revision B: the patch, the metal-only change script with its three changes, its sign-off
+  configuration with a frozen table, the layer comparison, the LEF comparison and the
+  spare-cell map.
+- The fast grade: constraints by grade in the one constraint file, A's outline taken as
+  given by the floorplan script, a setup repair after placement with the scan nets held
+  (placed timing -0.085 ns, the memory reads that the tree's early macro clock closes), its
+  sign-off configuration, views, spare-cell map and LEF comparison with A, and no RTL
+  change. CI places it, proves the placed netlist equal to B's RTL, and runs
+  ``signoff run --early`` on the placed DEF and the floorplan and scan check.
+- The compact derivative: its outline derived in the plan's section Compact derivative
+  and read by a fresh reviewer (DR-47 to DR-55), a floorplan chosen at global route with
+  no overflow (global route 4), the input port buffers restored after placement and held
+  through the repair after the tree (route 5), its sign-off configuration, views and
+  spare-cell map, and no RTL change. CI places it, proves the placed netlist equal to B's
+  RTL, and runs ``signoff run --early`` on the placed DEF and the floorplan and scan check.
+- Clock skew. Route 5's rise came from weak trunk cells, and the tree is now built from
+  buf_4, buf_8 and buf_16 (run record Route 6: clock gates back, ID stepping in metal, and
+  both revisions signed off again).
+- The proof that the input's ready between frames needs no empty-buffer term in functional
+  use, on A and on B, with random runs of the same units (``make prove``, in CI). Both fail
+  on a copy in which a frame ends too early, which the sign-off also plants as a fault.
+
+Open, and what no run checked
+-----------------------------
+
+- The kit deck's density rules are not run by the sign-off's DRC (its note "density was
+  not checked") on A, B, the fast grade or the compact derivative, because no metal fill is drawn in the block.
+  The chip's fill and density check must cover it.
+- The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
+  A, 442 of 17,051 in B, 415 of 17,051 in the fast grade and 441 of 17,051 in the compact
+  derivative rest on 20,000 random cycles
+  (the blend's mix registers among them). The sign-off's equivalence check (with
+  ``scan_en`` at 0 and the scan outputs left out) passes on each level, and the project's
+  equivalence run proves the placed netlists of A and the fast grade equal to their RTL in
+  CI.
+- The fast grade's LEF abstract is compared with A's in outline, pins and obstructions
+  only. The antenna figures of 238 of its 241 pins differ, because they describe its own
+  wiring behind each pin, so the chip's antenna check must read the fast grade's abstract.
+- The fast grade's worst setup path is the register port's crossing at +0.120 ns (2% of
+  the period). Route 1, without the placement repair, had +0.489 ns there and missed the
+  placed-timing target, and the run was not repeated to win the margin back.
+- With the draw ``--seed 2`` one mutant survives, ``pixels_next == 2'd0`` stuck at 1 in the
+  input's ready (``tnr_input``). ``make prove`` shows that it changes no output while
+  ``scan_en`` is low, and a random run reaches its condition only with ``scan_en`` toggled
+  (run record Proof of the input's ready between frames), so no testbench run can kill it.
+  The sign-off's own analysis of such mutants gives no answer on this design, and it stays
+  a survivor of that draw.
+- With the clock gates, a mutant that inverts one curve entry's gate clock survives in both
+  draws and on both derivatives. The write then lands half a cycle early, and the interface
+  leaves free which pixel first uses a new curve entry, so no test within the
+  specification sees it.
+- The sticky run's alignment in revision A rests on the request synchronizer's two stages,
+  since A shows nothing of it at the ports. Only B's checks confirm it.
+- The power-up order in which ``rst_n`` has ended before ``cfg_rst_n`` is first asserted
+  now runs from a random start (``clk_then_cfg``, seed 14 in ``make random-start``, and
+  seeds 15 to 17 once) and passes. The runs do not report whether a random request was
+  pending on the ``cfg_clk`` side, which could then perform one access as the
+  ``cfg_rst_n`` rules allow, so that case may not have been reached.
+- The four-state run of the RTL cannot see a missing reset on a register that only feeds an
+  ``if`` condition. The netlist run covers it.
+- Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest
+  margin of any signed-off route.
+- The static drop is fed at every TopMetal1 pin of the block. The chip's share of the 2%
+  depends on its own bumps and grid (integration notes).
+- The compact derivative's north band is 35% full in route 5 against the street's 51%,
+  because the placer draws part of the fill and the noise estimator toward the street. No
+  check holds each cell's distance to a spare, only the clusters' spacing. Every cell of
+  route 5 lies within 95.3 um of a spare flop, measured on its placed DEF.
+- The compact derivative's spares are 2.84% of its placed instances, against A's 3.40%.
+  The grid rule aims at 3% of the cells before the spares and placement's buffers, and A's
+  larger rows held more grid points at the 90 um pitch limit..
