@@ -121,6 +121,8 @@ The landing checks (``.ci/run`` with an empty HOME) passed on a clean clone of
 commit 6be7c4d, 17 of 17 steps, the compact derivative's placement,
 equivalence, early sign-off and floorplan check among them. They took 16
 minutes there, because the clean rebuild's sign-off runs shared the machine.
+On a clean clone of commit 9f1c6b7, which adds only documents and records, they
+passed again, 17 of 17 steps in 7 minutes.
 
 ``make views`` in the same clone then built the hand-off views of all four
 levels in 1 minute 52 seconds, the compact derivative's in

@@ -8,7 +8,7 @@ signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and
 record check at 18 of 18. The netlists and DEFs of A, B and the fast grade equal those that
 release 1.1's commit rebuilds. ``signoff run --release`` on the compact derivative at
 commit fefe15a ended in SIGNOFF PASS. The landing checks passed on a clean clone of commit
-6be7c4d, 17 of 17 steps.
+9f1c6b7, 17 of 17 steps in 7 minutes.
 
 Release 1.1 is commit 0855122 (run record Release 1.1). It adds the fast grade to the two
 revisions of release 1.0, whose RTL, constraints in effect and layouts are unchanged. A's

@@ -59,7 +59,7 @@ It adds the compact derivative (layout of route 5, commit 9dc99a6) to release 1.
 `signoff run --release` on the compact derivative at commit fefe15a ended in SIGNOFF PASS with its record check at 18 of 18.
 A fresh clone of commit fefe15a rebuilt A, B and both derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all four levels, with every own check passing and each record check at 18 of 18.
 The synthesized netlists and routed DEFs of A, B and the fast grade in that rebuild equal those that release 1.1's commit rebuilds, byte for byte.
-The landing checks passed on a clean clone of commit 6be7c4d, 17 of 17 steps.
+The landing checks passed on a clean clone of commit 9f1c6b7, 17 of 17 steps in 7 minutes.
 
 Release 1.1 is commit 0855122 (record in [runs/release-1.1.rst](runs/release-1.1.rst), full status in [runs/status.rst](runs/status.rst)).
 It adds the fast grade to the two revisions of release 1.0 (commit 81e4e91), whose RTL, constraints in effect and layouts are unchanged.
