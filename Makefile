@@ -14,6 +14,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/fast.mk
 include flow/compact.mk
+include flow/lp.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci

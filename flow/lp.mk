@@ -1,0 +1,49 @@
+# Low-power derivative tnr_lp: revision B's function at 143 MHz in A's outline and pins,
+# included by the project's Makefile
+
+TNR_LP_BUILD ?= build/tnr_lp
+
+# Every target of the 143 MHz grade runs for the derivative as lp-TARGET, in its own build
+# folder, with the derivative's settings and sign-off configuration.
+LP_SOURCES = $(TNR_B_SOURCES)
+LP_MAKE = $(SUBMAKE) TNR_BUILD=$(TNR_LP_BUILD) TNR_LEVEL=tnr_lp TNR_GRADE=lp \
+  SYNTH_SOURCES=$(LP_SOURCES) SYNTH_INPUTS="tools/synth.tcl $(LP_SOURCES)/patched" \
+  LAYOUT_CONFIG=$(abspath flow/config_lp.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_lp.mk" \
+  SIGNOFF_CONFIG=signoff/tnr_lp.toml EARLY_OUT=$(SIGNOFF_OUT)/tnr_lp_early \
+  FUNCTION_OUT=$(SIGNOFF_OUT)/tnr_lp_function FOUR_STATE_DESIGN=$(TNR_LP_BUILD)/design.json
+
+$(TNR_LP_BUILD)/design.json: design.json scripts/revision_b_design.py $(LP_SOURCES)/patched
+	mkdir -p $(@D)
+	python3 scripts/revision_b_design.py design.json $(LP_SOURCES) $@ 7.0 flow/config_lp.mk
+
+.PHONY: lp-sources
+lp-sources: $(TNR_LP_BUILD)/design.json
+
+lp-%: lp-sources
+	$(LP_MAKE) $*
+
+# Checks of the derivative that the sign-off command does not make: its LEF abstract
+# against A's, and the map of its spare cells
+LP_VIEWS = $(TNR_LP_BUILD)/views
+
+.PHONY: compare-lef-lp
+compare-lef-lp:
+	$(SUBMAKE) $(VIEWS_DIR)/tnr.lef
+	$(LP_MAKE) $(LP_VIEWS)/tnr.lef
+	$(SUBMAKE) compare-lef LEF_B=$(LP_VIEWS)/tnr.lef LEF_COMPARISON=$(LP_VIEWS)/lef_comparison.txt LEF_ANTENNA=report
+
+.PHONY: spare-map-lp
+spare-map-lp:
+	test -f $(TNR_LP_BUILD)/final/tnr.v
+	mkdir -p $(LP_VIEWS)
+	python3 scripts/spare_map.py $(TNR_LP_BUILD)/final/tnr.v $(TNR_LP_BUILD)/final/tnr.def $(LP_VIEWS)/spare_map.csv
+
+# Hand-off of the derivative: the same views as A's, each corner's model in a session of
+# its own, with the spare-cell map and the comparison of its LEF abstract with A's
+.PHONY: views-lp
+views-lp: gds lp-gds
+	$(SUBMAKE) views-files
+	$(SUBMAKE) lp-views-files
+	$(SUBMAKE) spare-map-lp compare-lef-lp
+
+views: views-lp
