@@ -16,11 +16,3 @@ export TNR_GRADE = lp
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_slew.tcl
 export CTS_CLOCK_SLEW = 0.16
 
-# Power recovery
-# After the repair that follows the tree, cells off the critical paths are sized down for
-# power on every path with more than 0.3 ns of setup slack. The margin covers the part of
-# the 0.6 ns that setup loses from the tree to global routing which extraction does not
-# give back. The flow's own step after global routing (RECOVER_POWER) stops at its power
-# report when two corners are loaded (STA-0103).
-export CTS_RECOVER_POWER = 100
-export CTS_RECOVER_MARGIN = 0.3

@@ -28,13 +28,6 @@ if {[info exists ::env(CTS_HOLD_PORT_BUFFERS)] && $::env(CTS_HOLD_PORT_BUFFERS) 
 
 repair_timing_helper
 
-# Power recovery
-# With CTS_RECOVER_POWER set, cells on paths whose slack exceeds CTS_RECOVER_MARGIN are
-# sized down for power while the port buffers are still held.
-if {[info exists ::env(CTS_RECOVER_POWER)] && $::env(CTS_RECOVER_POWER) ne ""} {
-  repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN) -verbose
-}
-
 foreach inst $held_port_buffers {
   $inst setDoNotTouch 0
 }
