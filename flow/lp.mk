@@ -3,9 +3,19 @@
 
 TNR_LP_BUILD ?= build/tnr_lp
 
+# Sources: revision B's patched copy with the derivative's own patch applied on top.
+# TNR_B_SOURCES comes from tools/tools.mk.
+LP_SOURCES = $(TNR_LP_BUILD)/src
+
+$(LP_SOURCES)/patched: $(TNR_B_SOURCES)/patched eco/low_power.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(TNR_B_SOURCES)/rtl $(TNR_B_SOURCES)/constraints $(@D)/
+	patch -d $(@D) -p1 --no-backup-if-mismatch < eco/low_power.patch
+	touch $@
+
 # Every target of the 143 MHz grade runs for the derivative as lp-TARGET, in its own build
 # folder, with the derivative's settings and sign-off configuration.
-LP_SOURCES = $(TNR_B_SOURCES)
 LP_MAKE = $(SUBMAKE) TNR_BUILD=$(TNR_LP_BUILD) TNR_LEVEL=tnr_lp TNR_GRADE=lp \
   SYNTH_SOURCES=$(LP_SOURCES) SYNTH_INPUTS="tools/synth.tcl $(LP_SOURCES)/patched" \
   LAYOUT_CONFIG=$(abspath flow/config_lp.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_lp.mk" \
