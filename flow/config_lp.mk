@@ -16,3 +16,9 @@ export TNR_GRADE = lp
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_slew.tcl
 export CTS_CLOCK_SLEW = 0.16
 
+
+# Repair
+# In route 4 one write-data input of a window bank missed hold at the fast corner by
+# 0.009 ns at sign-off after the flow had repaired it to 0.1 ns on global routes. The
+# derivative repairs hold to 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
