@@ -8,6 +8,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # scripts that the function is already revision B's.
 export TNR_GRADE = lp
 
+# Floorplan
+# The derivative drops into the 143 MHz grade's place in the chip, so it takes that grade's
+# core height and street (FLW-0915 of its floorplan) in place of sizing them from its own
+# cells. Sized from its own cells, routes 1 to 5 had one street row more than A, a die of
+# 2,474.4 x 1,073.5 um.
+export FLOORPLAN_CORE_HEIGHT = 1047.06
+export FLOORPLAN_STREET_HEIGHT = 393.12
+
 # Clock tree
 # The tree builder aims the register clock pins at 84 ps by default, so that route 1's
 # leaves drove 6.0 registers on the mean against the fanout limit of 8, and 725 leaf
