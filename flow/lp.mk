@@ -48,6 +48,15 @@ spare-map-lp:
 	mkdir -p $(LP_VIEWS)
 	python3 scripts/spare_map.py $(TNR_LP_BUILD)/final/tnr.v $(TNR_LP_BUILD)/final/tnr.def $(LP_VIEWS)/spare_map.csv
 
+# Power of a sign-off run by group, unit and macro, from its power and activity files
+POWER_RUN ?= $(SIGNOFF_OUT)/$(TNR_LEVEL)
+POWER_TABLE ?= $(POWER_RUN)/power_table.rst
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py $(POWER_RUN) $(POWER_TABLE)
+	head -n 14 $(POWER_TABLE)
+
 # Hand-off of the derivative: the same views as A's, each corner's model in a session of
 # its own, with the spare-cell map and the comparison of its LEF abstract with A's
 .PHONY: views-lp

@@ -92,6 +92,7 @@ def table(title, columns, rows):
 
 
 total = sum(item[5] for item in instances)
+print(".. Written by scripts/power_table.py from a sign-off run's power and activity files.\n", file=out)
 
 # By group
 groups = collections.OrderedDict((name, [0, 0.0, 0.0, 0.0, 0.0]) for name in
