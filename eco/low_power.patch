@@ -144,3 +144,17 @@
        end
      end
  
+@@ -389,6 +412,13 @@
+       address_hi_q <= bank_address;
+     end
+ 
++    // A read that B would make must not meet a write of its word, as the
++    // memory wrapper checks in B. Here the wrapper sees only the reads left in.
++    requested_word_not_written : assert property (
++      @(posedge clk) disable iff (!rst_n)
++      !(read_valid && bank_write && ((window_write_address == address_lo_q) || (window_write_address == address_hi_q)))
++    );
++
+     assign bank_read_enable_lo[bank] = enable_lo_q;
+     assign bank_read_enable_hi[bank] = enable_hi_q;
+     assign bank_read_address_lo[bank] = address_lo_q;

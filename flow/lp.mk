@@ -48,6 +48,25 @@ spare-map-lp:
 	mkdir -p $(LP_VIEWS)
 	python3 scripts/spare_map.py $(TNR_LP_BUILD)/final/tnr.v $(TNR_LP_BUILD)/final/tnr.def $(LP_VIEWS)/spare_map.csv
 
+# The held-word assertion of the address generator on a planted fault: with the fill's
+# window writes moved by two columns, writes meet requested reads, and the workload run
+# must report the assertion by name.
+LP_FAULT_PATCH ?= tests/cases/low_power/fill_write_moved.patch
+LP_FAULT_DIR = $(TNR_LP_BUILD)/write_fault
+
+.PHONY: lp-write-fault
+lp-write-fault: $(TNR_LP_BUILD)/design.json
+	rm -rf $(LP_FAULT_DIR)
+	mkdir -p $(LP_FAULT_DIR)
+	cp -r $(LP_SOURCES)/rtl $(LP_FAULT_DIR)/
+	patch -d $(LP_FAULT_DIR) -p1 < $(LP_FAULT_PATCH)
+	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | sed 's|^$(LP_SOURCES)/rtl/|$(LP_FAULT_DIR)/rtl/|' > $(LP_FAULT_DIR)/files.f
+	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) -f $(LP_FAULT_DIR)/files.f -I tb --top tnr_tb --seed 1 \
+	  +test=workload +revision_b > $(LP_FAULT_DIR)/workload.log 2>&1; \
+	  grep -m 1 "requested_word_not_written" $(LP_FAULT_DIR)/workload.log \
+	  || { echo "the planted fault did not trip requested_word_not_written"; exit 1; }
+
 # Power of a sign-off run by group, unit and macro, from its power and activity files
 POWER_RUN ?= $(SIGNOFF_OUT)/$(TNR_LEVEL)
 POWER_TABLE ?= $(POWER_RUN)/power_table.rst
