@@ -63,3 +63,19 @@ tnr_fast,setup_slack_ns,0.120379
 tnr_fast,synth_cells,19675
 tnr_fast,timed_endpoints,25504
 tnr_fast,wire_length_um,1.89977e+06
+tnr_lp,bench_cycles,259427
+tnr_lp,bench_latency_cycles,20
+tnr_lp,bench_pixels_per_cycle,1
+tnr_lp,cell_area_um2,531385
+tnr_lp,core_area_um2,2.17082e+06
+tnr_lp,die_area_um2,2.64696e+06
+tnr_lp,excepted_endpoints,12614
+tnr_lp,exceptions,12
+tnr_lp,hold_slack_ns,0.039564
+tnr_lp,max_delays_ns,7
+tnr_lp,period_ns,7
+tnr_lp,power_mw,43.8301
+tnr_lp,setup_slack_ns,0.372795
+tnr_lp,synth_cells,19999
+tnr_lp,timed_endpoints,25552
+tnr_lp,wire_length_um,1.95551e+06

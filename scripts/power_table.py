@@ -142,7 +142,7 @@ for name, cell, internal, switching, leakage, power in sorted(instances):
     # A change of the read address toggles one bit at least, so the busiest bit bounds the
     # share of cycles with a new address from below and the sum over the bits from above.
     port = "B" if f"{pin}.B_ADDR[0]" in activity else "A"
-    toggles = [activity[f"{pin}.{port}_ADDR[{bit}]"][0] / 2.0 / clock_rate for bit in range(8)]
+    toggles = [activity[f"{pin}.{port}_ADDR[{bit}]"][0] / clock_rate for bit in range(8)]
     rows.append([name, cell.replace("RM_IHPSG13_", "").replace("_c2_bm_bist", ""), mw(power),
                  f"{rates.get('REN', 0.0) * 100:.1f}", f"{rates.get('WEN', 0.0) * 100:.1f}",
                  f"{max(toggles) * 100:.1f} to {min(sum(toggles), 1.0) * 100:.1f}"])
