@@ -17,6 +17,10 @@ DR-47 to DR-55 come from a reading of the compact derivative's section by a
 reviewer who had no part in it, given the requirements, the plan, the locked
 limits, the derivative's targets, its layout settings and floorplan script and
 the macros' LEF views.
+DR-56 to DR-61 come from a reading of the low-power derivative's section by a
+reviewer who had no part in it, given the requirements, the plan, the locked
+limits, the derivative's RTL patch, the memories' model and Liberty views and
+B's power table.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -533,3 +537,60 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The section ends with a table of the targets and the check that holds
        each.
      - sign-off's drop check and the checks in that table
+   * - DR-56
+     - The macro table's column of new read addresses was half the true rate:
+       the table divided a data bit's transitions by two, so the prefetch
+       buffer's counter showed its bit 0 changing in 17.8% of cycles while it
+       reads in 35.6%, and route 4's bank read in 29.7% of cycles above the
+       printed upper bound of 27.7%.
+     - minor
+     - The division is removed and B's table written again (23.6 to 68.8% for
+       the window banks). The section rests the 22 of 32 on the walk, and
+       quotes only the lower bound as a sign-off line.
+     - ``make power-table`` on B's and route 6's runs
+   * - DR-57
+     - The clock-tree estimate of 1.5 mW did not follow from its figures
+       (180 leaves fewer at 10 uW give 1.8 mW), and the section said the tree
+       aimed at 0.16 ns where the builder took 123 ps.
+     - minor
+     - Estimate given as 1.8 mW, and the builder's aim of 123 ps named.
+     - route 2
+   * - DR-58
+     - The table of changes said that route 1 had A's outline, while routes 1
+       to 5 had one street row more (2,656,318 um2, over the 2,650,000 um2
+       goal), marked route 4 as kept without its fast hold miss, and ended
+       before the hold margin and the outline were fixed.
+     - minor
+     - Route 1's outline stated, route 4's miss named, and rows added for
+       route 5 (hold margin) and route 6 (A's core height and street).
+     - routes 5 and 6, the floorplan check and the LEF comparison
+   * - DR-59
+     - The power check prices a read by the product of the enable's and the
+       read enable's probabilities, which are one net, so the derivative's
+       reads (29.6% of cycles) count as 8.8%. At the true rates the derivative
+       is about 48.6 mW and B about 63.4 mW. The section also measured the
+       saving from B's 62.28 mW, where the derivative starts at route 1's
+       63.01 mW and needs 7.0 mW.
+     - minor
+     - The section states the true-rate figures and the 7.0 mW, and tells the
+       chip to budget the higher figure. The integration notes repeat it.
+     - estimate from the Liberty energies and route 6's read rates
+   * - DR-60
+     - The section leaned on B's wrapper assertion against a read meeting a
+       write of its word, but in the derivative the wrapper sees only the reads
+       that are left in. A held read in a cycle where the fill writes that word
+       would pass silently.
+     - minor
+     - The address generator asserts the check on every read that B would make
+       (``requested_word_not_written``), and a planted fault that moves the
+       fill's writes by two columns trips it.
+     - ``make lp-write-fault``, and the seven bench runs on the derivative
+   * - DR-61
+     - The target table left out the locked throughput and cell count, the
+       starting utilization, the modes and crossings and the free TopMetal2.
+     - minor
+     - Rows added, each with the check that holds it. No formal property of
+       the held words was added, so the write check stays covered only by the
+       argument in the section and by the assertion of DR-60.
+     - sign-off's size, bench, timing, crossings and routing checks, the
+       floorplan check

@@ -1218,3 +1218,291 @@ chain, and the four-state runs of its RTL and routed netlist.
      - sign-off's timing checks with the 143 MHz grade's modes
    * - throughput at least 0.99, latency at most 24 cycles
      - testbench on B's RTL
+
+
+Low-power derivative
+====================
+
+The low-power derivative (``tnr_lp``) is revision B's function at 143 MHz in
+A's outline and pins, for the next stepping, at no more than 56.0 mW at the
+sustained workload, which is B's 62.28 mW less 10%. Clocks, modes, port
+budgets and layers are the 143 MHz grade's. Its RTL is B's patched copy with
+one further patch, so ``ID`` reads 0x7A02, the latency is 20 cycles, and the
+testbench runs on it with ``+revision_b``. Its targets are built with
+``make lp-TARGET`` in ``build/tnr_lp/``, and its sign-off configuration is
+``signoff/tnr_lp.toml``. Power is the sign-off's power check: the routed
+netlist with its typical-corner parasitics, with the activity of the testbench's
+workload run on that netlist, in func mode.
+
+Where B's power goes
+--------------------
+
+The tables come from B's whole sign-off run in the clean rebuild of release 1.2
+(``python3 scripts/power_table.py`` on its run folder). A group is the one the
+power check draws: a register is a flop, the clock network is every cell that
+drives a clock (the tree's buffers and the 196 clock gates), and the rest is
+combinational. Leakage is 7.9 uW in all, so internal and switching power are
+the whole story.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Internal, mW
+     - Switching, mW
+     - Total, mW
+     - Share
+   * - memories (12)
+     - 25.38
+     - 0.03
+     - 25.41
+     - 40.8%
+   * - registers (4,830 flops)
+     - 21.38
+     - 1.21
+     - 22.59
+     - 36.3%
+   * - clock network (825 buffers, 196 gates)
+     - 5.19
+     - 5.25
+     - 10.45
+     - 16.8%
+   * - combinational
+     - 1.23
+     - 2.59
+     - 3.83
+     - 6.1%
+   * - total
+     - 53.19
+     - 9.08
+     - 62.28
+     -
+
+By unit, the window cache takes 23.05 mW (21.96 of it in its eight macros), the
+clock tree 10.01, the fill 6.04 (3.26 in the prefetch macros), the match 5.76,
+the blend 5.08, the interpolator 4.37, the noise estimator 1.90, the input
+1.74, the address generator 1.39, the spares 0.89 and the register file 0.51.
+Each pipeline unit's figure is mostly its flops' clock pins.
+
+The macros' share follows from their accesses. Each read of a 256x32 macro
+costs 26.0 pJ and each of a 256x16 macro 14.2 pJ at the typical corner, and a
+macro that is not enabled costs nothing on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Each, mW
+     - Read, % of cycles
+     - Written, % of cycles
+     - New read address, % of cycles
+   * - window banks, 256x32 (4)
+     - 3.56
+     - 94.7
+     - 17.8
+     - 23.6 to 68.8
+   * - window banks, 256x16 (4)
+     - 1.93
+     - 94.7
+     - 17.8
+     - 23.6 to 68.8
+   * - prefetch buffer, 256x32 (2)
+     - 1.30
+     - 35.6
+     - 35.7
+     - 35.6 to 71.0
+   * - prefetch buffer, 256x16
+     - 0.67
+     - 35.6
+     - 35.7
+     - 35.6 to 71.0
+   * - histogram, 256x32 single-port
+     - 0.19
+     - 3.9
+     - 2.0
+     - 5.1 to 37.8 (reads and writes)
+
+The last column is bounded from the toggles of the read port's address bits: a
+new address toggles one bit at least, so the busiest bit gives the lower bound
+and the sum over the bits the upper one. These bounds are loose. The walk gives
+the window banks' true figure. The window is read at base pair q and q+1 on lines iy and iy+1 (section
+Window reads), and q steps by one every second pixel of a block line. Each step
+changes the address of only one of the two pair banks, and a new line changes
+one of the two row banks and moves q back by three. Of the 32 macro-pair reads
+of a block line (eight pixels, four banks), only 10 ask for a new word: all
+four banks at the line's first pixel, then one bank of each row parity at the
+third, fifth and seventh. The other 22 read the word that the macro's output
+already holds.
+
+Changes and their estimates
+---------------------------
+
+Each change was estimated from the tables of the run before it and then made
+as a run of its own, routed and judged by the sign-off's power and timing
+checks (runs record of the low-power derivative). Route 1 lays out B's RTL with
+A's settings, and is the derivative's starting point at 63.01 mW, 0.73 mW above
+B, because a fresh tree and repair are not B's. From there the goal asks for
+7.0 mW. Its floorplan sized the street from the derivative's own cells, which
+gave one row more than A's (section Outline and other targets below), and so
+did every route up to route 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Run
+     - Kept
+   * - clock tree: register clock pins aimed at 0.16 ns at the slow corner in
+       place of the default 84 ps, so that a leaf drives a full cluster
+     - 1.8 mW
+     - route 2: 1.24 mW less, setup +0.92 ns
+     - yes
+   * - power recovery: cells on paths with over 0.3 ns of setup slack sized
+       down after the tree's repair
+     - 0.1 to 0.3 mW
+     - route 3: 0.02 mW less, setup 0.48 ns lower
+     - no
+   * - window banks: a read of the word that a macro already holds, unwritten
+       since, is left out
+     - 18.6 mW as the power check prices it (15.0 mW at the true rates)
+     - route 4: 18.34 mW less, setup +0.47 ns, fast hold missed by 0.009 ns on
+       a write-data input that the change does not touch
+     - yes
+   * - hold repaired to 0.15 ns on global routes in place of 0.1 ns
+     - a few hold cells, under 0.1 mW
+     - route 5: 0.09 mW more, fast hold +0.021 ns, setup +0.23 ns
+     - yes
+   * - A's core height and street in place of those sized from the
+       derivative's cells
+     - none
+     - route 6: 43.83 mW, setup +0.37 ns, fast hold +0.040 ns
+     - yes
+
+The clock tree of route 1 had 920 buffers on clk, 781 of them leaves. The
+kit's fanout limit of eight caps a cluster, but at the builder's default slew
+aim of 84 ps the leaves drove 6.2 registers on the mean. About 600 full leaves
+would do, and each leaf buffer with its input pin costs about 10 uW, so the
+180 leaves fewer give the estimate. A limit of 0.16 ns on clock paths at the
+slow corner raised the builder's aim to 123 ps, because it keeps within twice
+the libraries' pace. Most of the tree's switching power is the registers' own clock pins
+(4,806 pins of about 2.9 fF, some 2.9 mW), which no tree removes. The sign-off's
+limit on clock-pin slew is 150 ps at the typical corner, and 0.16 ns at the slow
+corner is about 0.11 ns there. The clock gates were left where they are. The
+192 curve gates each drive one leaf of eight flops and open only on curve
+writes, and the four pipeline gates are open in nearly every cycle of the
+workload, so moving them gains nothing.
+
+The combinational cells take 3.83 mW, most of it switching on nets that sizing
+does not change, so sizing cells off the critical paths could gain little.
+Route 3 sized 636 cells down and 173 up for 0.02 mW and lost 0.48 ns of setup,
+so it was dropped.
+
+The registers take 22.6 mW, nearly all internal power at the clock pins of
+flops that are clocked in every cycle. The pipeline loads a pixel in every
+cycle of the workload, and B's gates already hold the curve entries. No layout
+change reduces the clock pins' own power. The registers were not searched for
+further gating, because the window banks alone cover the goal.
+
+The window-bank reads are the waste that no layout change can remove. The read
+enable of each macro stays on for every issued position, though the word on
+the macro's output is the one asked for in 22 of 32 cases. Two sign-off lines
+point to it: ``u_wcache.u_bank00_lo.u_macro`` at 3.56 mW, and its read enable
+on in 94.7% of cycles while its busiest address bit changes in only 23.7% of
+them. The
+estimate follows from the walk above. Reads fall from 94.7% to 29.6% of cycles
+(10 of 32 of them). The power check prices a read by the product of the
+probabilities of the macro's enable and read-enable pins, which are one net in
+the wrapper, so B's reads count at 0.947 squared, 0.897, and the derivative's
+at 0.088. By that pricing the eight macros save 18.6 mW. At the true rates the
+saving is 15.0 mW. Either covers the 7.0 mW with room. The same pricing means
+that the sign-off figure understates the derivative's power more than B's.
+Priced at the true read rates, the eight macros would add 1.15 mW to B's
+figure and 4.8 mW to the derivative's, which gives about 63.4 and 48.6 mW. The
+chip's power budget should take the latter.
+
+The change
+----------
+
+The address generator holds the read enable and address register of each
+macro beside it. The derivative adds one flop per macro, ``holding``, which is
+set when the macro's output holds the word at its current address. After a
+clock edge this is so when the macro read in that cycle or held the word
+already, and the write port did not write that address in that cycle. The new
+flop takes that condition when the next address equals the current one, and
+the read enable is left off for that position. The macro's output then keeps
+the word, and the read-data register beside the bank takes it one cycle later,
+exactly as it takes B's second read. The change needs the fill's write enable,
+row parity and address, which the address generator now gets as inputs.
+
+The change keeps B's behaviour at every port cycle by cycle, for four reasons.
+The macro's output changes only on a read, in the kit's model and at the pins,
+so a word read once stays until the next read. A write to the held address
+drops ``holding`` in the cycle that writes, so a later read of that address is
+made again. B's memory wrapper asserts that no read meets a write of its
+address in one cycle, where B's read would be undefined. In the derivative the
+wrapper sees only the reads that are left in, so the address generator asserts
+the same of every read that B would make (``requested_word_not_written``), and
+a planted fault that moves the fill's writes trips it (``make lp-write-fault``).
+Both reset values are zero, so the first read after a reset is always made.
+
+The write check keeps the rule local: it does not rest on how far the fill
+runs ahead of the reads. In the testbench it never acts. A count in a scratch
+copy of the RTL found no write of a held word in the workload, stalls and
+edges runs. So a fault in the write check would pass the locked testbench, and
+the runs record lists this.
+
+The timing of the change lies off the macros' read path. The new logic feeds
+the enable registers beside the macros, from the position registers and the
+fill's write registers, through two 8-bit comparisons and a few gates. The
+read data path, from the macros' outputs to the read registers, is unchanged.
+The change adds 8 flops and about 200 cells, about 0.04 mW of clock pin power.
+
+The sign-off's equivalence check proves the derivative's netlist equal to its
+own RTL. Its RTL is not proven equal to B's. The read enables differ, and the
+checker compares the macros at their pins, so it cannot see that a held word
+equals the one that B reads again. Only the testbench covers that: its seven
+runs check every output pixel and register read against the reference model,
+cycle by cycle, and the workload alone leaves out 22 of 32 window reads.
+
+Outline and other targets
+-------------------------
+
+The outline, macros and pins are A's. The floorplan takes A's core height and
+street, as the fast grade does, because sized from its own cells the
+derivative's street came out one row taller (routes 1 to 5). The LEF abstract
+then equals A's in outline, pins and obstructions (``make compare-lef-lp``).
+The antenna figures on its pins differ from A's, as for the fast grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target, as in A unless given
+     - Where it is held
+   * - at most 56.0 mW at the workload in func mode
+     - sign-off goal ``power_mw``
+   * - die at most 2,650,000 um2; outline, pins and obstructions equal to A's
+     - sign-off goal ``die_area_um2``, ``make compare-lef-lp``
+   * - 12 macros where A has them, nine scan chains, spares about 3% in
+       clusters at most 100 um apart with the flops clocked and on chains
+     - floorplan check, LEF comparison, scan shift through every chain
+   * - at least 196 clock gates
+     - the routed netlist
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
+     - floorplan check, sign-off's routing and grid checks
+   * - static drop within 2%
+     - sign-off's drop check
+   * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner,
+       reported against B's +0.184 ns setup and +0.023 ns fast hold
+     - sign-off's timing checks
+   * - B's behaviour at the ports, ``ID`` 0x7A02, throughput at least 0.99,
+       latency 20 cycles (at most 24)
+     - testbench on the derivative's RTL and netlist with ``+revision_b``
+   * - at most 60,000 cells
+     - sign-off's size check
+   * - utilization within A's range (54% target, 52 to 58% after placement)
+     - floorplan check
+   * - modes func and shift, ``cfg_clk`` and its crossings, no wire on
+       TopMetal2
+     - sign-off's timing, crossings and routing checks

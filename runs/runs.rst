@@ -9,7 +9,8 @@ cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each revision (route 6 and revision B on it)
-of the fast grade (its route 3) and of the compact derivative (its route 5).
+of the fast grade (its route 3), of the compact derivative (its route 5) and of the
+low-power derivative (its route 6).
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,48 @@ of the fast grade (its route 3) and of the compact derivative (its route 5).
      - 0
      - 0
      - as route 6, revision B, fast route 3 and compact route 5
+   * - `low-power derivative, route 1 <low-power-derivative.rst>`_
+     - 234c64c
+     - GDS, sign-off power and slack only; 63.01 mW
+     - +0.709
+     - 0
+     - +0.006
+     - not kept
+     - not run
+     - 19,791 synthesized
+   * - `low-power derivative, route 2 <low-power-derivative.rst>`_
+     - 0063ee9
+     - GDS, sign-off power, slack and clocks only; 61.77 mW
+     - +0.916
+     - 0
+     - +0.046
+     - not kept
+     - not run
+     - 19,791 synthesized
+   * - `low-power derivative, route 3 <low-power-derivative.rst>`_
+     - 942ac20
+     - GDS, sign-off power, slack and clocks only; 61.75 mW (dropped)
+     - +0.434
+     - 0
+     - +0.047
+     - not kept
+     - not run
+     - 19,791 synthesized
+   * - `low-power derivative, route 4 <low-power-derivative.rst>`_
+     - ef10b82
+     - GDS, sign-off power, slack, clocks and electrical only; 43.43 mW, one hold miss
+     - +0.473
+     - 0
+     - -0.009
+     - not kept
+     - not run
+     - 20,011 synthesized
+   * - `low-power derivative, route 5 <low-power-derivative.rst>`_
+     - 6f1bc1c
+     - GDS, sign-off power, slack, clocks and electrical only; 43.52 mW, die one row taller than A's
+     - +0.233
+     - 0
+     - +0.021
+     - not kept
+     - not run
+     - 20,011 synthesized
