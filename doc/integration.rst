@@ -7,7 +7,10 @@ and footprint. Revision A reads the chroma curve at the luma index and revision
 B at the larger of the two indices, and B adds the sticky ``STATUS.clamp_seen``
 bit. ``ID`` tells them apart. A fast grade, ``tnr_fast``, has revision B's
 function at 166.7 MHz in the same outline and pins. It reads the same ``ID`` as
-B, so the chip tells the two apart itself. These notes
+B, so the chip tells the two apart itself. The compact derivative,
+``tnr_compact``, has B's function in a smaller outline, and the low-power
+derivative, ``tnr_lp``, has B's function in A's outline and pins at about 70%
+of B's power. These notes
 list what the chip must provide around the block. The ports, registers and reset
 behaviour are specified in *Temporal noise reducer ports and registers* (cited
 as "the interface"), and the design, floorplan and timing budgets in *Temporal
@@ -19,20 +22,23 @@ Revisions and grades
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 22 20 20
+   :widths: 18 14 18 16 16 18
 
    * - Item
      - Revision A
      - Revision B
      - Fast grade
      - Compact derivative
+     - Low-power derivative
    * - ``clk``
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
      - 166.7 MHz (6.0 ns)
      - 143 MHz (7.0 ns)
+     - 143 MHz (7.0 ns)
    * - ``ID``
      - 0x7A01
+     - 0x7A02
      - 0x7A02
      - 0x7A02
      - 0x7A02
@@ -43,9 +49,11 @@ Revisions and grades
        next read)
      - as B
      - as B
+     - as B
    * - chroma curve index
      - the luma index
      - the larger of the luma and chroma indices
+     - as B
      - as B
      - as B
    * - port budgets (in, out)
@@ -53,11 +61,13 @@ Revisions and grades
      - as A
      - links 2.75 and 3.0 ns, frame store 3.25 ns, register port 15 ns
      - as A
+     - as A
    * - outline
      - 2,474.4 x 1,069.7 um
      - as A
      - as A
      - 2,474.4 x 907.2 um
+     - as A
    * - views (``make views``)
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
@@ -65,26 +75,32 @@ Revisions and grades
      - ``build/tnr_fast/views/``, with the spare-cell map and the LEF
        comparison against A
      - ``build/tnr_compact/views/``, with the spare-cell map
+     - ``build/tnr_lp/views/``, with the spare-cell map and the LEF
+       comparison against A
    * - clock latency at the registers, slow corner
      - 1.46 ns
      - 1.46 ns
      - 1.46 ns
      - 1.42 ns
+     - 1.40 ns
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
      - 0.16 ns
      - 0.11 ns
+     - 0.06 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.08% of VDD
+     - 0.07% of VDD
      - 0.07% of VDD
    * - power at the workload
      - 62.3 mW
      - 62.3 mW
      - 72.5 mW
      - 62.9 mW
+     - 43.8 mW (about 48.6 mW at the true read rates)
 
 The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
 (run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
@@ -103,6 +119,14 @@ Liberty views and the places of its pins are its own. The pins keep A's sides, l
 order. The 67 south pins stand exactly where they are in A, the 104 frame-store pins keep
 their x positions on the lower north edge, and the 68 link pins on the west and east edges
 spread over the middle half of the lower street (comparison of the two routed DEFs).
+The low-power derivative's figures come from its whole sign-off run of route 6 (run
+records, low-power derivative). Its LEF abstract equals A's in outline, pins and
+obstructions (``make compare-lef-lp``), and as for the fast grade the antenna figures of
+237 of its 241 pins are its own. It reads window-bank words once where B reads them
+again, which no port shows. The sign-off's power check prices each memory read by the
+product of two pin probabilities that belong to one net, which understates the
+derivative's reads more than B's. Priced at the true read rates the derivative takes
+about 48.6 mW and B about 63.4 mW, so the chip's power budget should take 48.6 mW.
 
 
 Clocks and resets

@@ -156,13 +156,82 @@ buffers on clk, more than route 2's 763 on the taller die, and the clock
 network takes 10.08 mW. Power is 43.83 mW, setup +0.373 ns and fast hold
 +0.040 ns.
 
+Route 6 whole sign-off
+----------------------
+
+``signoff run signoff/tnr_lp.toml --record`` on route 6 (commit c16d7cd, with
+the assertion of the next commit the synthesized netlist and routed DEF are
+byte-equal) took 23 minutes and ended in SIGNOFF PASS. The last lines::
+
+    PASS  mutants      2 of 2 items passed, 155 s
+            note: survivor 17 (all): ...tnr_clock_gate.sv:9: u_blend.g_entry[0].u_chroma_gate.clk
+            inverted at pin CLK of u_blend.g_entry[0].u_luma_gate.u_cell
+    PASS  drc          3 of 3 items passed, 1361 s
+            note: density was not checked
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_pixels_per_cycle=1 bench_latency_cycles=20 bench_cycles=2.5943e+05
+    synth_cells=19999 die_area_um2=2.647e+06 core_area_um2=2.1708e+06 cell_area_um2=5.3139e+05
+    wire_length_um=1.9555e+06 power_mw=43.83 period_ns=7 setup_slack_ns=0.37279
+    hold_slack_ns=0.039564 ...
+    SIGNOFF PASS tnr_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B (release 1.2's rebuild)
+     - Derivative, route 6
+   * - power at the workload
+     - 62.28 mW
+     - 43.83 mW (70.4% of B's)
+   * - memories, registers, clock network, combinational
+     - 25.41, 22.59, 10.45, 3.83 mW
+     - 6.89, 22.89, 10.08, 3.97 mW
+   * - setup slack, slow corner (func, shift)
+     - +0.184, +0.184 ns
+     - +0.373, +0.373 ns
+   * - hold slack, fast and slow corner
+     - +0.023, +0.137 ns
+     - +0.040, +0.239 ns
+   * - clock latency at the registers, slow corner; port skew
+     - 1.46 ns; 0.10 ns
+     - 1.40 ns; 0.06 ns
+   * - cells synthesized, placed; registers
+     - 19,809 (B's netlist), 27,332; 4,696
+     - 19,999, 28,726; 4,704
+   * - die; utilization at sign-off
+     - 2,474.4 x 1,069.7 um; 66.1%
+     - 2,474.4 x 1,069.7 um; 66.6%
+   * - static drop; DRC; LVS
+     - 0.07%; 0; clean
+     - 0.07%; 0; clean
+   * - clock gates; scan chains; spares
+     - 196; 9; 3.40%, nearest cluster 93.7 um
+     - 196; 9; 3.36% (878 cells of 26,112 instances), nearest cluster
+       92.2 um
+
+The synthesized cell count differs from the 20,011 above because the sign-off
+counts without the flow's buffers at the ports. The power tables of B and of
+route 6, written by ``make power-table`` on the two runs, are in
+``power-revision-b.rst`` and ``power-lp-route-6.rst`` beside this record. The
+derivative's own checks passed on route 6: the floorplan and scan check, the
+scan shift through every chain, the four-state runs of the RTL and the routed
+netlist, the LEF comparison with A's and the planted write fault
+(``make lp-write-fault``, which the assertion reports 193.9 us into the
+workload). The placed netlist was proven equal to the derivative's RTL.
+
 Not run or not covered
 ----------------------
 
 - The registers (22.9 mW in route 6) were not searched for further gating.
 - A count in a scratch copy of the RTL found that the write check of the held
   words never acts in the workload, stalls and edges runs, so a fault in it
-  would pass the locked testbench.
+  would pass the locked testbench. No formal property covers it.
+- The power check prices a read by the product of two pin probabilities that
+  belong to one net, so the derivative's figure is about 4.8 mW under its
+  power at the true read rates (about 48.6 mW), against 1.15 mW for B.
+- The mutant that inverts one curve entry's gate clock survives here as in the
+  other levels.
 - The derivative's RTL is not proven equal to B's, since the read enables
   differ and the macros are compared at their pins. The testbench covers it.
 - Routes 1 to 5 were not taken to the whole sign-off, and their DRC and

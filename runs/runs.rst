@@ -285,3 +285,12 @@ low-power derivative (its route 6).
      - not kept
      - not run
      - 20,011 synthesized
+   * - `low-power derivative, route 6 <low-power-derivative.rst>`_
+     - c16d7cd
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS; 43.83 mW
+     - +0.373
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 19,999 synthesized, 28,726 placed, 531,385 um2

@@ -5,7 +5,7 @@ It filters each 4:2:2 10-bit pixel against a motion-compensated reference from t
 The block holds twelve SRAM macros, and its pipeline and curve entries are clock-gated.
 Revision A is built with spare cells in place.
 Revision B, its metal-only respin, reads the chroma curve at the larger of the two curve indices, adds the sticky `STATUS.clamp_seen` flag and reads its own stepping in `ID` (0x7A02 against A's 0x7A01), wired from 12 of A's spare cells and two moved tie joins.
-Two derivatives have revision B's function: the fast grade `tnr_fast` at 166.7 MHz (6.0 ns) in A's outline and pins, for 1080p72, and the compact derivative `tnr_compact` at 143 MHz in an outline of at most 2.25 mm2 (2,474.4 x 907.2 um).
+Three derivatives have revision B's function: the fast grade `tnr_fast` at 166.7 MHz (6.0 ns) in A's outline and pins, for 1080p72, the compact derivative `tnr_compact` at 143 MHz in an outline of at most 2.25 mm2 (2,474.4 x 907.2 um), and the low-power derivative `tnr_lp` at 143 MHz in A's outline and pins, which reads a window-bank word once where B reads it again and takes 43.8 mW against B's 62.3 mW.
 
 ![Routed layout of revision A](doc/images/tnr_routed.png)
 
@@ -38,19 +38,20 @@ The spare figures come from `make check-floorplan` in the clean rebuild of commi
 
 The fast grade's figures come from its whole sign-off run with `--record` on route 3 at commit 9304c1e, SIGNOFF PASS, and its spare figures from `make fast-check-floorplan` in the clean rebuild of that commit ([runs/fast-grade.rst](runs/fast-grade.rst), all rows in [runs/status.rst](runs/status.rst)).
 The compact derivative's figures come from its whole sign-off run with `--record` on route 5 at commit 9dc99a6, SIGNOFF PASS, and its floorplan and spare figures from `make compact-check-floorplan` on that route's placed DEF ([runs/compact-derivative.rst](runs/compact-derivative.rst)).
+The low-power derivative's figures come from its whole sign-off run with `--record` on route 6 at commit c16d7cd, SIGNOFF PASS, and its floorplan and spare figures from `make lp-check-floorplan` on that route's placed DEF ([runs/low-power-derivative.rst](runs/low-power-derivative.rst)).
 
-| Target | Fast grade (route 3, commit 9304c1e) | Compact derivative (route 5, commit 9dc99a6) |
-|---|---|---|
-| `clk` period and setup slack | 166.7 MHz (6.0 ns), setup slack +0.120 ns (func), +0.120 ns (shift), TNS 0 | 143 MHz (7.0 ns), setup slack +0.655 ns (func), +0.655 ns (shift), TNS 0 |
-| hold slack | +0.063 ns (fast), +0.131 ns (slow) | +0.055 ns (fast), +0.166 ns (slow) |
-| port budgets | 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns (south), met, port skew 0.16 ns | the 143 MHz grade's (3.2 and 3.5 ns, 3.8 ns, 15 ns), met, port skew 0.11 ns |
-| die outline and area | A's outline, LEF equal to A's in outline, pins and obstructions | 2,474.4 x 907.2 um, 2,244,776 um2 (at most 2,250,000), aspect ratio 2.73 (reported), pins on A's sides in A's order |
-| starting utilization (reported) | 55.0% after placement, 66.1% at sign-off | 64.0% at the floorplan and 65.3% after placement, against A's 54.0% and 55.2% |
-| spares | 3.42% (878 cells of 25,636 instances, 135 clusters), nearest neighbour at most 95.0 um (`spare_108_flop`), every spare flop on a chain, none in use | 2.84% (728 cells of 25,671 instances, 112 clusters on an 89.6 um grid), nearest neighbour at most 97.0 um (`spare_105_flop`), every spare flop on a chain, none in use |
-| DRC and LVS | 0 markers (kit deck with the extra rules, without its density rules), LVS clean | 0 markers (the same), LVS clean |
-| static IR drop within 2% per rail | 0.08% | 0.07% |
-| power at the workload | 72.5 mW at 166.7 MHz (no target) | 62.9 mW |
-| verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Fast grade (route 3, commit 9304c1e) | Compact derivative (route 5, commit 9dc99a6) | Low-power derivative (route 6, commit c16d7cd) |
+|---|---|---|---|
+| `clk` period and setup slack | 166.7 MHz (6.0 ns), setup slack +0.120 ns (func), +0.120 ns (shift), TNS 0 | 143 MHz (7.0 ns), setup slack +0.655 ns (func), +0.655 ns (shift), TNS 0 | 143 MHz (7.0 ns), setup slack +0.373 ns (func), +0.373 ns (shift), TNS 0, against B's +0.184 ns |
+| hold slack | +0.063 ns (fast), +0.131 ns (slow) | +0.055 ns (fast), +0.166 ns (slow) | +0.040 ns (fast), +0.239 ns (slow), against B's +0.023 ns (fast) |
+| port budgets | 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns (south), met, port skew 0.16 ns | the 143 MHz grade's (3.2 and 3.5 ns, 3.8 ns, 15 ns), met, port skew 0.11 ns | the 143 MHz grade's, met, port skew 0.06 ns |
+| die outline and area | A's outline, LEF equal to A's in outline, pins and obstructions | 2,474.4 x 907.2 um, 2,244,776 um2 (at most 2,250,000), aspect ratio 2.73 (reported), pins on A's sides in A's order | A's outline, LEF equal to A's in outline, pins and obstructions |
+| starting utilization (reported) | 55.0% after placement, 66.1% at sign-off | 64.0% at the floorplan and 65.3% after placement, against A's 54.0% and 55.2% | 55.4% after placement, 66.6% at sign-off |
+| spares | 3.42% (878 cells of 25,636 instances, 135 clusters), nearest neighbour at most 95.0 um (`spare_108_flop`), every spare flop on a chain, none in use | 2.84% (728 cells of 25,671 instances, 112 clusters on an 89.6 um grid), nearest neighbour at most 97.0 um (`spare_105_flop`), every spare flop on a chain, none in use | 3.36% (878 cells of 26,112 instances, 135 clusters), nearest neighbour at most 92.2 um (`spare_86_flop`), every spare flop on a chain, none in use |
+| DRC and LVS | 0 markers (kit deck with the extra rules, without its density rules), LVS clean | 0 markers (the same), LVS clean | 0 markers (the same), LVS clean |
+| static IR drop within 2% per rail | 0.08% | 0.07% | 0.07% |
+| power at the workload | 72.5 mW at 166.7 MHz (no target) | 62.9 mW | 43.83 mW (goal at most 56.0 mW), 70.4% of B's 62.28 mW; about 48.6 mW at the true read rates |
+| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Status
 
@@ -66,27 +67,30 @@ It adds the fast grade to the two revisions of release 1.0 (commit 81e4e91), who
 A fresh clone of commit 9304c1e rebuilt A, B and the fast grade from the RTL to GDS, and `make signoff` on that build at commit 0855122 ended in SIGNOFF PASS for all three levels, with every own check passing.
 
 Closed:
-- specification, ports and registers, integration notes and the design review table, with the reviews of both derivatives ([doc/design_review.rst](doc/design_review.rst))
-- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B and both derivatives ([runs/status.rst](runs/status.rst))
-- layout flow from synthesis to GDS, hand-off views and own checks of A, B and both derivatives ([runs/release-1.2.rst](runs/release-1.2.rst))
+- specification, ports and registers, integration notes and the design review table, with the reviews of the three derivatives ([doc/design_review.rst](doc/design_review.rst))
+- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B and the three derivatives ([runs/status.rst](runs/status.rst))
+- layout flow from synthesis to GDS, hand-off views and own checks of A, B and the derivatives ([runs/release-1.2.rst](runs/release-1.2.rst))
 - revision B's patch, metal-only change script, sign-off configuration with a frozen table, layer and LEF comparisons and spare-cell map ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the fast grade's constraints, outline, placement repair, sign-off, views and CI steps, with no RTL change ([runs/fast-grade.rst](runs/fast-grade.rst))
 - the compact derivative's outline derived in the plan and read by a reviewer who had no part in it (DR-47 to DR-55), its floorplan chosen at global route with no overflow, its port buffers, sign-off, views and CI steps, with no RTL change ([runs/compact-derivative.rst](runs/compact-derivative.rst))
+- the low-power derivative at 43.83 mW against B's 62.28 mW, from B's power table and a plan section read by a reviewer who had no part in it (DR-56 to DR-61): a tree with full leaf clusters (1.24 mW), and a patch on B's sources that leaves out window-bank reads of words that a macro already holds (18.34 mW), with its sign-off, views, LEF comparison, planted-fault check and CI steps ([runs/low-power-derivative.rst](runs/low-power-derivative.rst))
 - clock skew, whose rise at route 5 came from weak trunk cells, with the tree now built from buf_4, buf_8 and buf_16 ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the proof that the input's ready between frames needs no empty-buffer term in functional use, on A and B ([runs/ready-proof.rst](runs/ready-proof.rst))
 
 Open, and what no run checked:
 - the kit deck's density rules are not run on A, B or either derivative, because the block draws no metal fill, so the chip's fill and density check must cover them ([runs/status.rst](runs/status.rst))
-- the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade and 441 in the compact derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
-- the fast grade's LEF abstract is compared with A's in outline, pins and obstructions only, and its pins' antenna figures differ, so the chip's antenna check must read the fast grade's abstract ([doc/integration.rst](doc/integration.rst))
+- the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade, 441 in the compact derivative and 442 in the low-power derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
+- the fast grade's and the low-power derivative's LEF abstracts are compared with A's in outline, pins and obstructions only, and their pins' antenna figures differ, so the chip's antenna check must read each one's own abstract ([doc/integration.rst](doc/integration.rst))
 - the fast grade's worst setup path is the register port's crossing at +0.120 ns, and the run was not repeated to win the margin back ([runs/fast-grade.rst](runs/fast-grade.rst))
 - with the draw `--seed 2` the mutant `pixels_next == 2'd0` stuck at 1 survives, and no testbench run can kill it ([runs/ready-proof.rst](runs/ready-proof.rst))
-- a mutant that inverts one curve entry's gate clock survives in both draws and on both derivatives, and no test within the specification sees it ([runs/status.rst](runs/status.rst))
+- a mutant that inverts one curve entry's gate clock survives in both draws and on every derivative, and no test within the specification sees it ([runs/status.rst](runs/status.rst))
 - the sticky run's alignment in revision A rests on the request synchronizer's two stages, and only B's checks confirm it ([runs/status.rst](runs/status.rst))
 - the power-up order with `rst_n` ended before `cfg_rst_n` is first asserted passes from a random start, but a request pending on the `cfg_clk` side may not have been reached ([runs/status.rst](runs/status.rst))
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an `if` condition, and the netlist run covers it ([runs/status.rst](runs/status.rst))
 - fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest margin of any signed-off route ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the static drop is fed at every TopMetal1 pin of the block, and the chip's share of the 2% depends on its own bumps and grid ([doc/integration.rst](doc/integration.rst))
+- the power check prices a memory read by the product of two pin probabilities that belong to one net, so the low-power derivative's 43.83 mW understates its power at the true read rates (about 48.6 mW) by more than B's figure does (about 63.4 mW), and the chip's budget should take the higher figure ([doc/plan.rst](doc/plan.rst), section Low-power derivative)
+- the low-power derivative's RTL is not proven equal to B's, because its read enables differ and the macros are compared at their pins, so only the testbench covers it, and the write check of the held words never acts in the testbench and has no formal property ([runs/low-power-derivative.rst](runs/low-power-derivative.rst))
 - the compact derivative's north band is 35% full against the street's 51%, and no check holds each cell's distance to a spare, only the clusters' spacing (every cell of route 5 is within 95.3 um of a spare flop) ([runs/compact-derivative.rst](runs/compact-derivative.rst))
 - the compact derivative's spares are 2.84% of its placed instances against A's 3.40%, because the grid rule aims at 3% of the cells before spares and repair, and A's larger rows held more points at the 90 um pitch limit ([doc/plan.rst](doc/plan.rst), section Compact derivative)
 
@@ -98,7 +102,7 @@ The test command, which CI runs on every landing:
 
 It lints the RTL and runs the proof of the input's ready between frames, the sign-off command on the sources (lock, design, testbench, mutants, coverage) and the resets run from a random start.
 It synthesizes and places the block, runs the scan-shift and four-state checks on the placed netlist, proves that netlist equal to the RTL, checks the constraints of the placed layout (`signoff run --early`) and holds the placed design to its floorplan and scan targets.
-It then synthesizes and places the fast grade and the compact derivative, proves each placed netlist equal to B's RTL, and runs `signoff run --early` (on the placed DEF) and the floorplan and scan check on each.
+It then synthesizes and places the fast grade and the compact and low-power derivatives, proves each placed netlist equal to its RTL (B's, or for the low-power derivative B's with its own patch), and runs `signoff run --early` (on the placed DEF) and the floorplan and scan check on each.
 
 | Target | What it builds or checks |
 |---|---|
@@ -109,12 +113,14 @@ It then synthesizes and places the fast grade and the compact derivative, proves
 | `make eco` | revision B from A's final database in `build/tnr_b/final/` |
 | `make compare-layers` | B's GDS against A's on every layer below Metal1 |
 | `make revision-b-spares` | spare use of B against A, and the spare-cell map |
-| `make compare-lef`, `make compare-lef-fast` | B's and the fast grade's LEF abstracts against A's |
-| `make signoff` | both revisions and the two derivatives from a clean checkout to GDS, then the sign-off command on each and the own checks |
+| `make compare-lef`, `make compare-lef-fast`, `make compare-lef-lp` | B's, the fast grade's and the low-power derivative's LEF abstracts against A's |
+| `make signoff` | both revisions and the three derivatives from a clean checkout to GDS, then the sign-off command on each and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
-| `make views` | hand-off views of A, B and both derivatives (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/`, `build/tnr_b/views/`, `build/tnr_fast/views/` and `build/tnr_compact/views/`, with the spare-cell maps, B's layer comparison and both LEF comparisons |
+| `make views` | hand-off views of A, B and the three derivatives (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/`, `build/tnr_b/views/`, `build/tnr_fast/views/`, `build/tnr_compact/views/` and `build/tnr_lp/views/`, with the spare-cell maps, B's layer comparison and the LEF comparisons |
 | `make fast-TARGET` | any target above for the fast grade in `build/tnr_fast/` (`make fast-place`, `make fast-gds`, `make fast-timing-placed`, `make fast-check-floorplan`) |
 | `make compact-TARGET` | any target above for the compact derivative in `build/tnr_compact/` (`make compact-place`, `make compact-grt`, `make compact-congestion-picture`, `make compact-gds`) |
+| `make lp-TARGET` | any target above for the low-power derivative in `build/tnr_lp/` (`make lp-place`, `make lp-gds`, `make lp-write-fault`, the planted fault that its held-word assertion must report) |
+| `make power-table POWER_RUN=DIR` | power of a whole sign-off run by group, unit and macro, with each macro's read and write rates |
 | `make grt`, `make congestion-picture` | the layout to global routing, and the congestion map of that global route |
 | `make timing-classes` | worst setup slack by class of path, from a whole sign-off run's layout and parasitics |
 | `make random-start` | the resets run from a random start of every register and memory word, four orders of the first resets |
