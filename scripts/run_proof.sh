@@ -5,7 +5,8 @@
 #
 # SOURCE_ROOT holds the rtl/ tree (revision B's patched sources for B). A trace means FAIL
 # with a counterexample, and no-pass means FAIL or UNKNOWN. Any other result fails, a
-# missing status file or a solver error included.
+# missing status file or a solver error included. PROOF names the folder of formal/ and its
+# .sby file, ready_between_frames/ready_proof by default.
 set -u
 
 if [ $# -lt 4 ] || [ $# -gt 5 ]; then
@@ -29,7 +30,8 @@ if [ -n "$patch_file" ]; then
 fi
 
 # sby takes the paths of its [files] from the folder that it runs in.
-(cd "$work/formal/ready_between_frames" && sby -f -d "$work/run" ready_proof.sby "$task") > "$work/sby.log" 2>&1
+proof=${PROOF:-ready_between_frames/ready_proof}
+(cd "$work/formal/$(dirname "$proof")" && sby -f -d "$work/run" "$(basename "$proof").sby" "$task") > "$work/sby.log" 2>&1
 if [ ! -f "$work/run/status" ]; then
   tail -n 20 "$work/sby.log"
   echo "proof $task: no status written (see $work/sby.log)"
