@@ -589,8 +589,8 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The target table left out the locked throughput and cell count, the
        starting utilization, the modes and crossings and the free TopMetal2.
      - minor
-     - Rows added, each with the check that holds it. No formal property of
-       the held words was added, so the write check stays covered only by the
-       argument in the section and by the assertion of DR-60.
+     - Rows added, each with the check that holds it. The held words also got
+       a proof by k-induction on the address generator with a model of one
+       macro, which a copy without the write check fails.
      - sign-off's size, bench, timing, crossings and routing checks, the
-       floorplan check
+       floorplan check, ``make prove-held-words`` and its fault case

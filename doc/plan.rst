@@ -1449,8 +1449,16 @@ Both reset values are zero, so the first read after a reset is always made.
 The write check keeps the rule local: it does not rest on how far the fill
 runs ahead of the reads. In the testbench it never acts. A count in a scratch
 copy of the RTL found no write of a held word in the workload, stalls and
-edges runs. So a fault in the write check would pass the locked testbench, and
-the runs record lists this.
+edges runs, so a fault in the write check would pass the locked testbench.
+A proof covers it instead (``make prove-held-words``). It takes the address
+generator of the derivative's RTL with free inputs after a reset, and bank 00's
+low macro modelled as one bit a word whose output changes only on a read. By
+k-induction it shows that whenever the generator leaves out a read that B
+would make, the macro's output equals the word at the requested address. It
+assumes only what B's wrapper asserts, that such a read never meets a write of
+its word. The other seven macros take the same generate block. With the write
+check removed from the low macros, its bounded task finds a trace in seven
+steps (``make prove-held-words-case``).
 
 The timing of the change lies off the macros' read path. The new logic feeds
 the enable registers beside the macros, from the position registers and the
@@ -1459,9 +1467,10 @@ read data path, from the macros' outputs to the read registers, is unchanged.
 The change adds 8 flops and about 200 cells, about 0.04 mW of clock pin power.
 
 The sign-off's equivalence check proves the derivative's netlist equal to its
-own RTL. Its RTL is not proven equal to B's. The read enables differ, and the
-checker compares the macros at their pins, so it cannot see that a held word
-equals the one that B reads again. Only the testbench covers that: its seven
+own RTL. Its RTL is not proven equal to B's as a whole. The read enables
+differ, and the checker compares the macros at their pins, so it cannot see
+that a held word equals the one that B reads again. The held-word proof above
+covers that step for one macro, and the testbench covers the whole: its seven
 runs check every output pixel and register read against the reference model,
 cycle by cycle, and the workload alone leaves out 22 of 32 window reads.
 

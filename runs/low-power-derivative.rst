@@ -226,13 +226,16 @@ Not run or not covered
 - The registers (22.9 mW in route 6) were not searched for further gating.
 - A count in a scratch copy of the RTL found that the write check of the held
   words never acts in the workload, stalls and edges runs, so a fault in it
-  would pass the locked testbench. No formal property covers it.
+  would pass the locked testbench. The held-word proof covers it for bank 00's
+  low macro (``make prove-held-words``, with its fault case), and the other
+  seven macros rest on the same generate block.
 - The power check prices a read by the product of two pin probabilities that
   belong to one net, so the derivative's figure is about 4.8 mW under its
   power at the true read rates (about 48.6 mW), against 1.15 mW for B.
 - The mutant that inverts one curve entry's gate clock survives here as in the
   other levels.
-- The derivative's RTL is not proven equal to B's, since the read enables
-  differ and the macros are compared at their pins. The testbench covers it.
+- The derivative's RTL is not proven equal to B's as a whole, since the read
+  enables differ and the macros are compared at their pins. The held-word
+  proof covers the left-out reads of one macro, and the testbench the whole.
 - Routes 1 to 5 were not taken to the whole sign-off, and their DRC and
   overflow were not recorded.

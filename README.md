@@ -90,7 +90,7 @@ Open, and what no run checked:
 - fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest margin of any signed-off route ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the static drop is fed at every TopMetal1 pin of the block, and the chip's share of the 2% depends on its own bumps and grid ([doc/integration.rst](doc/integration.rst))
 - the power check prices a memory read by the product of two pin probabilities that belong to one net, so the low-power derivative's 43.83 mW understates its power at the true read rates (about 48.6 mW) by more than B's figure does (about 63.4 mW), and the chip's budget should take the higher figure ([doc/plan.rst](doc/plan.rst), section Low-power derivative)
-- the low-power derivative's RTL is not proven equal to B's, because its read enables differ and the macros are compared at their pins, so only the testbench covers it, and the write check of the held words never acts in the testbench and has no formal property ([runs/low-power-derivative.rst](runs/low-power-derivative.rst))
+- the low-power derivative's RTL is not proven equal to B's as a whole, because its read enables differ and the macros are compared at their pins, so the testbench covers the whole and a proof by k-induction covers the left-out reads of one macro, whose write check the testbench never reaches ([runs/low-power-derivative.rst](runs/low-power-derivative.rst))
 - the compact derivative's north band is 35% full against the street's 51%, and no check holds each cell's distance to a spare, only the clusters' spacing (every cell of route 5 is within 95.3 um of a spare flop) ([runs/compact-derivative.rst](runs/compact-derivative.rst))
 - the compact derivative's spares are 2.84% of its placed instances against A's 3.40%, because the grid rule aims at 3% of the cells before spares and repair, and A's larger rows held more points at the 90 um pitch limit ([doc/plan.rst](doc/plan.rst), section Compact derivative)
 
@@ -100,7 +100,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It lints the RTL and runs the proof of the input's ready between frames, the sign-off command on the sources (lock, design, testbench, mutants, coverage) and the resets run from a random start.
+It lints the RTL and runs the proof of the input's ready between frames and the held-word proof of the low-power derivative, the sign-off command on the sources (lock, design, testbench, mutants, coverage) and the resets run from a random start.
 It synthesizes and places the block, runs the scan-shift and four-state checks on the placed netlist, proves that netlist equal to the RTL, checks the constraints of the placed layout (`signoff run --early`) and holds the placed design to its floorplan and scan targets.
 It then synthesizes and places the fast grade and the compact and low-power derivatives, proves each placed netlist equal to its RTL (B's, or for the low-power derivative B's with its own patch), and runs `signoff run --early` (on the placed DEF) and the floorplan and scan check on each.
 
@@ -124,7 +124,7 @@ It then synthesizes and places the fast grade and the compact and low-power deri
 | `make grt`, `make congestion-picture` | the layout to global routing, and the congestion map of that global route |
 | `make timing-classes` | worst setup slack by class of path, from a whole sign-off run's layout and parasitics |
 | `make random-start` | the resets run from a random start of every register and memory word, four orders of the first resets |
-| `make prove` | the proof of the input's ready between frames on A and B, its fault case and the random runs of its harness |
+| `make prove` | the proof of the input's ready between frames on A and B, its fault case and the random runs of its harness, and the held-word proof of the low-power derivative with its fault case |
 
 `build/` is a scratch folder, and it may be a link to a larger disk. Nothing in it is committed.
 The build needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, KLayout, Verilator, Tcl and Python 3, Yosys with SymbiYosys, ABC and Yices for the proof, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools listed with their versions and steps in [tools/README.rst](tools/README.rst).
