@@ -294,3 +294,12 @@ low-power derivative (its route 6).
      - 0
      - 0
      - 19,999 synthesized, 28,726 placed, 531,385 um2
+   * - `release 1.3 <release-1.3.rst>`_
+     - 7d9a9cb (rebuild and release run at 6f1b472)
+     - clean rebuild of A, B and the three derivatives to GDS, whole sign-off of all five and the low-power derivative's release run, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B), +0.120 (fast), +0.655 (compact), +0.373 (low-power)
+     - 0
+     - +0.023 (A, B), +0.063 (fast), +0.055 (compact), +0.040 (low-power)
+     - 0
+     - 0
+     - as route 6, revision B, fast route 3, compact route 5 and low-power route 6

@@ -1,6 +1,16 @@
 Status in detail
 ================
 
+Release 1.3 is commit 7d9a9cb (run record Release 1.3). It adds the low-power derivative
+(route 6, layout from commit c16d7cd) to the levels of release 1.2, which are unchanged. A
+fresh clone of commit 6f1b472, whose netlists, layouts, constraints and sign-off
+configurations are those of the release, rebuilt all five levels from the RTL to GDS, and
+``make signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and
+each record check at 18 of 18. The netlists and DEFs of A, B, the fast grade and the
+compact derivative equal those of release 1.2's rebuild. ``signoff run --release`` on the
+low-power derivative ended in SIGNOFF PASS. The landing checks passed on a clean clone of
+commit 7d9a9cb, 21 of 21 steps.
+
 Release 1.2 is commit fefe15a (run record Release 1.2). It adds the compact derivative
 (route 5, layout from commit 9dc99a6) to the levels of release 1.1, which are unchanged. A
 fresh clone of commit fefe15a rebuilt all four levels from the RTL to GDS, and ``make
@@ -119,15 +129,57 @@ placed DEF. The targets are the specification's at 143 MHz, with the derivative'
    * - power at the workload
      - 62.9 mW
 
+Low-power derivative against the targets
+----------------------------------------
+
+The low-power derivative's figures come from its whole sign-off run with ``--record`` on
+route 6, at commit c16d7cd, SIGNOFF PASS (run record Low-power derivative, routes 1 to 6),
+and its floorplan and spare figures from ``make lp-check-floorplan`` on that route's placed
+DEF. The targets are the specification's at 143 MHz in A's outline, with the power goal of
+the derivative's locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Low-power derivative (route 6)
+   * - power at the workload, at most 56.0 mW (B's 62.28 mW less 10%)
+     - 43.83 mW (70.4% of B's), about 48.6 mW at the true read rates
+   * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
+     - setup slack +0.373 ns (func), +0.373 ns (shift), TNS 0, against B's +0.184 ns
+   * - hold at fast and every corner, 50 ps uncertainty
+     - +0.040 ns (fast), +0.239 ns (slow), against B's +0.023 ns (fast)
+   * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
+     - met, port skew 0.06 ns
+   * - one constant latency of at most 24 cycles, throughput at least 0.99
+     - 20 cycles, 1.00
+   * - twelve SRAM macros where A has them, size (at most 60,000 cells)
+     - 19,999 synthesized and 12 macros, 28,726 placed at sign-off
+   * - A's outline, pins and obstructions
+     - 2,474.4 x 1,069.7 um, LEF equal to A's in outline, pins and obstructions
+   * - starting utilization, in A's range
+     - 55.4% after placement
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
+     - met, no wire on TopMetal1 or TopMetal2
+   * - static IR drop within 2% per rail
+     - 0.07%
+   * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
+       chains; nine chains; at least 196 clock gates
+     - 3.36% (878 cells of 26,112 instances, 135 clusters), nearest neighbour at most
+       92.2 um (``spare_86_flop``), every spare flop on a chain, none in use; nine chains;
+       196 gates
+   * - DRC and LVS
+     - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
+
 Hand-off views
 --------------
 
 ``make views`` builds the GDS, LEF abstract, Liberty at the slow, typical and fast corners,
-routed netlist, SPEF, SDC, database and DEF of A, B and the two derivatives in
-``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_fast/views/`` and
-``build/tnr_compact/views/``, with B's spare-cell map, layer comparison and LEF
-comparison, the fast grade's spare-cell map and LEF comparison, and the compact
-derivative's spare-cell map. The integration notes describe each view in their section Hand-off
+routed netlist, SPEF, SDC, database and DEF of A, B and the three derivatives in
+``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_fast/views/``,
+``build/tnr_compact/views/`` and ``build/tnr_lp/views/``, with B's spare-cell map, layer
+comparison and LEF comparison, the fast grade's and the low-power derivative's spare-cell
+maps and LEF comparisons, and the compact derivative's spare-cell map. The integration notes describe each view in their section Hand-off
 views.
 
 Closed
@@ -159,6 +211,13 @@ Closed
   through the repair after the tree (route 5), its sign-off configuration, views and
   spare-cell map, and no RTL change. CI places it, proves the placed netlist equal to B's
   RTL, and runs ``signoff run --early`` on the placed DEF and the floorplan and scan check.
+- The low-power derivative: B's power tabulated by group, unit and macro, the plan's
+  section Low-power derivative read by a fresh reviewer (DR-56 to DR-61), a clock tree
+  with full leaf clusters (route 2, 1.24 mW), a patch on B's sources that leaves out
+  window-bank reads of words that a macro already holds (route 4, 18.34 mW), A's outline
+  (route 6), its sign-off at 43.83 mW, views, LEF comparison, held-word assertion with its
+  planted fault, held-word proof with its fault case, and CI steps. Power recovery after
+  the tree (route 3) was tried and dropped.
 - Clock skew. Route 5's rise came from weak trunk cells, and the tree is now built from
   buf_4, buf_8 and buf_16 (run record Route 6: clock gates back, ID stepping in metal, and
   both revisions signed off again).
@@ -170,18 +229,19 @@ Open, and what no run checked
 -----------------------------
 
 - The kit deck's density rules are not run by the sign-off's DRC (its note "density was
-  not checked") on A, B, the fast grade or the compact derivative, because no metal fill is drawn in the block.
+  not checked") on A, B or any derivative, because no metal fill is drawn in the block.
   The chip's fill and density check must cover it.
 - The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
-  A, 442 of 17,051 in B, 415 of 17,051 in the fast grade and 441 of 17,051 in the compact
-  derivative rest on 20,000 random cycles
+  A, 442 of 17,051 in B, 415 of 17,051 in the fast grade, 441 of 17,051 in the compact
+  derivative and 442 of 17,075 in the low-power derivative rest on 20,000 random cycles
   (the blend's mix registers among them). The sign-off's equivalence check (with
   ``scan_en`` at 0 and the scan outputs left out) passes on each level, and the project's
   equivalence run proves the placed netlists of A and the fast grade equal to their RTL in
   CI.
-- The fast grade's LEF abstract is compared with A's in outline, pins and obstructions
-  only. The antenna figures of 238 of its 241 pins differ, because they describe its own
-  wiring behind each pin, so the chip's antenna check must read the fast grade's abstract.
+- The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
+  outline, pins and obstructions only. The antenna figures of 238 and 237 of their 241
+  pins differ, because they describe their own wiring behind each pin, so the chip's
+  antenna check must read each one's own abstract.
 - The fast grade's worst setup path is the register port's crossing at +0.120 ns (2% of
   the period). Route 1, without the placement repair, had +0.489 ns there and missed the
   placed-timing target, and the run was not repeated to win the margin back.
@@ -192,7 +252,7 @@ Open, and what no run checked
   The sign-off's own analysis of such mutants gives no answer on this design, and it stays
   a survivor of that draw.
 - With the clock gates, a mutant that inverts one curve entry's gate clock survives in both
-  draws and on both derivatives. The write then lands half a cycle early, and the interface
+  draws and on every derivative. The write then lands half a cycle early, and the interface
   leaves free which pixel first uses a new curve entry, so no test within the
   specification sees it.
 - The sticky run's alignment in revision A rests on the request synchronizer's two stages,
@@ -214,4 +274,14 @@ Open, and what no run checked
   route 5 lies within 95.3 um of a spare flop, measured on its placed DEF.
 - The compact derivative's spares are 2.84% of its placed instances, against A's 3.40%.
   The grid rule aims at 3% of the cells before the spares and placement's buffers, and A's
-  larger rows held more grid points at the 90 um pitch limit..
+  larger rows held more grid points at the 90 um pitch limit.
+- The power check prices a memory read by the product of the enable's and the read
+  enable's probabilities, which are one net in the wrapper. The low-power derivative's
+  43.83 mW thus understates its power at the true read rates by about 4.8 mW (about
+  48.6 mW), against 1.15 mW for B (about 63.4 mW). The integration notes give the chip the
+  higher figure.
+- The low-power derivative's RTL is not proven equal to B's as a whole, because the read
+  enables differ and the macros are compared at their pins. The held-word proof covers the
+  left-out reads of bank 00's low macro, the other seven rest on the same generate block,
+  and the testbench covers the whole. The write check of the held words never acts in the
+  testbench.

@@ -55,16 +55,15 @@ The low-power derivative's figures come from its whole sign-off run with `--reco
 
 ## Status
 
-Release 1.2 is commit fefe15a (record in [runs/release-1.2.rst](runs/release-1.2.rst)).
-It adds the compact derivative (layout of route 5, commit 9dc99a6) to release 1.1, whose levels are unchanged, and later commits change only documents and records.
-`signoff run --release` on the compact derivative at commit fefe15a ended in SIGNOFF PASS with its record check at 18 of 18.
-A fresh clone of commit fefe15a rebuilt A, B and both derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all four levels, with every own check passing and each record check at 18 of 18.
-The synthesized netlists and routed DEFs of A, B and the fast grade in that rebuild equal those that release 1.1's commit rebuilds, byte for byte.
-The landing checks passed on a clean clone of commit 9f1c6b7, 17 of 17 steps in 7 minutes.
+Release 1.3 is commit 7d9a9cb (record in [runs/release-1.3.rst](runs/release-1.3.rst)).
+It adds the low-power derivative (layout of route 6, commit c16d7cd) to release 1.2, whose levels are unchanged, and later commits change only documents and records.
+`signoff run --release` on the low-power derivative ended in SIGNOFF PASS with its record check at 18 of 18.
+A fresh clone of commit 6f1b472 (whose netlists, layouts, constraints and sign-off configurations are those of 7d9a9cb) rebuilt A, B and the three derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all five levels in 43 minutes, with every own check passing and each record check at 18 of 18.
+The synthesized netlists and routed DEFs of A, B, the fast grade and the compact derivative in that rebuild equal release 1.2's, byte for byte.
+In that rebuild the power check gave the low-power derivative 43.83 mW against B's 62.28 mW (70.4%), with setup +0.373 ns against +0.184 ns and fast hold +0.040 ns against +0.023 ns.
+The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine.
 
-Release 1.1 is commit 0855122 (record in [runs/release-1.1.rst](runs/release-1.1.rst), full status in [runs/status.rst](runs/status.rst)).
-It adds the fast grade to the two revisions of release 1.0 (commit 81e4e91), whose RTL, constraints in effect and layouts are unchanged.
-A fresh clone of commit 9304c1e rebuilt A, B and the fast grade from the RTL to GDS, and `make signoff` on that build at commit 0855122 ended in SIGNOFF PASS for all three levels, with every own check passing.
+Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
 Closed:
 - specification, ports and registers, integration notes and the design review table, with the reviews of the three derivatives ([doc/design_review.rst](doc/design_review.rst))
