@@ -96,7 +96,7 @@ Landing checks and views
 
 ``.ci/run`` with an empty HOME passed on a clean clone of commit 7d9a9cb, 21 of
 21 steps in 17 minutes, while the clean rebuild and the release run shared the
-machine (7 minutes 45 seconds at commit d003a5c, alone). ``make views-lp``
+machine, and on a clean clone of commit 9c53fd7 in 6 minutes 47 seconds alone. ``make views-lp``
 built the derivative's views at the three corners, its spare-cell map (878
 cells, none in use) and its LEF comparison with A's (equal in outline, pins and
 obstructions). ``make prove`` at commit 7d9a9cb passed, with the held-word

@@ -8,8 +8,8 @@ configurations are those of the release, rebuilt all five levels from the RTL to
 ``make signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and
 each record check at 18 of 18. The netlists and DEFs of A, B, the fast grade and the
 compact derivative equal those of release 1.2's rebuild. ``signoff run --release`` on the
-low-power derivative ended in SIGNOFF PASS. The landing checks passed on a clean clone of
-commit 7d9a9cb, 21 of 21 steps.
+low-power derivative ended in SIGNOFF PASS. The landing checks passed on clean clones of
+commits 7d9a9cb and 9c53fd7, 21 of 21 steps, the second in 7 minutes.
 
 Release 1.2 is commit fefe15a (run record Release 1.2). It adds the compact derivative
 (route 5, layout from commit 9dc99a6) to the levels of release 1.1, which are unchanged. A

@@ -61,7 +61,7 @@ It adds the low-power derivative (layout of route 6, commit c16d7cd) to release 
 A fresh clone of commit 6f1b472 (whose netlists, layouts, constraints and sign-off configurations are those of 7d9a9cb) rebuilt A, B and the three derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all five levels in 43 minutes, with every own check passing and each record check at 18 of 18.
 The synthesized netlists and routed DEFs of A, B, the fast grade and the compact derivative in that rebuild equal release 1.2's, byte for byte.
 In that rebuild the power check gave the low-power derivative 43.83 mW against B's 62.28 mW (70.4%), with setup +0.373 ns against +0.184 ns and fast hold +0.040 ns against +0.023 ns.
-The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine.
+The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine, and on a clean clone of commit 9c53fd7 in 7 minutes alone.
 
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
