@@ -10,6 +10,10 @@ register port on the south edge. Everything but the register port runs on
 arithmetic that turns inputs into outputs is in *Temporal noise reducer
 specification*, section Arithmetic, cited below as "the specification".
 
+The wide-search derivative (``tnr_wide``) has revision B's ports, registers and
+timing with a wider horizontal vector range, ±52 pixels against B's ±20. Where
+it differs, the sections below say so.
+
 
 Ports
 =====
@@ -252,7 +256,9 @@ blocks and one vector per block, sent in block order. For example, in a
 129th is (8, 0), and block 1 is x = 0 to 7 on lines 8 to 15.
 
 A vector is x (10 bits) and y (8 bits), signed, in quarter pixels. The block
-clamps x to ±80 and y to ±28 and counts the vectors that it clamped.
+clamps x to ±80 and y to ±28 and counts the vectors that it clamped. The
+wide-search derivative clamps x to ±208 instead, so that a vector reaches 52
+pixels to either side.
 
 
 Links
@@ -294,9 +300,10 @@ accepted only when the previous frame's last pixel has been transferred on
 ``vid_out``, the noise estimator is ready and the frame's first reference has
 been formed. After ``rst_n`` the estimator is ready once it has cleared its 256
 histogram words, about 260 cycles after the release. The first reference needs
-vector 0 of the frame and the frame's first four columns from the frame store,
-which the block starts to fetch only after the previous frame's last pixel has
-been transferred on ``vid_out`` (section Frame-store port).
+vector 0 of the frame and the frame's first four columns from the frame store
+(eight in the wide-search derivative), which the block starts to fetch only
+after the previous frame's last pixel has been transferred on ``vid_out``
+(section Frame-store port).
 
 Between frames the estimator scans the histogram while the block fetches those
 columns. When ``vid_out_ready`` stays high, the store takes each request at once
@@ -372,6 +379,10 @@ At full rate a column of 128 pixels needs 64 beats, so the store must deliver
 0.5 beats per cycle while the block runs at full rate. While ``rst_n`` holds
 the domain in reset, ``fs_req_valid`` is 0 and responses are dropped.
 
+The wide-search derivative makes the same requests in the same order. It holds
+more columns ahead of its reads, so its requests can run further ahead of the
+pixels that need them, and how far is not specified.
+
 
 Register port
 =============
@@ -418,7 +429,7 @@ listed read 0, and writes to read-only registers are ignored. The curves take
      - ``ID``
      - ro
      - [15:8] block, 0x7A; [7:0] stepping
-     - 0x7A01 (A), 0x7A02 (B)
+     - 0x7A01 (A), 0x7A02 (B), 0x7A12 (wide search)
      - the stepping is set in metal
    * - 0x01
      - ``CTRL``
@@ -522,6 +533,11 @@ listed read 0, and writes to read-only registers are ignored. The curves take
      - [7:0] factor
      - 0x0000
      - i < 96
+
+The stepping byte of ``ID`` tells a driver what it talks to. Its low nibble is
+the function, 1 for revision A and 2 for revision B, and bit 4 is 1 where
+vectors reach ±52 pixels (the wide-search derivative) and 0 where they reach
+±20. Bits 5 to 7 read 0.
 
 ``CTRL.enable`` lets the block start frames. Clearing it stops the block after
 the frame that it has already started. ``CTRL.bypass`` sets both factors to 0,
@@ -697,7 +713,9 @@ Requests that meet
        Its slot (the running column count modulo 8) is the one slot that the
        reads of column c, from c-3 to c+3, do not use. A column is read only
        once it is completely written, and the extra reads at the picture edges
-       stay in the same slot and row pair.
+       stay in the same slot and row pair. In the wide-search derivative the
+       limit is eight open columns, the slot is the count modulo 16, and the
+       reads of column c span c-7 to c+7.
    * - A response write and the window writer's read on one prefetch-buffer
        address
      - Never in one cycle. An entry is reserved for a response when the

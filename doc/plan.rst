@@ -241,7 +241,8 @@ quarter pixels::
     clamped = (vx != x_raw) or (vy != y_raw)
 
 That is ±20 pixels horizontally and ±7 vertically. The clamped vectors of a
-frame are counted for ``STAT_CLAMP``.
+frame are counted for ``STAT_CLAMP``. The wide-search derivative clamps
+``x_raw`` to ±208 instead, ±52 pixels (section Wide-search derivative).
 
 Reference
 ---------
@@ -285,6 +286,7 @@ case the bank of that index's parity reads it, the other bank reads the index
 with its lowest bit inverted, and the select stage uses the first for both
 samples. The extra read is always inside the picture and inside the same row
 pair or pair slot, so no read ever leaves the picture.
+The same holds for the wide-search derivative's window of 128 pixels.
 
 Match error
 -----------
@@ -387,7 +389,9 @@ modulo 8. The running count goes on across stripes and frames and is reset only
 by ``rst_n``, so at any width the first slots of a new stripe are the ones that
 the old stripe has finished with. Any 2x2 neighbourhood lies in pairs q and q+1
 of lines iy and iy+1, which are in four different banks, so each bank is read
-once a cycle, including at the wraps from row 31 and slot 31.
+once a cycle, including at the wraps from row 31 and slot 31. The wide-search
+derivative holds 128 pixels in 16 slots, with the fill's limits widened to
+match (section Wide-search derivative).
 
 A column at x = 8c reads pixels 8c-20 to 8c+28 (columns c-3 to c+3, seven
 slots) on lines 16s-7 to 16s+23, and the eighth slot takes the fill's writes
@@ -457,6 +461,8 @@ Memories
      - ``u_noise.u_histogram``
 
 That is six two-port 256x32, five two-port 256x16 and one single-port 256x32.
+The wide-search derivative's window banks are 512-word macros instead (section
+Wide-search derivative).
 Each wrapper in ``rtl/mem/`` instantiates its macro as ``u_macro``. In the
 two-port wrappers port A writes and port B reads. The wrappers drive the enables
 active high, set all bit-mask bits, tie the BIST pins to 0 and tie ``A_DLY``
@@ -1515,3 +1521,570 @@ The antenna figures on its pins differ from A's, as for the fast grade.
    * - modes func and shift, ``cfg_clk`` and its crossings, no wire on
        TopMetal2
      - sign-off's timing, crossings and routing checks
+
+
+Wide-search derivative
+======================
+
+The wide-search derivative (``tnr_wide``) is revision B's function with a
+horizontal vector range of ±52 pixels (±208 quarter pixels) in place of ±20. A
+pan of more than 20 pixels a frame, the picture's width in 1.6 s at 60 Hz, is
+common in sports, and B clamps it. The window grows from 64 to 128 pixels across
+and is held in the kit's 512-word two-port macros. The vertical range stays ±7
+lines, and ``x_raw`` already has 10 bits, so the ports are A's. Registers,
+pipeline and the latency of 20 cycles are B's, and ``ID`` reads 0x7A12 so that
+a driver can tell the range. Clocks, modes, port budgets and layers are the
+143 MHz grade's, and the die may take at most 3,100,000 um2. The outline is its
+own, so the derivative does not drop into A's place in the chip.
+
+Its RTL is B's patched copy with one further patch (``eco/wide_search.patch``)
+in the input unit's clamp, the window cache and its memory wrappers, the fill
+and the address generator. It does not carry the low-power derivative's change.
+The testbench runs on it with ``+revision_b +wide_search``. Its targets are
+built with ``make wide-TARGET`` in ``build/tnr_wide/``, and its sign-off
+configuration is ``signoff/tnr_wide.toml``. This section was written before the
+derivative's RTL and layout, and the figures that rest on estimates say so.
+
+Window and reads
+----------------
+
+The window holds 32 rows by 128 pixels, 32 rows of 64 pair slots. Bank (r, p)
+holds the rows of parity r and the pair slots of parity p at address
+``{row[4:1], pairslot[5:1]}``, 16 row pairs by 32 slot pairs, 512 words. As in
+B, ``pairslot = 4*slot + (pair & 3)``, but ``slot`` is the running column count
+modulo 16. Pair q of a stripe whose column 0 had running count K0 therefore sits
+at pair slot ``(4*K0 + q) mod 64``. Each bank is one
+RM_IHPSG13_2P_512x32_c2_bm_bist for pair bits [31:0] and one
+RM_IHPSG13_2P_512x16_c2_bm_bist for bits [39:32] in word bits [7:0], behind the
+wrappers ``tnr_sram_2p_512x32`` and ``tnr_sram_2p_512x16``, which have the form
+of the 256-word ones. The instances keep B's names
+(``u_wcache.u_bank{r}{p}_lo`` and ``_hi``). The prefetch buffer and the
+histogram stay as in B, so the block has twelve macros: four 512x32 and four
+512x16 two-port, two 256x32 and one 256x16 two-port, and the single-port
+256x32.
+
+The read base is B's, ``q = (x >> 1) + (vx >>> 3)``, now with ``vx >>> 3`` from
+-26 to 26. A position of column c reads pairs 4c-26 to 4c+30, which hold its
+luma samples 8c-52 to 8c+60 and lie in columns c-7 to c+7. These are fifteen
+slots, and the sixteenth takes the fill's writes. The lines are B's, 16s-7 to
+16s+23. The clamps of section Window reads apply unchanged. Only columns 0 to 6
+and the last seven columns can clamp horizontally (B: three at each edge). In a
+64-wide frame columns 1 to 6 can clamp at either edge, but a position still
+clamps one way at most, because a low clamp needs vx < 0 and a high one
+vx >= 0.
+
+Worked cases, in the first frame after ``rst_n`` where a running count matters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Case
+     - Position and vector
+     - Pairs read
+     - Outcome
+   * - inside the picture, 1920 wide
+     - (100, 37), vx = -200, vy = 10
+     - 25 and 26 on lines 39 and 40, both in column 6 (c-6)
+     - ix = 50 and fx = 0, so both luma samples lie in pair 25, and the chroma
+       has q = 25 and fc = 0. Stripe 2 begins at running count 480, slot 0,
+       so the pairs sit at pair slots 25 and 26. Line 39 is row 7 and line 40
+       row 8, so bank (1, 1) reads address 108, (1, 0) 109, (0, 1) 140 and
+       (0, 0) 141.
+   * - column 0, vx = -208
+     - (0, y) to (7, y)
+     - the base, -26 to -23, clamps to 0, so pairs 0 and 1, in column 0
+     - ix = x - 52 is negative, so both luma samples clamp to pixel 0 and both
+       chroma pairs to pair 0. Pair 1 is the extra read in the same slot pair.
+       Columns 1 to 5 clamp in the same way, column 6 at x = 48 to 51, and
+       column 7 (x = 56, q = 2) no longer clamps.
+   * - last column, vx = 208, 1920 wide
+     - (1912, y) to (1919, y), column 239
+     - the base, 982 to 985, clamps to 958, so pairs 958 and 959, in column 239
+     - Both luma samples clamp to pixel 1919 in pair 959, which bank p = 1
+       reads, and bank p = 0 reads pair 958 unused. In stripe 0 the column has
+       running count 239, slot 15, pair slots 62 and 63, both at slot pair 31.
+       Column 232 reaches pair 958 without a clamp, and column 233 is the
+       first to clamp (x = 1866, where q + 1 = 960).
+   * - 64 x 32, narrower than the window
+     - column 0 with vx = 208, column 7 with vx = -208
+     - pairs 26 and 27 at (0, y) to 29 and 30 at (7, y), in columns 6 and 7,
+       and from pair 2 (column 0) at (56, y)
+     - Every read lies in the frame's own eight columns, which are within
+       c-7 to c+7 for every c. In a later frame whose stripe 0 begins at
+       running count 5, stripe 0 fills slots 5 to 12 and stripe 1 slots 13 to
+       15 and 0 to 4, and the next frame's stripe 0 comes back to slots 5 to
+       12. A stripe overwrites only the slots of the stripe
+       before the previous one.
+
+Fill
+----
+
+The fill and its two counters work as in B (section Window cache and fill),
+with the window's numbers. The writer starts a new column only while at most
+eight columns are open (B: four), so at most nine are open, and column k
+reuses the slot of column k-16. When the writer starts column k, the open
+columns are at most k-8 to k-1, so column k-9 has finished and the address
+generator is at column k-8 or later, whose reads reach back to k-15. The
+address generator issues a position of column c only while the count of
+columns ahead is at least ``1 + min(7, last - c)``, and one more in the cycles
+in which a finished column is still counted, so columns c to c+7, or to the
+stripe's last column, are written. Both counters run from 0 to 9. The writer's
+slot has four bits, and it writes beat j of row r of the column with running
+count k at ``{r[4:1], k[3:0], j}``. The column queue still holds at most six
+columns, because only the 256 beats of the prefetch buffer can be requested
+ahead of the writer.
+
+Within a stripe at 1920 wide the address generator takes one column of 64 beats
+every 128 cycles. When it enters column c, column c-1 has finished, so the
+writer starts column c+8 and writes it one beat a cycle in 64 cycles (67 with
+its pipeline), while the reads of column c take 128. The store must deliver
+0.5 beats a cycle on average. At its maximum response time of 192 cycles that
+keeps 96 requests in flight, and the other 160 entries of the prefetch buffer
+hold beats, more than the 64 that the writer takes at its next start.
+
+A stripe start needs eight new columns before its first position, 512 beats
+(384 for a stripe of 24 rows), twice the prefetch buffer. They are needed one
+at a time, though, because the old stripe's last eight columns need fewer and
+fewer columns ahead (``1 + min(7, last - c)`` falls from 8 to 1), and each old
+column that finishes frees one slot. With L the old stripe's last column and
+cycle 0 the one in which the address generator enters column L-7, a stripe of
+32 rows goes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - Address generator
+     - Writer
+   * - 0
+     - enters L-7, column L-8 has finished
+     - eight open (L-7 to L), starts the new stripe's column 0 in the slot of
+       L-15
+   * - 67
+     -
+     - new column 0 written
+   * - 128 j
+     - enters L-7+j
+     - starts new column j
+   * - 896
+     - enters L
+     - starts new column 7
+   * - 963
+     -
+     - new column 7 written, so nine columns ahead (L and new 0 to 7)
+   * - 1,024
+     - L finished, issues the new stripe's first position
+     - starts new column 8
+
+While L is still counted the new stripe's first position needs nine columns
+ahead, and all nine have been written since cycle 963. The writer takes one
+column of 64 beats every 128 cycles, the rate of the steady state, so the
+prefetch buffer covers the store's latency as before and needs no more depth.
+A stripe of 24 rows has columns of 48 beats, written in 48 cycles. A 64-wide
+frame goes in the same way with L = 7. The new stripe's column j starts when the
+old stripe's column j-1 finishes, and its column 7 (48 beats) is written 51
+cycles into the 128 cycles of the old stripe's column 7.
+
+The fill starts frame n + 1 once frame n's last pixel has been transferred on
+``vid_out``, as in B. The frame's first position then needs columns 0 to 7 of
+the top stripe, 24 rows each, 384 beats (B: four columns, 192 beats). No column
+is open then, so the writer may start nine (432 beats) and never waits for a
+slot. The fill requests one beat a cycle, and a credit returns as soon as the
+writer takes a beat, so the 384 requests go out in 384 cycles even when the
+store answers each at its maximum of 192 cycles. The last response then comes by
+cycle 576, and with the window writer and the reference path (about 36 cycles,
+as in B) the first reference is held about 612 cycles after the fill started, or
+about 430 cycles when the store answers within 8 cycles (estimates). That is
+about 190 cycles more than B. Counted from the acceptance of the previous frame's
+last pixel, which leaves 20 cycles later, the fill takes up to about 632
+cycles. This is now longer than the noise scan (about 550 cycles) when the store
+is slow, and it stays within the 1,024 cycles of the interface (section Frame
+start). The figures of section Timing budgets for 1080p60 rest on that bound and
+stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - Frame
+     - Frame start (fill start to first reference)
+     - Stripe start
+     - Pixels per cycle within a frame
+   * - 1920 x 1088
+     - 384 beats, about 430 cycles with a prompt store and 612 at the store's
+       maximum
+     - no stall
+     - 1.0
+   * - 1920 x 32 (workload)
+     - the same
+     - no stall, one a frame
+     - 1.0
+   * - 64 x 32
+     - the same 384 beats, the whole top stripe
+     - no stall
+     - 1.0
+
+All figures of this table are estimates, which the bench's runs measure. The
+bench counts a frame's throughput from the acceptance of its first pixel on
+``vid_in`` to that of its last (interface, section Latency and throughput), so
+the frame start lies outside the figure. The workload sends four frames of
+1920 x 32 and measures frames 1 to 3, which covers the steady state and one
+stripe start a frame. It also prints the gap before each frame's first pixel,
+where a longer frame start would show. With the workload's prompt store we
+expect the noise scan to set that gap, as in B.
+
+The frame descriptor needs no check of its handoff, for two reasons. The fill
+starts frame n + 1 only after frame n's last pixel has left, and that pixel had
+a reference, so the address generator has taken frame n by then. B's second
+argument also holds with the derivative's numbers. The smallest frame, 64 x 32,
+has 16 columns of 24 rows, 768 beats. Its last request needs a free entry, so
+768 - 256 = 512 of its beats must have been read into the window. Until the
+address generator takes the frame none of its columns can finish, so the writer
+can have started at most nine of them, 432 beats. In a larger frame the last
+request needs more, and the first nine columns hold at most 448 beats (eight of
+48 and one of 64, in a 64-wide frame of more than two stripes).
+
+The address generator's columns rule is widened to ±7 and still asserts that
+every issued position reads only written columns. The fill asserts at most nine
+open columns and that neither counter falls below zero, and each 512-word
+wrapper asserts that no read meets a write of its address in one cycle.
+
+Vector clamp and ID
+-------------------
+
+The derivative clamps the horizontal component at ±208::
+
+    vx = clamp(x_raw, -208, 208)
+    vy = clamp(y_raw, -28, 28)
+    clamped = (vx != x_raw) or (vy != y_raw)
+
+The clamped vectors are counted in ``STAT_CLAMP`` and set ``STATUS.clamp_seen``
+as in B. For example, ``x_raw`` = 300 gives vx = 208 and counts, while
+``x_raw`` = -150 passes unchanged, where B would clamp it to -80 and count it.
+Inside the block vx needs 9 bits (B: 8) and ``vx >>> 3`` 6 bits (B: 5).
+
+``ID`` reads 0x7A12. The stepping byte's low nibble is the function, 2 for
+revision B's, and bit 4 is set for the range of ±52 pixels. A reads 0x7A01,
+and B and its other derivatives read 0x7A02. The stepping bits come from
+``tnr_metal_bit`` wrappers as in B, and the derivative's RTL joins bits 1 and 4
+to their tie-high cells.
+
+Read path and clock structure
+-----------------------------
+
+Each bank read lands in a register beside its macro, as in B, and every bank is
+read in every cycle of the walk, so a multicycle path cannot help. The 512-word
+macros are slower. At the slow corner, with a clock slew of 100 ps and a load of
+10 fF, their Liberty views give a clock-to-output of 6.62 ns (512x32) and
+6.42 ns (512x16), against 5.32 ns for B's 256x32. The read-data register is a
+scan flop (``sg13g2_sdfrbpq_1``) with a setup of 0.33 to 0.34 ns at the slow
+corner. With both clock pins reached at the same time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Slow corner, ns
+     - 512x32
+     - 512x16
+   * - period less 0.2 ns of setup uncertainty
+     - 6.80
+     - 6.80
+   * - clock-to-output with the 5% late derate
+     - 6.95
+     - 6.74
+   * - register setup
+     - 0.34
+     - 0.34
+   * - wire from the macro pin to the register's strip (estimate)
+     - 0.02
+     - 0.02
+   * - slack
+     - -0.51
+     - -0.30
+
+So the 512x16 misses by about 0.3 ns and the 512x32 by about 0.5 ns, and the
+clocks must give back at least 0.51 ns. The credit is the read register's early
+clock arrival less the macro's late one, plus the common-path credit. Take s as
+the nominal lead of a macro's clock pin over its read registers at the slow
+corner, and Lm as the macro's own branch below the point that it shares with
+them. The 5% derates then leave a credit of 0.95 s - 0.1 Lm, so s must be at
+least 0.56 ns with a short branch (Lm = 0.2 ns) and 0.64 ns if the two share
+only the root (Lm = 1.0 ns).
+
+We take the window macros' clock pins early and leave their read-data
+registers as ordinary leaves. The clock pin of each window macro (``A_CLK`` and
+``B_CLK``, one net in the wrapper) hangs on a branch that leaves the tree about
+0.75 ns of buffering above the leaves of that macro's read registers, through
+no more than 0.3 ns of buffers of its own. The budget is a lead of 0.75 ns at
+the slow corner for every window macro over the earliest of its own read
+registers, and any lead from 0.65 to 1.5 ns works. At 0.75 ns with Lm = 0.3 ns
+the credit is 0.68 ns, and the read keeps +0.17 ns on the 512x32 and +0.38 ns
+on the 512x16 (estimates). The tree builds the lead. The constraints set no
+clock latency and no ideal clock, and the sign-off's timing on propagated clocks
+measures it. A's tree, built with no skew bound, put its memory clock pins 0.44
+to 0.73 ns ahead of the register mean (run record Revision A to GDS and its
+first sign-off, route 3), which is about the amount but is no bound, and the
+derivative's tree must hold the lead for each window macro. The prefetch and
+histogram macros are B's 256-word ones, whose read keeps +0.85 ns even with
+equal arrivals, so they need no lead.
+
+The macros' inputs pay for the early clock. Their registers are ordinary
+leaves, so a path into a window macro loses 1.05 s + 0.1 Lm, about 0.82 ns at
+the budget. The launch is a scan flop with 0.37 ns from clock to output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 12 18
+
+   * - Path at the slow corner
+     - From
+     - Setup, ns
+     - Left for wire and gates, ns
+   * - read address
+     - the address register beside the macro
+     - -0.60
+     - 5.9
+   * - read enables (``B_MEN``, ``B_REN``)
+     - the enable register beside the macro
+     - 0.45
+     - 4.9
+   * - write address and data
+     - the fill's write registers beside the prefetch macros, across the
+       centre channel
+     - -0.59
+     - 5.9
+   * - write enables (``A_MEN``, ``A_WEN``)
+     - the fill's write register, through the row-parity gate
+     - 0.45
+     - 4.9
+
+The setups are the Liberty's worst edge at 100 ps of slew on both pins, and
+the last column is after the 5% derate. The longest of these wires run from
+the north band down the centre channel to the south row and along a bank, up to
+about 2 mm, which takes 2 to 2.5 ns with its buffers (estimate), so every input
+keeps more than 2.4 ns. A's worst macro input had +3.727 ns in its clean
+rebuild (run record Fast grade, routes 1 to 3). The input side would run out
+only at a lead of about 3 ns, and at the top of the range, 1.5 ns, the write
+enables still keep about 1.6 ns.
+
+The read registers stay ordinary leaves, so their next stage, the select into
+the 2x2 neighbourhoods of cycle 4, is timed like any path between registers.
+In A's clean rebuild no path had less than +0.799 ns (the register crossing),
+this one included. A lead made by delaying the read registers instead would
+take s from this path, and the tree must not build it that way. The read-clock
+report (``make wide-read-clock``) gives each window macro's clock arrival with
+those of its read registers and their place in the spread of the other leaves.
+
+Hold gains at the macros' inputs and loses at the read registers. At the fast
+corner the tree's delays scale by about 0.44 (A's tree had 1.51 ns of latency
+at the slow corner and 0.66 ns at the fast one), so the lead is about 0.33 ns
+there (estimate). The margins below include the 50 ps of hold uncertainty and
+the derates, with d the delay of the wire and any gate behind the launch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Hold, ns
+     - Slow, needs
+     - Slow, margin
+     - Fast, needs
+     - Fast, margin
+   * - read address
+     - 0.85
+     - 0.13 + d
+     - 0.34
+     - 0.07 + d
+   * - write data, 512x32 and 512x16
+     - 0.98, 0.76
+     - 0.00 + d, 0.22 + d
+     - 0.37, 0.29
+     - 0.04 + d, 0.12 + d
+   * - memory and read enables
+     - 0.38, 0.41
+     - 0.60 + d, 0.57 + d
+     - 0.18, 0.19
+     - 0.23 + d, 0.22 + d
+   * - read-data register after the macro's fastest output (6.30 ns slow,
+       2.30 ns fast)
+     - -0.24
+     - 5.4
+     - -0.10
+     - 1.9
+
+Every margin is positive with no wire at all. With equal arrivals the read
+address would miss its hold at the slow corner by 0.58 ns less its wire, so the
+lead also takes work off the flow's hold repair, which still keeps a margin on
+the macros' inputs as in A.
+
+Floorplan and outline
+---------------------
+
+We keep A's arrangement and derive the outline from A's with the floorplan
+script's rules. The window rows set the width. A bank is now 685.49 + 3.36 +
+402.61 = 1,091.46 um, 34.68 um narrower than B's 1,126.14 um, and its macros
+are 219.77 um tall instead of 136.97 um. Two banks in a row, the centre channel
+of 120 um, two end gaps of 40.32 um (whole sites) and two sites for rounding
+make a core of 2,384.64 um, 69.60 um narrower than A's 2,454.24 um. After
+snapping to sites the two halves of a bank stand 3.79 and 3.47 um apart, above
+the 3.36 um that the well rules need, and the centre channel is 120.11 um.
+
+The north row's four macros take 2,243.04 um on the site grid, as in A. At A's
+end gaps its three channels would shrink from 43.20 to 20.16 um. Each channel
+carries a third of the 104 frame-store pins and their wires through the row.
+That would be 35 pins in 20.16 um, one every 0.58 um, on 42 tracks each of
+Metal2 and Metal4, of which the global router's adjustments leave about 50 for
+the 35 wires. We keep A's channels of 43.20 um instead and give the other
+12.0 um to the two end gaps of the north row. Those gaps hold no rows and carry
+no wires in A. The frame-store pins then stand over their channels at A's
+pitch. The floorplan script needs a setting for the north row's channel width
+to build this.
+
+The logic does not grow with the window (estimate: the patch changes counters,
+clamps and address logic of a few hundred cells). A's floorplan counted
+459,716 um2 of cells and 103 spare clusters of 120.7 um2, 472,148 um2 in all,
+in 476.15 um of rows between the macro rows, which is 40.4% of their area. We
+keep that share, so that the bands keep A's placement density and routing per
+micron of row. At 2,384.64 um the same logic needs 490.09 um of rows, and the
+core is 136.97 + 2 x 219.77 + 4 x 40 + 490.09 = 1,226.60 um, rounded up to
+325 rows of 3.78 um, 1,228.50 um. A's north share of 0.173, from the flops of
+the fill, the noise estimator and the register file, gives a street of 107
+rows and a north band of 87.53 um. At the placement density of 0.62 they need
+264.1 and 55.2 um, so both fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (south to north)
+     - 143 MHz grade, um
+     - Wide-search, um
+   * - south macro row (odd window banks)
+     - 136.97
+     - 219.77
+   * - halo on its pin edge
+     - 40
+     - 40
+   * - street
+     - 393.12
+     - 404.46
+   * - halo on the middle row's pin edge
+     - 40
+     - 40
+   * - middle macro row (even window banks)
+     - 136.97
+     - 219.77
+   * - halo on the middle row's back edge
+     - 40
+     - 40
+   * - north band
+     - 83.03
+     - 87.53
+   * - halo on the north row's pin edge
+     - 40
+     - 40
+   * - north macro row
+     - 136.97
+     - 136.97
+   * - core
+     - 2,454.24 x 1,047.06
+     - 2,384.64 x 1,228.50
+   * - die
+     - 2,474.4 x 1,069.7
+     - 2,404.8 x 1,251.2
+
+As in A's column, the band heights are the floorplan script's shares of the
+rows between the macro rows, and the rows that touch a halo are cut. The die is 3,008,838 um2, 97.1% of the 3,100,000 um2
+allowed, with an aspect ratio of 1.92. Its margin of 91,162 um2 is 37.9 um of
+height, which would hold 7.7% more logic at the same share of the rows. The
+macros take 1,256,069 um2 (four 512x32 of 150,650 um2, four 512x16 of
+88,482 um2 and 299,542 um2 for the other four), 341,378 um2 more than A's
+914,691 um2, while the logic stays. With the logic's 472,148 um2 the starting
+utilization is 59.0% of the core's 2,929,530 um2, against A's 54.0%. These
+figures rest on A's cell area, and the floorplan script works them out again
+from the derivative's own netlist.
+
+The pins keep A's sides, groups and order. The links spread over the middle
+half of the street on the west and east edges (202.2 um, A 196.6 um), the
+frame-store pins stand over the north row's channels, and the register port,
+clocks, resets and test ports stay in the south row's centre channel, which is
+120.11 um wide (A: 120.53 um). The read-data registers stay in strips four rows deep
+along each macro's pin edge, just outside its halo, and the script finds them
+from the macros' outputs as before. The fill's write data and addresses reach
+the odd banks through the middle row's centre channel, which is now 219.77 um
+long instead of 136.97 um.
+
+The grid is A's. TopMetal1 straps run north-south at a 50.4 um pitch, and the
+Metal5 straps over each macro at a 20 um pitch take its Metal4 supply stripes,
+about eleven a window macro instead of seven. The rails between TopMetal1
+straps are as long as A's and the cells fill the rows to A's share, so we
+expect a static drop of the order of A's 0.06% (estimate), against the limit of
+2%. The rows between the macro rows cover 1.173 mm2 (A: 1.169 mm2), so A's
+spare rule gives about as many clusters as in A, about 3% of the instances on a
+pitch of at most 90 um. Scan keeps nine chains, eight of about 600 ``clk``
+flops and the ``cfg_clk`` chain, and the 196 clock gates are B's.
+
+Targets and checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target, as in B unless given
+     - Where it is held
+   * - die at most 3,100,000 um2 and no wider than A's 2,474.4 um, a
+       rectangle, utilization (59.0% planned) and aspect ratio (1.92)
+       reported against A's
+     - floorplan check (``make wide-check-floorplan``), sign-off goal
+       ``die_area_um2``
+   * - pins on A's sides and in A's order
+     - floorplan check (sides and layers), floorplan script (order)
+   * - 12 macros in three rows with their pins toward the logic, halos and
+       read-register strips
+     - floorplan check, sign-off's macro and placement checks
+   * - the north row's three channels 43.20 um wide, as in A
+     - floorplan script, and a global route with no overflow before the
+       detailed route
+   * - nine scan chains, spares about 3% in clusters at most 100 um apart with
+       the flops clocked and on chains
+     - floorplan check, scan shift through every chain
+       (``make wide-scan-shift-final``)
+   * - at least 196 clock gates
+     - the routed netlist
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on
+       TopMetal2
+     - floorplan check (routing layers), sign-off's routing and grid checks
+   * - static drop within 2%
+     - sign-off's drop check
+   * - 7.0 ns, the 143 MHz grade's modes and port budgets, hold at every
+       corner
+     - sign-off's timing checks (slack, sdc, constrained, exceptions,
+       electrical)
+   * - window macros' clock pins 0.65 to 1.5 ns (0.75 ns planned) ahead of
+       their read registers at the slow corner, built by the tree, with no
+       clock latency in the constraints
+     - sign-off's slack and clocks checks on propagated clocks, read-clock
+       report (``make wide-read-clock``)
+   * - B's function with the ±208 clamp, its count in ``STAT_CLAMP`` and
+       ``STATUS.clamp_seen``, ``ID`` 0x7A12
+     - the seven bench runs with ``+revision_b +wide_search`` on the RTL and
+       the netlists (sign-off's bench and gatesim checks)
+   * - throughput at least 0.99, latency 20 cycles (at most 24)
+     - sign-off goals ``bench_pixels_per_cycle`` and ``bench_latency_cycles``
+   * - coverage and mutants on the derivative
+     - sign-off's coverage and mutant checks
+   * - placed netlist equal to the derivative's own RTL
+     - equivalence in CI (``make wide-equiv``), sign-off's equiv and rtl
+       checks on the final netlist
+   * - no control output unknown after reset
+     - four-state runs of the RTL and the routed netlist
+       (``make wide-four-state``, ``make wide-four-state-final``)
+   * - at most 60,000 cells
+     - sign-off's size check
+   * - power at the workload, recorded against B's from the same rebuild,
+       with no target
+     - sign-off's power check
