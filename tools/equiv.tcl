@@ -21,8 +21,17 @@ file mkdir $input_dir
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 set lib_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+# The 512-word macros are read only where the netlist holds them (the wide-search derivative).
+set channel [open $netlist]
+set netlist_text [read $channel]
+close $channel
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend lib_files $kit/sg13g2_sram/lib/${macro}_$corner.lib
+}
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+  if {[string first $macro $netlist_text] >= 0} {
+    lappend lib_files $kit/sg13g2_sram/lib/${macro}_$corner.lib
+  }
 }
 set libs {}
 set job_libs {}

@@ -17,6 +17,10 @@ set macros {
   RM_IHPSG13_2P_256x16_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+# The wide-search derivative's window banks are 512-word macros.
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) eq "wide"} {
+  lappend macros RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
@@ -85,9 +89,9 @@ set revision_b_nets [list \
   u_regs/status_selected \
   u_regs/read_bit2_rest \
 ]
-# The fast grade and both derivatives already have revision B's function, so they
+# The fast grade and the derivatives already have revision B's function, so they
 # have no taps to hold.
-if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) in {fast compact lp}} {
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) in {fast compact lp wide}} {
   set revision_b_nets {}
 }
 foreach net $revision_b_nets {

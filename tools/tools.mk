@@ -64,6 +64,8 @@ KIT_MODELS := $(KIT_VERILOG) \
   $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_DIR := $(TNR_BUILD)/sim
