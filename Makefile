@@ -15,6 +15,7 @@ include flow/eco.mk
 include flow/fast.mk
 include flow/compact.mk
 include flow/lp.mk
+include flow/wide.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci

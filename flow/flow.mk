@@ -74,10 +74,11 @@ place-views: $(foreach stage,$(PLACE_STAGES),$(TNR_BUILD)/place/$(stage).def) \
   $(TNR_BUILD)/place/tnr.def $(TNR_BUILD)/place/tnr.v
 
 # Views of the placed layout
+# LAYOUT_MACROS names the memories of the level, which a derivative may widen.
+LAYOUT_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(foreach cell,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(cell).lef)
+  $(foreach cell,$(LAYOUT_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(cell).lef)
 PLACED_PICTURE ?= doc/images/tnr_placed.png
 
 .PHONY: placed-picture
@@ -96,8 +97,7 @@ check-floorplan: $(TNR_BUILD)/place/tnr.def
 # Slow-corner timing of the placed layout in func mode
 PLACED_TIMING ?= $(TNR_BUILD)/place/timing_func.txt
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach cell,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+  $(foreach cell,$(LAYOUT_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
 
 .PHONY: timing-placed
 timing-placed: $(TNR_BUILD)/place/tnr.def

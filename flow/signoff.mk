@@ -36,21 +36,22 @@ scan-shift-final:
 	test -f $(FINAL_NETLIST)
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
-# Both revisions and the three derivatives from the sources to GDS, then the sign-off
+# Both revisions and the four derivatives from the sources to GDS, then the sign-off
 # command and the own checks. The block is one level, so there is no flat timing across levels to run.
-# The five sign-off runs read only the built layouts, so they run side by side while the
+# The six sign-off runs read only the built layouts, so they run side by side while the
 # own checks run.
 # Every step runs even after another has failed, and the target fails if any step failed.
 # A sign-off verdict of OPEN is reported as it is and fails nothing.
-SIGNOFF_RUNS = signoff-run signoff-run-b fast-signoff-run compact-signoff-run lp-signoff-run
+SIGNOFF_RUNS = signoff-run signoff-run-b fast-signoff-run compact-signoff-run lp-signoff-run wide-signoff-run
 OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   scan-shift-b compare-layers revision-b-spares \
   fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast \
   compact-scan-shift-final compact-four-state compact-four-state-final compact-check-floorplan \
-  lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault
+  lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
+  wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan
 
 .PHONY: signoff
-signoff: gds eco fast-gds compact-gds lp-gds
+signoff: gds eco fast-gds compact-gds lp-gds wide-gds
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(OWN_CHECKS_LOG)
 	@failed=""; summary=""; pids=""; \

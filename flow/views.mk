@@ -20,7 +20,7 @@ $(VIEWS_DIR)/tnr.odb $(VIEWS_DIR)/tnr.def $(VIEWS_DIR)/tnr.gds $(VIEWS_DIR)/tnr.
 
 # Libraries by corner, standard cells first
 # The memories have no view at -40 C, so the fast corner takes their view at -55 C.
-VIEW_MEMORIES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+VIEW_MEMORIES = $(LAYOUT_MACROS)
 view_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(foreach cell,$(VIEW_MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_$(2).lib)
 VIEW_LIBS_slow = $(call view_libs,slow_1p08V_125C,slow_1p08V_125C)

@@ -11,7 +11,8 @@ failures=""
 for step in lint prove function-checks random-start place own-checks equiv early check-floorplan \
   fast-place fast-equiv fast-early fast-check-floorplan \
   compact-place compact-equiv compact-early compact-check-floorplan \
-  lp-place lp-equiv lp-early lp-check-floorplan; do
+  lp-place lp-equiv lp-early lp-check-floorplan \
+  wide-place wide-equiv wide-early wide-check-floorplan; do
   echo "=== $step"
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then

@@ -130,7 +130,7 @@ set spare_area [expr {$cluster_count * $cluster_area}]
 set logic_area [expr {$cell_area + $spare_area}]
 
 # Core width from the window rows
-# A window row is two banks of a 256x32 and a 256x16 macro on each side of the centre
+# A window row is two banks of a 32-bit and a 16-bit macro on each side of the centre
 # channel, with an edge gap at both ends and a macro gap between the two halves of a bank.
 # Two sites are added for rounding.
 set macro_gap [snap_up [to_dbu $::env(FLOORPLAN_MACRO_GAP)] $site_width]
@@ -141,6 +141,16 @@ set core_width [snap_up [expr {$row_width + $channel + 2 * $edge_gap + 2 * $site
 # Cells count with their scan flops and with the spare clusters that placement adds.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set core_height [snap_up [expr {($logic_area + $macro_area) / $utilization / $core_width}] $row_height]
+
+# Core height from the bands
+# FLOORPLAN_BAND_FILL, where given, sizes the rows between the macro rows instead, so that
+# the cells with their spares fill that share of them. A grade whose macros grow while its
+# logic does not keeps the logic bands of the grade it comes from this way, and its
+# utilization follows.
+if {[info exists ::env(FLOORPLAN_BAND_FILL)] && $::env(FLOORPLAN_BAND_FILL) ne ""} {
+  set band_height [expr {$logic_area / $::env(FLOORPLAN_BAND_FILL) / $core_width}]
+  set core_height [snap_up [expr {$north_height + 2 * $bank_height + 4 * $row_halo + $band_height}] $row_height]
+}
 
 # Bands
 # The north band holds the fill, noise estimator and register file, the street the pixel

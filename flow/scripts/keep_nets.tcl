@@ -12,9 +12,9 @@ set revision_b_nets {
   u_regs.read_bit2_rest
 }
 
-# The fast grade and both derivatives already have revision B's function, so they
+# The fast grade and the derivatives already have revision B's function, so they
 # have no such nets to hold.
-if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) in {fast compact lp}} {
+if {[info exists ::env(TNR_GRADE)] && $::env(TNR_GRADE) in {fast compact lp wide}} {
   set revision_b_nets {}
 }
 
