@@ -81,3 +81,22 @@ views-wide: wide-gds
 	$(SUBMAKE) spare-map-wide
 
 views: views-wide
+
+# The columns rule of the address generator on a planted fault: with revision B's issue
+# rule, a position can read columns that the fill has not yet written, and the workload run
+# must report the assertion by name.
+WIDE_FAULT_PATCH ?= tests/cases/wide_search/reach_of_b.patch
+WIDE_FAULT_DIR = $(TNR_WIDE_BUILD)/reach_fault
+
+.PHONY: wide-reach-fault
+wide-reach-fault: $(TNR_WIDE_BUILD)/design.json
+	rm -rf $(WIDE_FAULT_DIR)
+	mkdir -p $(WIDE_FAULT_DIR)
+	cp -r $(WIDE_SOURCES)/rtl $(WIDE_FAULT_DIR)/
+	patch -d $(WIDE_FAULT_DIR) -p1 < $(WIDE_FAULT_PATCH)
+	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | sed 's|^$(WIDE_SOURCES)/rtl/|$(WIDE_FAULT_DIR)/rtl/|' > $(WIDE_FAULT_DIR)/files.f
+	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) -f $(WIDE_FAULT_DIR)/files.f -I tb --top tnr_tb --seed 1 \
+	  +test=workload +revision_b +wide_search > $(WIDE_FAULT_DIR)/workload.log 2>&1; \
+	  grep -m 1 "window_columns_written" $(WIDE_FAULT_DIR)/workload.log \
+	  || { echo "the planted fault did not trip window_columns_written"; exit 1; }
