@@ -63,6 +63,11 @@ The synthesized netlists and routed DEFs of A, B, the fast grade and the compact
 In that rebuild the power check gave the low-power derivative 43.83 mW against B's 62.28 mW (70.4%), with setup +0.373 ns against +0.184 ns and fast hold +0.040 ns against +0.023 ns.
 The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine, and on a clean clone of commit 9c53fd7 in 7 minutes alone.
 
+The wide-search derivative (level `tnr_wide`, revision B's function with a horizontal range of ±52 pixels from a 128-pixel window in 512-word macros) is in progress and not signed off.
+Its plan section, RTL patch, level, clock branch for the window macros and first layout have landed; its testbench and model changes, the fixes of its review findings (DR-62 to DR-65), its recorded sign-off and release 1.4 have not.
+Route 1 (patch of commit 981c4d3, layout settings of commit 30a364e, not yet rebuilt from a clean checkout) passed every layout check of a whole sign-off run: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.0 mW at the workload ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
+That run failed the bench, coverage, mutants, gatesim and record checks, because the committed testbench has no `+wide_search` setting and checks the derivative against B's clamp of ±80.
+
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
 Closed:
@@ -77,6 +82,7 @@ Closed:
 - the proof that the input's ready between frames needs no empty-buffer term in functional use, on A and B ([runs/ready-proof.rst](runs/ready-proof.rst))
 
 Open, and what no run checked:
+- the wide-search derivative is not signed off: its testbench and model setting for the range, the directed cases at full reach, 64 x 32 and 1920 x 1088, the power-up order case for a request pending on the `cfg_clk` side, its recorded sign-off, the fixes of DR-62 to DR-65 in the plan and release 1.4 are open, and `make wide-reach-fault` needs that testbench ([doc/design_review.rst](doc/design_review.rst))
 - the kit deck's density rules are not run on A, B or either derivative, because the block draws no metal fill, so the chip's fill and density check must cover them ([runs/status.rst](runs/status.rst))
 - the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade, 441 in the compact derivative and 442 in the low-power derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
 - the fast grade's and the low-power derivative's LEF abstracts are compared with A's in outline, pins and obstructions only, and their pins' antenna figures differ, so the chip's antenna check must read each one's own abstract ([doc/integration.rst](doc/integration.rst))
