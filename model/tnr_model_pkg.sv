@@ -8,6 +8,7 @@ package tnr_model_pkg;
   localparam int MIN_HEIGHT = 32;
   localparam int MAX_HEIGHT = 1088;
   localparam int VECTOR_LIMIT_X = 80;
+  localparam int WIDE_VECTOR_LIMIT_X = 208;
   localparam int VECTOR_LIMIT_Y = 28;
 
   // register addresses
@@ -30,8 +31,10 @@ package tnr_model_pkg;
   localparam int ADDRESS_LUMA_CURVE = 8'h40;
   localparam int ADDRESS_CHROMA_CURVE = 8'hA0;
 
-  // ID: block code, then the stepping (1 in revision A, 2 in revision B)
+  // ID: block code, then the stepping (1 in revision A, 2 in revision B,
+  // with bit 4 set for the wide search range)
   localparam int ID_BLOCK = 8'h7A;
+  localparam int ID_WIDE_SEARCH = 8'h10;
   localparam int CTRL_ENABLE = 1;
   localparam int CTRL_BYPASS = 2;
   localparam int CTRL_NOISE_MANUAL = 4;
@@ -65,13 +68,18 @@ package tnr_model_pkg;
     endcase
   endfunction
 
-  function automatic int id_value(bit revision_b);
-    return ID_BLOCK << 8 | (revision_b ? 8'h02 : 8'h01);
+  function automatic int id_value(bit revision_b, bit wide_search = 0);
+    return ID_BLOCK << 8 | (wide_search ? ID_WIDE_SEARCH : 0) | (revision_b ? 8'h02 : 8'h01);
   endfunction
 
-  function automatic int register_reset_value(int address, bit revision_b);
+  // Horizontal clamp of the vectors in quarter pixels
+  function automatic int vector_limit_x(bit wide_search);
+    return wide_search ? WIDE_VECTOR_LIMIT_X : VECTOR_LIMIT_X;
+  endfunction
+
+  function automatic int register_reset_value(int address, bit revision_b, bit wide_search = 0);
     case (address)
-      ADDRESS_ID: return id_value(revision_b);
+      ADDRESS_ID: return id_value(revision_b, wide_search);
       ADDRESS_WIDTH: return 16'h0780;
       ADDRESS_HEIGHT: return 16'h0440;
       ADDRESS_NOISE_MANUAL: return 16;
@@ -224,6 +232,7 @@ package tnr_model_pkg;
     bit bypass;
     bit passthrough;
     bit revision_b;
+    int limit_x;
 
     int output_pixels[];
     int luma_errors[];
@@ -264,6 +273,7 @@ package tnr_model_pkg;
       hist_shift = 6;
       percentile = 128;
       level = 16;
+      limit_x = VECTOR_LIMIT_X;
       foreach (luma_curve[i]) begin
         luma_curve[i] = 0;
         chroma_curve[i] = 0;
@@ -276,7 +286,7 @@ package tnr_model_pkg;
 
     function void set_vector(int block, int vector);
       vectors[block] = vector;
-      vector_x[block] = clamp(vector_x_raw(vector), -VECTOR_LIMIT_X, VECTOR_LIMIT_X);
+      vector_x[block] = clamp(vector_x_raw(vector), -limit_x, limit_x);
       vector_y[block] = clamp(vector_y_raw(vector), -VECTOR_LIMIT_Y, VECTOR_LIMIT_Y);
     endfunction
 

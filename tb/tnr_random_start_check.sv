@@ -5,12 +5,12 @@ module tnr_random_start_check;
   // Memory words and curve entries that are not 0 before the first clk edge
   `define TNR_COUNT_WORDS(NAME, ARRAY) \
     count = 0; \
-    for (int word = 0; word < 256; word++) \
+    for (int word = 0; word < $size(ARRAY); word++) \
       if (ARRAY[word] != 0) \
         count++; \
-    $display("random start: %s, %0d of 256 words not 0, word 5 is 0x%0h", NAME, count, ARRAY[5]); \
-    if (count < 240) \
-      $error("random start: %s has only %0d of 256 words not 0", NAME, count);
+    $display("random start: %s, %0d of %0d words not 0, word 5 is 0x%0h", NAME, count, $size(ARRAY), ARRAY[5]); \
+    if (count < $size(ARRAY) * 15 / 16) \
+      $error("random start: %s has only %0d of %0d words not 0", NAME, count, $size(ARRAY));
 
   initial begin
     int count;
@@ -49,6 +49,51 @@ module tnr_random_start_check;
   end
 
   `undef TNR_COUNT_WORDS
+
+  // Register request that the cfg_clk side holds when cfg_rst_n is first
+  // asserted, and clk-side accesses before it. The reset's own update is
+  // nonblocking, so the request read here is the one from before it.
+  bit expect_pending = 0;
+  bit cfg_reset_done = 0;
+  int release_edge = -1;
+
+  // The orders request_pending and random_request must reach it
+  initial begin
+    #0.002;
+    expect_pending = tnr_tb.power_up_order == "request_pending" || tnr_tb.power_up_order == "random_request";
+  end
+
+  bit clk_reset_done = 0;
+
+  always @(negedge tnr_tb.rst_n)
+    if (!clk_reset_done) begin
+      clk_reset_done = 1;
+      $display("random start: rst_n first asserted with cfg_rst_n %0b; cfg_clk side request %0b, release %0b, held write %0b, address 0x%02h, data 0x%04h",
+               tnr_tb.cfg_rst_n, tnr_tb.dut.u_regs.cfg_request_q, tnr_tb.dut.u_regs.cfg_release_q,
+               tnr_tb.dut.u_regs.cfg_write_q, tnr_tb.dut.u_regs.cfg_address_q, tnr_tb.dut.u_regs.cfg_write_data_q);
+    end
+
+  always @(posedge tnr_tb.rst_n)
+    if (clk_reset_done)
+      release_edge = tnr_tb.edge_count;
+
+  always @(negedge tnr_tb.cfg_rst_n)
+    if (!cfg_reset_done) begin
+      cfg_reset_done = 1;
+      $display("random start: cfg_rst_n first asserted with rst_n %0b, %0d clk edges after its release; cfg_clk side request %0b, held write %0b, address 0x%02h, data 0x%04h",
+               tnr_tb.rst_n, tnr_tb.edge_count - release_edge, tnr_tb.dut.u_regs.cfg_request_q,
+               tnr_tb.dut.u_regs.cfg_write_q, tnr_tb.dut.u_regs.cfg_address_q, tnr_tb.dut.u_regs.cfg_write_data_q);
+      if (expect_pending && !(tnr_tb.rst_n === 1'b1 && release_edge >= 0 && tnr_tb.dut.u_regs.cfg_request_q === 1'b1))
+        $error("random start: no request pending on the cfg_clk side when cfg_rst_n was first asserted after rst_n");
+    end
+
+  always @(posedge tnr_tb.clk)
+    if (!cfg_reset_done && release_edge >= 0 && tnr_tb.rst_n === 1'b1 && tnr_tb.dut.clk_reset_n === 1'b1
+        && tnr_tb.dut.u_regs.access === 1'b1)
+      $display("random start: clk side performs a %s of address 0x%02h, data 0x%04h, before the first cfg_rst_n, %0d clk edges after rst_n ended, with %s",
+               tnr_tb.dut.u_regs.cfg_write_q ? "write" : "read", tnr_tb.dut.u_regs.cfg_address_q,
+               tnr_tb.dut.u_regs.cfg_write_data_q, tnr_tb.edge_count - release_edge,
+               tnr_tb.master_active ? "a transfer of the master in flight" : "no transfer of the master");
 
 endmodule
 

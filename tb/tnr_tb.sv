@@ -22,6 +22,10 @@ module tnr_tb;
   bit revision_b = 0;
   int watchdog_cycles = 400000;
 
+  // Wide search: vectors clamp at +-208 quarter pixels and ID has its own value
+  bit wide_search = 0;
+  int limit_x = VECTOR_LIMIT_X;
+
   // The resets run starts with both resets released, from whatever state the
   // block powers up in, and power_up_order sets how the first resets come.
   bit random_start = 0;
@@ -150,6 +154,7 @@ module tnr_tb;
   tnr_random content_random;
   tnr_random register_random;
   tnr_random test_random;
+  tnr_random wide_random;
 
   //--------------------------------------------------------------------------
   // Register shadow: the clk-side register file as the writes left it
@@ -163,7 +168,7 @@ module tnr_tb;
 
   function automatic void reset_shadow();
     for (int address = 0; address < 256; address++)
-      shadow[address] = register_reset_value(address, revision_b);
+      shadow[address] = register_reset_value(address, revision_b, wide_search);
   endfunction
 
   function automatic void shadow_write(int address, int data);
@@ -179,7 +184,7 @@ module tnr_tb;
     if (!register_listed(address))
       return 0;
     if (address == ADDRESS_ID)
-      return id_value(revision_b);
+      return id_value(revision_b, wide_search);
     known = 0;
     return 0;
   endfunction
@@ -384,8 +389,10 @@ module tnr_tb;
     model.bypass = frame.bypass;
     model.passthrough = frame.index == 0;
     model.revision_b = revision_b;
+    model.limit_x = limit_x;
     model.compute();
     frame.model = model;
+    count_reach(frame);
     if (frame.curve_changed)
       compute_alternative(frame);
     while (frame.checked < frame.outputs)
@@ -1022,15 +1029,152 @@ module tnr_tb;
   //--------------------------------------------------------------------------
   // Settings and frames
 
-  // Scene moving by one step a frame, with noise; wild_percent of the vectors are random
+  // Scene moving by one step a frame, with noise; wild_percent of the vectors are random.
+  // With wide search the scene pans by up to 60 pixels a frame instead.
   scene picture;
   int scene_step = 0;
+  int pan_x = 0;
+  int frame_shift_x = 0;
+  int frame_shift_y = 0;
 
   function automatic source_frame make_frame(int width, int height, int noise, int wild_percent);
     source_frame frame = new(next_identifier++, width, height);
-    frame.fill(picture, content_random, scene_step, scene_step / 2, noise, wild_percent);
+    frame_shift_y = scene_step / 2;
+    if (!wide_search) begin
+      frame_shift_x = scene_step;
+      frame.fill(picture, content_random, scene_step, scene_step / 2, noise, wild_percent);
+    end else begin
+      int step = wide_random.range(-60, 60);
+      pan_x += step;
+      frame_shift_x = pan_x;
+      frame.fill(picture, content_random, pan_x, scene_step / 2, noise, wild_percent);
+      spread_vectors(frame, step);
+    end
     scene_step++;
     return frame;
+  endfunction
+
+  // A horizontal vector in the band that revision B clamps and the wide range takes
+  function automatic int band_vector();
+    int magnitude = limit_x;
+    if (limit_x > VECTOR_LIMIT_X)
+      magnitude = wide_random.range(VECTOR_LIMIT_X + 1, limit_x);
+    return wide_random.chance(50) ? magnitude : -magnitude;
+  endfunction
+
+  // Most vectors follow the pan, the rest spread over the range and beyond it
+  function automatic void spread_vectors(source_frame frame, int step);
+    for (int block = 0; block < frame.block_count; block++) begin
+      int vector_x;
+      int choice = wide_random.range(0, 99);
+      if (choice < 55)
+        vector_x = -4 * step + wide_random.range(-3, 3);
+      else if (choice < 80)
+        vector_x = wide_random.range(-limit_x - 24, limit_x + 24);
+      else if (choice < 95)
+        vector_x = band_vector();
+      else
+        vector_x = wide_random.range(-512, 511);
+      frame.vectors[block] = pack_vector(vector_x, vector_y_raw(frame.vectors[block]));
+    end
+  endfunction
+
+  // Full reach, and beyond it, in the eight columns next to each picture edge
+  // of every stripe. The edge columns themselves take the first six cases in
+  // turn, so that each extreme is reached in every run.
+  int reach_turn = 0;
+
+  function automatic void reach_vectors(source_frame frame);
+    int columns = frame.width / 8;
+    for (int block = 0; block < frame.block_count; block++) begin
+      int column = frame.block_column(block);
+      int vector_x = vector_x_raw(frame.vectors[block]);
+      int choice;
+      if (column > 7 && column < columns - 8)
+        continue;
+      if (column == 0 || column == columns - 1)
+        choice = reach_turn++ % 6;
+      else
+        choice = wide_random.range(0, 9);
+      case (choice)
+        0: vector_x = -limit_x;
+        1: vector_x = limit_x;
+        2: vector_x = -limit_x - wide_random.range(1, 40);
+        3: vector_x = limit_x + wide_random.range(1, 40);
+        // the block's first pixel onto the left edge, or its last onto the right edge
+        4: vector_x = -32 * column + wide_random.range(-4, 4);
+        5: vector_x = 4 * (frame.width - 8) - 32 * column + wide_random.range(-4, 4);
+        6, 7: vector_x = wide_random.range(-limit_x, limit_x);
+        8: vector_x = band_vector();
+        default: ;
+      endcase
+      if (vector_x > 511 || vector_x < -512)
+        vector_x = vector_x > 0 ? limit_x : -limit_x;
+      frame.vectors[block] = pack_vector(vector_x, vector_y_raw(frame.vectors[block]));
+    end
+  endfunction
+
+  // The scene as the frame before would have shown it, written into one store buffer
+  function automatic void preload_store(int parity, int width, int height, int shift_x, int shift_y);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        u_store.write_pixel(parity, x, y, pack_pixel(picture.sample(x - shift_x, y - shift_y, 0),
+                                                     picture.sample(x - shift_x, y - shift_y, 1 + (x & 1))), 0);
+  endfunction
+
+  // Vectors that the block took in the frames that it filtered, by place and reach
+  int reach_counts[string];
+
+  function automatic void count_reach_bin(string name, bit hit);
+    if (!reach_counts.exists(name))
+      reach_counts[name] = 0;
+    if (hit)
+      reach_counts[name]++;
+  endfunction
+
+  function automatic void count_reach(epoch_frame frame);
+    int columns = frame.width / 8;
+    int stripes = frame.height / 16;
+    if (frame.index == 0)
+      return;
+    for (int block = 0; block < frame.block_count; block++) begin
+      int column = (block / 2) % columns;
+      int stripe = (block / 2) / columns;
+      int vector_x = vector_x_raw(frame.model.vectors[block]);
+      bit full = vector_x >= limit_x || vector_x <= -limit_x;
+      bit band = absolute(vector_x) > VECTOR_LIMIT_X && absolute(vector_x) <= limit_x;
+      count_reach_bin("any column, beyond the clamp", absolute(vector_x) > limit_x);
+      count_reach_bin("any column, between B's clamp and this one", band);
+      count_reach_bin("column 0, at -limit", column == 0 && vector_x == -limit_x);
+      count_reach_bin("column 0, at +limit", column == 0 && vector_x == limit_x);
+      count_reach_bin("column 0, beyond -limit", column == 0 && vector_x < -limit_x);
+      count_reach_bin("column 0, beyond +limit", column == 0 && vector_x > limit_x);
+      count_reach_bin("last column, at -limit", column == columns - 1 && vector_x == -limit_x);
+      count_reach_bin("last column, at +limit", column == columns - 1 && vector_x == limit_x);
+      count_reach_bin("last column, beyond -limit", column == columns - 1 && vector_x < -limit_x);
+      count_reach_bin("last column, beyond +limit", column == columns - 1 && vector_x > limit_x);
+      count_reach_bin("stripe start, full reach", column == 0 && stripe > 0 && full);
+      count_reach_bin("stripe end, full reach", column == columns - 1 && stripe < stripes - 1 && full);
+      count_reach_bin("frame start, full reach", column == 0 && stripe == 0 && full);
+      count_reach_bin("frame end, full reach", column == columns - 1 && stripe == stripes - 1 && full);
+      count_reach_bin("64 x 32 frame, full reach", frame.width == MIN_WIDTH && frame.height == MIN_HEIGHT && full);
+      count_reach_bin("64 x 32 frame, between the clamps", frame.width == MIN_WIDTH && frame.height == MIN_HEIGHT
+                      && band);
+      count_reach_bin("1920 x 1088 frame, full reach", frame.width == MAX_WIDTH && frame.height == MAX_HEIGHT && full);
+    end
+  endfunction
+
+  // With wide search every run must take vectors between the two clamps and
+  // beyond the wide one, and the edges and full-size runs must reach every bin
+  function automatic void report_reach();
+    foreach (reach_counts[name]) begin
+      bit needed = name.substr(0, 9) == "any column" || test_name == "edges" || test_name == "full_size";
+      if (name.substr(0, 3) == "1920" && test_name != "full_size")
+        needed = 0;
+      $display("reach: %s, %0d vectors", name, reach_counts[name]);
+      if (needed && reach_counts[name] == 0)
+        error($sformatf("wide search: no vector in the bin \"%s\"", name));
+    end
   endfunction
 
   function automatic void send_frame(source_frame frame);
@@ -1048,15 +1192,15 @@ module tnr_tb;
       int vector_x = vector_x_raw(frame.vectors[block]);
       int vector_y = vector_y_raw(frame.vectors[block]);
       if (column == columns - 1)
-        vector_x = test_random.chance(30) ? VECTOR_LIMIT_X : test_random.range(1, VECTOR_LIMIT_X);
+        vector_x = test_random.chance(30) ? limit_x : test_random.range(1, limit_x);
       else if (column == 0)
-        vector_x = test_random.chance(50) ? -VECTOR_LIMIT_X : test_random.range(-VECTOR_LIMIT_X, -1);
+        vector_x = test_random.chance(50) ? -limit_x : test_random.range(-limit_x, -1);
       if (stripe == 0)
         vector_y = test_random.chance(50) ? -VECTOR_LIMIT_Y : test_random.range(-VECTOR_LIMIT_Y, -1);
       else if (stripe == stripes - 1)
         vector_y = test_random.chance(50) ? VECTOR_LIMIT_Y : test_random.range(1, VECTOR_LIMIT_Y);
       if (test_random.chance(8))
-        vector_x = test_random.chance(50) ? test_random.range(81, 511) : test_random.range(-512, -81);
+        vector_x = test_random.chance(50) ? test_random.range(limit_x + 1, 511) : test_random.range(-512, -limit_x - 1);
       if (test_random.chance(8))
         vector_y = test_random.chance(50) ? test_random.range(29, 127) : test_random.range(-128, -29);
       frame.vectors[block] = pack_vector(vector_x, vector_y);
@@ -1075,6 +1219,10 @@ module tnr_tb;
 
   //--------------------------------------------------------------------------
   // Runs
+
+  // Write that the first cfg_rst_n cuts in the power-up order request_pending, and the read after it
+  localparam int PENDING_WRITE_VALUE = 8'hC3;
+  register_command pending_read = null;
 
   // Register transfer with cfg_rst_n asserted a given number of cfg cycles after
   // the request rises; the write must land whole or not at all
@@ -1280,9 +1428,12 @@ module tnr_tb;
           end
         join
       else begin
-        // the block runs unreset for a while first
-        repeat (test_random.range(8, 40))
-          @(posedge clk);
+        // the block runs unreset for a while first, but for a single cycle in
+        // random_request, so that a request which the cfg_clk side powers up
+        // with is still waiting when rst_n comes
+        if (power_up_order != "random_request")
+          repeat (test_random.range(8, 40))
+            @(posedge clk);
         case (power_up_order)
           "together": begin
             @(posedge clk);
@@ -1327,11 +1478,94 @@ module tnr_tb;
               @(posedge clk);
             cfg_reset_pulse(CFG_RESET_CYCLES);
           end
+          "request_pending":
+            request_pending_power_up();
+          // cfg_rst_n a few cycles after rst_n ends, while a request from the
+          // start state may still wait on the cfg_clk side
+          "random_request": begin
+            clk_reset_pulse(RESET_CYCLES);
+            repeat (test_random.range(0, 12))
+              @(posedge clk);
+            #(period_ns * test_random.range(10, 90) / 100.0);
+            assert_cfg_reset();
+            repeat (CFG_RESET_CYCLES)
+              @(posedge cfg_clk);
+            #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+            release_cfg_reset();
+          end
           default: fatal($sformatf("unknown power-up order %s", power_up_order));
         endcase
       end
       powered_up = 1;
       $display("power-up: %s, resets released at %0.1f ns", random_start ? power_up_order : "from time 0", $realtime);
+    endtask
+
+    // rst_n first, then a write requested before cfg_rst_n was ever asserted.
+    // cfg_rst_n comes while the cfg_clk side holds the request, after the edge
+    // that took it and before the one that could acknowledge it, and a read
+    // waits for the first cycle after it.
+    task automatic request_pending_power_up();
+      register_command pending;
+      int released_edge;
+      int request_edges;
+      clk_reset_pulse(RESET_CYCLES);
+      released_edge = edge_count;
+      repeat (test_random.range(0, 12))
+        @(posedge clk);
+      pending = queue_command(1, ADDRESS_NOISE_MANUAL, PENDING_WRITE_VALUE);
+      wait_started(pending);
+      while (now_ps() <= pending.start_ps)
+        @(posedge cfg_clk);
+      request_edges = 1 + test_random.range(0, 1);
+      if (request_edges > 1)
+        @(posedge cfg_clk);
+      #(CFG_PERIOD_NS * test_random.range(10, 90) / 100.0);
+      // An unknown acknowledge means that the cfg_clk side powered up unknown and may not have taken it
+      if (pending.completed || reg_ack !== 1'b0 || !rst_n || cfg_reset_seen)
+        error($sformatf("power-up: reg_ack %0b before cfg_rst_n, so no request is known to be pending on the cfg_clk side",
+                        reg_ack));
+      else
+        $display("power-up: cfg_rst_n first asserted %0d clk edges after rst_n ended, with a write of NOISE_MANUAL taken %0d cfg_clk edges before and not acknowledged",
+                 edge_count - released_edge, request_edges);
+      assert_cfg_reset();
+      repeat (CFG_RESET_CYCLES)
+        @(posedge cfg_clk);
+      #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+      master_immediate = 1;
+      pending_read = queue_command(0, ADDRESS_NOISE_MANUAL, 0);
+      release_cfg_reset();
+    endtask
+
+    // The cut write landed whole or not at all, and every other register
+    // holds its reset value, as after power-up in any other order
+    task automatic check_pending_outcome();
+      int value;
+      int reset_value = register_reset_value(ADDRESS_NOISE_MANUAL, revision_b, wide_search);
+      wait_command(pending_read);
+      value = pending_read.read_data;
+      if (!pending_read.completed)
+        error("power-up: the read in the first cycle after cfg_rst_n was abandoned");
+      else if (value != PENDING_WRITE_VALUE && value != reset_value)
+        error($sformatf("power-up: NOISE_MANUAL reads 0x%04h after the cut write, 0x%04h or 0x%04h expected", value,
+                        reset_value, PENDING_WRITE_VALUE));
+      if (value == PENDING_WRITE_VALUE)
+        $display("power-up: the write cut by the first cfg_rst_n landed");
+      else
+        $display("power-up: the write cut by the first cfg_rst_n was lost");
+      shadow[ADDRESS_NOISE_MANUAL] = value;
+      check_power_up_registers();
+    endtask
+
+    // Every register at its reset value, or as the master's writes left it
+    task automatic check_power_up_registers();
+      string context_text = $sformatf("after power-up in the order %s", power_up_order);
+      wait_ready();
+      for (int address = 0; address < 256; address++)
+        read_check_static(address, context_text);
+      read_expect(ADDRESS_STATUS, STATUS_READY, context_text);
+      for (int address = ADDRESS_NOISE_LEVEL; address <= ADDRESS_HIST_DATA; address++)
+        if (register_write_mask(address) == 0)
+          read_expect(address, address == ADDRESS_NOISE_LEVEL ? 16 : 0, context_text);
     endtask
 
     task automatic wait_master_idle();
@@ -1516,9 +1750,54 @@ module tnr_tb;
       wait_idle(10000);
       check_quiet(16, "workload");
       $display("FIGURE pixels_per_cycle %0.4f", throughput(1, frames - 1));
-      for (int i = 1; i < frames; i++)
+      if (throughput(1, frames - 1) < 0.99)
+        error($sformatf("workload: %0.4f pixels per cycle, at least 0.99 expected", throughput(1, frames - 1)));
+      for (int i = 1; i < frames; i++) begin
         $display("workload: frame %0d starts %0d cycles after frame %0d's last pixel", i,
                  epochs[i].first_edge - epochs[i - 1].last_edge, i - 1);
+        if (epochs[i].first_edge - epochs[i - 1].last_edge > 1024)
+          error($sformatf("workload: frame %0d starts %0d cycles after the last pixel of frame %0d, 1024 at most", i,
+                          epochs[i].first_edge - epochs[i - 1].last_edge, i - 1));
+      end
+    endtask
+
+    // One frame of the largest size between two of the smallest. The store
+    // buffer that the large frame reads holds the scene as the frame before
+    // would have shown it, so that its references match.
+    task automatic test_full_size();
+      source_frame small_first;
+      source_frame full_frame;
+      source_frame small_last;
+      set_traffic(0, 1, 0, 0, 100, 1, 0, 100);
+      small_first = make_frame(MIN_WIDTH, MIN_HEIGHT, 6, 0);
+      edge_vectors(small_first);
+      preload_store(0, MAX_WIDTH, MAX_HEIGHT, frame_shift_x, frame_shift_y);
+      full_frame = make_frame(MAX_WIDTH, MAX_HEIGHT, 6, 1);
+      edge_vectors(full_frame);
+      small_last = make_frame(MIN_WIDTH, MIN_HEIGHT, 6, 0);
+      edge_vectors(small_last);
+      if (wide_search) begin
+        reach_vectors(small_first);
+        reach_vectors(full_frame);
+        reach_vectors(small_last);
+      end
+
+      program_block(MIN_WIDTH, MIN_HEIGHT, 0);
+      start_frames();
+      send_frame(small_first);
+      wait_frame_started(0, 2, 60000);
+      program_geometry(MAX_WIDTH, MAX_HEIGHT);
+      send_frame(full_frame);
+      wait_frame_started(1, 2, 60000);
+      program_geometry(MIN_WIDTH, MIN_HEIGHT);
+      send_frame(small_last);
+      wait_frames_out(3, 2500000);
+      $display("full size: frame 1 of %0d x %0d, %0.4f pixels per cycle, frame 2 starts %0d cycles after its last pixel",
+               MAX_WIDTH, MAX_HEIGHT, throughput(1, 1), epochs[2].first_edge - epochs[1].last_edge);
+      if (throughput(1, 1) < 0.99)
+        error($sformatf("full size: %0.4f pixels per cycle, at least 0.99 expected", throughput(1, 1)));
+      wait_idle(20000);
+      check_quiet(16, "full size");
     endtask
 
     // Back-pressure, input gaps, late vectors and the slowest store
@@ -1552,6 +1831,8 @@ module tnr_tb;
       for (int i = 0; i < 3; i++) begin
         source_frame frame = make_frame(200, 48, 8, 0);
         edge_vectors(frame);
+        if (wide_search)
+          reach_vectors(frame);
         send_frame(frame);
       end
       // WIDTH and HEIGHT below the minimum take 64x32 from the next frame on
@@ -1560,6 +1841,8 @@ module tnr_tb;
       for (int i = 0; i < 3; i++) begin
         source_frame frame = make_frame(64, 32, 8, 0);
         edge_vectors(frame);
+        if (wide_search)
+          reach_vectors(frame);
         send_frame(frame);
       end
       wait_frames_out(6, 120000);
@@ -1606,7 +1889,7 @@ module tnr_tb;
       for (int address = ADDRESS_NOISE_LEVEL; address <= ADDRESS_HIST_DATA; address++)
         if (register_write_mask(address) == 0)
           read_expect(address, address == ADDRESS_NOISE_LEVEL ? 16 : 0, "read-only after writes");
-      read_expect(ADDRESS_ID, id_value(revision_b), "read-only after writes");
+      read_expect(ADDRESS_ID, id_value(revision_b, wide_search), "read-only after writes");
       read_expect(ADDRESS_STATUS, STATUS_READY, "read-only after writes");
 
       // traffic: 128x48, then 192x32 from a geometry write during frame 1's first stripe
@@ -1632,8 +1915,16 @@ module tnr_tb;
         compute_model(frame);
       foreach (counts[i])
         counts[i] = 0;
-      foreach (frame.model.luma_index[i])
-        counts[frame.model.luma_index[i]]++;
+      // The wide range's spread vectors drive the noise estimate up, so frame 2
+      // can run at a far lower gain than frame 1. Its indices are then
+      // estimated from frame 1's errors at frame 2's gain and shift.
+      if (!wide_search)
+        foreach (frame.model.luma_index[i])
+          counts[frame.model.luma_index[i]]++;
+      else
+        foreach (frame.model.luma_errors[i])
+          counts[clamp((frame.model.luma_errors[i] * noise_gain(epochs[2].level)) >> epochs[2].luma_shift, 0,
+                       CURVE_DEPTH - 1)]++;
       common_index = 0;
       foreach (counts[i])
         if (counts[i] > counts[common_index])
@@ -1701,11 +1992,11 @@ module tnr_tb;
 
     // Vector beyond the clamp on one axis and within it on the other
     function automatic int clamped_vector();
-      int vector_x = test_random.range(-VECTOR_LIMIT_X, VECTOR_LIMIT_X);
+      int vector_x = test_random.range(-limit_x, limit_x);
       int vector_y = test_random.range(-VECTOR_LIMIT_Y, VECTOR_LIMIT_Y);
       case (test_random.range(0, 3))
-        0: vector_x = test_random.range(VECTOR_LIMIT_X + 1, 511);
-        1: vector_x = test_random.range(-512, -VECTOR_LIMIT_X - 1);
+        0: vector_x = test_random.range(limit_x + 1, 511);
+        1: vector_x = test_random.range(-512, -limit_x - 1);
         2: vector_y = test_random.range(VECTOR_LIMIT_Y + 1, 127);
         default: vector_y = test_random.range(-128, -VECTOR_LIMIT_Y - 1);
       endcase
@@ -1760,7 +2051,7 @@ module tnr_tb;
 
         // every vector within the clamp but one
         for (int block = 0; block < frame.block_count; block++)
-          frame.vectors[block] = pack_vector(test_random.range(-VECTOR_LIMIT_X, VECTOR_LIMIT_X),
+          frame.vectors[block] = pack_vector(test_random.range(-limit_x, limit_x),
                                              test_random.range(-VECTOR_LIMIT_Y, VECTOR_LIMIT_Y));
         frame.vectors[position] = clamped_vector();
         held_vector_frame = frame.identifier;
@@ -1912,8 +2203,8 @@ module tnr_tb;
       wait_started(command);
       repeat (offset)
         @(posedge cfg_clk);
-      if (command.completed && command.read_data != id_value(revision_b))
-        error($sformatf("ID reads 0x%04h, 0x%04h expected", command.read_data, id_value(revision_b)));
+      if (command.completed && command.read_data != id_value(revision_b, wide_search))
+        error($sformatf("ID reads 0x%04h, 0x%04h expected", command.read_data, id_value(revision_b, wide_search)));
       cfg_reset_then_read(ADDRESS_WIDTH, read_back);
       if (read_back.read_data != expected)
         error($sformatf("first read after a cfg reset %0d cycles into a read: WIDTH reads 0x%04h, 0x%04h expected",
@@ -1991,6 +2282,7 @@ module tnr_tb;
       int old_value;
       int new_value;
       realtime release_time;
+      int reset_pixel;
       register_command in_flight;
       register_command after_reset;
 
@@ -2001,10 +2293,18 @@ module tnr_tb;
       for (int i = 0; i < 6; i++)
         send_frame(make_frame(128, 32, 6, 2));
 
-      // rst_n alone during frame 2 with frame-store requests outstanding
-      wait_frame_started(2, test_random.range(300, 3000), 60000);
-      while (u_store.outstanding == 0)
+      // rst_n alone during frame 2 with frame-store requests outstanding. The
+      // wide window's fill has fetched the whole frame by about pixel 2,900,
+      // so with wide search the reset comes in the first half of the range.
+      reset_pixel = test_random.range(300, 3000);
+      if (wide_search)
+        reset_pixel = 300 + (reset_pixel - 300) / 2;
+      wait_frame_started(2, reset_pixel, 60000);
+      while (u_store.outstanding == 0) begin
         @(posedge clk);
+        if (wide_search && accepted_of(2) == epochs[2].pixel_count)
+          fatal("resets: no frame-store request was outstanding in the rest of frame 2");
+      end
       fork
         begin
           clk_reset_pulse(RESET_CYCLES);
@@ -2189,10 +2489,15 @@ module tnr_tb;
       ;
     if ($test$plusargs("revision_b"))
       revision_b = 1;
+    if ($test$plusargs("wide_search"))
+      wide_search = 1;
+    limit_x = vector_limit_x(wide_search);
     if ($value$plusargs("power_up=%s", power_up_order))
       ;
     if (test_name == "workload")
       watchdog_cycles = 600000;
+    if (test_name == "full_size")
+      watchdog_cycles = 3000000;
     random_start = test_name == "resets";
     if (!random_start) begin
       rst_n = 0;
@@ -2205,13 +2510,23 @@ module tnr_tb;
     content_random = new(seed * 16 + 4);
     register_random = new(seed * 16 + 5);
     test_random = new(seed * 16 + 6);
+    wide_random = new(seed * 16 + 8);
     picture = new(seed * 7919);
-    u_store.initialize(seed * 16 + 7);
+    u_store.initialize(seed * 16 + 7, test_name == "full_size" ? MAX_HEIGHT : STORE_LINES);
     reset_shadow();
-    $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision %s", test_name, seed, period_ns,
-             revision_b ? "B" : "A");
+    if (wide_search)
+      $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision B, wide search", test_name, seed, period_ns);
+    else
+      $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision %s", test_name, seed, period_ns,
+               revision_b ? "B" : "A");
+    if (wide_search && !revision_b)
+      fatal("+wide_search needs +revision_b, because the wide range is a derivative of revision B");
 
     steps.power_up();
+    if (random_start && power_up_order == "request_pending")
+      steps.check_pending_outcome();
+    if (random_start && power_up_order == "random_request")
+      steps.check_power_up_registers();
 
     case (test_name)
       "workload": steps.test_workload();
@@ -2221,8 +2536,11 @@ module tnr_tb;
       "resets": steps.test_resets();
       "single": steps.test_single();
       "sticky": steps.test_sticky();
+      "full_size": steps.test_full_size();
       default: error($sformatf("unknown test %s", test_name));
     endcase
+    if (wide_search)
+      report_reach();
 
     if (unstalled_pixels == 0 && pixels_checked > 0)
       error("no pixel went through unstalled, so the latency was not measured");

@@ -13,7 +13,9 @@ module tnr_tb_frame_store #(
   import tnr_model_pkg::*;
 
   localparam int LINE_PITCH = 2048;
-  localparam int BUFFER_WORDS = LINES * LINE_PITCH;
+
+  // Lines of each buffer, LINES unless a run asks for more
+  int lines = LINES;
 
   // delay_mode: 0 prompt (1 to 8 cycles), 1 random up to the maximum, 2 always the maximum
   int delay_mode = 0;
@@ -24,8 +26,8 @@ module tnr_tb_frame_store #(
   int accepted_requests = 0;
   int bad_requests = 0;
 
-  logic [19:0] memory [2 * BUFFER_WORDS];
-  int writer [2 * BUFFER_WORDS];
+  logic [19:0] memory [];
+  int writer [];
 
   int due_edge [$];
   logic [79:0] due_data [$];
@@ -33,13 +35,16 @@ module tnr_tb_frame_store #(
   tnr_random random_stream = new(1);
 
   function automatic int word_index(int parity, int line, int x);
-    return (parity * LINES + line) * LINE_PITCH + x;
+    return (parity * lines + line) * LINE_PITCH + x;
   endfunction
 
   // Random power-up contents; writer 0 marks a word no frame has written
-  function automatic void initialize(int seed);
+  function automatic void initialize(int seed, int buffer_lines = LINES);
+    lines = buffer_lines;
+    memory = new[2 * lines * LINE_PITCH];
+    writer = new[2 * lines * LINE_PITCH];
     random_stream = new(seed);
-    for (int index = 0; index < 2 * BUFFER_WORDS; index++) begin
+    for (int index = 0; index < 2 * lines * LINE_PITCH; index++) begin
       memory[index] = random_stream.next() & 20'hFFFFF;
       writer[index] = 0;
     end
@@ -54,7 +59,7 @@ module tnr_tb_frame_store #(
   endfunction
 
   function automatic void write_pixel(int parity, int x, int y, int data, int frame_identifier);
-    if (x < LINE_PITCH && y < LINES) begin
+    if (x < LINE_PITCH && y < lines) begin
       memory[word_index(parity, y, x)] = data;
       writer[word_index(parity, y, x)] = frame_identifier;
     end
@@ -88,7 +93,7 @@ module tnr_tb_frame_store #(
       line = fs_req_addr[19:9];
       beat = fs_req_addr[8:0];
       beat_data = 0;
-      if (line < LINES && 4 * beat + 3 < LINE_PITCH) begin
+      if (line < lines && 4 * beat + 3 < LINE_PITCH) begin
         for (int k = 0; k < 4; k++)
           beat_data[20 * k +: 20] = memory[word_index(parity, line, 4 * beat + k)];
       end else begin
