@@ -258,10 +258,19 @@ Open, and what no run checked
 - The sticky run's alignment in revision A rests on the request synchronizer's two stages,
   since A shows nothing of it at the ports. Only B's checks confirm it.
 - The power-up order in which ``rst_n`` has ended before ``cfg_rst_n`` is first asserted
-  now runs from a random start (``clk_then_cfg``, seed 14 in ``make random-start``, and
-  seeds 15 to 17 once) and passes. The runs do not report whether a random request was
-  pending on the ``cfg_clk`` side, which could then perform one access as the
-  ``cfg_rst_n`` rules allow, so that case may not have been reached.
+  is now reached with a request pending on the ``cfg_clk`` side, and it shows a fault on
+  A, B and the wide-search derivative alike. In the random-start order ``random_request``
+  at seed 42 the ``cfg_clk`` side powers up holding a write of 0x99BE to address 0x7E
+  (``LUMA_CURVE[62]``). The request waits through ``rst_n``, and 5 clk edges after
+  ``rst_n`` ends the block performs that write, which no master made, before the first
+  ``cfg_rst_n`` comes. ``LUMA_CURVE[62]`` then reads 0x00BE after power-up instead of 0,
+  and any register, ``CTRL`` among them, could be hit the same way. The design of the
+  released levels is not changed. A later stepping can either require ``cfg_rst_n``
+  before ``rst_n`` ends, in the interface, or ignore requests until the ``cfg_clk`` side
+  has been reset. The order ``request_pending`` (a write cut by the first ``cfg_rst_n``)
+  passes on all three. Neither order is in ``make random-start`` yet, and the seeds that
+  reach the state (31, 42, 47 and 61 for ``random_request``, 15 for ``request_pending``)
+  are run by hand with ``+power_up=ORDER``.
 - The four-state run of the RTL cannot see a missing reset on a register that only feeds an
   ``if`` condition. The netlist run covers it.
 - Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest

@@ -64,9 +64,9 @@ In that rebuild the power check gave the low-power derivative 43.83 mW against B
 The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine, and on a clean clone of commit 9c53fd7 in 7 minutes alone.
 
 The wide-search derivative (level `tnr_wide`, revision B's function with a horizontal range of ±52 pixels from a 128-pixel window in 512-word macros) is in progress and not signed off.
-Its plan section, RTL patch, level, clock branch for the window macros and first layout have landed; its testbench and model changes, the fixes of its review findings (DR-62 to DR-65), its recorded sign-off and release 1.4 have not.
+Its plan section, RTL patch, level, clock branch for the window macros and first layout have landed; so have the testbench's range setting (`+wide_search`) and directed cases, but not the fixes of its review findings (DR-62 to DR-65), its recorded sign-off or release 1.4.
 Route 1 (patch of commit 981c4d3, layout settings of commit 30a364e, not yet rebuilt from a clean checkout) passed every layout check of a whole sign-off run: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.0 mW at the workload ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
-That run failed the bench, coverage, mutants, gatesim and record checks, because the committed testbench has no `+wide_search` setting and checks the derivative against B's clamp of ±80.
+That run failed the bench, coverage, mutants, gatesim and record checks, because the testbench of that time had no `+wide_search` setting and checked the derivative against B's clamp of ±80.
 
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
@@ -82,7 +82,7 @@ Closed:
 - the proof that the input's ready between frames needs no empty-buffer term in functional use, on A and B ([runs/ready-proof.rst](runs/ready-proof.rst))
 
 Open, and what no run checked:
-- the wide-search derivative is not signed off: its testbench and model setting for the range, the directed cases at full reach, 64 x 32 and 1920 x 1088, the power-up order case for a request pending on the `cfg_clk` side, its recorded sign-off, the fixes of DR-62 to DR-65 in the plan and release 1.4 are open, and `make wide-reach-fault` needs that testbench ([doc/design_review.rst](doc/design_review.rst))
+- the wide-search derivative is not signed off: the testbench's range setting and directed cases have landed (commit 332bc31, its seven bench runs pass on route 1's RTL by `signoff run --only design,bench`), but its whole sign-off with `--record`, coverage and mutants on it, a make target for the full-size run and the new random-start orders, the fixes of DR-62 to DR-65 in the plan and release 1.4 are open ([doc/design_review.rst](doc/design_review.rst))
 - the kit deck's density rules are not run on A, B or either derivative, because the block draws no metal fill, so the chip's fill and density check must cover them ([runs/status.rst](runs/status.rst))
 - the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade, 441 in the compact derivative and 442 in the low-power derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
 - the fast grade's and the low-power derivative's LEF abstracts are compared with A's in outline, pins and obstructions only, and their pins' antenna figures differ, so the chip's antenna check must read each one's own abstract ([doc/integration.rst](doc/integration.rst))
@@ -90,7 +90,7 @@ Open, and what no run checked:
 - with the draw `--seed 2` the mutant `pixels_next == 2'd0` stuck at 1 survives, and no testbench run can kill it ([runs/ready-proof.rst](runs/ready-proof.rst))
 - a mutant that inverts one curve entry's gate clock survives in both draws and on every derivative, and no test within the specification sees it ([runs/status.rst](runs/status.rst))
 - the sticky run's alignment in revision A rests on the request synchronizer's two stages, and only B's checks confirm it ([runs/status.rst](runs/status.rst))
-- the power-up order with `rst_n` ended before `cfg_rst_n` is first asserted passes from a random start, but a request pending on the `cfg_clk` side may not have been reached ([runs/status.rst](runs/status.rst))
+- a request that the `cfg_clk` side powers up holding, with `rst_n` ended before `cfg_rst_n` is first asserted, is performed by the block although no master made it (random-start order `random_request`, seed 42, on A, B and the wide-search derivative), so power-up can leave a register with a value nobody wrote; the design is not changed ([runs/status.rst](runs/status.rst))
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an `if` condition, and the netlist run covers it ([runs/status.rst](runs/status.rst))
 - fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest margin of any signed-off route ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the static drop is fed at every TopMetal1 pin of the block, and the chip's share of the 2% depends on its own bumps and grid ([doc/integration.rst](doc/integration.rst))
