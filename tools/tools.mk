@@ -137,31 +137,79 @@ four-state: $(FOUR_STATE_NETLIST)
 # Resets run of the testbench from a random start. Every register and memory word of the
 # block starts at a value drawn from the run's seed, and the first resets come in the run's
 # order. A run fails on any error or failed assertion, and without its last line BENCH PASS.
-RANDOM_START_RUNS ?= together:11 clk_first:12 cfg_first:13 clk_then_cfg:14
+# The orders request_pending and random_request must find a request pending on the cfg_clk
+# side when cfg_rst_n is first asserted after rst_n has ended, or the run fails. The runs of a
+# level go side by side, one simulator thread each, with the level's own design description
+# and the settings of its bench runs (the revision and range).
+RANDOM_START_RUNS ?= together:11 clk_first:12 cfg_first:13 clk_then_cfg:14 \
+  request_pending:15 random_request:31 random_request:47 random_request:61
+RANDOM_START_DESIGN ?= $(FOUR_STATE_DESIGN)
 RANDOM_START_DIR ?= $(TNR_BUILD)/random_start
+random_start_settings = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  print(" ".join(runs[0].split()[1:]))' $(RANDOM_START_DESIGN)
 
 .PHONY: random-start
-random-start:
+random-start: $(RANDOM_START_DESIGN)
 	rm -rf $(RANDOM_START_DIR)
 	mkdir -p $(RANDOM_START_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	  > $(RANDOM_START_DIR)/files.f
-	@status=0; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  $(RANDOM_START_DESIGN) > $(RANDOM_START_DIR)/files.f
+	@settings="$$($(random_start_settings))" || exit 1; \
+	echo "random start: design $(RANDOM_START_DESIGN), bench settings '$$settings'"; \
+	pids=""; \
 	for run in $(RANDOM_START_RUNS); do \
-	  order=$${run%%:*}; seed=$${run##*:}; log=$(RANDOM_START_DIR)/resets_$$order.log; \
-	  echo "random start: resets run, first resets $$order, seed $$seed"; \
+	  order=$${run%%:*}; seed=$${run##*:}; log=$(RANDOM_START_DIR)/resets_$${order}_$$seed.log; \
 	  $(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) -f $(RANDOM_START_DIR)/files.f tb/tnr_random_start_check.sv \
 	    --top tnr_tb --seed $$seed --two-state=random:$$seed --two-state-module tnr \
-	    +test=resets +power_up=$$order +seed=$$seed > $$log 2>&1; \
-	  run_status=$$?; \
+	    +test=resets +power_up=$$order +seed=$$seed $$settings > $$log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; index=0; \
+	for run in $(RANDOM_START_RUNS); do \
+	  index=$$((index + 1)); pid=$$(echo $$pids | cut -d' ' -f$$index); \
+	  wait $$pid; run_status=$$?; \
+	  order=$${run%%:*}; seed=$${run##*:}; log=$(RANDOM_START_DIR)/resets_$${order}_$$seed.log; \
+	  echo "random start: resets run, first resets $$order, seed $$seed"; \
 	  grep -v "warning:" $$log | grep -v "^random start: bank\|^random start: prefetch" | tail -n 12; \
 	  if [ $$run_status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL\|ERROR\|Error" $$log; then \
-	    echo "random start, $$order: FAIL"; status=1; \
+	    echo "random start, $$order, seed $$seed: FAIL"; status=1; \
 	  else \
-	    echo "random start, $$order: PASS"; \
+	    echo "random start, $$order, seed $$seed: PASS"; \
 	  fi; \
 	done; \
 	exit $$status
+
+# The testbench's full-size run (+test=full_size): three 1920 x 1088 frames with vectors
+# across the level's range and beyond it, outside the seven runs of the sign-off's bench.
+# It fails on any error, and without its last line BENCH PASS.
+FULL_SIZE_DESIGN ?= $(FOUR_STATE_DESIGN)
+FULL_SIZE_DIR ?= $(TNR_BUILD)/full_size
+FULL_SIZE_SEED ?= 1
+
+.PHONY: full-size
+full-size: $(FULL_SIZE_DESIGN)
+	rm -rf $(FULL_SIZE_DIR)
+	mkdir -p $(FULL_SIZE_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  $(FULL_SIZE_DESIGN) > $(FULL_SIZE_DIR)/files.f
+	@settings="$$(python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	  print(" ".join(runs[0].split()[1:]))' $(FULL_SIZE_DESIGN))" || exit 1; \
+	echo "full size: design $(FULL_SIZE_DESIGN), bench settings '$$settings', seed $(FULL_SIZE_SEED)"; \
+	$(SIMULATOR) sim -DFUNCTIONAL $(SIM_MODELS) -f $(FULL_SIZE_DIR)/files.f --top tnr_tb --seed $(FULL_SIZE_SEED) \
+	  +test=full_size +seed=$(FULL_SIZE_SEED) $$settings > $(FULL_SIZE_DIR)/full_size.log 2>&1; \
+	run_status=$$?; grep -v "warning:" $(FULL_SIZE_DIR)/full_size.log | tail -n 14; \
+	if [ $$run_status -ne 0 ] || [ "$$(tail -n 1 $(FULL_SIZE_DIR)/full_size.log)" != "BENCH PASS" ] \
+	  || grep -q "BENCH FAIL\|ERROR\|Error" $(FULL_SIZE_DIR)/full_size.log; then \
+	  echo "full size: FAIL"; exit 1; \
+	fi; \
+	echo "full size: PASS"
+
+# The power-up order random_request at seed 42 is a listed miss: the cfg_clk side powers up
+# holding a write, which the block performs before the first cfg_rst_n, so a curve entry
+# reads a value that no master wrote. The run fails, and it stays out of the landing checks.
+.PHONY: random-start-miss
+random-start-miss:
+	$(SUBMAKE) random-start RANDOM_START_RUNS=random_request:42 RANDOM_START_DIR=$(TNR_BUILD)/random_start_miss
 
 # Random runs of the ready harness of formal/ready_between_frames. With scan_en toggled
 # the run must reach the condition that the proof excludes while scan_en is low; with
