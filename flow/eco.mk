@@ -108,3 +108,16 @@ compare-lef:
 	  cat $(LEF_COMPARISON); exit $$status
 
 views: views-b
+
+# Resets run from a random start of revision B, and its listed miss (see random-start-miss)
+.PHONY: random-start-b random-start-miss-b
+random-start-b: $(TNR_B_BUILD)/design.json
+	$(SUBMAKE) random-start RANDOM_START_DESIGN=$(TNR_B_BUILD)/design.json RANDOM_START_DIR=$(TNR_B_BUILD)/random_start
+random-start-miss-b: $(TNR_B_BUILD)/design.json
+	$(SUBMAKE) random-start RANDOM_START_DESIGN=$(TNR_B_BUILD)/design.json RANDOM_START_RUNS=random_request:42 \
+	  RANDOM_START_DIR=$(TNR_B_BUILD)/random_start_miss
+
+# The full-size run of revision B
+.PHONY: full-size-b
+full-size-b: $(TNR_B_BUILD)/design.json
+	$(SUBMAKE) full-size FULL_SIZE_DESIGN=$(TNR_B_BUILD)/design.json FULL_SIZE_DIR=$(TNR_B_BUILD)/full_size

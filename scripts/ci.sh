@@ -8,7 +8,8 @@ passed=0
 failed=0
 failures=""
 
-for step in lint prove function-checks random-start place own-checks equiv early check-floorplan \
+for step in lint prove function-checks random-start random-start-b lp-random-start wide-random-start \
+  full-size full-size-b lp-full-size wide-full-size place own-checks equiv early check-floorplan \
   fast-place fast-equiv fast-early fast-check-floorplan \
   compact-place compact-equiv compact-early compact-check-floorplan \
   lp-place lp-equiv lp-early lp-check-floorplan \
