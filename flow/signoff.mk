@@ -48,7 +48,7 @@ OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast \
   compact-scan-shift-final compact-four-state compact-four-state-final compact-check-floorplan \
   lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
-  wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault
+  wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead
 
 .PHONY: signoff
 signoff: gds eco fast-gds compact-gds lp-gds wide-gds

@@ -63,6 +63,21 @@ wide-read-clock:
 	done
 	cat $(READ_CLOCK_REPORT)
 
+# The read-clock lead before routing: on the database after the clock tree, each window
+# macro's read clock must arrive at least READ_LEAD_MIN ns before the earliest of its
+# read-data registers at the slow corner, with wires estimated from the placement.
+READ_LEAD_DB ?= $(TNR_WIDE_BUILD)/orfs/results/ihp-sg13g2/tnr/base/4_cts.odb
+READ_LEAD_MIN ?= 0.65
+
+.PHONY: wide-read-lead
+wide-read-lead:
+	test -f $(READ_LEAD_DB)
+	DB=$(READ_LEAD_DB) CORNER=slow_1p08V_125C SDC=constraints/tnr.sdc LEAD_MIN=$(READ_LEAD_MIN) \
+	  LIBS="$(call read_clock_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+	  $(ROUTER_EXE) -no_init -exit scripts/read_lead.tcl > $(TNR_WIDE_BUILD)/read_lead.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components' $(TNR_WIDE_BUILD)/read_lead.log; \
+	  [ $$status -eq 0 ] && grep -q '^READ LEAD PASS' $(TNR_WIDE_BUILD)/read_lead.log
+
 # Map of the derivative's spare cells
 WIDE_VIEWS = $(TNR_WIDE_BUILD)/views
 
