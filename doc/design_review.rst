@@ -23,7 +23,7 @@ limits, the derivative's RTL patch, the memories' model and Liberty views and
 B's power table.
 DR-62 to DR-65 come from a reading of the wide-search derivative's section by a
 reviewer who had no part in it, given the requirements, the plan and the
-interface. Their fixes are not yet in the plan, and the table says so.
+interface. Their fixes are in the plan.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -603,33 +603,39 @@ resets, single and sticky, and revision B's bench runs each of them with
        lead is 0.45 to 0.75 ns. At 0.45 ns the 512x32 read misses setup by
        0.11 ns at the slow corner.
      - major
-     - Open in the plan: the budget must be stated as the arrival difference
-       (at least 0.65 ns, 0.75 ns planned). Route 1's branch from the root
-       buffer gives 0.86 to 0.97 ns.
-     - ``make wide-read-clock`` on route 1, sign-off's slack check
+     - The budget is now stated as the difference of arrivals at the slow
+       corner, the earliest read-data register's clock pin less the macro's,
+       at least 0.65 ns (0.75 ns planned), with the 0.45 ns case shown.
+       Route 1's branch from the root buffer gives 0.86 to 0.97 ns.
+     - ``make wide-read-lead``, ``make wide-read-clock`` on route 1, sign-off's
+       slack check
    * - DR-63
      - The section names no step that builds the lead, and the trees on record
        (A 0.44 to 0.73 ns, the fast grade about 0.43 ns) fall short. The
        derivative's stock tree gave 0.27 to 0.45 ns and missed by 0.067 ns.
      - major
-     - Built by ``flow/scripts/window_clock.tcl`` after the tree. Open in the
-       plan: name that step, and a check that fails below 0.65 ns before
-       routing.
-     - run record of the wide-search derivative (stock tree and route 1)
+     - The plan names the step, ``flow/scripts/window_clock.tcl`` after the
+       tree, and the check before routing, ``make wide-read-lead``, which fails
+       below 0.65 ns: route 1's database passes at 0.91 ns, the stock tree's
+       fails at 0.26 ns.
+     - ``make wide-read-lead`` (a step of ``make signoff``), run record of the
+       wide-search derivative (stock tree and route 1)
    * - DR-64
      - "Every hold margin is positive with no wire" is false: the 512x32 write
        data has 0.00 ns plus wire at the slow corner, and -0.09 ns plus wire at
        a lead of 0.65 ns.
      - minor
-     - Open in the plan: the sentence is to go, with hold repair named. Route 1
-       holds +0.071 ns at the fast corner after repair.
+     - The sentence is gone. The plan names the case and the flow's hold
+       repair that covers it. Route 1 holds +0.071 ns at the fast corner after
+       repair, and at least +0.217 ns into the window macros.
      - sign-off's slack check (hold at both corners)
    * - DR-65
      - 54% starting utilization cannot be met within the die limit (a 54% core
        gives a 3,290,632 um2 die), and the section names neither the sizing
        rule nor the floorplan check's range.
      - minor
-     - Open in the plan: the core is sized from A's logic share of the rows
-       (``FLOORPLAN_BAND_FILL``), giving 58.9% at the start, and the range the
-       check holds must be stated.
+     - The plan sizes the core from A's share of the rows
+       (``FLOORPLAN_BAND_FILL`` = 0.404), gives the 3,290,632 um2 case, and
+       states that the check holds the die area and width and reports the
+       utilization (58.9% in route 1) and aspect ratio without a range.
      - ``make wide-check-floorplan``

@@ -1815,21 +1815,40 @@ least 0.56 ns with a short branch (Lm = 0.2 ns) and 0.64 ns if the two share
 only the root (Lm = 1.0 ns).
 
 We take the window macros' clock pins early and leave their read-data
-registers as ordinary leaves. The clock pin of each window macro (``A_CLK`` and
-``B_CLK``, one net in the wrapper) hangs on a branch that leaves the tree about
-0.75 ns of buffering above the leaves of that macro's read registers, through
-no more than 0.3 ns of buffers of its own. The budget is a lead of 0.75 ns at
-the slow corner for every window macro over the earliest of its own read
-registers, and any lead from 0.65 to 1.5 ns works. At 0.75 ns with Lm = 0.3 ns
+registers as ordinary leaves. The budget is a difference of two arrivals at the
+slow corner on propagated clocks: the earliest clock pin of a window macro's
+read-data registers less the macro's own clock pin (``A_CLK`` and ``B_CLK``,
+one net in the wrapper). For every window macro it is at least 0.65 ns, 0.75 ns
+is planned, and any difference up to 1.5 ns works. At 0.75 ns with Lm = 0.3 ns
 the credit is 0.68 ns, and the read keeps +0.17 ns on the 512x32 and +0.38 ns
-on the 512x16 (estimates). The tree builds the lead. The constraints set no
-clock latency and no ideal clock, and the sign-off's timing on propagated clocks
-measures it. A's tree, built with no skew bound, put its memory clock pins 0.44
+on the 512x16 (estimates). The budget is not a point in the tree: a branch that
+leaves the tree 0.75 ns of buffering above the register leaves and has up to
+0.3 ns of buffers of its own gives a difference of only 0.45 ns, at which the
+512x32 read misses by about 0.11 ns.
+
+The tree builder does not make the difference. It hangs the macros on a
+subtree of their own, balanced against the register leaves, and the
+derivative's stock tree put the window macros only 0.27 to 0.45 ns ahead, so
+that three reads missed (run record Wide-search derivative, stock tree and
+route 1). A's tree, built with no skew bound, put its memory clock pins 0.44
 to 0.73 ns ahead of the register mean (run record Revision A to GDS and its
-first sign-off, route 3), which is about the amount but is no bound, and the
-derivative's tree must hold the lead for each window macro. The prefetch and
-histogram macros are B's 256-word ones, whose read keeps +0.85 ns even with
-equal arrivals, so they need no lead.
+first sign-off, route 3), and the fast grade's about 0.43 ns; neither is a
+bound. A step after the tree builds it instead: the post-tree script
+``flow/scripts/window_clock.tcl`` takes the eight window macros' clock pins off
+the macro subtree and feeds them from the output of the root buffer that the
+``clk`` port drives, through one ``sg13g2_buf_16`` in the street at the centre
+of each window row and one ``sg13g2_buf_8`` at each macro's clock pins. Every
+register leaf lies below that root output by the tree's whole depth, so the
+difference is that depth less the branch's two buffers, about 0.9 ns. A check
+before routing holds it: ``make wide-read-lead`` reads the database after the
+tree with wires estimated from the placement and fails if any window macro's
+difference is below 0.65 ns at the slow corner. Route 1 gave 0.91 to 1.00 ns
+there, and the stock tree's database fails it at 0.26 ns. The constraints set
+no clock latency and no ideal clock, and the sign-off's timing on propagated
+clocks measures the built difference on the routed layout (route 1: 0.86 to
+0.97 ns, ``make wide-read-clock``). The prefetch and histogram macros are B's
+256-word ones, whose read keeps +0.85 ns even with equal arrivals, so they
+need no lead.
 
 The macros' inputs pay for the early clock. Their registers are ordinary
 leaves, so a path into a window macro loses 1.05 s + 0.1 Lm, about 0.82 ns at
@@ -1915,10 +1934,15 @@ the derates, with d the delay of the wire and any gate behind the launch:
      - -0.10
      - 1.9
 
-Every margin is positive with no wire at all. With equal arrivals the read
-address would miss its hold at the slow corner by 0.58 ns less its wire, so the
-lead also takes work off the flow's hold repair, which still keeps a margin on
-the macros' inputs as in A.
+Not every margin is positive without wire. The 512x32 write data has 0.00 ns
+plus its wire at the slow corner, and at a difference of 0.65 ns it would miss
+by 0.09 ns less its wire. The flow's hold repair after the tree and after
+global routing, with the 143 MHz grade's hold margin, covers it as it covers
+the macros' inputs in A, and the sign-off's slack check holds hold at both
+corners. Route 1 held +0.071 ns at the fast corner after repair, and at least
++0.217 ns into the window macros' pins. With equal arrivals the read address
+would miss its hold at the slow corner by 0.58 ns less its wire, so the lead
+also takes work off the hold repair.
 
 Floorplan and outline
 ---------------------
@@ -1937,11 +1961,13 @@ end gaps its three channels would shrink from 43.20 to 20.16 um. Each channel
 carries a third of the 104 frame-store pins and their wires through the row.
 That would be 35 pins in 20.16 um, one every 0.58 um, on 42 tracks each of
 Metal2 and Metal4, of which the global router's adjustments leave about 50 for
-the 35 wires. We keep A's channels of 43.20 um instead and give the other
-12.0 um to the two end gaps of the north row. Those gaps hold no rows and carry
-no wires in A. The frame-store pins then stand over their channels at A's
-pitch. The floorplan script needs a setting for the north row's channel width
-to build this.
+the 35 wires. The first plan kept A's channels of 43.20 um and gave the other
+12.0 um to the two end gaps, which would have needed a new setting of the
+floorplan script. Route 1 was built by A's rules instead, with A's end gaps of
+40.32 um: its channels are 20.53, 20.53 and 20.21 um, with 35, 35 and 34
+frame-store pins over them at a pitch of 0.565 to 0.582 um. Its global route
+had no overflow and its detailed route no DRC marker, so the north row keeps
+A's end gaps and the floorplan script needs no new setting.
 
 The logic does not grow with the window (estimate: the patch changes counters,
 clamps and address logic of a few hundred cells). A's floorplan counted
@@ -1954,6 +1980,14 @@ core is 136.97 + 2 x 219.77 + 4 x 40 + 490.09 = 1,226.60 um, rounded up to
 the fill, the noise estimator and the register file, gives a street of 107
 rows and a north band of 87.53 um. At the placement density of 0.62 they need
 264.1 and 55.2 um, so both fit.
+
+The core is sized by this share and not by a starting utilization: the layout
+setting ``FLOORPLAN_BAND_FILL`` (0.404) tells the floorplan script to make the
+rows between the macro rows hold the cells and spares at that share. A core at
+A's 54% would make a die of 3,290,632 um2, above the 3,100,000 um2 allowed, so
+54% cannot be met. The floorplan check holds the die to at most 3,100,000 um2
+and at most A's width of 2,474.4 um, and reports the utilization and aspect
+ratio against A's without holding them to a range.
 
 .. list-table::
    :header-rows: 1
@@ -1997,15 +2031,18 @@ rows and a north band of 87.53 um. At the placement density of 0.62 they need
      - 2,404.8 x 1,251.2
 
 As in A's column, the band heights are the floorplan script's shares of the
-rows between the macro rows, and the rows that touch a halo are cut. The die is 3,008,838 um2, 97.1% of the 3,100,000 um2
-allowed, with an aspect ratio of 1.92. Its margin of 91,162 um2 is 37.9 um of
+rows between the macro rows, and the rows that touch a halo are cut. The die
+is 3,008,838 um2, 97.1% of the 3,100,000 um2 allowed, with an aspect ratio of 1.92. Its margin of 91,162 um2 is 37.9 um of
 height, which would hold 7.7% more logic at the same share of the rows. The
 macros take 1,256,069 um2 (four 512x32 of 150,650 um2, four 512x16 of
 88,482 um2 and 299,542 um2 for the other four), 341,378 um2 more than A's
 914,691 um2, while the logic stays. With the logic's 472,148 um2 the starting
 utilization is 59.0% of the core's 2,929,530 um2, against A's 54.0%. These
 figures rest on A's cell area, and the floorplan script works them out again
-from the derivative's own netlist.
+from the derivative's own netlist. In route 1 it counted 462,866 um2 of cells
+and 104 spare clusters, and gave a core of 2,384.64 x 1,232.28 um (326 rows, a
+street of 408.24 um and a north band of 87.53 um), a die of 2,404.8 x
+1,255.0 um (3,017,928 um2, aspect ratio 1.92) and 58.9% at the start.
 
 The pins keep A's sides, groups and order. The links spread over the middle
 half of the street on the west and east edges (202.2 um, A 196.6 um), the
@@ -2037,8 +2074,9 @@ Targets and checks
    * - Target, as in B unless given
      - Where it is held
    * - die at most 3,100,000 um2 and no wider than A's 2,474.4 um, a
-       rectangle, utilization (59.0% planned) and aspect ratio (1.92)
-       reported against A's
+       rectangle, core sized by A's share of the rows (``FLOORPLAN_BAND_FILL``),
+       utilization (59.0% planned, 58.9% in route 1) and aspect ratio (1.92)
+       reported against A's and not held
      - floorplan check (``make wide-check-floorplan``), sign-off goal
        ``die_area_um2``
    * - pins on A's sides and in A's order
@@ -2046,7 +2084,8 @@ Targets and checks
    * - 12 macros in three rows with their pins toward the logic, halos and
        read-register strips
      - floorplan check, sign-off's macro and placement checks
-   * - the north row's three channels 43.20 um wide, as in A
+   * - the north row at A's end gaps, three channels of 20.21 to 20.53 um with
+       the frame-store pins over them
      - floorplan script, and a global route with no overflow before the
        detailed route
    * - nine scan chains, spares about 3% in clusters at most 100 um apart with
@@ -2064,11 +2103,15 @@ Targets and checks
        corner
      - sign-off's timing checks (slack, sdc, constrained, exceptions,
        electrical)
-   * - window macros' clock pins 0.65 to 1.5 ns (0.75 ns planned) ahead of
-       their read registers at the slow corner, built by the tree, with no
-       clock latency in the constraints
-     - sign-off's slack and clocks checks on propagated clocks, read-clock
-       report (``make wide-read-clock``)
+   * - each window macro's clock pin at least 0.65 ns (0.75 ns planned, up to
+       1.5 ns) ahead of the earliest of its read registers at the slow corner,
+       as a difference of arrivals, built by ``flow/scripts/window_clock.tcl``
+       after the tree, with no clock latency in the constraints
+     - ``make wide-read-lead`` before routing (fails below 0.65 ns), sign-off's
+       slack and clocks checks on propagated clocks, read-clock report
+       (``make wide-read-clock``)
+   * - hold at both corners, the 512x32 write data included
+     - the flow's hold repair, sign-off's slack check
    * - B's function with the ±208 clamp, its count in ``STAT_CLAMP`` and
        ``STATUS.clamp_seen``, ``ID`` 0x7A12
      - the seven bench runs with ``+revision_b +wide_search`` on the RTL and
