@@ -179,8 +179,9 @@ random-start: $(RANDOM_START_DESIGN)
 	done; \
 	exit $$status
 
-# The testbench's full-size run (+test=full_size): three 1920 x 1088 frames with vectors
-# across the level's range and beyond it, outside the seven runs of the sign-off's bench.
+# The testbench's full-size run (+test=full_size): a 1920 x 1088 frame between two frames
+# of 64 x 32, with vectors across the level's range and beyond it, outside the seven runs
+# of the sign-off's bench.
 # It fails on any error, and without its last line BENCH PASS.
 FULL_SIZE_DESIGN ?= $(FOUR_STATE_DESIGN)
 FULL_SIZE_DIR ?= $(TNR_BUILD)/full_size
