@@ -79,3 +79,19 @@ tnr_lp,setup_slack_ns,0.372795
 tnr_lp,synth_cells,19999
 tnr_lp,timed_endpoints,25552
 tnr_lp,wire_length_um,1.95551e+06
+tnr_wide,bench_cycles,259619
+tnr_wide,bench_latency_cycles,20
+tnr_wide,bench_pixels_per_cycle,1
+tnr_wide,cell_area_um2,530302
+tnr_wide,core_area_um2,2.55094e+06
+tnr_wide,die_area_um2,3.01793e+06
+tnr_wide,excepted_endpoints,12602
+tnr_wide,exceptions,12
+tnr_wide,hold_slack_ns,0.070689
+tnr_wide,max_delays_ns,7
+tnr_wide,period_ns,7
+tnr_wide,power_mw,70.9961
+tnr_wide,setup_slack_ns,0.417936
+tnr_wide,synth_cells,20150
+tnr_wide,timed_endpoints,25610
+tnr_wide,wire_length_um,2.00441e+06

@@ -101,3 +101,91 @@ area. The bench run ``+test=registers +revision_b +wide_search`` failed::
 so bench, coverage, mutants and gatesim failed with it, and record failed because the
 level has no row yet. The power at the workload is 71.00 mW, against B's 62.28 mW from
 release 1.2's rebuild (memories 33.53 mW).
+
+That run's bench failure came from the testbench of that time, whose registers run chose
+the curve index for its write from frame 1's errors, which the spread vectors of the wide
+range drive up. The testbench of commit 332bc31 estimates the index at frame 2's gain
+under ``+wide_search``, and the recorded run below passes it.
+
+Read-clock lead before routing
+------------------------------
+
+``make wide-read-lead`` reads the database after the tree (``4_cts.odb``) at the slow
+corner, with wires estimated from the placement, and fails if any window macro's clock
+pin arrives less than 0.65 ns before the earliest of its read-data registers. On route 1's
+database it passes, and on the stock tree's database it fails::
+
+    route 1
+    macro                             clock    first     last     lead
+    u_wcache.u_bank00_lo.u_macro      0.703    1.616    1.669    0.913
+    u_wcache.u_bank11_hi.u_macro      0.630    1.633    1.650    1.003
+    READ LEAD PASS: smallest lead 0.913 ns, at least 0.65 ns needed
+
+    stock tree
+    u_wcache.u_bank10_hi.u_macro      1.331    1.591    1.627    0.260
+    u_wcache.u_bank11_hi.u_macro      1.208    1.637    1.654    0.429
+    READ LEAD FAIL: smallest lead 0.260 ns, at least 0.65 ns needed
+
+The leads before routing lie 0.03 to 0.06 ns above those on the routed layout's
+parasitics (0.855 to 0.945 ns for the macros shown in route 1's read-clock report above).
+
+Route 1 recorded sign-off
+-------------------------
+
+``signoff run signoff/tnr_wide.toml --record`` on route 1, started at commit dfbba6c with
+the testbench of commit 332bc31, took 55 minutes while six other sign-off runs shared the
+machine, and ended in SIGNOFF PASS. Its figures are the level's row of ``signoff.csv``.
+The last lines::
+
+    PASS  mutants      2 of 2 items passed, 223 s
+            note: survivor 19 (all): ...tnr_clock_gate.sv:9: u_blend.g_entry[0].u_chroma_gate.clk
+            inverted at pin CLK of u_blend.g_entry[0].u_luma_gate.u_cell
+    PASS  lvs          14 of 14 items passed, 1226 s
+    PASS  drc          3 of 3 items passed, 3250 s
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 50 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_cycle=1 bench_latency_cycles=20 bench_cycles=2.5962e+05
+    synth_cells=20150 die_area_um2=3.0179e+06 core_area_um2=2.5509e+06 cell_area_um2=5.303e+05
+    wire_length_um=2.0044e+06 power_mw=70.996 period_ns=7 setup_slack_ns=0.41794
+    hold_slack_ns=0.070689 ...
+    SIGNOFF PASS tnr_wide: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The bench, coverage, mutants and gatesim checks ran the seven runs with
+``+revision_b +wide_search``. The mutant that survives is the one that inverts a curve
+entry's gate clock, which survives on every level (Status in detail, section Open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B (release 1.3's rebuild)
+     - Derivative, route 1
+   * - power at the workload (no target)
+     - 62.28 mW
+     - 71.00 mW
+   * - memories, registers, clock network, combinational
+     - 25.41, 22.59, 10.45, 3.83 mW
+     - 33.53, 22.74, 10.78, 3.95 mW
+   * - setup slack, slow corner (func, shift)
+     - +0.184, +0.184 ns
+     - +0.418, +0.726 ns
+   * - hold slack, fast, typical and slow corner
+     - +0.023, not listed, +0.137 ns
+     - +0.071, +0.115, +0.141 ns
+   * - clock latency at the registers, slow corner; port skew
+     - 1.46 ns; 0.10 ns
+     - 1.69 ns; 0.13 ns
+   * - cells synthesized, placed; registers
+     - 19,809, 27,332; 4,696
+     - 20,150, 27,779; 4,716
+   * - die; utilization at sign-off
+     - 2,474.4 x 1,069.7 um; 66.1%
+     - 2,404.8 x 1,255.0 um; 70.0%
+   * - static drop; DRC; LVS
+     - 0.07%; 0; clean
+     - 0.12%; 0; clean
+
+The memories take 8.12 mW more than in B, since the 512-word macros draw more a read; the
+rest is within 0.6 mW of B's.
