@@ -10,7 +10,8 @@ function at 166.7 MHz in the same outline and pins. It reads the same ``ID`` as
 B, so the chip tells the two apart itself. The compact derivative,
 ``tnr_compact``, has B's function in a smaller outline, and the low-power
 derivative, ``tnr_lp``, has B's function in A's outline and pins at about 70%
-of B's power. These notes
+of B's power. The wide-search derivative, ``tnr_wide``, has B's function with a
+horizontal vector range of ±52 pixels in an outline of its own. These notes
 list what the chip must provide around the block. The ports, registers and reset
 behaviour are specified in *Temporal noise reducer ports and registers* (cited
 as "the interface"), and the design, floorplan and timing budgets in *Temporal
@@ -22,7 +23,7 @@ Revisions and grades
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 18 16 16 18
+   :widths: 16 12 16 14 14 14 14
 
    * - Item
      - Revision A
@@ -30,10 +31,12 @@ Revisions and grades
      - Fast grade
      - Compact derivative
      - Low-power derivative
+     - Wide-search derivative
    * - ``clk``
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
      - 166.7 MHz (6.0 ns)
+     - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
    * - ``ID``
@@ -42,11 +45,13 @@ Revisions and grades
      - 0x7A02
      - 0x7A02
      - 0x7A02
+     - 0x7A12
    * - ``STATUS`` bits
      - [0] ready, [1] busy; [2] reads 0
      - [0] ready, [1] busy, [2] clamp_seen (set by a clamped vector, cleared
        by a read of ``STATUS``; a clamp in the read's cycle is kept for the
        next read)
+     - as B
      - as B
      - as B
      - as B
@@ -56,10 +61,12 @@ Revisions and grades
      - as B
      - as B
      - as B
+     - as B
    * - port budgets (in, out)
      - links 3.2 and 3.5 ns, frame store 3.8 ns, register port 15 ns
      - as A
      - links 2.75 and 3.0 ns, frame store 3.25 ns, register port 15 ns
+     - as A
      - as A
      - as A
    * - outline
@@ -68,6 +75,7 @@ Revisions and grades
      - as A
      - 2,474.4 x 907.2 um
      - as A
+     - 2,404.8 x 1,255.0 um
    * - views (``make views``)
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
@@ -77,30 +85,35 @@ Revisions and grades
      - ``build/tnr_compact/views/``, with the spare-cell map
      - ``build/tnr_lp/views/``, with the spare-cell map and the LEF
        comparison against A
+     - ``build/tnr_wide/views/``, with the spare-cell map
    * - clock latency at the registers, slow corner
      - 1.46 ns
      - 1.46 ns
      - 1.46 ns
      - 1.42 ns
      - 1.40 ns
+     - 1.69 ns
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
      - 0.16 ns
      - 0.11 ns
      - 0.06 ns
+     - 0.13 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.08% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
+     - 0.12% of VDD
    * - power at the workload
      - 62.3 mW
      - 62.3 mW
      - 72.5 mW
      - 62.9 mW
      - 43.8 mW (about 48.6 mW at the true read rates)
+     - 71.0 mW
 
 The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
 (run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
@@ -127,6 +140,12 @@ again, which no port shows. The sign-off's power check prices each memory read b
 product of two pin probabilities that belong to one net, which understates the
 derivative's reads more than B's. Priced at the true read rates the derivative takes
 about 48.6 mW and B about 63.4 mW, so the chip's power budget should take 48.6 mW.
+The wide-search derivative's figures come from its whole sign-off run of route 1 (run
+records, wide-search derivative). It clamps horizontal vectors at ±208 quarter pixels
+(±52 pixels) where B clamps at ±80, and a driver tells the range from ``ID`` (0x7A12).
+Its die is 69.6 um narrower and 185.3 um taller than A's, so its LEF abstract, Liberty
+views and the places of its pins are its own. The pins keep A's sides, layers and order,
+and the frame-store pins stand over the north row's three channels.
 
 
 Clocks and resets
