@@ -39,7 +39,9 @@ scan-shift-final:
 # Both revisions and the four derivatives from the sources to GDS, then the sign-off
 # command and the own checks. The block is one level, so there is no flat timing across levels to run.
 # The six sign-off runs read only the built layouts, so they run side by side while the
-# own checks run.
+# own checks run, at most SIGNOFF_JOBS at a time: six at once ran this machine's 47 GB out of
+# memory with a seventh run beside them.
+SIGNOFF_JOBS ?= 4
 # Every step runs even after another has failed, and the target fails if any step failed.
 # A sign-off verdict of OPEN is reported as it is and fails nothing.
 SIGNOFF_RUNS = signoff-run signoff-run-b fast-signoff-run compact-signoff-run lp-signoff-run wide-signoff-run
@@ -56,11 +58,9 @@ signoff: gds eco fast-gds compact-gds lp-gds wide-gds
 	mkdir -p $(OWN_CHECKS_LOG)
 	@failed=""; summary=""; pids=""; \
 	begin=$$(date +%s); \
-	for run in $(SIGNOFF_RUNS); do \
-	  ( $(SUBMAKE) $$run > $(OWN_CHECKS_LOG)/$$run.log 2>&1; echo $$? > $(OWN_CHECKS_LOG)/$$run.status; \
-	    date +%s > $(OWN_CHECKS_LOG)/$$run.end ) & \
-	  pids="$$pids $$!"; \
-	done; \
+	( printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN sh -c \
+	  '$(SUBMAKE) RUN > $(OWN_CHECKS_LOG)/RUN.log 2>&1; echo $$? > $(OWN_CHECKS_LOG)/RUN.status; date +%s > $(OWN_CHECKS_LOG)/RUN.end' ) & \
+	pids=$$!; \
 	for step in $(OWN_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
