@@ -9,8 +9,8 @@ cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each revision (route 6 and revision B on it)
-of the fast grade (its route 3), of the compact derivative (its route 5) and of the
-low-power derivative (its route 6).
+of the fast grade (its route 3), of the compact derivative (its route 5), of the
+low-power derivative (its route 6) and of the wide-search derivative (its route 1).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,21 @@ low-power derivative (its route 6).
      - 0
      - 0
      - as route 6, revision B, fast route 3, compact route 5 and low-power route 6
+   * - `wide-search derivative, stock tree <wide-derivative.rst>`_
+     - 30a364e (stock tree on make's command line)
+     - GDS, sign-off slack and electrical only; three window-macro reads miss
+     - -0.067
+     - -0.698
+     - +0.060
+     - 0
+     - 0
+     - 20,150 synthesized, 526,020 um2
+   * - `wide-search derivative, route 1 <wide-derivative.rst>`_
+     - 30a364e (record at 97cc25e)
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS; 71.00 mW
+     - +0.418
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 20,150 synthesized, 27,779 placed, 530,302 um2
