@@ -321,3 +321,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - 20,150 synthesized, 27,779 placed, 530,302 um2
+   * - `release 1.4 <release-1.4.rst>`_
+     - the commit that adds its record (rebuild at c488284)
+     - clean rebuild of A, B and the four derivatives to GDS, whole sign-off of all six and the wide-search derivative's release run, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B), +0.120 (fast), +0.655 (compact), +0.373 (low-power), +0.418 (wide-search)
+     - 0
+     - +0.023 (A, B), +0.063 (fast), +0.055 (compact), +0.040 (low-power), +0.071 (wide-search)
+     - 0
+     - 0
+     - as release 1.3, and wide-search route 1

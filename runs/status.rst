@@ -1,6 +1,16 @@
 Status in detail
 ================
 
+Release 1.4 is commit RELEASE_COMMIT (run record Release 1.4). It adds the wide-search
+derivative (route 1, RTL patch of commit 981c4d3, layout settings of commit 30a364e, record
+of commit 97cc25e) to the levels of release 1.3, which are unchanged. Its whole sign-off
+run with ``--record`` and ``signoff run --release`` both ended in SIGNOFF PASS.
+A fresh clone of commit c488284 rebuilt all six levels from the RTL to GDS, and ``make
+signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and each
+record check at 18 of 18. The netlists and DEFs of the five released levels equal those of
+release 1.3's rebuild, and the derivative's those of its recorded route 1. The landing
+checks passed on a clean clone of commit 0c1f265, 32 of 32 steps in 13 minutes.
+
 Release 1.3 is commit 7d9a9cb (run record Release 1.3). It adds the low-power derivative
 (route 6, layout from commit c16d7cd) to the levels of release 1.2, which are unchanged. A
 fresh clone of commit 6f1b472, whose netlists, layouts, constraints and sign-off
@@ -171,15 +181,72 @@ the derivative's locked limits.
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
 
+Wide-search derivative against the targets
+------------------------------------------
+
+The wide-search derivative's figures come from its whole sign-off run with ``--record``
+on route 1 (derivative patch of commit 981c4d3, layout settings of commit 30a364e), run at
+commit dfbba6c, SIGNOFF PASS (run record Wide-search derivative, stock tree and route 1).
+A fresh clone of commit dfbba6c rebuilt its synthesized netlist and routed DEF byte for
+byte. The floorplan and spare figures come from ``make wide-check-floorplan`` in that
+rebuild. The targets are the derivative's locked limits: the 143 MHz grade's with a die
+of at most 3,100,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wide-search derivative (route 1)
+   * - horizontal range of ±52 pixels (clamp at ±208 quarter pixels), vertical ±7, B's
+       function otherwise, ``ID`` 0x7A12
+     - the seven bench runs with ``+revision_b +wide_search`` on the RTL and the
+       netlists, vectors across and beyond the range in each, directed full-reach cases
+       in the edges run, and the full-size run (``make wide-full-size``)
+   * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
+     - setup slack +0.418 ns (func), +0.726 ns (shift), TNS 0
+   * - hold at fast and every corner, 50 ps uncertainty
+     - +0.071 ns (fast), +0.115 ns (typical), +0.141 ns (slow)
+   * - the window macros' read path, built by the clock tree and measured on propagated
+       clocks
+     - each window macro 0.86 to 0.97 ns ahead of its read-data registers at the slow
+       corner (at least 0.65 ns needed), 0.91 ns at least before routing
+       (``make wide-read-lead``); the read keeps +0.431 ns, the macros' inputs 2.34 ns
+   * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
+     - met, port skew 0.13 ns
+   * - one constant latency of at most 24 cycles, throughput at least 0.99
+     - 20 cycles, 1.00
+   * - twelve SRAM macros (eight of them 512-word window macros), size
+     - 20,150 synthesized and 12 macros, 27,779 placed at sign-off
+   * - die at most 3,100,000 um2, about twice as wide as tall, pins on A's sides in A's
+       order
+     - 2,404.8 x 1,255.0 um, 3,017,928 um2, aspect ratio 1.92; 239 signal pins on their
+       sides and layers
+   * - starting utilization, reported against A's 54%
+     - 58.9% at the floorplan, 60.0% after placement, 70.0% at sign-off
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
+     - met, no wire on TopMetal1 or TopMetal2
+   * - static IR drop within 2% per rail
+     - 0.12%
+   * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
+       chains; nine chains; at least 196 clock gates
+     - 3.24% (845 cells of 26,090 instances, 130 clusters), nearest neighbour at most
+       97.0 um (``spare_129_flop``), every spare flop on a chain, none in use; nine chains;
+       196 gates
+   * - DRC and LVS
+     - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
+   * - power at the workload, recorded against B's with no target
+     - 71.00 mW (memories 33.53 mW), against B's 62.28 mW in the same rebuild
+
 Hand-off views
 --------------
 
 ``make views`` builds the GDS, LEF abstract, Liberty at the slow, typical and fast corners,
 routed netlist, SPEF, SDC, database and DEF of A, B and the three derivatives in
 ``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_fast/views/``,
-``build/tnr_compact/views/`` and ``build/tnr_lp/views/``, with B's spare-cell map, layer
-comparison and LEF comparison, the fast grade's and the low-power derivative's spare-cell
-maps and LEF comparisons, and the compact derivative's spare-cell map. The integration notes describe each view in their section Hand-off
+``build/tnr_compact/views/``, ``build/tnr_lp/views/`` and ``build/tnr_wide/views/``, with
+B's spare-cell map, layer comparison and LEF comparison, the fast grade's and the
+low-power derivative's spare-cell maps and LEF comparisons, and the compact and
+wide-search derivatives' spare-cell maps. The integration notes describe each view in their section Hand-off
 views.
 
 Closed
@@ -268,9 +335,13 @@ Open, and what no run checked
   released levels is not changed. A later stepping can either require ``cfg_rst_n``
   before ``rst_n`` ends, in the interface, or ignore requests until the ``cfg_clk`` side
   has been reset. The order ``request_pending`` (a write cut by the first ``cfg_rst_n``)
-  passes on all three. Neither order is in ``make random-start`` yet, and the seeds that
-  reach the state (31, 42, 47 and 61 for ``random_request``, 15 for ``request_pending``)
-  are run by hand with ``+power_up=ORDER``.
+  passes on all three. ``make random-start`` now runs ``request_pending`` at seed 15 and
+  ``random_request`` at seeds 31, 47 and 61, where the held request is a read, on A, B and
+  the derivatives (``random-start-b``, ``lp-random-start``, ``wide-random-start``, in CI),
+  and each of them fails if no request is pending when ``cfg_rst_n`` first comes. Seed 42
+  is the listed miss: ``make random-start-miss`` (``random-start-miss-b``,
+  ``wide-random-start-miss``, ``lp-random-start-miss``) runs it alone and fails on every
+  level, and it stays out of the landing checks.
 - The four-state run of the RTL cannot see a missing reset on a register that only feeds an
   ``if`` condition. The netlist run covers it.
 - Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest

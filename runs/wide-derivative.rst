@@ -160,7 +160,7 @@ entry's gate clock, which survives on every level (Status in detail, section Ope
    :header-rows: 1
 
    * - Figure
-     - B (release 1.3's rebuild)
+     - B (clean rebuild of commit dfbba6c)
      - Derivative, route 1
    * - power at the workload (no target)
      - 62.28 mW
@@ -172,7 +172,7 @@ entry's gate clock, which survives on every level (Status in detail, section Ope
      - +0.184, +0.184 ns
      - +0.418, +0.726 ns
    * - hold slack, fast, typical and slow corner
-     - +0.023, not listed, +0.137 ns
+     - +0.023, +0.096, +0.137 ns
      - +0.071, +0.115, +0.141 ns
    * - clock latency at the registers, slow corner; port skew
      - 1.46 ns; 0.10 ns

@@ -5,7 +5,7 @@ It filters each 4:2:2 10-bit pixel against a motion-compensated reference from t
 The block holds twelve SRAM macros, and its pipeline and curve entries are clock-gated.
 Revision A is built with spare cells in place.
 Revision B, its metal-only respin, reads the chroma curve at the larger of the two curve indices, adds the sticky `STATUS.clamp_seen` flag and reads its own stepping in `ID` (0x7A02 against A's 0x7A01), wired from 12 of A's spare cells and two moved tie joins.
-Three derivatives have revision B's function: the fast grade `tnr_fast` at 166.7 MHz (6.0 ns) in A's outline and pins, for 1080p72, the compact derivative `tnr_compact` at 143 MHz in an outline of at most 2.25 mm2 (2,474.4 x 907.2 um), and the low-power derivative `tnr_lp` at 143 MHz in A's outline and pins, which reads a window-bank word once where B reads it again and takes 43.8 mW against B's 62.3 mW.
+Four derivatives have revision B's function: the fast grade `tnr_fast` at 166.7 MHz (6.0 ns) in A's outline and pins, for 1080p72, the compact derivative `tnr_compact` at 143 MHz in an outline of at most 2.25 mm2 (2,474.4 x 907.2 um), the low-power derivative `tnr_lp` at 143 MHz in A's outline and pins, which reads a window-bank word once where B reads it again and takes 43.8 mW against B's 62.3 mW, and the wide-search derivative `tnr_wide` at 143 MHz, which clamps horizontal vectors at ±52 pixels where B clamps at ±20, from a 128-pixel window in 512-word macros, in an outline of 2,404.8 x 1,255.0 um.
 
 ![Routed layout of revision A](doc/images/tnr_routed.png)
 
@@ -36,61 +36,51 @@ The spare figures come from `make check-floorplan` in the clean rebuild of commi
 
 ## Derivatives
 
-The fast grade's figures come from its whole sign-off run with `--record` on route 3 at commit 9304c1e, SIGNOFF PASS, and its spare figures from `make fast-check-floorplan` in the clean rebuild of that commit ([runs/fast-grade.rst](runs/fast-grade.rst), all rows in [runs/status.rst](runs/status.rst)).
-The compact derivative's figures come from its whole sign-off run with `--record` on route 5 at commit 9dc99a6, SIGNOFF PASS, and its floorplan and spare figures from `make compact-check-floorplan` on that route's placed DEF ([runs/compact-derivative.rst](runs/compact-derivative.rst)).
-The low-power derivative's figures come from its whole sign-off run with `--record` on route 6 at commit c16d7cd, SIGNOFF PASS, and its floorplan and spare figures from `make lp-check-floorplan` on that route's placed DEF ([runs/low-power-derivative.rst](runs/low-power-derivative.rst)).
+Each derivative's figures come from its whole sign-off run with `--record`, and its spare figures from its floorplan check; the detail, target by target, is in [runs/status.rst](runs/status.rst).
 
-| Target | Fast grade (route 3, commit 9304c1e) | Compact derivative (route 5, commit 9dc99a6) | Low-power derivative (route 6, commit c16d7cd) |
-|---|---|---|---|
-| `clk` period and setup slack | 166.7 MHz (6.0 ns), setup slack +0.120 ns (func), +0.120 ns (shift), TNS 0 | 143 MHz (7.0 ns), setup slack +0.655 ns (func), +0.655 ns (shift), TNS 0 | 143 MHz (7.0 ns), setup slack +0.373 ns (func), +0.373 ns (shift), TNS 0, against B's +0.184 ns |
-| hold slack | +0.063 ns (fast), +0.131 ns (slow) | +0.055 ns (fast), +0.166 ns (slow) | +0.040 ns (fast), +0.239 ns (slow), against B's +0.023 ns (fast) |
-| port budgets | 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns (south), met, port skew 0.16 ns | the 143 MHz grade's (3.2 and 3.5 ns, 3.8 ns, 15 ns), met, port skew 0.11 ns | the 143 MHz grade's, met, port skew 0.06 ns |
-| die outline and area | A's outline, LEF equal to A's in outline, pins and obstructions | 2,474.4 x 907.2 um, 2,244,776 um2 (at most 2,250,000), aspect ratio 2.73 (reported), pins on A's sides in A's order | A's outline, LEF equal to A's in outline, pins and obstructions |
-| starting utilization (reported) | 55.0% after placement, 66.1% at sign-off | 64.0% at the floorplan and 65.3% after placement, against A's 54.0% and 55.2% | 55.4% after placement, 66.6% at sign-off |
-| spares | 3.42% (878 cells of 25,636 instances, 135 clusters), nearest neighbour at most 95.0 um (`spare_108_flop`), every spare flop on a chain, none in use | 2.84% (728 cells of 25,671 instances, 112 clusters on an 89.6 um grid), nearest neighbour at most 97.0 um (`spare_105_flop`), every spare flop on a chain, none in use | 3.36% (878 cells of 26,112 instances, 135 clusters), nearest neighbour at most 92.2 um (`spare_86_flop`), every spare flop on a chain, none in use |
-| DRC and LVS | 0 markers (kit deck with the extra rules, without its density rules), LVS clean | 0 markers (the same), LVS clean | 0 markers (the same), LVS clean |
-| static IR drop within 2% per rail | 0.08% | 0.07% | 0.07% |
-| power at the workload | 72.5 mW at 166.7 MHz (no target) | 62.9 mW | 43.83 mW (goal at most 56.0 mW), 70.4% of B's 62.28 mW; about 48.6 mW at the true read rates |
-| verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Derivative | Function and clock | Layout (commit) | Setup, hold slack | Die | Power at the workload | Verdict |
+|---|---|---|---|---|---|---|
+| fast grade `tnr_fast` | B's, 166.7 MHz (6.0 ns), for 1080p72 | route 3 (9304c1e) | +0.120 ns, +0.063 ns | A's outline and pins | 72.5 mW | SIGNOFF PASS |
+| compact `tnr_compact` | B's, 143 MHz | route 5 (9dc99a6) | +0.655 ns, +0.055 ns | 2,474.4 x 907.2 um, 2,244,776 um2 (at most 2,250,000) | 62.9 mW | SIGNOFF PASS |
+| low-power `tnr_lp` | B's, 143 MHz, window-bank words read once | route 6 (c16d7cd) | +0.373 ns, +0.040 ns | A's outline and pins | 43.83 mW (at most 56.0), 70.4% of B's | SIGNOFF PASS |
+| wide-search `tnr_wide` | B's with a horizontal range of ±52 pixels (128-pixel window in 512-word macros), `ID` 0x7A12, 143 MHz | route 1 (30a364e) | +0.418 ns, +0.071 ns | 2,404.8 x 1,255.0 um, 3,017,928 um2 (at most 3,100,000), ratio 1.92 | 71.00 mW, against B's 62.28 mW | SIGNOFF PASS |
 
 ## Status
 
-Release 1.3 is commit 7d9a9cb (record in [runs/release-1.3.rst](runs/release-1.3.rst)).
-It adds the low-power derivative (layout of route 6, commit c16d7cd) to release 1.2, whose levels are unchanged, and later commits change only documents and records.
-`signoff run --release` on the low-power derivative ended in SIGNOFF PASS with its record check at 18 of 18.
-A fresh clone of commit 6f1b472 (whose netlists, layouts, constraints and sign-off configurations are those of 7d9a9cb) rebuilt A, B and the three derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all five levels in 43 minutes, with every own check passing and each record check at 18 of 18.
-The synthesized netlists and routed DEFs of A, B, the fast grade and the compact derivative in that rebuild equal release 1.2's, byte for byte.
-In that rebuild the power check gave the low-power derivative 43.83 mW against B's 62.28 mW (70.4%), with setup +0.373 ns against +0.184 ns and fast hold +0.040 ns against +0.023 ns.
-The landing checks passed on a clean clone of commit 7d9a9cb, 21 of 21 steps in 17 minutes with the rebuild sharing the machine, and on a clean clone of commit 9c53fd7 in 7 minutes alone.
+Release 1.4 is commit RELEASE_COMMIT (record in [runs/release-1.4.rst](runs/release-1.4.rst)).
+It adds the wide-search derivative (route 1: patch of commit 981c4d3, layout settings of commit 30a364e, record of commit 97cc25e) to release 1.3, whose levels are unchanged. Its netlists, layouts, constraints and sign-off configurations are those of commit c488284, and later commits change only documents and records.
+Its whole sign-off run with `--record` ended in SIGNOFF PASS: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.00 mW at the workload against B's 62.28 mW ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
+`signoff run --release` on the derivative ended in SIGNOFF PASS with its record check at 18 of 18.
+A fresh clone of commit c488284 rebuilt A, B and the four derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all six levels in 77 minutes, with every own check passing and each record check at 18 of 18.
+The synthesized netlists and routed DEFs of the five released levels in that rebuild equal release 1.3's, byte for byte, and the derivative's equal route 1's; B's power there is 62.28 mW against the derivative's 71.00 mW.
+The landing checks passed on a clean clone of commit 0c1f265, 32 of 32 steps in 13 minutes with two sign-off runs sharing the machine.
 
-The wide-search derivative (level `tnr_wide`, revision B's function with a horizontal range of ±52 pixels from a 128-pixel window in 512-word macros) is in progress and not signed off.
-Its plan section, RTL patch, level, clock branch for the window macros and first layout have landed; so have the testbench's range setting (`+wide_search`) and directed cases, but not the fixes of its review findings (DR-62 to DR-65), its recorded sign-off or release 1.4.
-Route 1 (patch of commit 981c4d3, layout settings of commit 30a364e, not yet rebuilt from a clean checkout) passed every layout check of a whole sign-off run: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.0 mW at the workload ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
-That run failed the bench, coverage, mutants, gatesim and record checks, because the testbench of that time had no `+wide_search` setting and checked the derivative against B's clamp of ±80.
-
+Release 1.3 is commit 7d9a9cb, the low-power derivative added to release 1.2 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
 Closed:
-- specification, ports and registers, integration notes and the design review table, with the reviews of the three derivatives ([doc/design_review.rst](doc/design_review.rst))
-- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B and the three derivatives ([runs/status.rst](runs/status.rst))
+- specification, ports and registers, integration notes and the design review table, with the reviews of the four derivatives ([doc/design_review.rst](doc/design_review.rst))
+- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B and the four derivatives, with the horizontal range as a setting (`+wide_search`) and the changes against release 1.3 listed with their reasons in [runs/release-1.4.rst](runs/release-1.4.rst) ([runs/status.rst](runs/status.rst))
 - layout flow from synthesis to GDS, hand-off views and own checks of A, B and the derivatives ([runs/release-1.2.rst](runs/release-1.2.rst))
 - revision B's patch, metal-only change script, sign-off configuration with a frozen table, layer and LEF comparisons and spare-cell map ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the fast grade's constraints, outline, placement repair, sign-off, views and CI steps, with no RTL change ([runs/fast-grade.rst](runs/fast-grade.rst))
 - the compact derivative's outline derived in the plan and read by a reviewer who had no part in it (DR-47 to DR-55), its floorplan chosen at global route with no overflow, its port buffers, sign-off, views and CI steps, with no RTL change ([runs/compact-derivative.rst](runs/compact-derivative.rst))
 - the low-power derivative at 43.83 mW against B's 62.28 mW, from B's power table and a plan section read by a reviewer who had no part in it (DR-56 to DR-61): a tree with full leaf clusters (1.24 mW), and a patch on B's sources that leaves out window-bank reads of words that a macro already holds (18.34 mW), with its sign-off, views, LEF comparison, planted-fault check and CI steps ([runs/low-power-derivative.rst](runs/low-power-derivative.rst))
+- the wide-search derivative at ±52 pixels in 3,017,928 um2, from a plan section read by a reviewer who had no part in it (DR-62 to DR-65, fixed in the plan): a patch on B's sources with 512-word window banks, a clock branch from the tree's root that clocks the window macros 0.86 to 0.97 ns ahead of their read-data registers (the stock tree missed by 0.067 ns), its check before routing, sign-off, views, planted-fault check, directed and full-size runs and CI steps ([runs/wide-derivative.rst](runs/wide-derivative.rst))
+- the power-up orders that reach a request pending on the `cfg_clk` side, run from a random start on A, B and the low-power and wide-search derivatives in CI ([runs/status.rst](runs/status.rst))
 - clock skew, whose rise at route 5 came from weak trunk cells, with the tree now built from buf_4, buf_8 and buf_16 ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the proof that the input's ready between frames needs no empty-buffer term in functional use, on A and B ([runs/ready-proof.rst](runs/ready-proof.rst))
 
 Open, and what no run checked:
-- the wide-search derivative is not signed off: the testbench's range setting and directed cases have landed (commit 332bc31, its seven bench runs pass on route 1's RTL by `signoff run --only design,bench`), but its whole sign-off with `--record`, coverage and mutants on it, a make target for the full-size run and the new random-start orders, the fixes of DR-62 to DR-65 in the plan and release 1.4 are open ([doc/design_review.rst](doc/design_review.rst))
-- the kit deck's density rules are not run on A, B or either derivative, because the block draws no metal fill, so the chip's fill and density check must cover them ([runs/status.rst](runs/status.rst))
-- the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade, 441 in the compact derivative and 442 in the low-power derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
+- the workload run of every level now fails below 0.99 pixels per cycle and on a frame gap of more than 1,024 cycles, where release 1.3 only printed them, and the port hash that shows the default runs' stimulus unchanged (`tests/cases/wide_bench/port_hash.sv`) is run by hand, not by a make target ([runs/release-1.4.rst](runs/release-1.4.rst))
+- the kit deck's density rules are not run on A, B or any derivative, because the block draws no metal fill, so the chip's fill and density check must cover them ([runs/status.rst](runs/status.rst))
+- the rtl check's register comparison is not a full proof, because 448 compare points in A, 442 in B, 415 in the fast grade, 441 in the compact derivative, 442 in the low-power derivative and 418 in the wide-search derivative rest on 20,000 random cycles ([runs/status.rst](runs/status.rst))
 - the fast grade's and the low-power derivative's LEF abstracts are compared with A's in outline, pins and obstructions only, and their pins' antenna figures differ, so the chip's antenna check must read each one's own abstract ([doc/integration.rst](doc/integration.rst))
 - the fast grade's worst setup path is the register port's crossing at +0.120 ns, and the run was not repeated to win the margin back ([runs/fast-grade.rst](runs/fast-grade.rst))
 - with the draw `--seed 2` the mutant `pixels_next == 2'd0` stuck at 1 survives, and no testbench run can kill it ([runs/ready-proof.rst](runs/ready-proof.rst))
 - a mutant that inverts one curve entry's gate clock survives in both draws and on every derivative, and no test within the specification sees it ([runs/status.rst](runs/status.rst))
 - the sticky run's alignment in revision A rests on the request synchronizer's two stages, and only B's checks confirm it ([runs/status.rst](runs/status.rst))
-- a request that the `cfg_clk` side powers up holding, with `rst_n` ended before `cfg_rst_n` is first asserted, is performed by the block although no master made it (random-start order `random_request`, seed 42, on A, B and the wide-search derivative), so power-up can leave a register with a value nobody wrote; the design is not changed ([runs/status.rst](runs/status.rst))
+- a request that the `cfg_clk` side powers up holding, with `rst_n` ended before `cfg_rst_n` is first asserted, is performed by the block although no master made it (random-start order `random_request`, seed 42, on A, B and the low-power and wide-search derivatives, `make random-start-miss`, a listed miss outside the landing checks), so power-up can leave a register with a value nobody wrote; the design is not changed ([runs/status.rst](runs/status.rst))
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an `if` condition, and the netlist run covers it ([runs/status.rst](runs/status.rst))
 - fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest margin of any signed-off route ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the static drop is fed at every TopMetal1 pin of the block, and the chip's share of the 2% depends on its own bumps and grid ([doc/integration.rst](doc/integration.rst))
@@ -105,9 +95,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It lints the RTL and runs the proof of the input's ready between frames and the held-word proof of the low-power derivative, the sign-off command on the sources (lock, design, testbench, mutants, coverage) and the resets run from a random start.
+It lints the RTL and runs the proof of the input's ready between frames and the held-word proof of the low-power derivative, the sign-off command on the sources (lock, design, testbench, mutants, coverage), the resets run from a random start on A, B and the low-power and wide-search derivatives, and the full-size run on the same four.
 It synthesizes and places the block, runs the scan-shift and four-state checks on the placed netlist, proves that netlist equal to the RTL, checks the constraints of the placed layout (`signoff run --early`) and holds the placed design to its floorplan and scan targets.
-It then synthesizes and places the fast grade and the compact and low-power derivatives, proves each placed netlist equal to its RTL (B's, or for the low-power derivative B's with its own patch), and runs `signoff run --early` (on the placed DEF) and the floorplan and scan check on each.
+It then synthesizes and places the fast grade and the compact, low-power and wide-search derivatives, proves each placed netlist equal to its RTL (B's, or for the low-power and wide-search derivatives B's with its own patch), and runs `signoff run --early` (on the placed DEF) and the floorplan and scan check on each.
 
 | Target | What it builds or checks |
 |---|---|
@@ -119,16 +109,18 @@ It then synthesizes and places the fast grade and the compact and low-power deri
 | `make compare-layers` | B's GDS against A's on every layer below Metal1 |
 | `make revision-b-spares` | spare use of B against A, and the spare-cell map |
 | `make compare-lef`, `make compare-lef-fast`, `make compare-lef-lp` | B's, the fast grade's and the low-power derivative's LEF abstracts against A's |
-| `make signoff` | both revisions and the three derivatives from a clean checkout to GDS, then the sign-off command on each and the own checks |
+| `make signoff` | both revisions and the four derivatives from a clean checkout to GDS, then the sign-off command on each and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
-| `make views` | hand-off views of A, B and the three derivatives (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/`, `build/tnr_b/views/`, `build/tnr_fast/views/`, `build/tnr_compact/views/` and `build/tnr_lp/views/`, with the spare-cell maps, B's layer comparison and the LEF comparisons |
+| `make views` | hand-off views of A, B and the four derivatives (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/`, `build/tnr_b/views/`, `build/tnr_fast/views/`, `build/tnr_compact/views/`, `build/tnr_lp/views/` and `build/tnr_wide/views/`, with the spare-cell maps, B's layer comparison and the LEF comparisons |
 | `make fast-TARGET` | any target above for the fast grade in `build/tnr_fast/` (`make fast-place`, `make fast-gds`, `make fast-timing-placed`, `make fast-check-floorplan`) |
 | `make compact-TARGET` | any target above for the compact derivative in `build/tnr_compact/` (`make compact-place`, `make compact-grt`, `make compact-congestion-picture`, `make compact-gds`) |
 | `make lp-TARGET` | any target above for the low-power derivative in `build/tnr_lp/` (`make lp-place`, `make lp-gds`, `make lp-write-fault`, the planted fault that its held-word assertion must report) |
+| `make wide-TARGET` | any target above for the wide-search derivative in `build/tnr_wide/` (`make wide-place`, `make wide-gds`, `make wide-read-lead`, the window macros' read-clock lead before routing, `make wide-read-clock`, its read path on a sign-off run's layout, `make wide-reach-fault`, the planted fault that its columns assertion must report) |
 | `make power-table POWER_RUN=DIR` | power of a whole sign-off run by group, unit and macro, with each macro's read and write rates |
 | `make grt`, `make congestion-picture` | the layout to global routing, and the congestion map of that global route |
 | `make timing-classes` | worst setup slack by class of path, from a whole sign-off run's layout and parasitics |
-| `make random-start` | the resets run from a random start of every register and memory word, four orders of the first resets |
+| `make random-start` | the resets run from a random start of every register and memory word, eight orders and seeds of the first resets side by side (`make random-start-b`, `make wide-random-start`), and `make random-start-miss`, the listed miss alone |
+| `make full-size` | the testbench's run of a 1920 x 1088 frame between two of 64 x 32 (`make full-size-b`, `make wide-full-size`) |
 | `make prove` | the proof of the input's ready between frames on A and B, its fault case and the random runs of its harness, and the held-word proof of the low-power derivative with its fault case |
 
 `build/` is a scratch folder, and it may be a link to a larger disk. Nothing in it is committed.
