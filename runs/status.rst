@@ -1,7 +1,7 @@
 Status in detail
 ================
 
-Release 1.4 is commit RELEASE_COMMIT (run record Release 1.4). It adds the wide-search
+Release 1.4 is commit f30af16 (run record Release 1.4). It adds the wide-search
 derivative (route 1, RTL patch of commit 981c4d3, layout settings of commit 30a364e, record
 of commit 97cc25e) to the levels of release 1.3, which are unchanged. Its whole sign-off
 run with ``--record`` and ``signoff run --release`` both ended in SIGNOFF PASS.

@@ -47,7 +47,7 @@ Each derivative's figures come from its whole sign-off run with `--record`, and 
 
 ## Status
 
-Release 1.4 is commit RELEASE_COMMIT (record in [runs/release-1.4.rst](runs/release-1.4.rst)).
+Release 1.4 is commit f30af16 (record in [runs/release-1.4.rst](runs/release-1.4.rst)).
 It adds the wide-search derivative (route 1: patch of commit 981c4d3, layout settings of commit 30a364e, record of commit 97cc25e) to release 1.3, whose levels are unchanged. Its netlists, layouts, constraints and sign-off configurations are those of commit c488284, and later commits change only documents and records.
 Its whole sign-off run with `--record` ended in SIGNOFF PASS: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.00 mW at the workload against B's 62.28 mW ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
 `signoff run --release` on the derivative ended in SIGNOFF PASS with its record check at 18 of 18.
