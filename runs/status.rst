@@ -256,12 +256,13 @@ Closed
   (``doc/``), with the review of the restored clock gates and the ``ID`` stepping (DR-27
   to DR-31) and of the fast grade (DR-38 to DR-46).
 - The reference model and the RTL with all twelve macros and 196 clock gates. The
-  testbench's seven runs pass on A and, with ``+revision_b``, on B and on both derivatives.
-  The resets run passes from a random start of every register and memory word
-  (``make random-start``, in CI). The RTL's assertions are on from the end of the first resets.
+  testbench's seven runs pass on A and, with ``+revision_b``, on B and on every derivative
+  (with ``+wide_search`` on the wide-search derivative). The resets run passes from a random
+  start of every register and memory word in eight orders and seeds (``make random-start``,
+  in CI on A, B and the low-power and wide-search derivatives), but for the listed miss. The RTL's assertions are on from the end of the first resets.
   The sticky run fails unless a clamped vector meets a STATUS access in its cycle.
 - The layout flow from synthesis to GDS with the hand-off views of both revisions and the
-  two derivatives, and the own checks (floorplan and scan targets, scan shift through every
+  four derivatives, and the own checks (floorplan and scan targets, scan shift through every
   chain, four-state runs).
 - Revision B: the patch, the metal-only change script with its three changes, its sign-off
   configuration with a frozen table, the layer comparison, the LEF comparison and the
@@ -285,6 +286,14 @@ Closed
   (route 6), its sign-off at 43.83 mW, views, LEF comparison, held-word assertion with its
   planted fault, held-word proof with its fault case, and CI steps. Power recovery after
   the tree (route 3) was tried and dropped.
+- The wide-search derivative: the plan's section Wide-search derivative read by a fresh
+  reviewer (DR-62 to DR-65, fixed in the plan), a patch on B's sources with 512-word window
+  banks, the clamp at ±208 and ``ID`` 0x7A12, the core sized by A's share of the rows, a
+  clock branch from the tree's root after the tree that clocks the window macros 0.86 to
+  0.97 ns ahead of their read-data registers (the stock tree missed by 0.067 ns), the
+  lead's check before routing, its recorded sign-off, release run, views, spare-cell map,
+  planted fault of the columns rule, the testbench's range setting with directed and
+  full-size runs, and CI steps.
 - Clock skew. Route 5's rise came from weak trunk cells, and the tree is now built from
   buf_4, buf_8 and buf_16 (run record Route 6: clock gates back, ID stepping in metal, and
   both revisions signed off again).
@@ -295,12 +304,22 @@ Closed
 Open, and what no run checked
 -----------------------------
 
+- The workload run of every level now fails below 0.99 pixels per cycle and on a frame gap
+  of more than 1,024 cycles, where release 1.3 only printed the figures. The port hash that
+  shows the default runs' stimulus unchanged against release 1.3's testbench was run by
+  hand in a scratch copy, and no make target repeats it (run record Release 1.4).
+- The read-clock lead of the wide-search derivative is checked before routing only in
+  ``make signoff`` (``make wide-read-lead``), since the landing checks stop at placement.
+- The wide-search derivative's LEF abstract and Liberty views are its own and are compared
+  with nothing, since its outline differs from A's.
+
 - The kit deck's density rules are not run by the sign-off's DRC (its note "density was
   not checked") on A, B or any derivative, because no metal fill is drawn in the block.
   The chip's fill and density check must cover it.
 - The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
   A, 442 of 17,051 in B, 415 of 17,051 in the fast grade, 441 of 17,051 in the compact
-  derivative and 442 of 17,075 in the low-power derivative rest on 20,000 random cycles
+  derivative, 442 of 17,075 in the low-power derivative and 418 of 17,143 in the wide-search
+  derivative rest on 20,000 random cycles
   (the blend's mix registers among them). The sign-off's equivalence check (with
   ``scan_en`` at 0 and the scan outputs left out) passes on each level, and the project's
   equivalence run proves the placed netlists of A and the fast grade equal to their RTL in
