@@ -45,6 +45,8 @@ Each derivative's figures come from its whole sign-off run with `--record`, and 
 | low-power `tnr_lp` | B's, 143 MHz, window-bank words read once | route 6 (c16d7cd) | +0.373 ns, +0.040 ns | A's outline and pins | 43.83 mW (at most 56.0), 70.4% of B's | SIGNOFF PASS |
 | wide-search `tnr_wide` | B's with a horizontal range of ±52 pixels (128-pixel window in 512-word macros), `ID` 0x7A12, 143 MHz | route 1 (30a364e) | +0.418 ns, +0.071 ns | 2,404.8 x 1,255.0 um, 3,017,928 um2 (at most 3,100,000), ratio 1.92 | 71.00 mW, against B's 62.28 mW | SIGNOFF PASS |
 
+The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](doc/images/tnr_wide_routed.png), and its read path before and after the window macros' clock branch is in [runs/wide-derivative.rst](runs/wide-derivative.rst).
+
 ## Status
 
 Release 1.4 is commit f30af16 (record in [runs/release-1.4.rst](runs/release-1.4.rst)).
