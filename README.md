@@ -55,7 +55,7 @@ Its whole sign-off run with `--record` ended in SIGNOFF PASS: setup +0.418 ns, f
 `signoff run --release` on the derivative ended in SIGNOFF PASS with its record check at 18 of 18.
 A fresh clone of commit c488284 rebuilt A, B and the four derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all six levels in 77 minutes, with every own check passing and each record check at 18 of 18.
 The synthesized netlists and routed DEFs of the five released levels in that rebuild equal release 1.3's, byte for byte, and the derivative's equal route 1's; B's power there is 62.28 mW against the derivative's 71.00 mW.
-The landing checks passed on a clean clone of commit 0c1f265, 32 of 32 steps in 13 minutes with two sign-off runs sharing the machine.
+The landing checks passed on a clean clone of commit 0c1f265, 32 of 32 steps in 13 minutes with two sign-off runs sharing the machine, and on a clean clone of commit 05a44a1 in 11 minutes alone.
 
 Release 1.3 is commit 7d9a9cb, the low-power derivative added to release 1.2 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
