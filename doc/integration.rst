@@ -2,20 +2,22 @@
 Temporal noise reducer integration notes
 ==========================================
 
-``tnr`` is delivered as one hardened block in two revisions with the same pins
+``tnr`` is delivered as one hardened block in three revisions with the same pins
 and footprint. Revision A reads the chroma curve at the luma index and revision
 B at the larger of the two indices, and B adds the sticky ``STATUS.clamp_seen``
-bit. ``ID`` tells them apart. A fast grade, ``tnr_fast``, has revision B's
-function at 166.7 MHz in the same outline and pins. It reads the same ``ID`` as
-B, so the chip tells the two apart itself. The compact derivative,
-``tnr_compact``, has B's function in a smaller outline, and the low-power
-derivative, ``tnr_lp``, has B's function in A's outline and pins at about 70%
-of B's power. The wide-search derivative, ``tnr_wide``, has B's function with a
-horizontal vector range of ±52 pixels in an outline of its own. These notes
-list what the chip must provide around the block. The ports, registers and reset
-behaviour are specified in *Temporal noise reducer ports and registers* (cited
-as "the interface"), and the design, floorplan and timing budgets in *Temporal
-noise reducer specification*.
+bit. Revision C, ``tnr_c``, has B's function, and its ``rst_n`` also resets the
+register port's ``cfg_clk`` side, which removes a power-up fault that the other
+revisions and the derivatives keep (section Power-up order). ``ID`` tells the
+three apart. A fast grade, ``tnr_fast``, has revision B's function at 166.7 MHz
+in the same outline and pins. It reads the same ``ID`` as B, so the chip tells
+the two apart itself. The compact derivative, ``tnr_compact``, has B's function
+in a smaller outline, and the low-power derivative, ``tnr_lp``, has B's function
+in A's outline and pins at about 70% of B's power. The wide-search derivative,
+``tnr_wide``, has B's function with a horizontal vector range of ±52 pixels in
+an outline of its own. These notes list what the chip must provide around the
+block. The ports, registers and reset behaviour are specified in *Temporal noise
+reducer ports and registers* (cited as "the interface"), and the design,
+floorplan and timing budgets in *Temporal noise reducer specification*.
 
 
 Revisions and grades
@@ -23,11 +25,12 @@ Revisions and grades
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 16 14 14 14 14
+   :widths: 15 11 14 12 12 12 12 12
 
    * - Item
      - Revision A
      - Revision B
+     - Revision C
      - Fast grade
      - Compact derivative
      - Low-power derivative
@@ -35,6 +38,7 @@ Revisions and grades
    * - ``clk``
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
+     - as B
      - 166.7 MHz (6.0 ns)
      - 143 MHz (7.0 ns)
      - 143 MHz (7.0 ns)
@@ -42,15 +46,27 @@ Revisions and grades
    * - ``ID``
      - 0x7A01
      - 0x7A02
+     - 0x7A03
      - 0x7A02
      - 0x7A02
      - 0x7A02
      - 0x7A12
+   * - power-up order of the resets
+     - ``cfg_rst_n`` asserted before ``rst_n`` is released (section Power-up
+       order)
+     - as A
+     - any order, since ``rst_n`` also resets the register port's ``cfg_clk``
+       side
+     - as A
+     - as A
+     - as A
+     - as A
    * - ``STATUS`` bits
      - [0] ready, [1] busy; [2] reads 0
      - [0] ready, [1] busy, [2] clamp_seen (set by a clamped vector, cleared
        by a read of ``STATUS``; a clamp in the read's cycle is kept for the
        next read)
+     - as B
      - as B
      - as B
      - as B
@@ -62,9 +78,11 @@ Revisions and grades
      - as B
      - as B
      - as B
+     - as B
    * - port budgets (in, out)
      - links 3.2 and 3.5 ns, frame store 3.8 ns, register port 15 ns
      - as A
+     - as B
      - links 2.75 and 3.0 ns, frame store 3.25 ns, register port 15 ns
      - as A
      - as A
@@ -72,6 +90,7 @@ Revisions and grades
    * - outline
      - 2,474.4 x 1,069.7 um
      - as A
+     - as B
      - as A
      - 2,474.4 x 907.2 um
      - as A
@@ -80,6 +99,8 @@ Revisions and grades
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
        and the LEF comparison against A
+     - ``build/tnr_c/views/``, with the spare-cell map, the layer comparison
+       against B and A and the LEF comparison against B
      - ``build/tnr_fast/views/``, with the spare-cell map and the LEF
        comparison against A
      - ``build/tnr_compact/views/``, with the spare-cell map
@@ -89,6 +110,7 @@ Revisions and grades
    * - clock latency at the registers, slow corner
      - 1.46 ns
      - 1.46 ns
+     -
      - 1.46 ns
      - 1.42 ns
      - 1.40 ns
@@ -96,6 +118,7 @@ Revisions and grades
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
+     -
      - 0.16 ns
      - 0.11 ns
      - 0.06 ns
@@ -103,6 +126,7 @@ Revisions and grades
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
+     -
      - 0.08% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
@@ -110,6 +134,7 @@ Revisions and grades
    * - power at the workload
      - 62.3 mW
      - 62.3 mW
+     -
      - 72.5 mW
      - 62.9 mW
      - 43.8 mW (about 48.6 mW at the true read rates)
@@ -162,17 +187,51 @@ Clocks and resets
        grade) and 25 MHz in scan shift. It must run while ``rst_n`` is held.
    * - ``cfg_clk``
      - 27 MHz, asynchronous to ``clk``, and 25 MHz in scan shift. It must run
-       while ``cfg_rst_n`` is held.
+       while ``cfg_rst_n`` is held, and in revision C also when ``rst_n`` is
+       released.
    * - ``rst_n``
      - asynchronous, active low, at least 256 ``clk`` cycles
    * - ``cfg_rst_n``
      - asynchronous, active low, at least 4 ``cfg_clk`` cycles
 
 Both resets are released inside the block through synchronizers, so the chip
-needs none for them. They can be asserted and released in any order. After
-``rst_n`` the block is idle with ``CTRL`` at 0 and its registers at their reset
-values, so software must program it again.
+needs none for them. After ``rst_n`` the block is idle with ``CTRL`` at 0 and
+its registers at their reset values, so software must program it again.
 
+Power-up order
+--------------
+
+Revisions A and B, the fast grade and the compact, low-power and wide-search
+derivatives have a power-up fault (interface, section Resets). In all of them
+the register port's ``cfg_clk`` side is reset by ``cfg_rst_n`` alone and powers
+up holding any state, which can be a raised request with a held write or read.
+When ``rst_n`` ends before ``cfg_rst_n`` is first asserted, the block can
+perform that access although no master made it, and a write to any register,
+``CTRL`` included, then stays in place after the reset.
+
+For these the chip must assert ``cfg_rst_n`` before it releases ``rst_n`` at
+power-up. The first falling edge of ``cfg_rst_n`` must come no later than the
+first rising edge of ``rst_n``. Asserting both resets together is the simple way
+to meet this, and each reset keeps its minimum length.
+
+The rule follows from the synchronizers' cycle counts. The ``clk`` side leaves
+reset on the second ``clk`` edge after ``rst_n`` rises. Its request
+synchronizer, which is reset with it, samples the ``cfg_clk`` side's request on
+the third edge and passes it on at the fourth, and the access is performed on
+the fifth. ``cfg_rst_n`` clears the request asynchronously, so when it is
+asserted no later than the release of ``rst_n`` the request is gone at least two
+``clk`` periods before the first sample. That margin is 14 ns at 143 MHz and
+12 ns in the fast grade. The testbench runs an order inside this rule from a
+random start of every register and memory word on A and B
+(``make random-start-rule`` and ``make random-start-rule-b``).
+
+Revision C needs no such rule. There ``rst_n`` also resets the register port's
+``cfg_clk`` side, so the two resets may come in any order. Its integration
+differs from B's in two points. The register port goes into reset with ``rst_n``
+as well as with ``cfg_rst_n``, so a transfer in flight when ``rst_n`` is
+asserted is acknowledged only after the reset, once the master has held its
+request through it (interface, section Resets). ``cfg_clk`` must run for the
+port to leave reset after ``rst_n``.
 
 Frame store
 ===========
@@ -247,6 +306,10 @@ chain 8 holds the 48 ``cfg_clk`` flops. ``scan_en`` shifts the chains, and
 directly, past their synchronizers. In shift both clocks run at 25 MHz. In
 functional use the chip ties ``test_mode`` and ``scan_en`` to 0.
 
+In revision C either reset pin resets the ``cfg_clk`` flops in test mode, so
+both pins must be high while the chains shift. Capture patterns that pulse
+``rst_n`` capture other values in chain 8 than in B, so C's patterns must be
+generated from C's netlist.
 
 Power
 =====

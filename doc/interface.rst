@@ -14,6 +14,11 @@ The wide-search derivative (``tnr_wide``) has revision B's ports, registers and
 timing with a wider horizontal vector range, ±52 pixels against B's ±20. Where
 it differs, the sections below say so.
 
+Revision C has revision B's ports, registers and function. It differs from B in
+its ``ID`` and in the reset of the register port, where ``rst_n`` also resets
+the port's ``cfg_clk`` side (section Resets). Everything else said of revision
+B holds for C as well.
+
 
 Ports
 =====
@@ -41,7 +46,8 @@ Every output comes from a register and every link input lands in a register.
      - 1
      - south
      -
-     - reset of the ``clk`` domain, active low
+     - reset of the ``clk`` domain, active low, and in revision C also of the
+       ``cfg_clk`` side of the register port
    * - ``cfg_clk``
      - in
      - 1
@@ -429,7 +435,7 @@ listed read 0, and writes to read-only registers are ignored. The curves take
      - ``ID``
      - ro
      - [15:8] block, 0x7A; [7:0] stepping
-     - 0x7A01 (A), 0x7A02 (B), 0x7A12 (wide search)
+     - 0x7A01 (A), 0x7A02 (B), 0x7A03 (C), 0x7A12 (wide search)
      - the stepping is set in metal
    * - 0x01
      - ``CTRL``
@@ -442,7 +448,7 @@ listed read 0, and writes to read-only registers are ignored. The curves take
      - ro
      - [0] ready, [1] busy, [2] clamp_seen
      - 0x0000
-     - [2] clears on read, revision B only
+     - [2] clears on read, not in revision A
    * - 0x03
      - ``WIDTH``
      - rw
@@ -535,9 +541,10 @@ listed read 0, and writes to read-only registers are ignored. The curves take
      - i < 96
 
 The stepping byte of ``ID`` tells a driver what it talks to. Its low nibble is
-the function, 1 for revision A and 2 for revision B, and bit 4 is 1 where
-vectors reach ±52 pixels (the wide-search derivative) and 0 where they reach
-±20. Bits 5 to 7 read 0.
+the function, 1 for revision A, 2 for revision B and 3 for revision C (B's
+function with its own reset of the register port). Bit 4 is 1 where vectors
+reach ±52 pixels (the wide-search derivative) and 0 where they reach ±20. Bits
+5 to 7 read 0.
 
 ``CTRL.enable`` lets the block start frames. Clearing it stops the block after
 the frame that it has already started. ``CTRL.bypass`` sets both factors to 0,
@@ -617,7 +624,10 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer, so its domain leaves reset on the second rising edge of its clock
 after the input rises. The clock must run while the reset is held. No port
 takes a transfer while the logic behind it is in reset. At power-up both resets
-are asserted for at least their minimum lengths, in any order.
+are asserted for at least their minimum lengths. Revision C takes them in any
+order. The other revisions and derivatives need the power-up order given in
+*Temporal noise reducer integration notes*, because of the fault described
+below.
 
 ``rst_n`` alone
 ---------------
@@ -630,8 +640,9 @@ and the estimator clears the histogram after the release.
 
 While the domain is in reset, ``vid_in_ready``, ``mv_in_ready``,
 ``vid_out_valid`` and ``fs_req_valid`` are 0 and frame-store responses are
-dropped. The ``cfg_clk`` side of the register port goes on. A request waits and
-is performed once the domain is out of reset, on the freshly reset registers (a
+dropped. The ``cfg_clk`` side of the register port goes on, except in revision
+C, which resets it too (section Revision C below). A request waits and is
+performed once the domain is out of reset, on the freshly reset registers (a
 write stays, a read returns the reset value). An access that the ``clk`` side
 performed just before the reset can still be acknowledged during it.
 
@@ -682,6 +693,90 @@ A request or link element offered in the first cycle after a reset input rises
 is taken once the synchronizer has released the domain, under the rules above.
 After ``rst_n`` that means discard mode on the links. A ``reg_req`` held from
 the first cycle after ``cfg_rst_n`` rises is performed once.
+
+Power-up fault of A, B and the derivatives
+------------------------------------------
+
+Revisions A and B and B's four derivatives (the fast grade and the compact,
+low-power and wide-search derivatives of the integration notes) have a fault at
+power-up. In them ``cfg_rst_n`` alone resets the ``cfg_clk`` side of the
+register port, and until it is first asserted the side holds whatever state it
+powered up in. That state can be a raised request with a write or a read held.
+When ``rst_n`` ends before ``cfg_rst_n`` is first asserted, the request
+synchronizer samples such a request on the third ``clk`` edge after ``rst_n``
+rises, unless ``cfg_rst_n`` has cleared it by then. The block then performs the
+held access on the fifth edge, although no master made it.
+
+The access acts on the freshly reset registers, and it can hit any register,
+``CTRL`` included. A write leaves its data in the register after the reset, a
+read of ``STATUS`` clears ``clamp_seen``, and a ``HIST_DATA`` read holds up the
+next access until the histogram has served it. The chip must therefore follow
+the power-up rule of the integration notes with these revisions and
+derivatives. The rule asserts ``cfg_rst_n`` before ``rst_n`` is released.
+
+Revision C
+----------
+
+In revision C the reset synchronizer of the ``cfg_clk`` side takes the AND of
+``rst_n`` and ``cfg_rst_n``. The side is reset asynchronously while either input
+is low, and it leaves reset on the second rising ``cfg_clk`` edge after both are
+high. ``cfg_rst_n`` alone acts as in B, and ``rst_n`` acts on the ``clk`` domain
+as in B.
+
+``rst_n`` alone therefore resets the ``cfg_clk`` side as well. While it is held,
+``reg_ack`` and ``reg_rdata`` are 0, the handshake is idle and ``reg_req`` is
+ignored. A transfer that has not been acknowledged when ``rst_n`` is asserted is
+not acknowledged during the reset. The master holds ``reg_req`` until the
+acknowledge, so once the side has left reset it takes the transfer as a new
+request. The block performs it once, on the reset registers, and acknowledges it
+once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - In flight when ``rst_n`` is asserted
+     - Outcome in revision C
+   * - A write
+     - The reset undoes the write if the ``clk`` side had already performed
+       it. The write performed after the reset is in effect afterwards.
+   * - A read
+     - The read performed after the reset returns the register's value after
+       the reset.
+   * - A ``HIST_DATA`` read waiting for the histogram
+     - The reset ends the wait. The read performed after the reset waits until
+       the estimator has cleared the histogram, and it returns 0.
+   * - A transfer whose ``reg_ack`` the master has sampled
+     - Complete. Its access was performed before the reset, and the reset
+       undoes it.
+
+The ``cfg_clk`` side leaves reset on the second ``cfg_clk`` edge after ``rst_n``
+rises, which at the nominal clock rates is after the ``clk`` domain has left
+reset. The order of the two releases is free. The request synchronizer in
+``clk`` is held in reset with the ``clk`` domain, so a request that the
+``cfg_clk`` side takes first waits and is then performed once. ``cfg_clk`` must
+run for the port to leave reset after ``rst_n``.
+
+A ``reg_req`` offered in the first ``cfg_clk`` cycle after ``rst_n`` rises is
+taken once the side has left reset, and it is performed once on the reset
+registers. After ``cfg_rst_n`` alone the first access is as in B.
+
+The minimum lengths are those given above. The length of ``rst_n`` covers the
+``cfg_clk`` side too, since the side is reset asynchronously and needs
+``cfg_clk`` only for the release.
+
+At power-up the two resets may come in any order, each held for at least its
+minimum length. Every order ends with the register port working, and no access
+that no master made is performed after the first assertion of ``rst_n`` or
+leaves any effect. From that assertion on, the ``cfg_clk`` side has been reset,
+so every request that the ``clk`` side sees afterwards was made by a master.
+Before it, the ``clk`` side can perform accesses from its own power-up state.
+These reach only the register file, the curves, the statistics, ``STATUS``, the
+wait of a ``HIST_DATA`` read and the histogram. ``rst_n`` resets all of them,
+and the estimator clears the histogram after the release. The port works
+afterwards because ``rst_n`` resets every state of the handshake on both sides.
+A transfer that a master starts after ``cfg_rst_n`` and before the first
+``rst_n`` meets ``rst_n`` as in the table above.
 
 
 Requests that meet
@@ -753,13 +848,28 @@ Requests that meet
      - The two reads can come from different frames. ``FRAME_COUNT`` changes
        at the same edge, so reading it before and after shows whether the pair
        is whole.
-   * - A register access across ``rst_n``
+   * - A register access across ``rst_n`` (A, B and the derivatives)
      - The master gets one acknowledge for the transfer. An access performed
        before the reset is undone by it unless it is performed again after it,
        which happens when its acknowledge had not yet crossed back. A write that
        meets the reset may therefore be in effect afterwards or not, and a read
        returns the value from before or after the reset. The held data does not
        mix two transfers.
+   * - A register access across ``rst_n`` (revision C)
+     - Not acknowledged during the reset. With ``reg_req`` held the transfer is
+       performed once after the reset and acknowledged once, so a write is in
+       effect afterwards and a read returns the value after the reset. A
+       transfer acknowledged before the reset is complete, and the reset undoes
+       its access.
+   * - A request at the release of ``rst_n`` (revision C)
+     - The ``cfg_clk`` side and the ``clk`` domain may leave reset in either
+       order. A request that the ``cfg_clk`` side takes first waits for the
+       ``clk`` domain, so it is performed once either way.
+   * - A request that the ``cfg_clk`` side holds from power-up, at the release
+       of ``rst_n``
+     - In A, B and the derivatives it is performed on the fifth ``clk`` edge
+       unless ``cfg_rst_n`` has cleared it first (section Resets). In revision C
+       ``rst_n`` has cleared it, and it is never performed.
    * - A register access across ``cfg_rst_n``
      - Not acknowledged. In ``clk`` it is performed in full or not at all.
    * - A frame-store response during ``rst_n``
