@@ -45,6 +45,22 @@ $(TNR_B_SYNTH_NETLIST): tools/synth.tcl $(TNR_B_SOURCES)/patched
 .PHONY: synth-b
 synth-b: $(TNR_B_SYNTH_NETLIST)
 
+# Synthesis of revision C, in the folder of its patched sources
+TNR_C_BUILD ?= build/tnr_c
+TNR_C_SOURCES := $(TNR_C_BUILD)/src
+TNR_C_SYNTH_DIR := $(TNR_C_BUILD)/synth
+TNR_C_SYNTH_NETLIST := $(TNR_C_SYNTH_DIR)/tnr.v
+
+$(TNR_C_SYNTH_NETLIST): tools/synth.tcl $(TNR_C_SOURCES)/patched
+	mkdir -p $(TNR_C_SYNTH_DIR)
+	cd $(TNR_C_SOURCES) && $(SYNTH) --run-record $(abspath $(TNR_C_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
+	  $(abspath $(TNR_C_SYNTH_DIR)) $(TOOL_THREADS) 2> $(abspath $(TNR_C_SYNTH_DIR))/synth.log \
+	  || { tail -n 20 $(TNR_C_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(TNR_C_SYNTH_DIR)/synth.log
+
+.PHONY: synth-c
+synth-c: $(TNR_C_SYNTH_NETLIST)
+
 # The router runs the layout flow in place of openroad
 ROUTER_EXE := $(shell command -v $(ROUTER))
 FLOW_TOOLS := OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
