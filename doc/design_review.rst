@@ -24,6 +24,10 @@ B's power table.
 DR-62 to DR-65 come from a reading of the wide-search derivative's section by a
 reviewer who had no part in it, given the requirements, the plan and the
 interface. Their fixes are in the plan.
+DR-66 to DR-71 come from a reading of the section on revision C by a reviewer
+who had no part in it, given the requirements, the plan, the interface, the
+integration notes, the RTL and the two revisions' patches. DR-66 changed the
+design of C before its layout was signed off.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -639,3 +643,59 @@ resets, single and sticky, and revision B's bench runs each of them with
        states that the check holds the die area and width and reports the
        utilization (58.9% in route 1) and aspect ratio without a range.
      - ``make wide-check-floorplan``
+   * - DR-66
+     - With the AND of ``rst_n`` and ``cfg_rst_n`` ahead of the ``cfg_clk``
+       synchronizer, ``rst_n`` cleared ``reg_ack`` and ``reg_rdata`` at any
+       moment of a ``cfg_clk`` cycle, 6.3 to 7.2 ns after the pin on B's routed
+       layout. A master could sample ``reg_ack`` at 1 with ``reg_rdata`` of a
+       ``FRAME_COUNT`` read at 0x0000, or a metastable acknowledge.
+     - medium
+     - The first stage of the ``cfg_clk`` synchronizer takes ``rst_n`` on its D
+       input in place of its tie-high net, so ``rst_n`` asserts the side two
+       ``cfg_clk`` edges after it falls and the outputs change only after a
+       clock edge. One pin in metal and no spare gate.
+     - resets run with ``+revision_c``, random start on C, sign-off's
+       crossing check on C
+   * - DR-67
+     - The interface said for every revision that an access performed just
+       before ``rst_n`` can be acknowledged during it, and that ``reg_rdata``
+       holds until the next read, which C's reset of the ``cfg_clk`` side
+       contradicts.
+     - low
+     - The sentence applies to A, B and the derivatives, C's subsection gives
+       its own outcome, and ``reg_rdata`` holds until the next read or a
+       reset of the ``cfg_clk`` side.
+     - resets run with ``+revision_c``
+   * - DR-68
+     - The power-up rule's margin of two ``clk`` periods (14 ns) left out the
+       clear path from ``cfg_rst_n`` to the request synchronizer, 3.7 to
+       4.2 ns at the slow corner, which no constraint bounds.
+     - low
+     - The integration notes give the path of each level (``make
+       request-clear``) and the margin as two periods less it and the setup
+       time, about 10 ns at 143 MHz and 8 ns in the fast grade.
+     - ``make request-clear``, random start in the rule's order on A and B
+   * - DR-69
+     - The reason of the crossing entry for the resets said that each reset is
+       released through its own synchronizer, which is false in C, where
+       ``rst_n`` also enters the ``cfg_clk`` synchronizer.
+     - low
+     - The reason now names both synchronizers that ``rst_n`` reaches in C.
+     - sign-off's crossing check on C
+   * - DR-70
+     - The minimum length of ``cfg_rst_n`` rests on the ``clk`` side dropping
+       its acknowledge within three ``clk`` cycles, but the notes asked for
+       ``clk`` only while ``rst_n`` is held. With ``clk`` stopped after an
+       access, a stale acknowledge answers the next transfer after
+       ``cfg_rst_n``. This holds for every revision.
+     - low
+     - The interface and the integration notes ask for both clocks while
+       either reset is held. The design does not change.
+     - none, the testbench keeps both clocks running
+   * - DR-71
+     - The plan said that the ``clk`` side may perform a master's access
+       before ``rst_n`` in orders 2, 5 and 6, but in orders 5 and 6
+       ``cfg_rst_n`` holds the ``cfg_clk`` side in reset throughout.
+     - low
+     - The plan names order 2 only.
+     - none, a text fix

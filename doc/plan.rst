@@ -927,14 +927,14 @@ Revision C
 
 Revision C is a metal-only respin of revision B that removes a power-up fault
 of the register port. Its function is B's in every other respect, and ``ID``
-reads 0x7A03. It is built from A's spare cells on B's routed database, under
-the rules that B was built under: no instance is added, moved or resized, the
-clock tree stays as it is, TopMetal1 and TopMetal2 are not touched, and every
-layer below Metal1 stays as in B, and so as in A. C is held to A's targets. B's
-sources, scripts and database stay as they are, so ``make`` rebuilds B, and C
-is a script on B's database (``flow/scripts/eco_revision_c.tcl``) with its RTL
-change as a patch applied after B's (``eco/revision_c.patch``). The
-testbench and the reference model take C as a setting (``+revision_c``).
+reads 0x7A03. It is built on B's routed database, under the rules that B was
+built under: no instance is added, moved or resized, the clock tree stays as it
+is, TopMetal1 and TopMetal2 are not touched, and every layer below Metal1 stays
+as in B, and so as in A. C is held to A's targets. B's sources, scripts and
+database stay as they are, so ``make`` rebuilds B, and C is a script on B's
+database (``flow/scripts/eco_revision_c.tcl``) with its RTL change as a patch
+applied after B's (``eco/revision_c.patch``). The testbench and the reference
+model take C as a setting (``+revision_c``).
 
 Cause
 -----
@@ -948,48 +948,59 @@ leaves reset on the second ``clk`` edge after ``rst_n`` rises, the request
 synchronizer samples the request on the third and fourth, and the access is
 performed on the fifth. So when ``rst_n`` ends before ``cfg_rst_n`` is first
 asserted, the block performs an access that no master made, on the registers
-that ``rst_n`` has just reset. The interface allows this order, since both
-resets may come in any order at power-up. The random start found it at the order
-``random_request``, seed 42, where the side powers up holding a write of 0x99BE
-to ``LUMA_CURVE[62]``, and the curve entry reads 0x00BE afterwards. Any
-register can be hit the same way, ``CTRL`` among them, and a read of
-``STATUS`` clears ``clamp_seen``.
+that ``rst_n`` has just reset. The interface allowed this order, since both
+resets could come in any order at power-up. The random start found it at the
+order ``random_request``, seed 42, where the side powers up holding a write of
+0x99BE to ``LUMA_CURVE[62]``, and the curve entry reads 0x00BE afterwards. Any
+register can be hit the same way, ``CTRL`` among them, and a read of ``STATUS``
+clears ``clamp_seen``.
 
 A, B and the four derivatives keep the fault. For them the integration notes
 give the chip a power-up rule: ``cfg_rst_n`` is asserted before ``rst_n`` is
-released. ``cfg_rst_n`` clears the request asynchronously, and the first edge
-that can sample it is the third ``clk`` edge after ``rst_n`` rises, so the rule
-keeps two ``clk`` periods of margin.
+released. ``cfg_rst_n`` clears the request asynchronously, through the
+synchronizer's clear, four delay cells, the bypass mux and ``cfg_request_q``,
+3.7 to 4.2 ns at the slow corner depending on the level. The first edge that
+can sample the request is the third ``clk`` edge after ``rst_n`` rises, so the
+rule keeps two ``clk`` periods less that path and the setup time, about 10 ns
+at 143 MHz and 8 ns in the fast grade.
 
 Change
 ------
 
-``rst_n`` also resets the ``cfg_clk`` side. The input of the side's reset
-synchronizer (``u_cfg_reset_sync``) becomes the AND of ``rst_n`` and
-``cfg_rst_n``, so the side is asserted asynchronously whenever either reset is
-low and leaves reset on the second ``cfg_clk`` edge after both are high. From
-the first assertion of ``rst_n`` on, the side has therefore been reset, and a
-request that the ``clk`` side sees after ``rst_n`` was made by a master.
+``rst_n`` also resets the ``cfg_clk`` side, through the side's own reset
+synchronizer (``u_cfg_reset_sync``). The synchronizer's first stage loads a
+constant 1 in B, from a tie-high net. In C it loads ``rst_n`` instead, so
+``rst_n`` asserts the side on the second ``cfg_clk`` edge after it falls and
+releases it on the second edge after it rises, while ``cfg_rst_n`` still
+asserts the side asynchronously on the stages' reset pins as in B. Once
+``rst_n`` has been held for two ``cfg_clk`` cycles, the side has been reset, so
+a request that the ``clk`` side sees after ``rst_n`` was made by a master. The
+minimum length of ``rst_n``, 256 ``clk`` cycles (1.79 us), is far longer than
+the two ``cfg_clk`` cycles (at most 74 ns) that this takes. ``cfg_clk`` must run
+while ``rst_n`` is held, as ``clk`` must.
 
-The spares hold no AND gate. A spare mux2 with ``rst_n`` on its select, the
-buffered ``cfg_rst_n`` on A1 and A0 left on its cluster's tie-low net gives
-``X = rst_n & cfg_rst_n`` in one cell. A mux2 can pulse its output low only
-when its select switches while both data inputs are high. With A0 held at 0
-that case never arises, so the output falls only when a reset input falls and
-cannot assert a false reset. The loads of the net that carries ``cfg_rst_n``
-to the synchronizer (the reset pins of its two stages and the A1 input of the
-test-mode bypass mux) move to the spare's output. The select takes a copy of
-``rst_n`` from the buffers that feed the ``clk`` side's synchronizer, with the
-fanout limit of eight kept. Both synchronizers sit within 20 um of each other,
-about 270 um above the reset pins on the south edge, and the spare is the free
-mux2 with the least wire to those cells, found by query as in B.
+The first version of this change took the AND of the two resets ahead of the
+synchronizer in one spare mux2, which asserted the side at any moment of a
+``cfg_clk`` cycle. The reading of this section (DR-66) showed that ``rst_n``
+then cleared ``reg_ack`` and ``reg_rdata`` at arbitrary times against
+``cfg_clk``, 6.3 to 7.2 ns after the pin, so a master could sample an
+acknowledge with read data partly cleared. With the reset taken through both
+stages, ``rst_n`` changes the port's outputs only after a ``cfg_clk`` edge, like
+any other register output of the side.
 
-``ID``'s stepping moves from 0x02 to 0x03 by moving the loads of bit 0 from
-its tie-low cell back to its tie-high cell. Bit 1 stays on its tie-high cell.
-This takes no spare.
+The change is one pin in metal: the D input of the first stage moves from its
+tie-high net, which it shares with seven reset pins of the blend unit, to a
+copy of ``rst_n``. The copy is the buffered ``rst_n`` net nearest the first
+stage that can take one more load under the fanout limit of eight, found by
+query from the buffers that feed the ``clk`` side's synchronizer. Both
+synchronizers sit within 20 um of each other, about 270 um above the reset
+pins on the south edge. The tie-high net keeps its other loads.
 
-C takes one spare gate (a mux2) and no spare flop, against the limit of 30
-gates. With B's twelve, 13 of A's spares are then in use.
+``ID``'s stepping moves from 0x02 to 0x03 by moving the load of bit 0 from its
+tie-low cell back to its tie-high cell. Bit 1 stays on its tie-high cell.
+
+C takes no spare gate and no spare flop, against the limit of 30 gates, and
+moves two pins. B's twelve spares stay as B uses them.
 
 Cases
 -----
@@ -998,8 +1009,8 @@ In the table, "phantom access" means an access that the ``clk`` side performs
 on a request from the ``cfg_clk`` side's power-up state. The eight orders are
 the six interleavings of the two assertions and two releases, and the two ways
 of releasing both resets after asserting them together. Each reset is held at
-least its minimum length. The testbench's random-start orders are named in the
-last column.
+least its minimum length, and both clocks run. The testbench's random-start
+orders are named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -1011,7 +1022,8 @@ last column.
      - Random-start order
    * - 1. ``rst_n`` asserted and released, then ``cfg_rst_n``
      - phantom access on the fifth ``clk`` edge after ``rst_n`` ends
-     - the side is reset with ``rst_n``, no phantom access
+     - the side is reset two ``cfg_clk`` edges into ``rst_n``, no phantom
+       access
      - ``clk_then_cfg``, ``random_request``, ``request_pending``
    * - 2. ``cfg_rst_n`` asserted and released, then ``rst_n``
      - none, the side is reset before the ``clk`` side leaves reset
@@ -1043,44 +1055,47 @@ last column.
      - ``together``
 
 In every order the ``clk`` side, while it has not yet seen ``rst_n``, runs from
-its own power-up state and may perform a phantom access, and in orders 2, 5
-and 6 it may also perform a master's access. All of these act on logic that
-``rst_n`` then resets: the register file, the curves, the statistics,
-``STATUS`` and the wait of a ``HIST_DATA`` read. The SRAMs are not reset, but a
-register access reaches only the histogram, which the estimator clears after
-``rst_n``. So in C no order leaves an effect of a phantom access.
+its own power-up state and may perform a phantom access, and in order 2 it may
+also perform a master's access, between the end of ``cfg_rst_n`` and the first
+``rst_n``. All of these act on logic that ``rst_n`` then resets: the register
+file, the curves, the statistics, ``STATUS`` and the wait of a ``HIST_DATA``
+read. The SRAMs are not reset, but a register access reaches only the
+histogram, which the estimator clears after ``rst_n``. So in C no order leaves
+an effect of a phantom access.
 
-In order 2, ``cfg_rst_n`` ends before ``rst_n`` is first asserted, and a master
-may start a transfer in the gap. The ``clk`` side may perform and acknowledge it
-from its power-up state, or may hold it while a ``HIST_DATA`` wait from that
-state never ends. ``rst_n`` then resets both sides. The transfer, if not yet
-acknowledged, is cut, and with ``reg_req`` still held the side takes it as a
-new request once it leaves reset, so it is performed and acknowledged once on
-the reset registers. The port is never left waiting for an acknowledge that
-cannot come, because every state of the handshake, the ``clk`` side's wait
-included, is reset by ``rst_n`` in C.
+In order 2 a master may start a transfer after ``cfg_rst_n``. The ``clk`` side
+may perform and acknowledge it from its power-up state, or may hold it while a
+``HIST_DATA`` wait from that state never ends. ``rst_n`` then resets both sides.
+The transfer, if not yet acknowledged, is cut, and with ``reg_req`` still held
+the side takes it as a new request once it leaves reset, so it is performed and
+acknowledged once on the reset registers. The port is never left waiting for an
+acknowledge that cannot come, because every state of the handshake, the ``clk``
+side's wait included, is reset by ``rst_n`` in C.
 
 Each reset alone, in operation:
 
-- ``cfg_rst_n`` alone does in C what it does in B. The AND passes it unchanged
-  while ``rst_n`` is high.
-- ``rst_n`` alone resets both sides in C. A transfer in flight is not
-  acknowledged during the reset, whether it is a write, a read or a
-  ``HIST_DATA`` read waiting for the histogram. An access that the ``clk`` side
-  performed before the reset is undone by it. With ``reg_req`` held, the
-  transfer is taken again once the side leaves reset and is performed once on
-  the reset registers: a write is in effect afterwards, a read returns the value
-  after the reset, and a ``HIST_DATA`` read waits for the estimator's clear and
-  returns 0. The ``cfg_clk`` side leaves reset two ``cfg_clk`` edges after
-  ``rst_n`` rises, 37 to 74 ns later, and the ``clk`` side two ``clk`` edges
-  after, so the ``clk`` side is normally out of reset first. The other order
-  is harmless too, because the request synchronizer is held in reset with the
-  ``clk`` side, so a request only waits.
+- ``cfg_rst_n`` alone does in C what it does in B. The first stage's new D
+  input is high while ``rst_n`` is high.
+- ``rst_n`` alone resets the ``clk`` domain at once and the ``cfg_clk`` side on
+  the second ``cfg_clk`` edge after it falls. In those two cycles the side goes
+  on, and a transfer whose acknowledge has already crossed back can still be
+  acknowledged. Such a transfer is complete, and its access, performed before
+  the reset, is undone by it. A transfer that is not acknowledged by the time
+  the side enters reset, whether a write, a read or a ``HIST_DATA`` read
+  waiting for the histogram, is not acknowledged during the reset. With
+  ``reg_req`` held, the side takes it again once it leaves reset, and it is
+  performed once on the reset registers: a write is in effect afterwards, a
+  read returns the value after the reset, and a ``HIST_DATA`` read waits for
+  the estimator's clear and returns 0. The ``cfg_clk`` side leaves reset on the
+  second ``cfg_clk`` edge after ``rst_n`` rises, 37 to 74 ns later, and the
+  ``clk`` side on the second ``clk`` edge, so the ``clk`` side is normally
+  out of reset first. The other order is harmless too, because the request
+  synchronizer is held in reset with the ``clk`` side, so a request only waits.
 - Both together with ``rst_n`` released first: the ``clk`` side leaves reset
   while the ``cfg_clk`` side is still held and raises no request.
 - Both together with ``cfg_rst_n`` released first: the ``cfg_clk`` side stays in
-  reset through the AND until ``rst_n`` rises, and then leaves it as after
-  ``rst_n`` alone.
+  reset through the synchronizer until two ``cfg_clk`` edges after ``rst_n``
+  rises, and then leaves it as after ``rst_n`` alone.
 
 The first access after a reset: a request offered in the first cycle after
 ``cfg_rst_n`` rises is taken as in B. One offered in the first cycle after
@@ -1090,36 +1105,34 @@ taken, because the master holds it, so it is performed once.
 Scan
 ----
 
-In test mode the synchronizers are bypassed, and the ``cfg_clk`` side's
-registers take the AND of the two reset pins directly. While shifting, the
-tester holds both resets high, so the chains shift as in B. In capture the
-tester can reset the ``cfg_clk`` side from either pin. B's capture patterns that
-pulse ``rst_n`` with ``cfg_rst_n`` high therefore capture different values in
-the ``cfg_clk`` chain in C, and C's patterns must be generated from C's
-netlist. The spare mux2's inputs are controlled from the two pins and its
-output is observed at the ``cfg_clk`` side's registers, so its faults are
-testable in capture. The spare flops and chains do not change.
+In test mode the synchronizers are bypassed and the ``cfg_clk`` side's registers
+take ``cfg_rst_n`` directly, as in B, so ``rst_n`` does not reach them. While
+shifting, the first stage takes its scan input as in B, so the chains shift as
+in B. In capture the first stage loads ``rst_n`` where B loaded 1, so C's
+capture patterns must be generated from C's netlist. The moved input is
+controlled from the ``rst_n`` pin and observed at the first stage, so its faults
+are testable. The spare flops and chains do not change.
 
 Constraints and crossings
 -------------------------
 
-The rewired paths are the ``rst_n`` copy into the spare's select, the buffered
-``cfg_rst_n`` into its A1 input, and the spare's output to the two synchronizer
-stages and the bypass mux, which in shift mode reaches the reset pin of every
-``cfg_clk`` register. The constraints already bound every path from both reset
-pins by one functional ``clk`` period, with the reason that a reset is asserted
-at any time and released into a two-stage synchronizer (or in test mode
-straight to the registers), and they remove the hold and removal checks from
-both pins because the synchronizers take the release. These reasons hold for
-the new paths unchanged, so the constraints do not change. The new wire from the
-``rst_n`` buffers to the synchronizer is about 230 um long, far inside the
-7.0 ns bound.
+The only rewired path is the copy of ``rst_n`` into the first stage's D input.
+The constraints already bound every path from both reset pins by one
+functional ``clk`` period, with the reason that a reset is asserted at any time
+and released into a two-stage synchronizer, and they remove the hold checks
+from both pins because the synchronizers take the change. These reasons hold
+for the new path, which the first stage samples like any reset release, so the
+constraints do not change. The new wire is about 30 um long. The side's
+reset net from the second stage to the side's registers is timed on
+``cfg_clk`` as in B.
 
-The sign-off's crossing check sees ``rst_n`` reach a second reset synchronizer,
-the ``cfg_clk`` one. In functional mode the entry of scheme ``reset`` for both
-resets covers it, since the raw reset reaches only the two synchronizer chains
-with ``test_mode`` held low. In shift mode the entry of scheme ``other`` takes
-both resets as before. The request and acknowledge synchronizers are unchanged.
+The sign-off's crossing check sees ``rst_n`` reach the D input of a ``cfg_clk``
+register, the first stage of the ``cfg_clk`` synchronizer, whose second stage
+feeds only the reset net. In functional mode the entry of scheme ``reset`` for
+both resets covers it, since the raw reset reaches only the two synchronizer
+chains with ``test_mode`` held low. In shift mode the entry of scheme ``other``
+takes both resets as before. The request and acknowledge synchronizers are
+unchanged.
 
 Checks
 ------
@@ -1129,12 +1142,12 @@ C's outcomes for ``rst_n`` in each cycle of a write, a read and a ``HIST_DATA``
 read, an access in the first cycle after each reset, and both resets at their
 minimum lengths alone and together. The random start runs its orders on C with
 ``random_request`` at seed 42 among them, and it must pass there while it fails
-on A, B and the derivatives. A copy of C's sources without the AND must fail
-that run. The power-up rule runs from the same random start on A and B. C's
-routed netlist is proven equal to C's RTL by the sign-off's equivalence
+on A, B and the derivatives. A copy of C's sources without the reset change
+must fail that run. The power-up rule runs from the same random start on A and
+B. C's routed netlist is proven equal to C's RTL by the sign-off's equivalence
 checks. Its GDS is compared with B's and with A's on every layer below Metal1,
-its spare use with B's and A's in the spare-cell map, and its LEF abstract
-with B's. Scan shift and the four-state run cover its routed netlist.
+its pins with B's and A's in the spare-cell map, and its LEF abstract with B's.
+Scan shift and the four-state run cover its routed netlist.
 
 
 Fast grade
