@@ -184,11 +184,11 @@ Clocks and resets
      - What the chip provides
    * - ``clk``
      - 143 MHz (7.0 ns) in functional mode (166.7 MHz, 6.0 ns, for the fast
-       grade) and 25 MHz in scan shift. It must run while ``rst_n`` is held.
+       grade) and 25 MHz in scan shift. It must run while either reset is
+       held.
    * - ``cfg_clk``
      - 27 MHz, asynchronous to ``clk``, and 25 MHz in scan shift. It must run
-       while ``cfg_rst_n`` is held, and in revision C also when ``rst_n`` is
-       released.
+       while either reset is held.
    * - ``rst_n``
      - asynchronous, active low, at least 256 ``clk`` cycles
    * - ``cfg_rst_n``
@@ -218,20 +218,25 @@ The rule follows from the synchronizers' cycle counts. The ``clk`` side leaves
 reset on the second ``clk`` edge after ``rst_n`` rises. Its request
 synchronizer, which is reset with it, samples the ``cfg_clk`` side's request on
 the third edge and passes it on at the fourth, and the access is performed on
-the fifth. ``cfg_rst_n`` clears the request asynchronously, so when it is
-asserted no later than the release of ``rst_n`` the request is gone at least two
-``clk`` periods before the first sample. That margin is 14 ns at 143 MHz and
-12 ns in the fast grade. The testbench runs an order inside this rule from a
+the fifth. ``cfg_rst_n`` clears the request asynchronously, through the
+synchronizer's clear, its four delay cells, the bypass mux and the request
+register. ``make request-clear`` times that path on a level's routed layout at
+the slow corner, where no constraint bounds it: 3.67 ns in A and B, 3.81 ns in
+the fast grade, 4.15, 3.94 and 4.08 ns in the compact, low-power and
+wide-search derivatives. When ``cfg_rst_n`` is asserted no later than the
+release of ``rst_n``, the request is therefore gone two ``clk`` periods less that path
+and the setup time before the first sample, about 10 ns at 143 MHz and 8 ns in
+the fast grade. The testbench runs an order inside this rule from a
 random start of every register and memory word on A and B
 (``make random-start-rule`` and ``make random-start-rule-b``).
 
 Revision C needs no such rule. There ``rst_n`` also resets the register port's
-``cfg_clk`` side, so the two resets may come in any order. Its integration
-differs from B's in two points. The register port goes into reset with ``rst_n``
-as well as with ``cfg_rst_n``, so a transfer in flight when ``rst_n`` is
-asserted is acknowledged only after the reset, once the master has held its
-request through it (interface, section Resets). ``cfg_clk`` must run for the
-port to leave reset after ``rst_n``.
+``cfg_clk`` side, through that side's synchronizer, so the two resets may come
+in any order as long as both clocks run. Its integration differs from B's in
+one point. The register port goes into reset two ``cfg_clk`` cycles after
+``rst_n`` is asserted as well as with ``cfg_rst_n``, so a transfer that is not
+acknowledged by then is acknowledged only after the reset, once the master has
+held its request through it (interface, section Resets).
 
 Frame store
 ===========
@@ -306,10 +311,9 @@ chain 8 holds the 48 ``cfg_clk`` flops. ``scan_en`` shifts the chains, and
 directly, past their synchronizers. In shift both clocks run at 25 MHz. In
 functional use the chip ties ``test_mode`` and ``scan_en`` to 0.
 
-In revision C either reset pin resets the ``cfg_clk`` flops in test mode, so
-both pins must be high while the chains shift. Capture patterns that pulse
-``rst_n`` capture other values in chain 8 than in B, so C's patterns must be
-generated from C's netlist.
+In revision C the first flop of the ``cfg_clk`` reset synchronizer captures
+``rst_n`` where B's captures 1, so C's capture patterns must be generated from
+C's netlist. Test mode bypasses the synchronizers as in B.
 
 Power
 =====

@@ -398,7 +398,7 @@ A transfer runs on ``cfg_clk``. The master raises ``reg_req`` together with
 them until the cycle in which ``reg_ack`` is 1. ``reg_ack`` is high for one
 cycle. For a read, ``reg_rdata`` carries the register's value in that cycle and
 keeps it until the next read is acknowledged, since a write leaves it
-unchanged. A new transfer may start in the cycle after the acknowledge, so
+unchanged, or until a reset of the port's ``cfg_clk`` side. A new transfer may start in the cycle after the acknowledge, so
 ``reg_req`` high in that cycle is a new request.
 
 Inside the block the request crosses into ``clk`` by a four-phase handshake, the
@@ -622,7 +622,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, so its domain leaves reset on the second rising edge of its clock
-after the input rises. The clock must run while the reset is held. No port
+after the input rises. Both clocks must run while either reset is held. No port
 takes a transfer while the logic behind it is in reset. At power-up both resets
 are asserted for at least their minimum lengths. Revision C takes them in any
 order. The other revisions and derivatives need the power-up order given in
@@ -640,11 +640,12 @@ and the estimator clears the histogram after the release.
 
 While the domain is in reset, ``vid_in_ready``, ``mv_in_ready``,
 ``vid_out_valid`` and ``fs_req_valid`` are 0 and frame-store responses are
-dropped. The ``cfg_clk`` side of the register port goes on, except in revision
-C, which resets it too (section Revision C below). A request waits and is
-performed once the domain is out of reset, on the freshly reset registers (a
-write stays, a read returns the reset value). An access that the ``clk`` side
-performed just before the reset can still be acknowledged during it.
+dropped. In A, B and the derivatives the ``cfg_clk`` side of the register port
+goes on. A request waits and is performed once the domain is out of reset, on
+the freshly reset registers (a write stays, a read returns the reset value). An
+access that the ``clk`` side performed just before the reset can still be
+acknowledged during it. Revision C resets the ``cfg_clk`` side too (section
+Revision C below).
 
 After the release both input links are in discard mode, the estimator clears
 its 256 histogram words (``STATUS.ready`` is 0 meanwhile, about 260 cycles),
@@ -717,16 +718,20 @@ derivatives. The rule asserts ``cfg_rst_n`` before ``rst_n`` is released.
 Revision C
 ----------
 
-In revision C the reset synchronizer of the ``cfg_clk`` side takes the AND of
-``rst_n`` and ``cfg_rst_n``. The side is reset asynchronously while either input
-is low, and it leaves reset on the second rising ``cfg_clk`` edge after both are
-high. ``cfg_rst_n`` alone acts as in B, and ``rst_n`` acts on the ``clk`` domain
-as in B.
+In revision C the first stage of the ``cfg_clk`` side's reset synchronizer
+loads ``rst_n`` where B loads a constant 1. ``rst_n`` therefore resets the side
+too, through both stages: the side enters reset on the second rising
+``cfg_clk`` edge after ``rst_n`` falls and leaves it on the second rising edge
+after ``rst_n`` rises, so ``reg_ack`` and ``reg_rdata`` change only after a
+``cfg_clk`` edge. ``cfg_rst_n`` still asserts the side at once, and alone it
+acts as in B. ``rst_n`` acts on the ``clk`` domain as in B.
 
-``rst_n`` alone therefore resets the ``cfg_clk`` side as well. While it is held,
-``reg_ack`` and ``reg_rdata`` are 0, the handshake is idle and ``reg_req`` is
-ignored. A transfer that has not been acknowledged when ``rst_n`` is asserted is
-not acknowledged during the reset. The master holds ``reg_req`` until the
+While the side is in reset through ``rst_n``, ``reg_ack`` and ``reg_rdata`` are
+0, the handshake is idle and ``reg_req`` is ignored. In the two ``cfg_clk``
+cycles before it enters reset the side goes on, so a transfer whose access the
+``clk`` side performed before the reset can still be acknowledged then. A
+transfer that has not been acknowledged when the side enters reset is not
+acknowledged during the reset. The master holds ``reg_req`` until the
 acknowledge, so once the side has left reset it takes the transfer as a new
 request. The block performs it once, on the reset registers, and acknowledges it
 once.
@@ -735,7 +740,7 @@ once.
    :header-rows: 1
    :widths: 30 70
 
-   * - In flight when ``rst_n`` is asserted
+   * - In flight when the ``cfg_clk`` side enters reset through ``rst_n``
      - Outcome in revision C
    * - A write
      - The reset undoes the write if the ``clk`` side had already performed
@@ -746,7 +751,7 @@ once.
    * - A ``HIST_DATA`` read waiting for the histogram
      - The reset ends the wait. The read performed after the reset waits until
        the estimator has cleared the histogram, and it returns 0.
-   * - A transfer whose ``reg_ack`` the master has sampled
+   * - A transfer acknowledged before the side enters reset
      - Complete. Its access was performed before the reset, and the reset
        undoes it.
 
@@ -754,30 +759,28 @@ The ``cfg_clk`` side leaves reset on the second ``cfg_clk`` edge after ``rst_n``
 rises, which at the nominal clock rates is after the ``clk`` domain has left
 reset. The order of the two releases is free. The request synchronizer in
 ``clk`` is held in reset with the ``clk`` domain, so a request that the
-``cfg_clk`` side takes first waits and is then performed once. ``cfg_clk`` must
-run for the port to leave reset after ``rst_n``.
+``cfg_clk`` side takes first waits and is then performed once.
 
 A ``reg_req`` offered in the first ``cfg_clk`` cycle after ``rst_n`` rises is
 taken once the side has left reset, and it is performed once on the reset
 registers. After ``cfg_rst_n`` alone the first access is as in B.
 
-The minimum lengths are those given above. The length of ``rst_n`` covers the
-``cfg_clk`` side too, since the side is reset asynchronously and needs
-``cfg_clk`` only for the release.
+The minimum lengths are those given above. The 256 ``clk`` cycles of ``rst_n``
+(1.79 us) cover the two ``cfg_clk`` cycles (at most 74 ns) that the side takes
+to enter reset.
 
 At power-up the two resets may come in any order, each held for at least its
 minimum length. Every order ends with the register port working, and no access
-that no master made is performed after the first assertion of ``rst_n`` or
-leaves any effect. From that assertion on, the ``cfg_clk`` side has been reset,
-so every request that the ``clk`` side sees afterwards was made by a master.
-Before it, the ``clk`` side can perform accesses from its own power-up state.
-These reach only the register file, the curves, the statistics, ``STATUS``, the
-wait of a ``HIST_DATA`` read and the histogram. ``rst_n`` resets all of them,
-and the estimator clears the histogram after the release. The port works
-afterwards because ``rst_n`` resets every state of the handshake on both sides.
-A transfer that a master starts after ``cfg_rst_n`` and before the first
-``rst_n`` meets ``rst_n`` as in the table above.
-
+that no master made is performed after the side has entered reset through the
+first ``rst_n``, or leaves any effect. From then on every request that the
+``clk`` side sees was made by a master, and the ``clk`` side is itself held in
+reset until ``rst_n`` rises. Before it, the ``clk`` side can perform accesses
+from its own power-up state. These reach only the register file, the curves,
+the statistics, ``STATUS``, the wait of a ``HIST_DATA`` read and the histogram.
+``rst_n`` resets all of them, and the estimator clears the histogram after the
+release. The port works afterwards because ``rst_n`` resets every state of the
+handshake on both sides. A transfer that a master starts after ``cfg_rst_n`` and
+before the first ``rst_n`` meets ``rst_n`` as in the table above.
 
 Requests that meet
 ==================
@@ -856,11 +859,12 @@ Requests that meet
        returns the value from before or after the reset. The held data does not
        mix two transfers.
    * - A register access across ``rst_n`` (revision C)
-     - Not acknowledged during the reset. With ``reg_req`` held the transfer is
-       performed once after the reset and acknowledged once, so a write is in
-       effect afterwards and a read returns the value after the reset. A
-       transfer acknowledged before the reset is complete, and the reset undoes
-       its access.
+     - Acknowledged once. A transfer acknowledged before the ``cfg_clk`` side
+       enters reset, up to two ``cfg_clk`` cycles after ``rst_n`` falls, is
+       complete, and the reset undoes its access. Any other is not
+       acknowledged during the reset. With ``reg_req`` held it is performed once
+       after the reset, so a write is in effect afterwards and a read returns
+       the value after the reset.
    * - A request at the release of ``rst_n`` (revision C)
      - The ``cfg_clk`` side and the ``clk`` domain may leave reset in either
        order. A request that the ``cfg_clk`` side takes first waits for the
