@@ -4,17 +4,19 @@
 revision_c_spares.py A.v B.v C.v C.def MAP.csv
 
 Fails unless every instance of A is in B and C with the same cell, the spares that B uses
-keep B's connections in C, C's reset change uses at most 30 spare gates and no spare flop,
-every other changed cell only had an input moved to the change's net, and the ID stepping
-change uses no spare cell and only moves loads between the two tie nets of one bit.
+keep B's connections in C, C uses at most 30 spare gates and no spare flop, the reset
+change moves only the D input of the cfg_clk synchronizer's first stage to a buffered copy
+of rst_n, and the ID stepping change only moves loads between the two tie nets of one bit.
 """
 
 import re
 import sys
 
 GATE_LIMIT = 30
+RESET_CHANGE = "cfg_clk side reset by either reset"
+RESET_PIN = ("u_cfg_reset_sync.stage1_q$_DFF_PN0_", "D")
 CHANGES = {
-    "cfg_clk side reset by either reset": re.compile(r"^eco_c_"),
+    RESET_CHANGE: re.compile(r"^eco_c_"),
     "ID stepping": re.compile(r"^u_regs\.g_revision\[\d\]\.u_bit\.(high|low)$"),
 }
 JOIN_CHANGES = ("ID stepping",)
@@ -51,6 +53,18 @@ def read_places(path):
     if units is None:
         raise SystemExit(f"FAIL: {path} gives no distance units")
     return {name: (x / units, y / units) for name, (x, y) in places.items()}
+
+
+def carries_port(cells, net, port):
+    """True where net is the port or a copy of it through buffers."""
+    drivers = {pins.get("X"): pins.get("A") for master, pins in cells.values() if master.startswith("sg13g2_buf_")}
+    for _ in range(8):
+        if net == port:
+            return True
+        if net not in drivers:
+            return False
+        net = drivers[net]
+    return False
 
 
 def moved_pins(before, after):
@@ -96,6 +110,12 @@ def main():
         moved = moved_pins(pins_b, pins_c)
         if not moved or name in uses_b:
             continue
+        if (name, ",".join(sorted(moved))) == (RESET_PIN[0], RESET_PIN[1]):
+            if carries_port(cells_c, pins_c.get("D"), "rst_n"):
+                joins[RESET_CHANGE] += 1
+            else:
+                errors.append(f"{name}: D moved to {pins_c.get('D')}, which is no copy of rst_n")
+            continue
         changes = {change for pin in moved for change, pattern in CHANGES.items()
                    if pattern.match(pins_c.get(pin, ""))}
         if len(changes) != 1:
@@ -122,15 +142,15 @@ def main():
             gates[change] += 1
 
     for change in CHANGES:
-        print(f"{change}: {gates[change]} spare gates, {flops[change]} spare flops, {joins[change]} joins moved")
+        print(f"{change}: {gates[change]} spare gates, {flops[change]} spare flops, {joins[change]} pins moved")
         if change in JOIN_CHANGES:
             if gates[change] or flops[change]:
                 errors.append(f"{change} uses spare cells, but is made in metal alone")
             if joins[change] == 0:
                 errors.append(f"{change} moves no join")
             continue
-        if gates[change] == 0:
-            errors.append(f"{change} uses no spare gate")
+        if change == RESET_CHANGE and joins[change] != 1:
+            errors.append(f"{change}: the synchronizer's first stage does not take rst_n")
         if gates[change] > GATE_LIMIT:
             errors.append(f"{change} uses {gates[change]} spare gates, more than {GATE_LIMIT}")
         if flops[change]:

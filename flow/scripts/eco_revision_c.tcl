@@ -1,8 +1,8 @@
 # Revision C: metal-only change of the routed revision B
 #
-# rst_n also resets the cfg_clk side of the register port. A spare mux2 with rst_n on its
-# select, cfg_rst_n on A1 and A0 on its tie-low net forms their AND ahead of the side's
-# reset synchronizer, and the ID stepping moves from 0x02 to 0x03 by one tie join. No
+# rst_n also resets the cfg_clk side of the register port: the first stage of the side's
+# reset synchronizer takes a copy of rst_n on its D input in place of its tie-high net. The
+# ID stepping moves from 0x02 to 0x03 by one tie join. No spare cell is needed, and no
 # instance is added, moved or resized, so every layer below Metal1 stays as in B.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,47 +75,11 @@ proc source_port {net} {
   return ""
 }
 
-# Free spares
-# A spare is free while every input sits on its cluster's tie net.
-proc is_free {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE}} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![string match "spare_*_low" [$net getName]]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-proc nearest_spare {kind targets} {
-  set best ""
-  set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "spare_*_$kind" [$inst getName]] || ![is_free $inst]} {
-      continue
-    }
-    set d 0
-    foreach target $targets {
-      incr d [distance $inst $target]
-    }
-    if {$best eq "" || $d < $best_distance} {
-      set best $inst
-      set best_distance $d
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 962 "No free spare $kind is left."
-  }
-  return $best
-}
-
 # Connections
 # Every net that gains or loses a pin is noted, and its wires are removed before the
 # incremental routing.
 set touched_nets {}
-set used_spares {}
+set changed_pins {}
 set max_fanout 8
 
 proc touch {net} {
@@ -126,6 +90,7 @@ proc touch {net} {
 }
 
 proc wire_pin {inst pin net} {
+  global changed_pins
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 963 "[$inst getName] has no pin $pin."
@@ -133,6 +98,8 @@ proc wire_pin {inst pin net} {
   set inst_held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
+  set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
+  lappend changed_pins [list [$inst getName] $pin $old_name [$net getName]]
   if {$old ne "NULL"} {
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
@@ -148,75 +115,56 @@ proc wire_pin {inst pin net} {
   touch $net
 }
 
-proc use_spare {inst purpose} {
-  global used_spares
-  lappend used_spares [list [$inst getName] [[$inst getMaster] getName] $purpose]
-}
-
 # The global router records the routing of revision B before the edits.
 global_route -start_incremental
 
 # Change 1: cfg_clk side reset by either reset
-# The net that carries cfg_rst_n to the synchronizer's two stages must have exactly those
-# two reset pins and the bypass mux's A1 input as loads, or the database is not B's.
+# The synchronizer's first stage takes its tie-high net on D in B, and a copy of rst_n in
+# C, so rst_n asserts and releases the side through both stages.
 set stage1 [find_inst {u_cfg_reset_sync.stage1_q$_DFF_PN0_}]
-set stage2 [find_inst {u_cfg_reset_sync.stage2_q$_DFF_PN0_}]
-set cfg_reset [[$stage1 findITerm RESET_B] getNet]
-if {[source_port $cfg_reset] ne "cfg_rst_n" || [[$stage2 findITerm RESET_B] getNet] ne $cfg_reset} {
-  utl::error FLW 964 "The cfg_clk synchronizer's reset pins are not on one copy of cfg_rst_n."
-}
-set moved_loads [loads $cfg_reset]
-set bypass ""
-foreach iterm $moved_loads {
-  set inst [$iterm getInst]
-  if {$inst eq $stage1 || $inst eq $stage2} {
-    continue
-  }
-  if {$bypass ne "" || ![string match "sg13g2_mux2_*" [[$inst getMaster] getName]]} {
-    utl::error FLW 965 "[$cfg_reset getName] has a load other than the synchronizer and its bypass mux."
-  }
-  set bypass $inst
-}
-if {$bypass eq "" || [[$bypass findITerm A1] getNet] ne $cfg_reset} {
-  utl::error FLW 966 "The cfg_clk synchronizer's bypass mux does not take cfg_rst_n on A1."
+set tie [[$stage1 findITerm D] getNet]
+set tie_cell [driver $tie]
+if {$tie_cell eq "" || ![string match "sg13g2_tiehi" [[$tie_cell getMaster] getName]]} {
+  utl::error FLW 964 "The D input of [$stage1 getName] is not on a tie-high net, so the database is not B's."
 }
 
-# The copy of rst_n nearest the synchronizer that can take one more load
+# The copy of rst_n nearest the synchronizer that can take one more load, from the
+# buffers that feed the clk side's synchronizer
 set clk_stage1 [find_inst {u_clk_reset_sync.stage1_q$_DFF_PN0_}]
-set rst_copy ""
+set copies {}
 set net [[$clk_stage1 findITerm RESET_B] getNet]
 for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
   if {[source_port $net] ne "rst_n"} {
     utl::error FLW 967 "[$net getName] on the clk synchronizer does not carry rst_n through buffers."
   }
-  if {[llength [loads $net]] < $max_fanout && [llength [$net getBTerms]] == 0} {
-    set rst_copy $net
+  if {[llength [$net getBTerms]] > 0} {
     break
   }
-  set source [driver $net]
-  if {$source eq ""} {
-    break
+  lappend copies $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      lappend copies [[$inst findITerm X] getNet]
+    }
   }
-  set net [[$source findITerm A] getNet]
+  set net [[[driver $net] findITerm A] getNet]
+}
+set rst_copy ""
+foreach copy [lsort -unique $copies] {
+  if {[llength [loads $copy]] >= $max_fanout} {
+    continue
+  }
+  set d [distance [driver $copy] $stage1]
+  if {$rst_copy eq "" || $d < $best_distance} {
+    set rst_copy $copy
+    set best_distance $d
+  }
 }
 if {$rst_copy eq ""} {
   utl::error FLW 968 "No buffered copy of rst_n can take another load."
 }
 
-set gate [nearest_spare mux [list $stage1 $stage2 $bypass [driver $rst_copy]]]
-if {![string match "spare_*_low" [[[$gate findITerm A0] getNet] getName]]} {
-  utl::error FLW 969 "Spare [$gate getName] has no tie-low net on A0."
-}
-set reset_in [odb::dbNet_create $block eco_c_cfg_reset_in_n]
-$reset_in setSigType SIGNAL
-
-wire_pin $gate S $rst_copy
-wire_pin $gate A1 $cfg_reset
-wire_pin $gate X $reset_in
-foreach iterm $moved_loads {
-  wire_pin [$iterm getInst] [[$iterm getMTerm] getName] $reset_in
-}
-use_spare $gate "cfg_clk side reset, rst_n AND cfg_rst_n"
+wire_pin $stage1 D $rst_copy
 
 # Change 2: stepping in ID
 # The joins of B are checked first, so that the script stops on a database of another
@@ -266,15 +214,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt
 
-# Spares in use
-set report [open $::env(REPORTS_DIR)/eco_spares.txt w]
-foreach entry $used_spares {
-  lassign $entry name master purpose
-  lassign [centre [$block findInst $name]] x y
-  puts $report [format "%-24s %-18s %9.2f %9.2f  %s" $name $master [to_microns $x] [to_microns $y] $purpose]
+# Changed pins
+set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
+foreach entry $changed_pins {
+  lassign $entry name pin old new
+  puts $report [format "%-44s %-8s %-36s -> %s" $name $pin $old $new]
 }
 close $report
-utl::info FLW 973 "Revision C: [llength $used_spares] spare cells wired, [llength $touched_nets] nets routed again."
+utl::info FLW 973 "Revision C: [llength $changed_pins] pins moved, no spare cell, [llength $touched_nets] nets routed again."
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
