@@ -36,7 +36,7 @@ reason = "Read data is loaded only while the acknowledge is low and is read in c
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "Each reset is asserted asynchronously and released through its own two-stage reset synchronizer."
+reason = "Each reset is asserted asynchronously and released through the two-stage reset synchronizer of each clock that it resets. In revision C rst_n also reaches the D input of the cfg_clk synchronizer's first stage, which asserts and releases that side through both stages."
 
 [[crossing]]
 scheme = "other"
