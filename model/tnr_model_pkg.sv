@@ -32,7 +32,7 @@ package tnr_model_pkg;
   localparam int ADDRESS_CHROMA_CURVE = 8'hA0;
 
   // ID: block code, then the stepping (1 in revision A, 2 in revision B,
-  // with bit 4 set for the wide search range)
+  // 3 in revision C, with bit 4 set for the wide search range)
   localparam int ID_BLOCK = 8'h7A;
   localparam int ID_WIDE_SEARCH = 8'h10;
   localparam int CTRL_ENABLE = 1;
@@ -68,8 +68,9 @@ package tnr_model_pkg;
     endcase
   endfunction
 
-  function automatic int id_value(bit revision_b, bit wide_search = 0);
-    return ID_BLOCK << 8 | (wide_search ? ID_WIDE_SEARCH : 0) | (revision_b ? 8'h02 : 8'h01);
+  function automatic int id_value(bit revision_b, bit wide_search = 0, bit revision_c = 0);
+    int stepping = revision_c ? 8'h03 : revision_b ? 8'h02 : 8'h01;
+    return ID_BLOCK << 8 | (wide_search ? ID_WIDE_SEARCH : 0) | stepping;
   endfunction
 
   // Horizontal clamp of the vectors in quarter pixels
@@ -77,9 +78,10 @@ package tnr_model_pkg;
     return wide_search ? WIDE_VECTOR_LIMIT_X : VECTOR_LIMIT_X;
   endfunction
 
-  function automatic int register_reset_value(int address, bit revision_b, bit wide_search = 0);
+  function automatic int register_reset_value(int address, bit revision_b, bit wide_search = 0,
+                                              bit revision_c = 0);
     case (address)
-      ADDRESS_ID: return id_value(revision_b, wide_search);
+      ADDRESS_ID: return id_value(revision_b, wide_search, revision_c);
       ADDRESS_WIDTH: return 16'h0780;
       ADDRESS_HEIGHT: return 16'h0440;
       ADDRESS_NOISE_MANUAL: return 16;

@@ -13,6 +13,9 @@ module tnr_tb;
   localparam int STORE_LINES = 128;
   localparam int SCAN_WAIT_CYCLES = 1200;
   localparam int ACK_TIMEOUT_CYCLES = 400;
+  // clk cycles from rst_n's release to a HIST_DATA read that then waits for the
+  // last part of the histogram clear
+  localparam int HIST_READ_LEAD = 225;
   localparam int STALL_WINDOW = 32;
   localparam int PRINTED_ERRORS = 30;
 
@@ -21,6 +24,10 @@ module tnr_tb;
   real period_ns = 7.0;
   bit revision_b = 0;
   int watchdog_cycles = 400000;
+
+  // Revision C: B's function, with rst_n also resetting the cfg_clk side of
+  // the register port, and ID 0x7A03
+  bit revision_c = 0;
 
   // Wide search: vectors clamp at +-208 quarter pixels and ID has its own value
   bit wide_search = 0;
@@ -168,7 +175,7 @@ module tnr_tb;
 
   function automatic void reset_shadow();
     for (int address = 0; address < 256; address++)
-      shadow[address] = register_reset_value(address, revision_b, wide_search);
+      shadow[address] = register_reset_value(address, revision_b, wide_search, revision_c);
   endfunction
 
   function automatic void shadow_write(int address, int data);
@@ -184,7 +191,7 @@ module tnr_tb;
     if (!register_listed(address))
       return 0;
     if (address == ADDRESS_ID)
-      return id_value(revision_b, wide_search);
+      return id_value(revision_b, wide_search, revision_c);
     known = 0;
     return 0;
   endfunction
@@ -828,25 +835,41 @@ module tnr_tb;
   //--------------------------------------------------------------------------
   // cfg side: protocol checks
 
+  // The cfg_clk side of the port is in reset while cfg_rst_n is low. In
+  // revision C rst_n passes through both stages of the side's synchronizer,
+  // so the side's outputs show it from the second cfg_clk edge after the edge
+  // that first samples rst_n low, and the side leaves it as after cfg_rst_n.
   int cfg_high_edges = 0;
+  bit cfg_side_reset = 0;
+  bit clk_reset_sampled = 0;
+  bit clk_reset_sampled_before = 0;
+  bit cfg_side_reset_seen = 0;
+  string cfg_side_reset_name = "cfg reset";
   bit ack_last = 0;
   logic [15:0] rdata_last = 0;
 
   always @(posedge cfg_clk) begin
     cfg_edge_count = cfg_edge_count + 1;
+    cfg_side_reset = !cfg_rst_n || (revision_c && clk_reset_sampled_before);
+    clk_reset_sampled_before = clk_reset_sampled;
+    clk_reset_sampled = !rst_n;
     if (!cfg_rst_n)
       cfg_reset_seen = 1;
-    if (cfg_rst_n && cfg_reset_seen)
+    if (cfg_side_reset)
+      cfg_side_reset_seen = 1;
+    if (!cfg_side_reset && cfg_side_reset_seen)
       cfg_high_edges = cfg_high_edges + 1;
     else
       cfg_high_edges = 0;
+    if (cfg_side_reset)
+      cfg_side_reset_name = cfg_rst_n ? "the cfg_clk side's reset by rst_n" : "cfg reset";
 
-    if (cfg_reset_seen && cfg_edge_count > 2 && cfg_high_edges <= 2) begin
+    if (cfg_side_reset_seen && cfg_edge_count > 2 && cfg_high_edges <= 2) begin
       if (reg_ack !== 1'b0)
-        error("reg_ack is not 0 in cfg reset");
+        error($sformatf("reg_ack is not 0 in %s", cfg_side_reset_name));
       if (reg_rdata !== 16'h0)
-        error($sformatf("reg_rdata is 0x%04h in cfg reset, 0 expected", reg_rdata));
-    end else if (cfg_reset_seen && cfg_edge_count > 2) begin
+        error($sformatf("reg_rdata is 0x%04h in %s, 0 expected", reg_rdata, cfg_side_reset_name));
+    end else if (cfg_side_reset_seen && cfg_edge_count > 2) begin
       if (reg_ack === 1'b1 && !reg_req)
         error("reg_ack without a request");
       if (reg_ack === 1'b1 && ack_last)
@@ -958,13 +981,15 @@ module tnr_tb;
   event clk_reset_change;
   event cfg_reset_change;
 
+  // An immediate command starts in the first cycle after either reset ends
   initial
     forever begin
       @(clk_reset_change);
       rst_n = clk_reset_level;
+      if (clk_reset_level && !master_active && command_queue.size() > 0 && command_queue[0].immediate)
+        start_command();
     end
 
-  // An immediate command starts in the first cycle after cfg_rst_n ends
   initial
     forever begin
       @(cfg_reset_change);
@@ -1429,9 +1454,9 @@ module tnr_tb;
         join
       else begin
         // the block runs unreset for a while first, but for a single cycle in
-        // random_request, so that a request which the cfg_clk side powers up
-        // with is still waiting when rst_n comes
-        if (power_up_order != "random_request")
+        // random_request and rule, so that a request which the cfg_clk side
+        // powers up with is still waiting when rst_n comes
+        if (power_up_order != "random_request" && power_up_order != "rule")
           repeat (test_random.range(8, 40))
             @(posedge clk);
         case (power_up_order)
@@ -1493,6 +1518,8 @@ module tnr_tb;
             #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
             release_cfg_reset();
           end
+          "rule":
+            power_up_rule();
           default: fatal($sformatf("unknown power-up order %s", power_up_order));
         endcase
       end
@@ -1534,6 +1561,48 @@ module tnr_tb;
       master_immediate = 1;
       pending_read = queue_command(0, ADDRESS_NOISE_MANUAL, 0);
       release_cfg_reset();
+    endtask
+
+    // The power-up rule of A, B and the derivatives: cfg_rst_n is first
+    // asserted while rst_n is held, at a random time, and the two are released
+    // in random order. When cfg_rst_n is to be released first, its minimum
+    // length ends at least 40 clk cycles before rst_n's.
+    task automatic power_up_rule();
+      int cfg_delay;
+      bit cfg_last;
+      @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      cfg_last = test_random.chance(50);
+      if (!cfg_last)
+        cfg_delay = test_random.range(0, RESET_CYCLES - 40);
+      else if (test_random.chance(25))
+        cfg_delay = test_random.range(RESET_CYCLES - 4, RESET_CYCLES - 1);
+      else
+        cfg_delay = test_random.range(0, RESET_CYCLES - 1);
+      fork
+        begin
+          repeat (RESET_CYCLES)
+            @(posedge clk);
+          #(period_ns * test_random.range(10, 40) / 100.0);
+          release_clk_reset();
+        end
+        begin
+          repeat (cfg_delay)
+            @(posedge clk);
+          #(period_ns * test_random.range(10, 90) / 100.0);
+          assert_cfg_reset();
+          repeat (CFG_RESET_CYCLES)
+            @(posedge cfg_clk);
+          if (cfg_last)
+            while (!rst_n)
+              @(posedge cfg_clk);
+          #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+          release_cfg_reset();
+        end
+      join
+      $display("power-up: rule, cfg_rst_n asserted %0d clk edges into rst_n and released %s", cfg_delay,
+               cfg_last ? "after it" : "before it");
     endtask
 
     // The cut write landed whole or not at all, and every other register
@@ -1889,7 +1958,7 @@ module tnr_tb;
       for (int address = ADDRESS_NOISE_LEVEL; address <= ADDRESS_HIST_DATA; address++)
         if (register_write_mask(address) == 0)
           read_expect(address, address == ADDRESS_NOISE_LEVEL ? 16 : 0, "read-only after writes");
-      read_expect(ADDRESS_ID, id_value(revision_b, wide_search), "read-only after writes");
+      read_expect(ADDRESS_ID, id_value(revision_b, wide_search, revision_c), "read-only after writes");
       read_expect(ADDRESS_STATUS, STATUS_READY, "read-only after writes");
 
       // traffic: 128x48, then 192x32 from a geometry write during frame 1's first stripe
@@ -2150,6 +2219,13 @@ module tnr_tb;
         @(posedge cfg_clk);
     endtask
 
+    // Polled on clk, so that it returns at the first clk edge after the
+    // request rises. The poll on cfg_clk above can return one cfg_clk edge late.
+    task automatic wait_request_clk(register_command command);
+      while (!command.started)
+        @(posedge clk);
+    endtask
+
     // cfg_rst_n over the given number of cfg cycles, with a read queued to start
     // in the first cycle after it ends
     task automatic cfg_reset_then_read(int address, output register_command read_back);
@@ -2203,8 +2279,9 @@ module tnr_tb;
       wait_started(command);
       repeat (offset)
         @(posedge cfg_clk);
-      if (command.completed && command.read_data != id_value(revision_b, wide_search))
-        error($sformatf("ID reads 0x%04h, 0x%04h expected", command.read_data, id_value(revision_b, wide_search)));
+      if (command.completed && command.read_data != id_value(revision_b, wide_search, revision_c))
+        error($sformatf("ID reads 0x%04h, 0x%04h expected", command.read_data,
+                        id_value(revision_b, wide_search, revision_c)));
       cfg_reset_then_read(ADDRESS_WIDTH, read_back);
       if (read_back.read_data != expected)
         error($sformatf("first read after a cfg reset %0d cycles into a read: WIDTH reads 0x%04h, 0x%04h expected",
@@ -2235,14 +2312,24 @@ module tnr_tb;
     endtask
 
     // rst_n a given number of clk cycles after a write request rises: the write is
-    // lost to the reset or served after it, and its acknowledge always comes
+    // lost to the reset or served after it, and its acknowledge always comes.
+    // In revision C a write not acknowledged before the cfg_clk side enters
+    // reset, two cfg_clk edges into rst_n, is acknowledged only after the
+    // reset, and is then in effect. The protocol checks on cfg_clk fail an
+    // acknowledge inside the reset, so an acknowledge before the release came
+    // before the side entered reset.
     task automatic clk_reset_during_write(int offset, int new_value);
       register_command command;
       bit acked_before_reset;
       int value;
+      realtime release_time;
+      realtime ack_time;
       wait_master_idle();
       command = queue_command(1, ADDRESS_NOISE_MANUAL, new_value);
-      wait_started(command);
+      if (revision_c)
+        wait_request_clk(command);
+      else
+        wait_started(command);
       repeat (offset)
         @(posedge clk);
       #(period_ns * test_random.range(10, 90) / 100.0);
@@ -2252,11 +2339,18 @@ module tnr_tb;
         @(posedge clk);
       #(period_ns * test_random.range(10, 40) / 100.0);
       release_clk_reset();
+      release_time = $realtime;
       wait_command(command);
+      ack_time = last_ack_time;
+      if (revision_c)
+        acked_before_reset = ack_time < release_time;
       wait_ready();
       register_read(ADDRESS_NOISE_MANUAL, value);
       if (acked_before_reset && value != register_reset_value(ADDRESS_NOISE_MANUAL, revision_b))
         error($sformatf("rst_n after a completed write: NOISE_MANUAL reads 0x%04h, reset value expected", value));
+      else if (revision_c && !acked_before_reset && value != new_value)
+        error($sformatf("rst_n %0d cycles into a write not acknowledged before it: NOISE_MANUAL reads 0x%04h, 0x%04h expected",
+                        offset, value, new_value));
       else if (value != new_value && value != register_reset_value(ADDRESS_NOISE_MANUAL, revision_b))
         error($sformatf("rst_n %0d cycles into a write: NOISE_MANUAL reads 0x%04h", offset, value));
       if (value == new_value)
@@ -2264,6 +2358,286 @@ module tnr_tb;
       else
         sweep_lost++;
       shadow[ADDRESS_NOISE_MANUAL] = value;
+    endtask
+
+    // rst_n over its minimum length, asserted and released between clk edges,
+    // with a command offered in the first cycle after it when one is given
+    task automatic clk_reset_with_command(register_command command, output realtime release_time);
+      @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      repeat (RESET_CYCLES)
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 40) / 100.0);
+      if (command != null) begin
+        command.immediate = 1;
+        command.idle_cycles = 0;
+        command_queue.push_back(command);
+      end
+      release_clk_reset();
+      release_time = $realtime;
+    endtask
+
+    // Revision C: rst_n a given number of clk cycles after a read request
+    // rises. A read acknowledged before the cfg_clk side enters reset returns
+    // the value written before it. Any other read is acknowledged after the
+    // reset and returns the value after it.
+    task automatic clk_reset_during_read(int offset, output bit acked_before_reset);
+      register_command command;
+      realtime release_time;
+      int written = offset % 2 == 0 ? 8'hD2 : 8'h2D;
+      int reset_value = register_reset_value(ADDRESS_NOISE_MANUAL, revision_b);
+      wait_master_idle();
+      register_write(ADDRESS_NOISE_MANUAL, written);
+      command = queue_command(0, ADDRESS_NOISE_MANUAL, 0);
+      wait_request_clk(command);
+      repeat (offset)
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      repeat (RESET_CYCLES)
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 40) / 100.0);
+      release_clk_reset();
+      release_time = $realtime;
+      wait_command(command);
+      acked_before_reset = last_ack_time < release_time;
+      if (acked_before_reset && command.read_data != written)
+        error($sformatf("rst_n %0d cycles into a read acknowledged before it: NOISE_MANUAL read 0x%04h, 0x%04h expected",
+                        offset, command.read_data, written));
+      else if (!acked_before_reset && command.read_data != reset_value)
+        error($sformatf("rst_n %0d cycles into a read not acknowledged before it: NOISE_MANUAL reads 0x%04h, 0x%04h expected",
+                        offset, command.read_data, reset_value));
+    endtask
+
+    // Revision C: rst_n a given number of clk cycles after the request of a
+    // HIST_DATA read that waits for the estimator's clear after an earlier
+    // rst_n. With offset -1 the read runs uncut, and length returns its clk
+    // cycles from the request to the acknowledge.
+    task automatic clk_reset_during_hist_read(int offset, output int length, output bit acked_before_reset);
+      register_command command;
+      realtime request_time;
+      realtime release_time;
+      wait_master_idle();
+      clk_reset_with_command(null, release_time);
+      wait_clk(HIST_READ_LEAD);
+
+      // no idle cycles, so that the request rises on the next cfg_clk edge
+      command = new(0, ADDRESS_HIST_DATA, 0);
+      command_queue.push_back(command);
+      wait_request_clk(command);
+      request_time = command.start_ps / 1000.0;
+      acked_before_reset = 0;
+      if (offset >= 0) begin
+        repeat (offset)
+          @(posedge clk);
+        #(period_ns * test_random.range(10, 90) / 100.0);
+        assert_clk_reset();
+        repeat (RESET_CYCLES)
+          @(posedge clk);
+        #(period_ns * test_random.range(10, 40) / 100.0);
+        release_clk_reset();
+        release_time = $realtime;
+      end
+      wait_command(command);
+      if (offset >= 0)
+        acked_before_reset = last_ack_time < release_time;
+      length = int'((last_ack_time - request_time) / period_ns);
+      if (command.read_data != 0)
+        error($sformatf("HIST_DATA read during the clear, rst_n at offset %0d (-1 for none): it returns %0d, 0 expected",
+                        offset, command.read_data));
+      if (offset >= 0 && !acked_before_reset && last_ack_time - release_time < HISTOGRAM_BINS * period_ns)
+        error($sformatf("rst_n %0d cycles into a HIST_DATA read: acknowledged %0.1f ns after the reset, before the clear",
+                        offset, last_ack_time - release_time));
+    endtask
+
+    // Revision C: rst_n while a HIST_DATA read waits for the scan after a
+    // frame. The bin that it reads is not 0 in that frame, and the read,
+    // performed again after the reset, must return 0.
+    task automatic clk_reset_during_scan_read();
+      register_command command;
+      bit acked_before_reset;
+      realtime release_time;
+      int bin = 0;
+      int bin_count;
+      wait_master_idle();
+      program_geometry(MIN_WIDTH, MIN_HEIGHT);
+      set_control(CTRL_ENABLE | CTRL_NOISE_MANUAL);
+      send_frame(make_frame(MIN_WIDTH, MIN_HEIGHT, 6, 2));
+      wait_frame_started(0, MIN_WIDTH * MIN_HEIGHT, 60000);
+      for (int i = 0; i < HISTOGRAM_BINS; i++)
+        if (epochs[0].model.histogram[i] > epochs[0].model.histogram[bin])
+          bin = i;
+      bin_count = epochs[0].model.histogram[bin];
+      register_write(ADDRESS_HIST_INDEX, bin);
+      command = queue_command(0, ADDRESS_HIST_DATA, 0);
+      wait_request_clk(command);
+      repeat (test_random.range(8, 40))
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      repeat (RESET_CYCLES)
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 40) / 100.0);
+      release_clk_reset();
+      release_time = $realtime;
+      wait_command(command);
+      acked_before_reset = last_ack_time < release_time;
+      if (acked_before_reset)
+        error("the HIST_DATA read was acknowledged before rst_n, so rst_n did not meet its wait for the scan");
+      else begin
+        if (command.read_data != 0)
+          error($sformatf("rst_n during a HIST_DATA read's wait for the scan: bin %0d reads %0d (%0d before), 0 expected",
+                          bin, command.read_data, bin_count));
+        if (last_ack_time - release_time < HISTOGRAM_BINS * period_ns)
+          error($sformatf("rst_n during a HIST_DATA read's wait for the scan: acknowledged %0.1f ns after it, before the clear",
+                          last_ack_time - release_time));
+      end
+
+      // The vectors that the reset cut off are discarded, and are not counted
+      // against the next reset in traffic
+      while (vector_current != null || vector_queue.size() > 0)
+        @(posedge clk);
+      discarded_pixels = 0;
+      discarded_vectors = 0;
+    endtask
+
+    // Revision C: a write, then a read, offered in the first cfg_clk cycle
+    // after rst_n ends. Each is taken once the cfg_clk side has left reset and
+    // is performed once on the reset registers.
+    task automatic first_access_after_clk_reset();
+      register_command command;
+      realtime release_time;
+      int reset_value = register_reset_value(ADDRESS_NOISE_MANUAL, revision_b);
+      wait_master_idle();
+      register_write(ADDRESS_NOISE_MANUAL, 8'h94);
+      command = new(1, ADDRESS_HIST_INDEX, 8'h6B);
+      clk_reset_with_command(command, release_time);
+      wait_command(command);
+      if (!command.completed)
+        error("the write offered in the first cycle after rst_n was abandoned");
+      if (last_ack_time - release_time < 2 * CFG_PERIOD_NS)
+        error($sformatf("write offered in the first cycle after rst_n: acknowledged %0.1f ns after the reset, too soon",
+                        last_ack_time - release_time));
+      read_expect(ADDRESS_HIST_INDEX, 8'h6B, "write offered in the first cycle after rst_n");
+      read_expect(ADDRESS_NOISE_MANUAL, reset_value, "after rst_n");
+
+      register_write(ADDRESS_NOISE_MANUAL, 8'h94);
+      command = new(0, ADDRESS_NOISE_MANUAL, 0);
+      clk_reset_with_command(command, release_time);
+      wait_command(command);
+      if (!command.completed)
+        error("the read offered in the first cycle after rst_n was abandoned");
+      else if (command.read_data != reset_value)
+        error($sformatf("read offered in the first cycle after rst_n: NOISE_MANUAL reads 0x%04h, 0x%04h expected",
+                        command.read_data, reset_value));
+      if (last_ack_time - release_time < 2 * CFG_PERIOD_NS)
+        error($sformatf("read offered in the first cycle after rst_n: acknowledged %0.1f ns after the reset, too soon",
+                        last_ack_time - release_time));
+    endtask
+
+    // Revision C: a write requested and withdrawn inside rst_n, once the
+    // cfg_clk side has entered reset, must not land
+    task automatic clk_reset_ignores_request(int address, int new_value);
+      int reset_edge;
+      int reset_value = register_reset_value(address, revision_b);
+      wait_master_idle();
+      @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      reset_edge = edge_count;
+      repeat (3)
+        @(posedge cfg_clk);
+      repeat (test_random.range(0, 40))
+        @(posedge clk);
+      drive_raw_request(1, 1, address, new_value);
+      repeat (4)
+        @(posedge cfg_clk);
+      drive_raw_request(0, 1, address, new_value);
+      while (edge_count < reset_edge + RESET_CYCLES)
+        @(posedge clk);
+      #(period_ns * test_random.range(10, 40) / 100.0);
+      release_clk_reset();
+      wait_clk(40);
+      read_expect(address, reset_value, "write requested and withdrawn inside rst_n");
+    endtask
+
+    // Revision C: both resets at their minimum lengths, with cfg_rst_n asserted
+    // near the end of rst_n, so that rst_n is released first, and a write
+    // offered in the first cycle after cfg_rst_n
+    task automatic both_resets_clk_first();
+      register_command command;
+      wait_master_idle();
+      register_write(ADDRESS_INDEX_SHIFT, 8'h5C);
+      @(posedge clk);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      assert_clk_reset();
+      fork
+        begin
+          repeat (RESET_CYCLES)
+            @(posedge clk);
+          #(period_ns * test_random.range(10, 40) / 100.0);
+          release_clk_reset();
+        end
+        begin
+          repeat (RESET_CYCLES - test_random.range(4, 12))
+            @(posedge clk);
+          #(period_ns * test_random.range(10, 90) / 100.0);
+          assert_cfg_reset();
+          repeat (CFG_RESET_CYCLES)
+            @(posedge cfg_clk);
+          #(CFG_PERIOD_NS * test_random.range(10, 40) / 100.0);
+          if (!rst_n)
+            error("both resets: rst_n was not released before cfg_rst_n");
+          master_immediate = 1;
+          command = queue_command(1, ADDRESS_NOISE_MANUAL, 8'h3C);
+          release_cfg_reset();
+        end
+      join
+      wait_command(command);
+      if (!command.completed)
+        error("the write offered in the first cycle after both resets was abandoned");
+      read_expect(ADDRESS_NOISE_MANUAL, 8'h3C, "write after both resets, rst_n released first");
+      read_expect(ADDRESS_INDEX_SHIFT, register_reset_value(ADDRESS_INDEX_SHIFT, revision_b),
+                  "after both resets, rst_n released first");
+    endtask
+
+    // The cases that only revision C specifies, after the sweeps of a write
+    // that every revision runs
+    task automatic revision_c_resets(int clk_offsets);
+      int hist_length;
+      int unused;
+      bit acked;
+      int acked_count;
+
+      // rst_n in each clk cycle of a read
+      acked_count = 0;
+      for (int offset = 0; offset <= clk_offsets; offset++) begin
+        clk_reset_during_read(offset, acked);
+        acked_count += int'(acked);
+      end
+      $display("resets: rst_n across a read, %0d clk offsets: %0d acknowledged before the reset, %0d after it",
+               clk_offsets + 1, acked_count, clk_offsets + 1 - acked_count);
+
+      // rst_n in each clk cycle of a HIST_DATA read that waits for the clear
+      clk_reset_during_hist_read(-1, hist_length, acked);
+      $display("resets: a HIST_DATA read during the histogram clear takes %0d clk cycles", hist_length);
+      if (hist_length < clk_offsets + 8)
+        error($sformatf("a HIST_DATA read during the histogram clear took %0d clk cycles, so it did not wait", hist_length));
+      acked_count = 0;
+      for (int offset = 0; offset <= hist_length + 8; offset++) begin
+        clk_reset_during_hist_read(offset, unused, acked);
+        acked_count += int'(acked);
+      end
+      $display("resets: rst_n across a HIST_DATA read, %0d clk offsets: %0d acknowledged before the reset, %0d after it",
+               hist_length + 9, acked_count, hist_length + 9 - acked_count);
+      if (acked_count == 0)
+        error("rst_n across a HIST_DATA read: no offset came after the acknowledge");
+
+      clk_reset_during_scan_read();
+      first_access_after_clk_reset();
+      clk_reset_ignores_request(ADDRESS_HIST_CTRL, 16'h3C0A);
+      both_resets_clk_first();
     endtask
 
     task automatic check_discards(string context_text);
@@ -2382,6 +2756,8 @@ module tnr_tb;
         clk_reset_during_write(offset, offset % 2 == 0 ? 8'hE9 : 8'h16);
       $display("resets: rst_n across a write, %0d clk offsets: landed %0d times, lost %0d times", clk_offsets + 1,
                sweep_landed, sweep_lost);
+      if (revision_c)
+        revision_c_resets(clk_offsets);
 
       // both resets at once in traffic, with a read in flight, from wherever the block is
       auto_statistics = 1;
@@ -2491,6 +2867,8 @@ module tnr_tb;
       revision_b = 1;
     if ($test$plusargs("wide_search"))
       wide_search = 1;
+    if ($test$plusargs("revision_c"))
+      revision_c = 1;
     limit_x = vector_limit_x(wide_search);
     if ($value$plusargs("power_up=%s", power_up_order))
       ;
@@ -2518,14 +2896,16 @@ module tnr_tb;
       $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision B, wide search", test_name, seed, period_ns);
     else
       $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, revision %s", test_name, seed, period_ns,
-               revision_b ? "B" : "A");
+               revision_c ? "C" : revision_b ? "B" : "A");
     if (wide_search && !revision_b)
       fatal("+wide_search needs +revision_b, because the wide range is a derivative of revision B");
+    if (revision_c && (!revision_b || wide_search))
+      fatal("+revision_c needs +revision_b and no +wide_search, because revision C is a respin of revision B alone");
 
     steps.power_up();
     if (random_start && power_up_order == "request_pending")
       steps.check_pending_outcome();
-    if (random_start && power_up_order == "random_request")
+    if (random_start && (power_up_order == "random_request" || power_up_order == "rule"))
       steps.check_power_up_registers();
 
     case (test_name)
