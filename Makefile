@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/revision_c.mk
+include flow/revision_c_bench.mk
 include flow/fast.mk
 include flow/compact.mk
 include flow/lp.mk

@@ -88,6 +88,7 @@ views-b: eco
 LEF_A ?= $(VIEWS_DIR)/tnr.lef
 LEF_B ?= $(ECO_VIEWS)/tnr.lef
 LEF_ANTENNA ?= compare
+LEF_REFERENCE ?= A's
 LEF_IGNORED = -I '^\#' -I '^VERSION' -I '^BUSBITCHARS' -I '^DIVIDERCHAR' $(if $(filter report,$(LEF_ANTENNA)),-I 'ANTENNA')
 lef_antenna = awk '/^ *PIN /{pin = $$2} /ANTENNA/{print pin, $$0}' $(1)
 
@@ -97,8 +98,8 @@ compare-lef:
 	test -f $(LEF_B)
 	diff $(LEF_IGNORED) $(LEF_A) $(LEF_B) > $(LEF_COMPARISON); \
 	  status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "PASS: $(LEF_B) equals A's LEF abstract in outline, pins and obstructions" >> $(LEF_COMPARISON); \
-	  else echo "FAIL: $(LEF_B) differs from A's LEF abstract" >> $(LEF_COMPARISON); fi; \
+	  if [ $$status -eq 0 ]; then echo "PASS: $(LEF_B) equals $(LEF_REFERENCE) LEF abstract in outline, pins and obstructions" >> $(LEF_COMPARISON); \
+	  else echo "FAIL: $(LEF_B) differs from $(LEF_REFERENCE) LEF abstract" >> $(LEF_COMPARISON); fi; \
 	  if [ "$(LEF_ANTENNA)" = report ]; then \
 	    $(call lef_antenna,$(LEF_A)) > $(LEF_COMPARISON).a; $(call lef_antenna,$(LEF_B)) > $(LEF_COMPARISON).b; \
 	    pins=$$(diff $(LEF_COMPARISON).a $(LEF_COMPARISON).b | awk '/^[<>]/{print $$2}' | sort -u); \

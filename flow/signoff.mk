@@ -36,24 +36,25 @@ scan-shift-final:
 	test -f $(FINAL_NETLIST)
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
-# Both revisions and the four derivatives from the sources to GDS, then the sign-off
+# The three revisions and the four derivatives from the sources to GDS, C after B, then the sign-off
 # command and the own checks. The block is one level, so there is no flat timing across levels to run.
-# The six sign-off runs read only the built layouts, so they run side by side while the
+# The seven sign-off runs read only the built layouts, so they run side by side while the
 # own checks run, at most SIGNOFF_JOBS at a time: six at once ran this machine's 47 GB out of
 # memory with a seventh run beside them.
 SIGNOFF_JOBS ?= 4
 # Every step runs even after another has failed, and the target fails if any step failed.
 # A sign-off verdict of OPEN is reported as it is and fails nothing.
-SIGNOFF_RUNS = signoff-run signoff-run-b fast-signoff-run compact-signoff-run lp-signoff-run wide-signoff-run
+SIGNOFF_RUNS = signoff-run signoff-run-b signoff-run-c fast-signoff-run compact-signoff-run lp-signoff-run wide-signoff-run
 OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   scan-shift-b compare-layers revision-b-spares \
+  scan-shift-c four-state-c four-state-final-c compare-layers-c revision-c-spares \
   fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast \
   compact-scan-shift-final compact-four-state compact-four-state-final compact-check-floorplan \
   lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
   wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead
 
 .PHONY: signoff
-signoff: gds eco fast-gds compact-gds lp-gds wide-gds
+signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds
 	test -f $(FINAL_NETLIST)
 	mkdir -p $(OWN_CHECKS_LOG)
 	@failed=""; summary=""; pids=""; \
@@ -94,3 +95,17 @@ signoff: gds eco fast-gds compact-gds lp-gds wide-gds
 	  fi; \
 	done; \
 	[ -z "$$failed" ]
+
+# The power-up rule's margin: the time from cfg_rst_n to the cleared request at the clk
+# side's request synchronizer, on a level's routed netlist (REQUEST_CLEAR_LEVEL)
+REQUEST_CLEAR_LEVEL ?= $(TNR_BUILD)
+
+.PHONY: request-clear
+request-clear:
+	test -f $(REQUEST_CLEAR_LEVEL)/final/tnr.v
+	test -f $(REQUEST_CLEAR_LEVEL)/final/tnr.spef
+	SLOW_LIBS="$(SLOW_LIBS)" NETLIST=$(REQUEST_CLEAR_LEVEL)/final/tnr.v SPEF=$(REQUEST_CLEAR_LEVEL)/final/tnr.spef \
+	  sta -no_init -exit scripts/request_clear.tcl > $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt 2>&1; \
+	  status=$$?; tail -n 30 $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt; \
+	  arrival=$$(awk '$$2 == "data" && $$3 == "arrival" {print $$1}' $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt); \
+	  [ $$status -eq 0 ] && [ -n "$$arrival" ] && echo "request cleared $$arrival ns after cfg_rst_n falls"

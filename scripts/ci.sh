@@ -9,7 +9,8 @@ failed=0
 failures=""
 
 for step in lint prove function-checks random-start random-start-b lp-random-start wide-random-start \
-  full-size full-size-b lp-full-size wide-full-size place own-checks equiv early check-floorplan \
+  function-checks-c random-start-c random-start-c-fault random-start-rule random-start-rule-b four-state-c \
+  full-size full-size-b lp-full-size wide-full-size full-size-c place own-checks equiv early check-floorplan \
   fast-place fast-equiv fast-early fast-check-floorplan \
   compact-place compact-equiv compact-early compact-check-floorplan \
   lp-place lp-equiv lp-early lp-check-floorplan \
