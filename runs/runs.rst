@@ -8,8 +8,8 @@ the clock tree they use ideal clocks and placement wire estimates. Area is the s
 cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each revision (route 6 and revision B on it)
-of the fast grade (its route 3), of the compact derivative (its route 5), of the
+figures of the last recorded sign-off run of each revision (route 6, and revisions B and C
+on it), of the fast grade (its route 3), of the compact derivative (its route 5), of the
 low-power derivative (its route 6) and of the wide-search derivative (its route 1).
 
 .. list-table::

@@ -31,6 +31,22 @@ tnr_b,setup_slack_ns,0.184195
 tnr_b,synth_cells,19809
 tnr_b,timed_endpoints,25500
 tnr_b,wire_length_um,1.96146e+06
+tnr_c,bench_cycles,259433
+tnr_c,bench_latency_cycles,20
+tnr_c,bench_pixels_per_cycle,1
+tnr_c,cell_area_um2,520450
+tnr_c,core_area_um2,2.17082e+06
+tnr_c,die_area_um2,2.64696e+06
+tnr_c,excepted_endpoints,12600
+tnr_c,exceptions,12
+tnr_c,hold_slack_ns,0.02301
+tnr_c,max_delays_ns,7
+tnr_c,period_ns,7
+tnr_c,power_mw,62.2777
+tnr_c,setup_slack_ns,0.184195
+tnr_c,synth_cells,19720
+tnr_c,timed_endpoints,25502
+tnr_c,wire_length_um,1.96144e+06
 tnr_compact,bench_cycles,259427
 tnr_compact,bench_latency_cycles,20
 tnr_compact,bench_pixels_per_cycle,1
