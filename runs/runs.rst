@@ -330,3 +330,22 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - as release 1.3, and wide-search route 1
+   * - `revision C, AND ahead of the synchronizer <revision-c.rst>`_
+     - e811fa0
+     - metal-only change to GDS, sign-off without bench, power and drop (21 checks
+       passed), replaced after DR-66
+     - +0.184 (shift +0.184)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 1 spare cell wired, 6 nets routed again
+   * - `revision C <revision-c.rst>`_
+     - b160fa4 (change script of fb8a2c6)
+     - metal-only change to GDS on B's layout, full sign-off with --record, SIGNOFF PASS
+     - +0.184 (shift +0.184)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 0 cells added or moved, 2 pins moved, 4 nets routed again
