@@ -110,7 +110,7 @@ Revisions and grades
    * - clock latency at the registers, slow corner
      - 1.46 ns
      - 1.46 ns
-     -
+     - 1.46 ns
      - 1.46 ns
      - 1.42 ns
      - 1.40 ns
@@ -118,7 +118,7 @@ Revisions and grades
    * - port skew, slow corner
      - 0.10 ns
      - 0.10 ns
-     -
+     - 0.10 ns
      - 0.16 ns
      - 0.11 ns
      - 0.06 ns
@@ -126,7 +126,7 @@ Revisions and grades
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
-     -
+     - 0.07% of VDD
      - 0.08% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
@@ -134,7 +134,7 @@ Revisions and grades
    * - power at the workload
      - 62.3 mW
      - 62.3 mW
-     -
+     - 62.3 mW
      - 72.5 mW
      - 62.9 mW
      - 43.8 mW (about 48.6 mW at the true read rates)
@@ -144,6 +144,10 @@ The figures come from the whole sign-off runs of route 6 (A) and of revision B o
 (run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
 (``make compare-lef``), so one abstract serves both steppings in the chip's floorplan.
 Each revision has its own Liberty views, because 47 of B's nets were routed again.
+Revision C's figures come from its whole sign-off run on B's layout (run records,
+revision C). Its LEF abstract equals B's in outline, pins and obstructions, antenna
+figures included (``make compare-lef-c``), so it drops into B's place. Its Liberty views
+are its own, because four of B's nets were routed again.
 The fast grade's figures come from its whole sign-off run (run records, fast grade,
 route 3). Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
 the same place. That comparison (``make compare-lef-fast``) is also the check that the

@@ -241,10 +241,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the GDS, LEF abstract, Liberty at the slow, typical and fast corners,
-routed netlist, SPEF, SDC, database and DEF of A, B and the three derivatives in
-``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_fast/views/``,
+routed netlist, SPEF, SDC, database and DEF of A, B, C and the four derivatives in
+``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_c/views/``, ``build/tnr_fast/views/``,
 ``build/tnr_compact/views/``, ``build/tnr_lp/views/`` and ``build/tnr_wide/views/``, with
-B's spare-cell map, layer comparison and LEF comparison, the fast grade's and the
+B's and C's spare-cell maps, layer comparisons and LEF comparisons, the fast grade's and the
 low-power derivative's spare-cell maps and LEF comparisons, and the compact and
 wide-search derivatives' spare-cell maps. The integration notes describe each view in their section Hand-off
 views.
@@ -267,6 +267,15 @@ Closed
 - Revision B: the patch, the metal-only change script with its three changes, its sign-off
   configuration with a frozen table, the layer comparison, the LEF comparison and the
   spare-cell map.
+- Revision C: the plan's section Revision C read by a fresh reviewer (DR-66 to DR-71, fixed
+  in the plan, the interface and the integration notes), a patch after B's in which
+  ``rst_n`` also resets the register port's ``cfg_clk`` side through that side's
+  synchronizer, and ``ID`` 0x7A03; the change script on B's routed database (two pins
+  moved, no spare cell), its recorded sign-off and release run, layer comparisons with B
+  and A, spare-cell map, LEF comparison with B, views, the testbench's ``+revision_c``
+  setting, the random start with seed 42 passing on C, the planted fault without the
+  reset change, the power-up rule's order on A and B, and CI steps (run record
+  Revision C).
 - The fast grade: constraints by grade in the one constraint file, A's outline taken as
   given by the floorplan script, a setup repair after placement with the scan nets held
   (placed timing -0.085 ns, the memory reads that the tree's early macro clock closes), its
@@ -343,24 +352,21 @@ Open, and what no run checked
   specification sees it.
 - The sticky run's alignment in revision A rests on the request synchronizer's two stages,
   since A shows nothing of it at the ports. Only B's checks confirm it.
-- The power-up order in which ``rst_n`` has ended before ``cfg_rst_n`` is first asserted
-  is now reached with a request pending on the ``cfg_clk`` side, and it shows a fault on
-  A, B and the wide-search derivative alike. In the random-start order ``random_request``
-  at seed 42 the ``cfg_clk`` side powers up holding a write of 0x99BE to address 0x7E
-  (``LUMA_CURVE[62]``). The request waits through ``rst_n``, and 5 clk edges after
-  ``rst_n`` ends the block performs that write, which no master made, before the first
-  ``cfg_rst_n`` comes. ``LUMA_CURVE[62]`` then reads 0x00BE after power-up instead of 0,
-  and any register, ``CTRL`` among them, could be hit the same way. The design of the
-  released levels is not changed. A later stepping can either require ``cfg_rst_n``
-  before ``rst_n`` ends, in the interface, or ignore requests until the ``cfg_clk`` side
-  has been reset. The order ``request_pending`` (a write cut by the first ``cfg_rst_n``)
-  passes on all three. ``make random-start`` now runs ``request_pending`` at seed 15 and
-  ``random_request`` at seeds 31, 47 and 61, where the held request is a read, on A, B and
-  the derivatives (``random-start-b``, ``lp-random-start``, ``wide-random-start``, in CI),
-  and each of them fails if no request is pending when ``cfg_rst_n`` first comes. Seed 42
-  is the listed miss: ``make random-start-miss`` (``random-start-miss-b``,
-  ``wide-random-start-miss``, ``lp-random-start-miss``) runs it alone and fails on every
-  level, and it stays out of the landing checks.
+- A, B and the four derivatives keep a power-up fault. In the order in which ``rst_n``
+  has ended before ``cfg_rst_n`` is first asserted, a request that the ``cfg_clk`` side
+  powers up holding is performed on the fifth clk edge after ``rst_n`` ends, although no
+  master made it. In the random-start order ``random_request`` at seed 42 it is a write of
+  0x99BE to ``LUMA_CURVE[62]``, which then reads 0x00BE after power-up instead of 0, and
+  any register, ``CTRL`` among them, could be hit the same way. The designs of these
+  levels are not changed. The chip must assert ``cfg_rst_n`` before it releases ``rst_n``
+  at power-up (integration notes, section Power-up order), and the random start runs an
+  order inside that rule on A and B (``make random-start-rule``, ``random-start-rule-b``,
+  in CI). Seed 42 stays the listed miss of these levels: ``make random-start-miss``
+  (``random-start-miss-b``, ``wide-random-start-miss``, ``lp-random-start-miss``) runs it
+  alone and fails on every one of them, outside the landing checks. At seeds 31, 47 and
+  61, where the held request is a read, the runs print the read that no master made
+  (addresses 0x30, 0x1D and ``NOISE_MANUAL``) and pass, because a read changes no
+  register. Revision C removes the fault (run record Revision C).
 - The four-state run of the RTL cannot see a missing reset on a register that only feeds an
   ``if`` condition. The netlist run covers it.
 - Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest
