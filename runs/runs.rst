@@ -349,3 +349,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - 0 cells added or moved, 2 pins moved, 4 nets routed again
+   * - `release 1.5 <release-1.5.rst>`_
+     - the commit that adds its record (rebuild at c7a757b)
+     - clean rebuild of A, B, C and the four derivatives to GDS, whole sign-off of all seven and revision C's release run, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B, C), +0.120 (fast), +0.655 (compact), +0.373 (low-power), +0.418 (wide-search)
+     - 0
+     - +0.023 (A, B, C), +0.063 (fast), +0.055 (compact), +0.040 (low-power), +0.071 (wide-search)
+     - 0
+     - 0
+     - as release 1.4, and revision C

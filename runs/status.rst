@@ -1,6 +1,15 @@
 Status in detail
 ================
 
+Release 1.5 (run record Release 1.5) adds revision C (patch and change script of commit
+fb8a2c6, record of commit c7a757b) to the levels of release 1.4, which are unchanged. Its
+whole sign-off run with ``--record`` and ``signoff run --release`` both ended in SIGNOFF
+PASS. A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and
+``make signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and
+each record check at 18 of 18. The netlists and DEFs of the six released levels equal
+those of release 1.4's rebuild. The landing checks passed on a clean clone of commit
+e4e9cf8, 39 of 39 steps.
+
 Release 1.4 is commit f30af16 (run record Release 1.4). It adds the wide-search
 derivative (route 1, RTL patch of commit 981c4d3, layout settings of commit 30a364e, record
 of commit 97cc25e) to the levels of release 1.3, which are unchanged. Its whole sign-off

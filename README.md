@@ -51,20 +51,18 @@ The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](d
 
 ## Status
 
-Release 1.4 is commit f30af16 (record in [runs/release-1.4.rst](runs/release-1.4.rst)).
-It adds the wide-search derivative (route 1: patch of commit 981c4d3, layout settings of commit 30a364e, record of commit 97cc25e) to release 1.3, whose levels are unchanged. Its netlists, layouts, constraints and sign-off configurations are those of commit c488284, and later commits change only documents and records.
-Its whole sign-off run with `--record` ended in SIGNOFF PASS: setup +0.418 ns, fast hold +0.071 ns, DRC 0, LVS clean, die 2,404.8 x 1,255.0 um (3,017,928 um2, at most 3,100,000), 58.9% starting utilization, 71.00 mW at the workload against B's 62.28 mW ([runs/wide-derivative.rst](runs/wide-derivative.rst)).
-`signoff run --release` on the derivative ended in SIGNOFF PASS with its record check at 18 of 18.
-A fresh clone of commit c488284 rebuilt A, B and the four derivatives from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for all six levels in 77 minutes, with every own check passing and each record check at 18 of 18.
-The synthesized netlists and routed DEFs of the five released levels in that rebuild equal release 1.3's, byte for byte, and the derivative's equal route 1's; B's power there is 62.28 mW against the derivative's 71.00 mW.
-The landing checks passed on a clean clone of commit 0c1f265, 32 of 32 steps in 13 minutes with two sign-off runs sharing the machine, and on a clean clone of commit 05a44a1 in 11 minutes alone.
+Release 1.5 adds revision C (record in [runs/release-1.5.rst](runs/release-1.5.rst)) to release 1.4, whose levels are unchanged.
+Revision C's whole sign-off run with `--record` on B's layout ended in SIGNOFF PASS with B's figures (setup +0.184 ns, fast hold +0.023 ns, 62.28 mW, DRC 0, LVS clean, 4 nets routed again), and `signoff run --release` on it in SIGNOFF PASS with its record check at 18 of 18 ([runs/revision-c.rst](runs/revision-c.rst)).
+A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 77 minutes, with every own check passing and each record check at 18 of 18. The six released levels' synthesized netlists and routed DEFs equal release 1.4's rebuild, byte for byte.
+The landing checks passed on a clean clone of commit e4e9cf8, 39 of 39 steps in 28 minutes with that rebuild sharing the machine.
 
+Release 1.4 is commit f30af16, the wide-search derivative added to release 1.3 ([runs/release-1.4.rst](runs/release-1.4.rst)).
 Release 1.3 is commit 7d9a9cb, the low-power derivative added to release 1.2 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
 
 Closed:
 - specification, ports and registers, integration notes and the design review table, with the reviews of the four derivatives ([doc/design_review.rst](doc/design_review.rst))
-- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B, C and the four derivatives, with the horizontal range and revision C as settings (`+wide_search`, `+revision_c`) and the changes against release 1.3 listed with their reasons in [runs/release-1.4.rst](runs/release-1.4.rst) ([runs/status.rst](runs/status.rst))
+- the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B, C and the four derivatives, with the horizontal range and revision C as settings (`+wide_search`, `+revision_c`) and the changes against release 1.4 listed with their reasons in [runs/release-1.5.rst](runs/release-1.5.rst) ([runs/status.rst](runs/status.rst))
 - layout flow from synthesis to GDS, hand-off views and own checks of A, B and the derivatives ([runs/release-1.2.rst](runs/release-1.2.rst))
 - revision B's patch, metal-only change script, sign-off configuration with a frozen table, layer and LEF comparisons and spare-cell map ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - revision C, from a plan section read by a reviewer who had no part in it (DR-66 to DR-71): a patch after B's in which `rst_n` also resets the register port's `cfg_clk` side through that side's synchronizer (an AND ahead of it, the first version, cleared the port's outputs at any moment of a `cfg_clk` cycle, DR-66), a change script that moves two pins of B's layout, its sign-off, layer comparisons with B and A, spare-cell map, LEF comparison with B, views, the testbench's `+revision_c` setting with `random_request` at seed 42 passing, the planted fault without the change, and CI steps ([runs/revision-c.rst](runs/revision-c.rst))
