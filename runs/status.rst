@@ -1,7 +1,7 @@
 Status in detail
 ================
 
-Release 1.5 (run record Release 1.5) adds revision C (patch and change script of commit
+Release 1.5 is commit f43b1a6 (run record Release 1.5). It adds revision C (patch and change script of commit
 fb8a2c6, record of commit c7a757b) to the levels of release 1.4, which are unchanged. Its
 whole sign-off run with ``--record`` and ``signoff run --release`` both ended in SIGNOFF
 PASS. A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and

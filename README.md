@@ -51,7 +51,7 @@ The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](d
 
 ## Status
 
-Release 1.5 adds revision C (record in [runs/release-1.5.rst](runs/release-1.5.rst)) to release 1.4, whose levels are unchanged.
+Release 1.5 is commit f43b1a6 (record in [runs/release-1.5.rst](runs/release-1.5.rst)). It adds revision C to release 1.4, whose levels are unchanged.
 Revision C's whole sign-off run with `--record` on B's layout ended in SIGNOFF PASS with B's figures (setup +0.184 ns, fast hold +0.023 ns, 62.28 mW, DRC 0, LVS clean, 4 nets routed again), and `signoff run --release` on it in SIGNOFF PASS with its record check at 18 of 18 ([runs/revision-c.rst](runs/revision-c.rst)).
 A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 77 minutes, with every own check passing and each record check at 18 of 18. The six released levels' synthesized netlists and routed DEFs equal release 1.4's rebuild, byte for byte.
 The landing checks passed on a clean clone of commit e4e9cf8, 39 of 39 steps in 28 minutes with that rebuild sharing the machine.
