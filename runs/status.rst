@@ -8,7 +8,7 @@ PASS. A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to G
 ``make signoff`` on it ended in SIGNOFF PASS for each, with every own check passing and
 each record check at 18 of 18. The netlists and DEFs of the six released levels equal
 those of release 1.4's rebuild. The landing checks passed on a clean clone of commit
-e4e9cf8, 39 of 39 steps.
+e4e9cf8, 39 of 39 steps, and on a clean clone of commit e38c53d in 16 minutes alone.
 
 Release 1.4 is commit f30af16 (run record Release 1.4). It adds the wide-search
 derivative (route 1, RTL patch of commit 981c4d3, layout settings of commit 30a364e, record

@@ -54,7 +54,7 @@ The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](d
 Release 1.5 is commit f43b1a6 (record in [runs/release-1.5.rst](runs/release-1.5.rst)). It adds revision C to release 1.4, whose levels are unchanged.
 Revision C's whole sign-off run with `--record` on B's layout ended in SIGNOFF PASS with B's figures (setup +0.184 ns, fast hold +0.023 ns, 62.28 mW, DRC 0, LVS clean, 4 nets routed again), and `signoff run --release` on it in SIGNOFF PASS with its record check at 18 of 18 ([runs/revision-c.rst](runs/revision-c.rst)).
 A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 77 minutes, with every own check passing and each record check at 18 of 18. The six released levels' synthesized netlists and routed DEFs equal release 1.4's rebuild, byte for byte.
-The landing checks passed on a clean clone of commit e4e9cf8, 39 of 39 steps in 28 minutes with that rebuild sharing the machine.
+The landing checks passed on a clean clone of commit e4e9cf8, 39 of 39 steps in 28 minutes with that rebuild sharing the machine, and on a clean clone of commit e38c53d in 16 minutes alone.
 
 Release 1.4 is commit f30af16, the wide-search derivative added to release 1.3 ([runs/release-1.4.rst](runs/release-1.4.rst)).
 Release 1.3 is commit 7d9a9cb, the low-power derivative added to release 1.2 ([runs/release-1.3.rst](runs/release-1.3.rst)).
