@@ -31,11 +31,12 @@ spare-map-compact:
 	mkdir -p $(COMPACT_VIEWS)
 	python3 scripts/spare_map.py $(TNR_COMPACT_BUILD)/final/tnr.v $(TNR_COMPACT_BUILD)/final/tnr.def $(COMPACT_VIEWS)/spare_map.csv
 
-# Hand-off of the derivative: the same views as A's, each corner's model in a session of
-# its own, with the spare-cell map
+# Hand-off of the derivative: the same views as A's, with their checks against its layout,
+# and the spare-cell map
 .PHONY: views-compact
 views-compact: compact-gds
 	$(SUBMAKE) compact-views-files
 	$(SUBMAKE) spare-map-compact
+	$(SUBMAKE) compact-check-views
 
 views: views-compact

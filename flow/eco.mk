@@ -67,9 +67,9 @@ scan-shift-b:
 signoff-run-b: $(TNR_B_BUILD)/design.json
 	signoff run signoff/tnr_b.toml --out $(SIGNOFF_OUT)/tnr_b
 
-# Hand-off of revision B: the same views as A's, each corner's model in a session of its
-# own, with the spare-cell map, the layer comparison against A and the comparison of the
-# two LEF abstracts
+# Hand-off of revision B: the same views as A's, with their checks against B's layout, the
+# spare-cell map, the layer comparison against A and the comparison of the two LEF
+# abstracts
 ECO_VIEWS = $(TNR_B_BUILD)/views
 LEF_COMPARISON ?= $(ECO_VIEWS)/lef_comparison.txt
 
@@ -80,6 +80,11 @@ views-b: eco
 	$(SUBMAKE) views-files TNR_BUILD=$(TNR_B_BUILD)
 	cp $(SPARE_MAP) $(LAYER_COMPARISON) $(ECO_VIEWS)/
 	$(SUBMAKE) compare-lef
+	$(SUBMAKE) check-views-b
+
+.PHONY: check-views-b
+check-views-b:
+	$(SUBMAKE) check-views TNR_BUILD=$(TNR_B_BUILD)
 
 # B's abstract must equal A's in outline, pins and obstructions. Only the header lines
 # may differ. The fast grade's abstract is compared with A's as LEF_B with

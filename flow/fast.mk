@@ -38,12 +38,13 @@ spare-map-fast:
 	mkdir -p $(FAST_VIEWS)
 	python3 scripts/spare_map.py $(TNR_FAST_BUILD)/final/tnr.v $(TNR_FAST_BUILD)/final/tnr.def $(FAST_VIEWS)/spare_map.csv
 
-# Hand-off of the fast grade: the same views as A's, each corner's model in a session of
-# its own, with the spare-cell map and the comparison of its LEF abstract with A's
+# Hand-off of the fast grade: the same views as A's, with their checks against its layout,
+# the spare-cell map and the comparison of its LEF abstract with A's
 .PHONY: views-fast
 views-fast: gds fast-gds
 	$(SUBMAKE) views-files
 	$(SUBMAKE) fast-views-files
 	$(SUBMAKE) spare-map-fast compare-lef-fast
+	$(SUBMAKE) fast-check-views
 
 views: views-fast

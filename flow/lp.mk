@@ -76,12 +76,13 @@ power-table:
 	python3 scripts/power_table.py $(POWER_RUN) $(POWER_TABLE)
 	head -n 14 $(POWER_TABLE)
 
-# Hand-off of the derivative: the same views as A's, each corner's model in a session of
-# its own, with the spare-cell map and the comparison of its LEF abstract with A's
+# Hand-off of the derivative: the same views as A's, with their checks against its layout,
+# the spare-cell map and the comparison of its LEF abstract with A's
 .PHONY: views-lp
 views-lp: gds lp-gds
 	$(SUBMAKE) views-files
 	$(SUBMAKE) lp-views-files
 	$(SUBMAKE) spare-map-lp compare-lef-lp
+	$(SUBMAKE) lp-check-views
 
 views: views-lp

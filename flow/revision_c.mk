@@ -103,8 +103,8 @@ four-state-final-c:
 signoff-run-c: $(TNR_C_BUILD)/design.json
 	signoff run signoff/tnr_c.toml --out $(SIGNOFF_OUT)/tnr_c
 
-# Hand-off of revision C: the same views as B's, with the spare-cell map, the layer
-# comparisons and the comparison of C's LEF abstract with B's
+# Hand-off of revision C: the same views as B's, with their checks against C's layout, the
+# spare-cell map, the layer comparisons and the comparison of C's LEF abstract with B's
 ECO_C_VIEWS = $(TNR_C_BUILD)/views
 
 .PHONY: compare-lef-c views-c
@@ -119,5 +119,10 @@ views-c: eco-c
 	$(SUBMAKE) views-files TNR_BUILD=$(TNR_C_BUILD)
 	cp $(SPARE_MAP_C) $(LAYER_COMPARISON_C) $(ECO_C_VIEWS)/
 	$(SUBMAKE) compare-lef-c
+	$(SUBMAKE) check-views-c
+
+.PHONY: check-views-c
+check-views-c:
+	$(SUBMAKE) check-views TNR_BUILD=$(TNR_C_BUILD)
 
 views: views-c

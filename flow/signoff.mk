@@ -37,7 +37,8 @@ scan-shift-final:
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
 # The three revisions and the four derivatives from the sources to GDS, C after B, then the sign-off
-# command and the own checks. The block is one level, so there is no flat timing across levels to run.
+# command, the own checks and the hand-off views of every level with their checks. The block is one
+# level, so there is no flat timing across levels to run.
 # The seven sign-off runs read only the built layouts, so they run side by side while the
 # own checks run, at most SIGNOFF_JOBS at a time: six at once ran this machine's 47 GB out of
 # memory with a seventh run beside them.
@@ -51,7 +52,9 @@ OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast \
   compact-scan-shift-final compact-four-state compact-four-state-final compact-check-floorplan \
   lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
-  wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead
+  wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead \
+  check-views check-views-b check-views-c fast-check-views compact-check-views lp-check-views wide-check-views \
+  check-liberty-removed-arc check-liberty-optimistic-arc check-lef-moved-pin check-lef-cut-obstruction
 
 .PHONY: signoff
 signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds

@@ -87,13 +87,14 @@ spare-map-wide:
 	mkdir -p $(WIDE_VIEWS)
 	python3 scripts/spare_map.py $(TNR_WIDE_BUILD)/final/tnr.v $(TNR_WIDE_BUILD)/final/tnr.def $(WIDE_VIEWS)/spare_map.csv
 
-# Hand-off of the derivative: the same views as A's, each corner's model in a session of
-# its own, with the spare-cell map. Its outline is its own, so there is no comparison of
+# Hand-off of the derivative: the same views as A's, with their checks against its layout,
+# the spare-cell map. Its outline is its own, so there is no comparison of
 # its LEF abstract with A's.
 .PHONY: views-wide
 views-wide: wide-gds
 	$(SUBMAKE) wide-views-files
 	$(SUBMAKE) spare-map-wide
+	$(SUBMAKE) wide-check-views
 
 views: views-wide
 
