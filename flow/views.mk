@@ -112,12 +112,14 @@ LIBERTY_TOLERANCE = 0.010
 LIBERTY_CHECK_DIR = $(VIEWS_WORK)/liberty_check
 LIBERTY_CHECK = $(VIEWS_DIR)/liberty_check.txt
 LIBERTY_MODELS ?= $(VIEWS_DIR)
+# Clocks and the test inputs under case analysis have no arc, and the resets no removal.
+LIBERTY_UNTIMED = clk cfg_clk scan_en test_mode rst_n:min cfg_rst_n:min
 
 .PHONY: check-liberty
 check-liberty: $(foreach model,$(VIEW_MODELS),$(LIBERTY_MODELS)/tnr_$(model).lib) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tnr_$(corner).spef)
 	mkdir -p $(LIBERTY_CHECK_DIR)
-	rm -f $(LIBERTY_CHECK)
+	rm -f $(LIBERTY_CHECK) $(LIBERTY_CHECK).details.table $(LIBERTY_CHECK).details
 	python3 scripts/model_wrapper.py $(VIEWS_SOURCE)/tnr.v $(LIBERTY_CHECK_DIR)/chip.v
 	@status=0; \
 	for model in $(VIEW_MODELS); do \
@@ -133,10 +135,16 @@ check-liberty: $(foreach model,$(VIEW_MODELS),$(LIBERTY_MODELS)/tnr_$(model).lib
 	    CHECK_OUT=$(LIBERTY_CHECK_DIR)/model_$$model.txt $(ROUTER_EXE) -no_init -threads 1 -exit scripts/check_liberty.tcl \
 	    > $(LIBERTY_CHECK_DIR)/model_$$model.log 2>&1 || { tail -n 5 $(LIBERTY_CHECK_DIR)/model_$$model.log; status=1; continue; }; \
 	  python3 scripts/compare_liberty.py $(LIBERTY_CHECK_DIR)/flat_$$model.txt $(LIBERTY_CHECK_DIR)/model_$$model.txt \
-	    $(LIBERTY_TOLERANCE) "$(notdir $(TNR_BUILD)) $$mode $$corner" $(LIBERTY_CHECK) \
-	    $(LIBERTY_MODELS)/tnr_$$model.lib > /dev/null || status=1; \
+	    $(LIBERTY_TOLERANCE) "$(notdir $(TNR_BUILD)) $$mode $$corner" $(LIBERTY_CHECK).details \
+	    $(LIBERTY_MODELS)/tnr_$$model.lib "$(LIBERTY_UNTIMED)" > /dev/null || status=1; \
 	done; \
-	cat $(LIBERTY_CHECK); \
+	{ printf 'Model against flat, positive where the model is optimistic; tolerance %s ns\n' $(LIBERTY_TOLERANCE); \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' level mode corner checks "worst optimistic" "worst pessimistic" \
+	    "pessimistic beyond tolerance" verdict; \
+	  cat $(LIBERTY_CHECK).details.table 2>/dev/null; echo; cat $(LIBERTY_CHECK).details 2>/dev/null; } > $(LIBERTY_CHECK); \
+	test "$$(grep -c . $(LIBERTY_CHECK).details.table 2>/dev/null)" = "$(words $(VIEW_MODELS))" || status=1; \
+	column -t -s "$$(printf '\t')" $(LIBERTY_CHECK).details.table 2>/dev/null; \
+	grep FAIL $(LIBERTY_CHECK).details 2>/dev/null | head -n 20; \
 	if [ $$status -eq 0 ]; then echo "check-liberty: PASS" | tee -a $(LIBERTY_CHECK); \
 	else echo "check-liberty: FAIL" | tee -a $(LIBERTY_CHECK); fi; \
 	exit $$status

@@ -1,11 +1,17 @@
 """Compares each port's worst slack around a Liberty model with the flat block's.
 
-compare_liberty.py FLAT MODEL TOLERANCE_NS LABEL REPORT LIBERTY
+compare_liberty.py FLAT MODEL TOLERANCE_NS LABEL REPORT LIBERTY UNTIMED
+
+UNTIMED names the ports (PORT, or PORT:max or PORT:min) that neither side may time.
 """
 import re
 import sys
 
-flat_file, model_file, tolerance, label, report_file, liberty_file = sys.argv[1:7]
+flat_file, model_file, tolerance, label, report_file, liberty_file, untimed_ports = sys.argv[1:8]
+allowed_untimed = set()
+for name in untimed_ports.split():
+    port, _, delay = name.partition(":")
+    allowed_untimed.update({(port, delay)} if delay else {(port, "max"), (port, "min")})
 tolerance = float(tolerance)
 token = re.compile(r"\{([^}]*)\}|(\S+)")
 
@@ -43,7 +49,7 @@ def cause(port, delay):
         return "output"
     near, total = ranges[port]
     if delay == "min" and near < total:
-        return f"early paths take the input's near {1000 * near:.0f} of {1000 * total:.0f} fF"
+        return f"early paths take the input's effective {1000 * near:.0f} of {1000 * total:.0f} fF"
     return f"the input's {1000 * total:.0f} fF taken whole at the pin"
 
 
@@ -66,6 +72,8 @@ for key in sorted(set(flat) | set(model)):
     model_slack, _ = model[key]
     if flat_slack == "none" and model_slack == "none":
         untimed.append(f"{port} {delay}")
+        if key not in allowed_untimed:
+            faults.append(f"{port} {delay}: timed on neither side")
     elif flat_slack == "none":
         faults.append(f"{port} {delay}: an arc in the model ({model_slack:.3f} ns) that the flat block lacks")
     elif model_slack == "none":
@@ -100,5 +108,16 @@ lines.append(f"{label}: {'FAIL' if faults else 'PASS'}")
 
 with open(report_file, "a") as report:
     report.write("\n".join(lines) + "\n")
+
+# One row of the summary table
+row = label.split() + [str(len(differences))]
+if differences:
+    row += [f"{1000 * worst_optimistic[0]:+.0f} ps {worst_optimistic[1]} {worst_optimistic[2]}",
+            f"{1000 * worst_pessimistic[0]:+.0f} ps {worst_pessimistic[1]} {worst_pessimistic[2]}"]
+else:
+    row += ["-", "-"]
+row += [str(len(pessimistic)), "FAIL" if faults else "PASS"]
+with open(report_file + ".table", "a") as table:
+    table.write("\t".join(row) + "\n")
 print("\n".join(lines))
 sys.exit(1 if faults else 0)
