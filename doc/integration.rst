@@ -225,9 +225,9 @@ the third edge and passes it on at the fourth, and the access is performed on
 the fifth. ``cfg_rst_n`` clears the request asynchronously, through the
 synchronizer's clear, its four delay cells, the bypass mux and the request
 register. ``make request-clear`` times that path on a level's routed layout at
-the slow corner, where no constraint bounds it: 3.67 ns in A and B, 3.81 ns in
-the fast grade, 4.15, 3.94 and 4.08 ns in the compact, low-power and
-wide-search derivatives. When ``cfg_rst_n`` is asserted no later than the
+the slow corner, with the slow SPEF of its views, where no constraint bounds it:
+3.71 ns in A and B, 3.85 ns in the fast grade, 4.20, 4.00 and 4.14 ns in the
+compact, low-power and wide-search derivatives. When ``cfg_rst_n`` is asserted no later than the
 release of ``rst_n``, the request is therefore gone two ``clk`` periods less that path
 and the setup time before the first sample, about 10 ns at 143 MHz and 8 ns in
 the fast grade. The testbench runs an order inside this rule from a
@@ -337,40 +337,217 @@ the rest.
 Hand-off views
 ==============
 
-``make views`` builds the views below of revision A from its routed database into
-``build/tnr/views/``, and the same views of revision B into ``build/tnr_b/views/`` and
-of the fast grade into ``build/tnr_fast/views/``. B's folder also holds the spare-cell
-map (``spare_map.csv``, every spare with its place and its use in B), the layer
-comparison against A (``layer_comparison.txt``) and the comparison of the two LEF
-abstracts (``lef_comparison.txt``). The fast grade's folder holds its own spare-cell map
-(every spare free) and the comparison of its abstract with A's.
+``make views`` builds the views of every level from its routed database into the
+level's folder (table in section Revisions and grades) and checks the timing models and
+the LEF abstract against the routed layout. ``make signoff`` does the same for all seven
+levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - View
      - Content
-   * - GDS
+   * - ``tnr.gds``
      - the block's layout, cells and SRAM macros merged in
-   * - LEF
-     - the abstract with pins on Metal3 and Metal4, supply pins on TopMetal1
-       and obstructions over Metal1 to TopMetal1
-   * - Liberty
-     - timing views at the slow, typical and fast corners, each written in a
-       session of its own from the constraints without their driving cells, so
-       that the fast view keeps the fast clock-to-output; they carry no OCV
-       derate, so the chip's derate applies to the block's arcs once
-   * - netlist
-     - the routed Verilog netlist with scan chains and spare cells
-   * - SPEF
-     - parasitics of the routed block from the flow's extraction, one file for
-       every corner
-   * - SDC
-     - the flow's constraints of the routed block, with ``scan_en`` and
-       ``test_mode`` free; the per-mode constraints are ``constraints/tnr.sdc``
+   * - ``tnr.lef``
+     - the abstract: pins on Metal3 and Metal4, supply pins on TopMetal1, and
+       obstructions over the whole die on Metal1 to TopMetal1
+   * - ``tnr_slow.spef``, ``tnr_typ.spef``, ``tnr_fast.spef``
+     - parasitics of the routed block at maximum, nominal and minimum RC
+   * - ``tnr_func_CORNER.lib``, ``tnr_shift_CORNER.lib``
+     - timing models of the functional and the scan shift mode at each corner
+   * - ``tnr.v``
+     - the routed netlist with scan chains and spare cells
+   * - ``tnr.sdc``
+     - the flow's constraints of the routed block with ``scan_en`` and
+       ``test_mode`` free; the constraints by mode are ``constraints/tnr.sdc``
+   * - ``liberty_check.txt``, ``lef_check.txt``
+     - the checks of the models and of the abstract
 
 Each folder also holds the routed database (``tnr.odb``) and DEF.
+
+Corners
+-------
+
+Each corner's models are written with that corner's SPEF, and the chip times the block
+with the same pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 26 16 20
+
+   * - Corner
+     - Standard cells
+     - Memories
+     - SPEF
+     - Models
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - ``tnr_slow.spef``
+     - ``tnr_*_slow.lib``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+     - ``tnr_typ.spef``
+     - ``tnr_*_typ.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - ``tnr_fast.spef``
+     - ``tnr_*_fast.lib``
+
+The extraction uses the flow's rules, which are nominal, with each via at the
+resistance that the technology LEF gives it. The platform's RC settings give a via a
+tenth of that (2 ohm for Via1 to Via4 against 20), which had left about three quarters
+of the nets' resistance out of release 1.5's SPEF (1.27 against 5.05 Mohm summed over
+A's nets). The kit's minimum, nominal and maximum rules, run on A's layout, give 593,
+670 and 748 pF and 1.14, 1.28 and 1.43 Mohm, that is 11.5% either side of nominal in
+both. Their nominal capacitance is 2.5 times the flow's rules' (273 pF), so they are not
+used directly. The slow and fast files are the nominal extraction with their
+``*R_UNIT`` and ``*C_UNIT`` set to 1.115 and 0.885. The sign-off extracts its own
+parasitics with the same nominal rules and scales capacitance alone by 12%. On C's
+layout its nominal extraction reads 266.6 pF and 5.07 Mohm against the views' 273.7 pF
+and 5.05 Mohm.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, from the block's constraints in its mode
+without their ``set_driving_cell`` lines, with the corner's libraries and SPEF and the
+clocks propagated. The table says what a model carries and what the chip adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - In the model
+     - Chip
+   * - on-chip variation
+     - the block's 5% derates in every setup, hold and recovery check at an
+       input (late data against early clock); none in the delay arcs
+     - derates the block's delay arcs like its own cells (``set_timing_derate
+       -cell_delay`` and ``-net_delay``, 0.95 early and 1.05 late) and leaves
+       timing checks at 1.0
+   * - clock uncertainty
+     - none
+     - its own: 0.2 ns setup and 50 ps hold on ``clk``, 1.0 ns on ``cfg_clk``
+   * - drivers
+     - tables over the input slew, and each input's capacitance as a range from
+       its effective capacitance for the kit's strongest buffer
+       (``sg13g2_buf_16``) to its whole net, so early paths see the lighter and
+       late paths the heavier load
+     - its own driver at every input, up to ``sg13g2_buf_16``
+   * - loads
+     - tables over the load of each output
+     - its own load at every output
+   * - port budgets
+     - the clock tree's earliest and latest paths of ``clk`` and ``cfg_clk``
+     - budgets count from the mean clock arrival at the block's registers
+       (1.48 ns for ``clk`` in A at the slow corner), so the chip's registers
+       on port paths are balanced to it
+   * - scan shift
+     - the ``tnr_shift_*`` models, written with ``scan_en`` and ``test_mode``
+       at 1 and both clocks at 40 ns
+     - loads the shift models in its shift mode and holds ``scan_en`` and
+       ``test_mode`` by case analysis in both modes, since the models have no
+       arc from them
+   * - resets
+     - recovery of ``rst_n`` against ``clk`` and of ``cfg_rst_n`` against
+       ``cfg_clk`` as setup arcs, to the synchronizers' first stages (in shift
+       mode to every register through the bypass); no removal; the block's own
+       bound from each reset pin to its first stage is met in the block
+     - times each release from its own register of that clock and sets no
+       removal check (``set_false_path -hold`` from both resets); in revision
+       C, ``rst_n`` also enters the ``cfg_clk`` synchronizer, where the chip
+       sets a false path from ``rst_n`` to ``cfg_clk``
+
+We put the OCV into the models because a derate on a setup or hold arc is not the flat
+block's late data and early clock. In A at the slow corner, ``vid_in_valid`` is
+captured 1.771 ns after the pin by late data and 1.317 ns after the clock pin by the
+early clock, with 0.340 ns setup, so the model's setup arc is 1.771 - 1.317 + 0.340 =
+0.795 ns. With the input delay (3.2 + 1.477 ns) and the driver (0.032 ns) the chip reads
+7.014 - 0.2 - 0.795 - 4.709 = 1.310 ns of slack, and the flat block 1.313 ns. A model
+without derates has an arc of 1.687 - 1.386 + 0.340 = 0.640 ns, and a 5% late derate on
+it gives 0.672 ns, 0.12 ns too little. The output ``vid_out_valid`` has a late
+clock-to-output arc of 2.447 ns, which the chip's 1.05 turns into 2.569 ns, the flat
+block's derated clock tree, flop and output buffer. Against 3.5 - 1.477 ns of output
+delay both read 2.192 ns of slack.
+
+``constraints/tnr_context.sdc`` holds these chip-side constraints around one
+instance. It serves as the starting point of the chip's own.
+
+Checks
+------
+
+``make check-liberty`` times every port of the level twice in the chip-side
+constraints, at each corner and in both modes: around the model, and around the flat
+routed netlist with the corner's SPEF and libraries and the 5% derates, as the sign-off
+times it. Each port's worst setup and hold slack (recovery on the resets) is compared.
+It fails on a port with an arc on one side only, on a port that neither side times
+other than the clocks, ``scan_en``, ``test_mode`` and the resets' removal, on a line it
+can't read, on a missing report, and on a model optimistic by more than 10 ps.
+
+The tolerance follows from what the model leaves out. The wire resistance of the port
+nets is covered by the capacitance ranges, which are pessimistic for any driver of the
+kit. There is no clock path common to the chip's and the block's registers in the
+check, so no reconvergence credit is lost. What is left is the interpolation between
+the tables' index points, which can err either way. It is at most 1 ps at every level,
+corner and mode, so 10 ps leaves ten times that for chip operating points farther from
+the index points, and half of the 20 ps that the block allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - slow
+     - typical
+     - fast
+   * - A, B, C
+     - +1 / -78 ps
+     - +0 / -48 ps
+     - +0 / -33 ps
+   * - fast grade
+     - +1 / -45 ps
+     - +0 / -29 ps
+     - -0 / -18 ps
+   * - compact
+     - +1 / -47 ps
+     - +0 / -30 ps
+     - +0 / -19 ps
+   * - low power
+     - +1 / -48 ps
+     - +0 / -32 ps
+     - +0 / -20 ps
+   * - wide search
+     - +1 / -63 ps
+     - +0 / -41 ps
+     - +0 / -24 ps
+
+The figures are the worst optimistic and pessimistic differences, model less flat, in
+both modes (the modes agree). The largest pessimism is hold at inputs with long wires
+(``vid_out_ready``, 1.06 mm from its pin to its input buffer in A, and the frame-store
+data), where the model's early load is the effective capacitance for
+``sg13g2_buf_16``. A weaker driver sees more of the wire, so the chip gains that
+pessimism back as slack. No port needs a margin from the chip.
+
+``make check-lef`` compares the abstract with the routed DEF and the GDS. The outline
+must equal the die, every signal and supply pin must stand on the layer and at the
+rectangles that the DEF gives it, no pin may be in one file only, the obstructions must
+cover every shape that the GDS draws on Metal1 to TopMetal1 outside the pins, there
+must be nothing on TopMetal2, and every signal pin must carry antenna figures (gate
+area on inputs, diffusion area on outputs, and the partial metal areas of the layers its
+net uses). All seven abstracts pass. Their obstructions cover each layer whole, as the
+flow's abstracts of hardened blocks do, so the chip reaches every pin from the block's
+edge.
+
+Planted faults show both checks failing: ``make check-liberty-removed-arc`` (a model
+without ``vid_in_valid``'s hold arc) and ``check-liberty-optimistic-arc`` (its setup arc
+lowered by 50 ps), ``make check-lef-moved-pin`` (``cfg_clk`` moved by one track) and
+``check-lef-cut-obstruction`` (a strip cut out of the Metal2 obstruction).
 
 
 Estimates

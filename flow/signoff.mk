@@ -100,14 +100,15 @@ signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds
 	[ -z "$$failed" ]
 
 # The power-up rule's margin: the time from cfg_rst_n to the cleared request at the clk
-# side's request synchronizer, on a level's routed netlist (REQUEST_CLEAR_LEVEL)
+# side's request synchronizer, on a level's routed netlist (REQUEST_CLEAR_LEVEL) with the
+# slow corner's SPEF of its views, whose vias have the technology LEF's resistance
 REQUEST_CLEAR_LEVEL ?= $(TNR_BUILD)
 
 .PHONY: request-clear
 request-clear:
 	test -f $(REQUEST_CLEAR_LEVEL)/final/tnr.v
-	test -f $(REQUEST_CLEAR_LEVEL)/final/tnr.spef
-	SLOW_LIBS="$(SLOW_LIBS)" NETLIST=$(REQUEST_CLEAR_LEVEL)/final/tnr.v SPEF=$(REQUEST_CLEAR_LEVEL)/final/tnr.spef \
+	$(SUBMAKE) $(REQUEST_CLEAR_LEVEL)/views/tnr_slow.spef TNR_BUILD=$(REQUEST_CLEAR_LEVEL)
+	SLOW_LIBS="$(SLOW_LIBS)" NETLIST=$(REQUEST_CLEAR_LEVEL)/final/tnr.v SPEF=$(REQUEST_CLEAR_LEVEL)/views/tnr_slow.spef \
 	  sta -no_init -exit scripts/request_clear.tcl > $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt 2>&1; \
 	  status=$$?; tail -n 30 $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt; \
 	  arrival=$$(awk '$$2 == "data" && $$3 == "arrival" {print $$1}' $(REQUEST_CLEAR_LEVEL)/final/request_clear.txt); \
