@@ -358,3 +358,21 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - as release 1.4, and revision C
+   * - `hand-off views by corner <hand-off-views.rst>`_
+     - be1b900 to f74c46a
+     - views of all seven levels with their model and abstract checks; layouts unchanged
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - 0
+     - 0
+     - as release 1.5
+   * - `release 1.6 <release-1.6.rst>`_
+     - the commit that adds its record (rebuild at 17e797d)
+     - clean rebuild of all seven levels to GDS with their views and checks, whole sign-off of all seven, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B, C), +0.120 (fast), +0.655 (compact), +0.373 (low-power), +0.418 (wide-search)
+     - 0
+     - +0.023 (A, B, C), +0.063 (fast), +0.055 (compact), +0.040 (low-power), +0.071 (wide-search)
+     - 0
+     - 0
+     - as release 1.5

@@ -1,6 +1,15 @@
 Status in detail
 ================
 
+Release 1.6 is the commit that adds its run record, Release 1.6. It hands over the views
+of the seven levels of release 1.5, which are unchanged, by corner and checked against each
+level's layout (run record Hand-off views by corner). A fresh clone of commit 17e797d
+rebuilt all seven levels from the RTL to GDS, and ``make signoff`` on it ended in SIGNOFF
+PASS for each, with every own check passing, the views of every level built and both their
+checks passing, and each record check at 18 of 18. The netlists and DEFs equal those of
+release 1.5's rebuild. ``make views`` passed on the same clone. The landing checks passed
+on a clean clone of commit f74c46a, 39 of 39 steps.
+
 Release 1.5 is commit f43b1a6 (run record Release 1.5). It adds revision C (patch and change script of commit
 fb8a2c6, record of commit c7a757b) to the levels of release 1.4, which are unchanged. Its
 whole sign-off run with ``--record`` and ``signoff run --release`` both ended in SIGNOFF
@@ -249,18 +258,28 @@ of at most 3,100,000 um2.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF abstract, Liberty at the slow, typical and fast corners,
-routed netlist, SPEF, SDC, database and DEF of A, B, C and the four derivatives in
-``build/tnr/views/``, ``build/tnr_b/views/``, ``build/tnr_c/views/``, ``build/tnr_fast/views/``,
-``build/tnr_compact/views/``, ``build/tnr_lp/views/`` and ``build/tnr_wide/views/``, with
-B's and C's spare-cell maps, layer comparisons and LEF comparisons, the fast grade's and the
+``make views`` builds the GDS, LEF abstract, SPEF at maximum, nominal and minimum RC,
+Liberty models of both modes at the slow, typical and fast corners, routed netlist, SDC,
+database and DEF of A, B, C and the four derivatives in their ``views/`` folders, with B's
+and C's spare-cell maps, layer comparisons and LEF comparisons, the fast grade's and the
 low-power derivative's spare-cell maps and LEF comparisons, and the compact and
-wide-search derivatives' spare-cell maps. The integration notes describe each view in their section Hand-off
-views.
+wide-search derivatives' spare-cell maps. It then checks each level's models against its
+flat layout (``make check-liberty``: no port optimistic by more than 1 ps against a
+tolerance of 10 ps, the largest pessimism 78 ps of hold at A's slow corner) and its
+abstract against its DEF and GDS (``make check-lef``), and ``make signoff`` runs both on
+every level (run record Hand-off views by corner). The integration notes describe each
+view in their section Hand-off views.
 
 Closed
 ------
 
+- The hand-off views of all seven levels by corner (run record Hand-off views by corner):
+  an extraction with the vias' own resistance at maximum, nominal and minimum RC, Liberty
+  models by mode and corner with the block's OCV in their checks and each input's
+  capacitance range down to its effective capacitance for the kit's strongest buffer,
+  checked port by port against the flat layout (no port optimistic by more than 1 ps, the
+  tolerance 10 ps), and LEF abstracts checked against their DEF and GDS. Release 1.5's
+  models were up to 284 ps optimistic in the same check.
 - The specification, ports and registers, integration notes and the design review table
   (``doc/``), with the review of the restored clock gates and the ``ID`` stepping (DR-27
   to DR-31) and of the fast grade (DR-38 to DR-46).
@@ -329,7 +348,17 @@ Open, and what no run checked
 - The read-clock lead of the wide-search derivative is checked before routing only in
   ``make signoff`` (``make wide-read-lead``), since the landing checks stop at placement.
 - The wide-search derivative's LEF abstract and Liberty views are its own and are compared
-  with nothing, since its outline differs from A's.
+  with no other level's, since its outline differs from A's. Like every level's, they are
+  checked against its own layout.
+- The models are checked only in a chip of one instance with ideal clocks at the block's
+  pins and the specification's driver (``sg13g2_buf_4``). That their capacitance ranges
+  are safe for the kit's other drivers rests on an argument, not on a run. Hold at inputs
+  with long wires reads up to 78 ps pessimistic in the models (A, slow corner,
+  ``vid_out_ready``).
+- The abstracts' obstructions cover each layer whole, so their check can find only an
+  obstruction that has shrunk, and it compares no cut layer. Each level's
+  ``final/tnr.spef``, which the flow's own reports read, keeps the platform's via
+  resistance, a tenth of the technology LEF's (run record Hand-off views by corner).
 
 - The kit deck's density rules are not run by the sign-off's DRC (its note "density was
   not checked") on A, B or any derivative, because no metal fill is drawn in the block.

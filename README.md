@@ -51,11 +51,11 @@ The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](d
 
 ## Status
 
-Release 1.5 is commit f43b1a6 (record in [runs/release-1.5.rst](runs/release-1.5.rst)). It adds revision C to release 1.4, whose levels are unchanged.
-Revision C's whole sign-off run with `--record` on B's layout ended in SIGNOFF PASS with B's figures (setup +0.184 ns, fast hold +0.023 ns, 62.28 mW, DRC 0, LVS clean, 4 nets routed again), and `signoff run --release` on it in SIGNOFF PASS with its record check at 18 of 18 ([runs/revision-c.rst](runs/revision-c.rst)).
-A fresh clone of commit c7a757b rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 77 minutes, with every own check passing and each record check at 18 of 18. The six released levels' synthesized netlists and routed DEFs equal release 1.4's rebuild, byte for byte.
-The landing checks passed on a clean clone of commit e4e9cf8, 39 of 39 steps in 28 minutes with that rebuild sharing the machine, and on a clean clone of commit e38c53d in 16 minutes alone.
+Release 1.6 is the commit that adds its record ([runs/release-1.6.rst](runs/release-1.6.rst)). It hands over the views of release 1.5's seven levels, which are unchanged, by corner and checked against each layout ([runs/hand-off-views.rst](runs/hand-off-views.rst)).
+A fresh clone of commit 17e797d rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 75 minutes, with every own check passing, every level's views built and checked, and each record check at 18 of 18; the netlists and routed DEFs equal release 1.5's rebuild byte for byte, and `make views` passed on the same clone.
+The landing checks passed on a clean clone of commit f74c46a, 39 of 39 steps in 16 minutes with that rebuild sharing the machine.
 
+Release 1.5 is commit f43b1a6, revision C added to release 1.4 ([runs/release-1.5.rst](runs/release-1.5.rst), [runs/revision-c.rst](runs/revision-c.rst)).
 Release 1.4 is commit f30af16, the wide-search derivative added to release 1.3 ([runs/release-1.4.rst](runs/release-1.4.rst)).
 Release 1.3 is commit 7d9a9cb, the low-power derivative added to release 1.2 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Earlier releases are 1.2 (commit fefe15a, the compact derivative), 1.1 (commit 0855122, the fast grade) and 1.0 (commit 81e4e91, both revisions), with their records in [runs/](runs/runs.rst) and the full status in [runs/status.rst](runs/status.rst).
@@ -64,6 +64,7 @@ Closed:
 - specification, ports and registers, integration notes and the design review table, with the reviews of the four derivatives ([doc/design_review.rst](doc/design_review.rst))
 - the reference model and the RTL with all twelve macros and 196 clock gates, and the testbench's seven runs passing on A, B, C and the four derivatives, with the horizontal range and revision C as settings (`+wide_search`, `+revision_c`) and the changes against release 1.4 listed with their reasons in [runs/release-1.5.rst](runs/release-1.5.rst) ([runs/status.rst](runs/status.rst))
 - layout flow from synthesis to GDS, hand-off views and own checks of A, B and the derivatives ([runs/release-1.2.rst](runs/release-1.2.rst))
+- hand-off views of all seven levels by corner: SPEF with the vias' own resistance at maximum, nominal and minimum RC, Liberty by mode and corner with the block's OCV in its checks, no port optimistic by more than 1 ps against the flat layout (tolerance 10 ps), and LEF abstracts that match their DEF and GDS ([runs/hand-off-views.rst](runs/hand-off-views.rst))
 - revision B's patch, metal-only change script, sign-off configuration with a frozen table, layer and LEF comparisons and spare-cell map ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - revision C, from a plan section read by a reviewer who had no part in it (DR-66 to DR-71): a patch after B's in which `rst_n` also resets the register port's `cfg_clk` side through that side's synchronizer (an AND ahead of it, the first version, cleared the port's outputs at any moment of a `cfg_clk` cycle, DR-66), a change script that moves two pins of B's layout, its sign-off, layer comparisons with B and A, spare-cell map, LEF comparison with B, views, the testbench's `+revision_c` setting with `random_request` at seed 42 passing, the planted fault without the change, and CI steps ([runs/revision-c.rst](runs/revision-c.rst))
 - the fast grade's constraints, outline, placement repair, sign-off, views and CI steps, with no RTL change ([runs/fast-grade.rst](runs/fast-grade.rst))
@@ -84,6 +85,7 @@ Open, and what no run checked:
 - a mutant that inverts one curve entry's gate clock survives in both draws and on every derivative, and no test within the specification sees it ([runs/status.rst](runs/status.rst))
 - the sticky run's alignment in revision A rests on the request synchronizer's two stages, and only B's checks confirm it ([runs/status.rst](runs/status.rst))
 - A, B and the four derivatives keep the power-up fault that C removes: a request that the `cfg_clk` side powers up holding, with `rst_n` ended before `cfg_rst_n` is first asserted, is performed although no master made it (random-start order `random_request`, seed 42, `make random-start-miss`, a listed miss outside the landing checks). With them the chip must assert `cfg_rst_n` before it releases `rst_n` at power-up, an order that `make random-start-rule` runs on A and B ([doc/integration.rst](doc/integration.rst), [runs/status.rst](runs/status.rst))
+- the models are checked only with the specification's driver and ideal clocks at the block's pins, hold at inputs with long wires reads up to 78 ps pessimistic in them, the abstracts' obstructions cover each layer whole so that their check finds only a shrunk one, and each level's `final/tnr.spef` keeps the platform's tenfold low via resistance ([runs/hand-off-views.rst](runs/hand-off-views.rst))
 - the four-state run of the RTL cannot see a missing reset on a register that only feeds an `if` condition, and the netlist run covers it ([runs/status.rst](runs/status.rst))
 - fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest margin of any signed-off route ([runs/route-6-closure.rst](runs/route-6-closure.rst))
 - the static drop is fed at every TopMetal1 pin of the block, and the chip's share of the 2% depends on its own bumps and grid ([doc/integration.rst](doc/integration.rst))
@@ -117,7 +119,7 @@ It then synthesizes and places the fast grade and the compact, low-power and wid
 | `make compare-lef`, `make compare-lef-fast`, `make compare-lef-lp` | B's, the fast grade's and the low-power derivative's LEF abstracts against A's |
 | `make signoff` | the three revisions and the four derivatives from a clean checkout to GDS, then the sign-off command on each and the own checks |
 | `make own-checks` | scan shift through every chain and the four-state runs |
-| `make views` | hand-off views of A, B, C and the four derivatives (database, DEF, GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC) in `build/tnr/views/`, `build/tnr_b/views/`, `build/tnr_c/views/`, `build/tnr_fast/views/`, `build/tnr_compact/views/`, `build/tnr_lp/views/` and `build/tnr_wide/views/`, with the spare-cell maps, B's and C's layer comparisons and the LEF comparisons |
+| `make views` | hand-off views of all seven levels in their `views/` folders: GDS, LEF, SPEF at maximum, nominal and minimum RC, Liberty by mode and corner, netlist and SDC, with the models checked port by port against the flat layout (`make check-liberty`) and the abstract against the DEF and GDS (`make check-lef`) |
 | `make fast-TARGET` | any target above for the fast grade in `build/tnr_fast/` (`make fast-place`, `make fast-gds`, `make fast-timing-placed`, `make fast-check-floorplan`) |
 | `make compact-TARGET` | any target above for the compact derivative in `build/tnr_compact/` (`make compact-place`, `make compact-grt`, `make compact-congestion-picture`, `make compact-gds`) |
 | `make lp-TARGET` | any target above for the low-power derivative in `build/tnr_lp/` (`make lp-place`, `make lp-gds`, `make lp-write-fault`, the planted fault that its held-word assertion must report) |
