@@ -1,7 +1,7 @@
 Status in detail
 ================
 
-Release 1.6 is the commit that adds its run record, Release 1.6. It hands over the views
+Release 1.6 is commit 3d44f60 (run record Release 1.6). It hands over the views
 of the seven levels of release 1.5, which are unchanged, by corner and checked against each
 level's layout (run record Hand-off views by corner). A fresh clone of commit 17e797d
 rebuilt all seven levels from the RTL to GDS, and ``make signoff`` on it ended in SIGNOFF

@@ -51,7 +51,7 @@ The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](d
 
 ## Status
 
-Release 1.6 is the commit that adds its record ([runs/release-1.6.rst](runs/release-1.6.rst)). It hands over the views of release 1.5's seven levels, which are unchanged, by corner and checked against each layout ([runs/hand-off-views.rst](runs/hand-off-views.rst)).
+Release 1.6 is commit 3d44f60 (record in [runs/release-1.6.rst](runs/release-1.6.rst)). It hands over the views of release 1.5's seven levels, which are unchanged, by corner and checked against each layout ([runs/hand-off-views.rst](runs/hand-off-views.rst)).
 A fresh clone of commit 17e797d rebuilt all seven levels from the RTL to GDS, and `make signoff` on it ended in SIGNOFF PASS for each in 75 minutes, with every own check passing, every level's views built and checked, and each record check at 18 of 18; the netlists and routed DEFs equal release 1.5's rebuild byte for byte, and `make views` passed on the same clone.
 The landing checks passed on a clean clone of commit f74c46a, 39 of 39 steps in 16 minutes with that rebuild sharing the machine.
 
