@@ -55,7 +55,7 @@ Release 1.5's models, timed in the check against the new SPEFs, were optimistic 
 284 ps at the slow corner and 83 ps at the fast one. Their clock-to-output arcs carried no
 OCV, and a 5% derate by the chip on a check arc (data less clock) is not the flat block's
 late data and early clock. With the modes free their reset arcs ran through the test-mode
-bypass to every register, 3.4 ns more pessimistic than the functional mode. Four models
+bypass to every register, 3.4 ns more pessimistic than the functional mode. Three models
 were tried in turn, each judged by the check on all seven levels.
 
 1. Models by mode and corner from ``constraints/tnr.sdc`` with its derates. The router's
