@@ -338,9 +338,9 @@ Hand-off views
 ==============
 
 ``make views`` builds the views of every level from its routed database into the
-level's folder (table in section Revisions and grades) and checks the timing models and
-the LEF abstract against the routed layout. ``make signoff`` does the same for all seven
-levels.
+level's folder (table in section Revisions and grades) and checks the timing models, the
+LEF abstract and the database against the routed layout. ``make signoff`` does the same
+for all seven levels.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +362,18 @@ levels.
    * - ``tnr.sdc``
      - the flow's constraints of the routed block with ``scan_en`` and
        ``test_mode`` free; the constraints by mode are ``constraints/tnr.sdc``
-   * - ``liberty_check.txt``, ``lef_check.txt``
-     - the checks of the models and of the abstract
+   * - ``liberty_check.txt``, ``lef_check.txt``, ``via_check.txt``
+     - the checks of the models, of the abstract and of the database
 
-Each folder also holds the routed database (``tnr.odb``) and DEF.
+Each folder also holds the routed database (``tnr.odb``) and DEF. The database is the
+level's final one with every cut layer at the technology LEF's resistance (22 ohm on
+Cont, 20 on Via1 to Via4, 4.0 on TopVia1 and 2.2 on TopVia2), which the views'
+extraction uses, and with nothing else changed. The DEF and GDS are the flow's own files,
+which the sign-off checked.
+
+The level's ``final/tnr.spef`` is the flow's own final extraction. Its vias have the
+platform's resistance (2 ohm on Via1 to Via4, 0.4 on TopVia1 and 0.22 on TopVia2), and
+it serves the flow's reports only. The block is timed with the views' SPEFs.
 
 Corners
 -------
@@ -544,10 +552,22 @@ net uses). All seven abstracts pass. Their obstructions cover each layer whole, 
 flow's abstracts of hardened blocks do, so the chip reaches every pin from the block's
 edge.
 
-Planted faults show both checks failing: ``make check-liberty-removed-arc`` (a model
+``make check-vias`` reads the handed-over and the final database in the router and
+compares each cut layer's resistance with the technology LEF's. It fails on a value that
+differs, on a cut layer that only one side has, on any other layer value that differs
+from the final database, on a layer line of the LEF that it can't read, and on a tool
+session that fails. It also writes a DEF from the database and merges it into a GDS
+with the flow's own KLayout step. The DEF must equal the final one byte for byte after
+the leading comment lines, and the GDS must equal ``tnr.gds`` byte for byte apart
+from the dates in its library and cell headers. On copies of the final layouts of
+release 1.6's clean rebuild, all seven levels pass.
+
+Planted faults show the checks failing: ``make check-liberty-removed-arc`` (a model
 without ``vid_in_valid``'s hold arc) and ``check-liberty-optimistic-arc`` (its setup arc
 lowered by 50 ps), ``make check-lef-moved-pin`` (``cfg_clk`` moved by one track) and
-``check-lef-cut-obstruction`` (a strip cut out of the Metal2 obstruction).
+``check-lef-cut-obstruction`` (a strip cut out of the Metal2 obstruction), and
+``make check-vias-platform-value`` (Via2 at the platform's 2 ohm) and
+``check-vias-moved-cell`` (one cell moved by a site).
 
 
 Estimates

@@ -54,7 +54,8 @@ OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
   wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead \
   check-views check-views-b check-views-c fast-check-views compact-check-views lp-check-views wide-check-views \
-  check-liberty-removed-arc check-liberty-optimistic-arc check-lef-moved-pin check-lef-cut-obstruction
+  check-liberty-removed-arc check-liberty-optimistic-arc check-lef-moved-pin check-lef-cut-obstruction \
+  check-vias-platform-value check-vias-moved-cell
 
 .PHONY: signoff
 signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds

@@ -1,6 +1,6 @@
 # Hand-off views of the final layout: database, DEF, GDS, netlist, SDC, LEF abstract,
-# parasitics by RC corner and Liberty by mode and corner, with the checks of the models and
-# the abstract against the layout
+# parasitics by RC corner and Liberty by mode and corner, with the checks of the models, the
+# abstract and the database against the layout
 
 VIEWS_DIR = $(TNR_BUILD)/views
 VIEWS_SOURCE = $(TNR_BUILD)/final
@@ -19,27 +19,39 @@ check-views: views-files
 	@status=0; \
 	$(SUBMAKE) check-liberty || status=1; \
 	$(SUBMAKE) check-lef || status=1; \
+	$(SUBMAKE) check-vias || status=1; \
 	exit $$status
 
 # Copies of the final layout's files
-$(VIEWS_DIR)/tnr.odb $(VIEWS_DIR)/tnr.def $(VIEWS_DIR)/tnr.gds $(VIEWS_DIR)/tnr.v \
-  $(VIEWS_DIR)/tnr.sdc: $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
+# The DEF and GDS stay the files that the sign-off checked. check-vias writes both afresh
+# from the handed-over database and compares them with these.
+$(VIEWS_DIR)/tnr.def $(VIEWS_DIR)/tnr.gds $(VIEWS_DIR)/tnr.v $(VIEWS_DIR)/tnr.sdc: $(VIEWS_DIR)/%: $(VIEWS_SOURCE)/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# Final database with the technology LEF's via resistance on every cut layer
+VIEW_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+$(VIEWS_DIR)/tnr.odb: $(VIEWS_SOURCE)/tnr.odb $(VIEW_TECH_LEF) flow/scripts/views.tcl
+	mkdir -p $(@D) $(VIEWS_WORK)
+	VIEW_LIBS="" VIEW_DB=$< VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_HANDOFF_DB=$@.part \
+	  $(ROUTER_EXE) -no_init -threads 1 -exit flow/scripts/views.tcl > $(VIEWS_WORK)/tnr_odb.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/tnr_odb.log; rm -f $@.part; exit 1; }
+	test "$$(grep -c '^via resistance' $(VIEWS_WORK)/tnr_odb.log)" = 7
+	mv $@.part $@
 
 # Parasitics by RC corner
 # The flow's extraction rules are nominal. The kit's maximum and minimum rules give 11.5%
 # more and less resistance and capacitance than its nominal ones on this layout, so each
 # corner's file is the nominal one with its units scaled by that factor.
 VIEW_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEW_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VIEW_RC_slow = 1.115
 VIEW_RC_typ = 1
 VIEW_RC_fast = 0.885
 
-$(VIEWS_WORK)/tnr_nominal.spef: $(VIEWS_SOURCE)/tnr.odb flow/scripts/views.tcl
+$(VIEWS_WORK)/tnr_nominal.spef: $(VIEWS_DIR)/tnr.odb flow/scripts/views.tcl
 	mkdir -p $(@D)
-	VIEW_LIBS="" VIEW_DB=$< VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_RULES=$(VIEW_RULES) VIEW_EXTRACTION=$@.part \
+	VIEW_LIBS="" VIEW_DB=$< VIEW_RULES=$(VIEW_RULES) VIEW_EXTRACTION=$@.part \
 	  $(ROUTER_EXE) -no_init -threads 1 -exit flow/scripts/views.tcl > $(VIEWS_WORK)/extraction.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_WORK)/extraction.log; rm -f $@.part; exit 1; }
 	test "$$(grep -c '^via resistance' $(VIEWS_WORK)/extraction.log)" = 7

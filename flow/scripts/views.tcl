@@ -1,20 +1,14 @@
-# Liberty timing model of the final layout at one corner and mode, or its LEF abstract
+# Hand-off views of the final layout: database, LEF abstract, parasitics or one timing model
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
 
-# Abstract
-if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-  exit
-}
-
-# Parasitics
+# Database
 # The platform's RC settings give each via a tenth of the resistance that the technology
-# LEF gives it, so the cut layers take the LEF's values back before the extraction.
-if {[info exists ::env(VIEW_EXTRACTION)]} {
+# LEF gives it, so every cut layer of the handed-over database takes the LEF's value back.
+if {[info exists ::env(VIEW_HANDOFF_DB)]} {
   set lef [open $::env(VIEW_TECH_LEF)]
   set layer ""
   set cut 0
@@ -30,6 +24,24 @@ if {[info exists ::env(VIEW_EXTRACTION)]} {
     }
   }
   close $lef
+  write_db $::env(VIEW_HANDOFF_DB)
+  exit
+}
+
+# Abstract
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  exit
+}
+
+# Parasitics
+# The extraction reads the handed-over database, so its vias have the LEF's resistance.
+if {[info exists ::env(VIEW_EXTRACTION)]} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      puts "via resistance [$layer getName] [$layer getResistance]"
+    }
+  }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(VIEW_RULES)
   write_spef $::env(VIEW_EXTRACTION)
