@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/check_lef.mk
+include flow/correlation.mk
 include flow/eco.mk
 include flow/revision_c.mk
 include flow/revision_c_bench.mk

@@ -37,8 +37,9 @@ scan-shift-final:
 	$(SUBMAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(TNR_BUILD)/final/scan_shift
 
 # The three revisions and the four derivatives from the sources to GDS, C after B, then the sign-off
-# command, the own checks and the hand-off views of every level with their checks. The block is one
-# level, so there is no flat timing across levels to run.
+# command, the own checks, the hand-off views of every level with their checks, and the
+# correlation of the flow's timing with the sign-off's. The block is one level, so there is no
+# flat timing across levels to run.
 # The seven sign-off runs read only the built layouts, so they run side by side while the
 # own checks run, at most SIGNOFF_JOBS at a time: six at once ran this machine's 47 GB out of
 # memory with a seventh run beside them.
@@ -56,6 +57,8 @@ OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   check-views check-views-b check-views-c fast-check-views compact-check-views lp-check-views wide-check-views \
   check-liberty-removed-arc check-liberty-optimistic-arc check-lef-moved-pin check-lef-cut-obstruction \
   check-vias-platform-value check-vias-moved-cell
+# The correlation reads the sign-off runs' parasitics and reports, so it runs once they end.
+AFTER_STEPS = correlation correlation-cut-sta correlation-record-without-level
 
 .PHONY: signoff
 signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds
@@ -79,6 +82,18 @@ signoff: gds eco eco-c fast-gds compact-gds lp-gds wide-gds
 	  summary="$$summary$$(printf '%-18s %s in %d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
 	done; \
 	wait $$pids; \
+	for step in $(AFTER_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(SUBMAKE) $$step > $(OWN_CHECKS_LOG)/$$step.log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	    failed="$$failed $$step"; \
+	  fi; \
+	  tail -n 30 $(OWN_CHECKS_LOG)/$$step.log; \
+	  summary="$$summary$$(printf '%-18s %s in %d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
+	done; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "=== $$run"; \
 	  tail -n 30 $(OWN_CHECKS_LOG)/$$run.log; \

@@ -26,15 +26,7 @@ proc worst {label args} {
   puts [format "%-36s %8.3f  %s" $label [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 
-worst "blend luma product" -to [get_pins -hier u_blend.luma_product_q*/D]
-worst "blend chroma product" -to [get_pins -hier u_blend.chroma_product_q*/D]
-worst "noise block sum" -to [get_pins -hier u_noise.block_sum_q*/D]
-worst "curve lookup into luma factor" -to [get_pins -hier u_blend.luma_factor_q*/D]
-worst "window bank read data" -to [get_pins -hier u_wcache.bank_read_data*/D]
-worst "prefetch read data" -to [get_pins -hier u_fill.beat_q*/D]
-worst "histogram read data" -to [get_pins -hier u_noise.read_word_q*/D]
-worst "register crossing into read data" -from [get_clocks cfg_clk] -to [get_pins -hier u_regs.read_data_q*/D]
-worst "clk paths into read data" -from [get_clocks clk] -to [get_pins -hier u_regs.read_data_q*/D]
-worst "macro inputs" -to [get_pins -hier *u_macro/*]
-worst "link and store outputs" -to [get_ports {vid_out_* vid_in_ready mv_in_ready fs_req_*}]
-worst "link and store inputs" -from [get_ports {vid_in_* mv_in_* vid_out_ready fs_req_ready fs_rsp_*}]
+source [file join [file dirname [info script]] path_classes.tcl]
+foreach {label options} [path_classes] {
+  worst $label {*}$options
+}
