@@ -20,6 +20,7 @@ include flow/fast.mk
 include flow/compact.mk
 include flow/lp.mk
 include flow/wide.mk
+include flow/rc_trial.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci

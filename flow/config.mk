@@ -32,6 +32,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Parasitics
+# The estimates of every stage and the final extraction take the platform's RC settings
+# (LAYER_PARASITICS_FILE unset), whose vias have a tenth of the technology LEF's
+# resistance. The released layouts were built with them, and they stay so that every
+# released netlist and DEF rebuilds byte-equal. A new layout takes flow/scripts/layer_rc.tcl,
+# as the plan's section Parasitic estimates explains.
+
 # Floorplan
 # The stock step draws a first core at the starting utilization. After scan replacement,
 # floorplan.tcl redraws it from the window rows and places the macros and pins. It rounds

@@ -3,6 +3,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Parasitics
+# The grade was built with the 143 MHz grade's setting, the platform's RC settings, and
+# keeps it so that its released netlist and DEF rebuild byte-equal.
+
 # Constraints
 # The constraint file selects the 6.0 ns period and the fast grade's port budgets.
 export TNR_GRADE = fast

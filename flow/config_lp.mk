@@ -3,6 +3,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Parasitics
+# The derivative was built with the 143 MHz grade's setting, the platform's RC settings, and
+# keeps it so that its released netlist and DEF rebuild byte-equal.
+
 # Constraints
 # The constraint file's default grade, 143 MHz, serves. The grade's name only tells the
 # scripts that the function is already revision B's.
