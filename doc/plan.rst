@@ -646,6 +646,31 @@ twice, since a 16-line stripe fetches 32 rows, which makes 1,044,480 beats a
 1080p frame.
 
 
+Parasitic estimates
+-------------------
+
+The flow's estimates and its final extraction take the platform's RC settings, which
+give each via a tenth of the technology LEF's resistance (2 ohm on Via1 to Via4 against
+20). The sign-off extracts afresh with the LEF's values and the same rules, and times the
+slow corner with 12% more capacitance and the fast corner with 12% less. ``make
+correlation`` measures the difference on every released layout. At revision A's worst
+endpoint the flow's final SPEF reads 0.28 ns more setup slack than the sign-off. Most of
+that is the slow corner's capacitance, which takes 0.32 ns on that path, while the vias
+move an endpoint by 6 ps on average and by about 0.1 ns at most, in either direction.
+
+A trial of revision A with the LEF's via resistance in every stage and nothing else
+changed (``flow/scripts/layer_rc.tcl``, run record Via resistance trial of revision A)
+passed every sign-off check. It cut the flow's mean optimism per endpoint only from 46 to
+41 ps, and cost 73 hold buffers, 1.2% of cell area and 21 ps of fast-corner hold margin.
+
+A later layout of this block takes ``flow/scripts/layer_rc.tcl``. Its vias are the
+LEF's, so the flow's final SPEF then differs from the sign-off's extraction only by the
+corner scaling and the extractor, and no report needs a correction for vias. This does
+not fix the slow corner. Such a layout still takes its setup figures from the sign-off's
+timing, as the released levels did, and not from the flow's report, until a trial adds
+the slow corner's 12% to the estimates' capacitance, which none has run yet. The released
+levels keep the platform's setting, so that their netlists and DEFs rebuild byte-equal.
+
 Floorplan
 =========
 

@@ -376,3 +376,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - as release 1.5
+   * - `via resistance trial of revision A <rc-trial.rst>`_
+     - ddb873f with the trial's files of 7ebff37
+     - A from its floorplan to GDS with the technology LEF's via resistance in the flow, whole sign-off (30 checks passed, record check without a row); not released
+     - +0.767 (shift +0.767)
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 19,650 synthesized, 27,587 placed, 526,579 um2
