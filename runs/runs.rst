@@ -385,3 +385,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - 19,650 synthesized, 27,587 placed, 526,579 um2
+   * - `flow and sign-off correlation <correlation.rst>`_
+     - 7ebff37 (clean rebuild of release 1.7)
+     - the seven released layouts timed with the flow's SPEF, the views' SPEF and the sign-off's parasitics; layouts unchanged
+     - flow +169 to +352 ps optimistic against the sign-off (wide-search -52), views -9 to -91, sign-off parasitics within 1.1
+     - 0
+     - flow -12 to +31 ps, views -8 to +4, sign-off parasitics within 10.3
+     - 0
+     - 0
+     - as release 1.6
