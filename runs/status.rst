@@ -1,14 +1,26 @@
 Status in detail
 ================
 
+Release 1.7 is the commit that adds the run record Release 1.7. It measures the timing
+that closure read against the sign-off's on the seven released layouts (run record Flow
+and sign-off correlation), hands over each level's database with the technology LEF's
+via resistance, and records a trial of revision A with that resistance in the flow (run
+record Via resistance trial of revision A). The layouts are release 1.6's. A fresh clone
+of commit 7ebff37 rebuilt all seven levels from the RTL to GDS, and ``make signoff`` on it
+ended in SIGNOFF PASS for each in 76 minutes, with every own check, every level's views
+and their three checks, and the correlation passing, and each record check at 18 of 18.
+The netlists, DEFs and views equal those of release 1.6's rebuild byte for byte. The
+landing checks passed on a clean clone of commit 9cbfdd2, 39 of 39 steps.
+
 Release 1.6 is commit 3d44f60 (run record Release 1.6). It hands over the views
 of the seven levels of release 1.5, which are unchanged, by corner and checked against each
 level's layout (run record Hand-off views by corner). A fresh clone of commit 17e797d
 rebuilt all seven levels from the RTL to GDS, and ``make signoff`` on it ended in SIGNOFF
-PASS for each, with every own check passing, the views of every level built and both their
-checks passing, and each record check at 18 of 18. The netlists and DEFs equal those of
-release 1.5's rebuild. ``make views`` passed on the same clone. The landing checks passed
-on a clean clone of commit f74c46a, 39 of 39 steps.
+PASS for each in 75 minutes, with every own check passing, the views of every level built
+and both their checks passing, and each record check at 18 of 18. The netlists and DEFs
+equal those of release 1.5's rebuild byte for byte. ``make views`` passed on the same
+clone. The landing checks passed on a clean clone of commit f74c46a, 39 of 39 steps in
+16 minutes with that rebuild sharing the machine.
 
 Release 1.5 is commit f43b1a6 (run record Release 1.5). It adds revision C (patch and change script of commit
 fb8a2c6, record of commit c7a757b) to the levels of release 1.4, which are unchanged. Its
@@ -273,158 +285,349 @@ view in their section Hand-off views.
 Closed
 ------
 
-- The hand-off views of all seven levels by corner (run record Hand-off views by corner):
-  an extraction with the vias' own resistance at maximum, nominal and minimum RC, Liberty
-  models by mode and corner with the block's OCV in their checks and each input's
-  capacitance range down to its effective capacitance for the kit's strongest buffer,
-  checked port by port against the flat layout (no port optimistic by more than 1 ps, the
-  tolerance 10 ps), and LEF abstracts checked against their DEF and GDS. Release 1.5's
-  models were up to 284 ps optimistic in the same check.
-- The specification, ports and registers, integration notes and the design review table
-  (``doc/``), with the review of the restored clock gates and the ``ID`` stepping (DR-27
-  to DR-31) and of the fast grade (DR-38 to DR-46).
-- The reference model and the RTL with all twelve macros and 196 clock gates. The
-  testbench's seven runs pass on A and, with ``+revision_b``, on B and on every derivative
-  (with ``+wide_search`` on the wide-search derivative). The resets run passes from a random
-  start of every register and memory word in eight orders and seeds (``make random-start``,
-  in CI on A, B and the low-power and wide-search derivatives), but for the listed miss. The RTL's assertions are on from the end of the first resets.
-  The sticky run fails unless a clamped vector meets a STATUS access in its cycle.
-- The layout flow from synthesis to GDS with the hand-off views of both revisions and the
-  four derivatives, and the own checks (floorplan and scan targets, scan shift through every
-  chain, four-state runs).
-- Revision B: the patch, the metal-only change script with its three changes, its sign-off
-  configuration with a frozen table, the layer comparison, the LEF comparison and the
-  spare-cell map.
-- Revision C: the plan's section Revision C read by a fresh reviewer (DR-66 to DR-71, fixed
-  in the plan, the interface and the integration notes), a patch after B's in which
-  ``rst_n`` also resets the register port's ``cfg_clk`` side through that side's
-  synchronizer, and ``ID`` 0x7A03; the change script on B's routed database (two pins
-  moved, no spare cell), its recorded sign-off and release run, layer comparisons with B
-  and A, spare-cell map, LEF comparison with B, views, the testbench's ``+revision_c``
-  setting, the random start with seed 42 passing on C, the planted fault without the
-  reset change, the power-up rule's order on A and B, and CI steps (run record
-  Revision C).
-- The fast grade: constraints by grade in the one constraint file, A's outline taken as
-  given by the floorplan script, a setup repair after placement with the scan nets held
-  (placed timing -0.085 ns, the memory reads that the tree's early macro clock closes), its
-  sign-off configuration, views, spare-cell map and LEF comparison with A, and no RTL
-  change. CI places it, proves the placed netlist equal to B's RTL, and runs
-  ``signoff run --early`` on the placed DEF and the floorplan and scan check.
-- The compact derivative: its outline derived in the plan's section Compact derivative
-  and read by a fresh reviewer (DR-47 to DR-55), a floorplan chosen at global route with
-  no overflow (global route 4), the input port buffers restored after placement and held
-  through the repair after the tree (route 5), its sign-off configuration, views and
-  spare-cell map, and no RTL change. CI places it, proves the placed netlist equal to B's
-  RTL, and runs ``signoff run --early`` on the placed DEF and the floorplan and scan check.
-- The low-power derivative: B's power tabulated by group, unit and macro, the plan's
-  section Low-power derivative read by a fresh reviewer (DR-56 to DR-61), a clock tree
-  with full leaf clusters (route 2, 1.24 mW), a patch on B's sources that leaves out
-  window-bank reads of words that a macro already holds (route 4, 18.34 mW), A's outline
-  (route 6), its sign-off at 43.83 mW, views, LEF comparison, held-word assertion with its
-  planted fault, held-word proof with its fault case, and CI steps. Power recovery after
-  the tree (route 3) was tried and dropped.
-- The wide-search derivative: the plan's section Wide-search derivative read by a fresh
-  reviewer (DR-62 to DR-65, fixed in the plan), a patch on B's sources with 512-word window
-  banks, the clamp at ±208 and ``ID`` 0x7A12, the core sized by A's share of the rows, a
-  clock branch from the tree's root after the tree that clocks the window macros 0.86 to
-  0.97 ns ahead of their read-data registers (the stock tree missed by 0.067 ns), the
-  lead's check before routing, its recorded sign-off, release run, views, spare-cell map,
-  planted fault of the columns rule, the testbench's range setting with directed and
-  full-size runs, and CI steps.
-- Clock skew. Route 5's rise came from weak trunk cells, and the tree is now built from
-  buf_4, buf_8 and buf_16 (run record Route 6: clock gates back, ID stepping in metal, and
-  both revisions signed off again).
-- The proof that the input's ready between frames needs no empty-buffer term in functional
-  use, on A and on B, with random runs of the same units (``make prove``, in CI). Both fail
-  on a copy in which a frame ends too early, which the sign-off also plants as a fault.
+Documents and design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification, ports and registers, integration notes and the design review table
+(``doc/``), with the review of the restored clock gates and the ``ID`` stepping (DR-27 to
+DR-31), the reviews of the four derivatives (DR-38 to DR-46 for the fast grade, DR-47 to
+DR-55, DR-56 to DR-61 and DR-62 to DR-65 for the compact, low-power and wide-search
+derivatives) and that of revision C (DR-66 to DR-71).
+
+Reference model, RTL and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model and the RTL with all twelve macros and 196 clock gates. The
+testbench's seven runs pass on A and, with ``+revision_b``, on B and on every derivative
+(with ``+wide_search`` on the wide-search derivative), and with ``+revision_c`` on C. The
+RTL's assertions are on from the end of the first resets. The sticky run fails unless a
+clamped vector meets a STATUS access in its cycle. The changes of the testbench against
+release 1.4 are listed with their reasons in the run record Release 1.5.
+
+Power-up orders from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets run passes from a random start of every register and memory word in eight
+orders and seeds (``make random-start``, in CI on A, B and the low-power and wide-search
+derivatives), but for the listed miss (section Power-up fault of A, B and the
+derivatives). Among these orders are those that reach a request pending on the
+``cfg_clk`` side.
+
+Layout flow and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow from synthesis to GDS with the hand-off views of both revisions and the
+four derivatives, and the own checks (floorplan and scan targets, scan shift through every
+chain, four-state runs), as in the run record Release 1.2.
+
+Hand-off views of all seven levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views of all seven levels by corner (run record Hand-off views by corner):
+an extraction with the vias' own resistance at maximum, nominal and minimum RC, Liberty
+models by mode and corner with the block's OCV in their checks and each input's
+capacitance range down to its effective capacitance for the kit's strongest buffer,
+checked port by port against the flat layout (no port optimistic by more than 1 ps, the
+tolerance 10 ps), and LEF abstracts checked against their DEF and GDS. Release 1.5's
+models were up to 284 ps optimistic in the same check.
+
+Flow and sign-off correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make correlation`` times every level's final database with the flow's SPEF, the views'
+SPEF and its sign-off run's parasitics, and compares each with the sign-off's figures and
+endpoint slacks (run record Flow and sign-off correlation). Every difference beyond 20 ps
+has a cause there. The sign-off run's parasitics reproduce the sign-off's worst setup
+slack within 1.1 ps on every level.
+
+Handed-over databases with the technology's via resistance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's ``views/tnr.odb`` carries the technology LEF's resistance on every cut layer,
+with the layout unchanged. ``make check-vias`` shows both on all seven levels, and fails on
+its planted faults (``make check-vias-platform-value``, ``make check-vias-moved-cell``).
+The integration notes say that ``final/tnr.spef`` serves the flow's reports only.
+
+Via resistance trial of revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A built once more with the LEF's via resistance in every stage of the flow passed
+every sign-off check but the record, which has no row for it (run record Via resistance
+trial of revision A). The plan's section Parasitic estimates states the setting of a later
+layout from it. A stays route 6, and every released level keeps the platform's setting.
+
+Revision B
+~~~~~~~~~~
+
+The patch, the metal-only change script with its three changes, its sign-off
+configuration with a frozen table, the layer comparison, the LEF comparison and the
+spare-cell map (run record Route 6: clock gates back, ID stepping in metal, and both
+revisions signed off again).
+
+Revision C
+~~~~~~~~~~
+
+The plan's section Revision C read by a fresh reviewer (DR-66 to DR-71, fixed in the
+plan, the interface and the integration notes), a patch after B's in which ``rst_n`` also
+resets the register port's ``cfg_clk`` side through that side's synchronizer, and ``ID``
+0x7A03, with the change script on B's routed database (two pins moved, no spare cell), its
+recorded sign-off and release run, layer comparisons with B and A, spare-cell map, LEF
+comparison with B, views, the testbench's ``+revision_c`` setting, the random start
+``random_request`` with seed 42 passing on C, the planted fault without the reset change,
+the power-up rule's order on A and B, and CI steps (run record Revision C). The first
+version of the change put an AND ahead of the synchronizer, which cleared the port's
+outputs at any moment of a ``cfg_clk`` cycle (DR-66), and it was replaced before its
+sign-off was complete.
+
+Fast grade
+~~~~~~~~~~
+
+Constraints by grade in the one constraint file, A's outline taken as given by the
+floorplan script, a setup repair after placement with the scan nets held (placed timing
+-0.085 ns, the memory reads that the tree's early macro clock closes), its sign-off
+configuration, views, spare-cell map and LEF comparison with A, and no RTL change. CI
+places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --early`` on
+the placed DEF and the floorplan and scan check (run record Fast grade, routes 1 to 3).
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Its outline derived in the plan's section Compact derivative and read by a fresh reviewer
+(DR-47 to DR-55), a floorplan chosen at global route with no overflow (global route 4),
+the input port buffers restored after placement and held through the repair after the
+tree (route 5), its sign-off configuration, views and spare-cell map, and no RTL change.
+CI places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --early``
+on the placed DEF and the floorplan and scan check (run record Compact derivative, routes
+1 to 5).
+
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+B's power tabulated by group, unit and macro, the plan's section Low-power derivative read
+by a fresh reviewer (DR-56 to DR-61), a clock tree with full leaf clusters (route 2,
+1.24 mW), a patch on B's sources that leaves out window-bank reads of words that a macro
+already holds (route 4, 18.34 mW), A's outline (route 6), its sign-off at 43.83 mW against
+B's 62.28 mW, views, LEF comparison, held-word assertion with its planted fault, held-word
+proof with its fault case, and CI steps. Power recovery after the tree (route 3) was tried
+and dropped (run record Low-power derivative, routes 1 to 6).
+
+Wide-search derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's section Wide-search derivative read by a fresh reviewer (DR-62 to DR-65, fixed
+in the plan), a patch on B's sources with 512-word window banks, the clamp at ±208
+quarter pixels (±52 pixels) and ``ID`` 0x7A12, the core sized by A's share of the rows in
+a die of 3,017,928 um2, a clock branch from the tree's root after the tree that clocks
+the window macros 0.86 to 0.97 ns ahead of their read-data registers (the stock tree
+missed by 0.067 ns), the lead's check before routing, its recorded sign-off, release run,
+views, spare-cell map, planted fault of the columns rule, the testbench's range setting
+with directed and full-size runs, and CI steps (run record Wide-search derivative, stock
+tree and route 1).
+
+Clock skew
+~~~~~~~~~~
+
+Route 5's rise came from weak trunk cells, and the tree is now built from buf_4, buf_8 and
+buf_16 (run record Route 6: clock gates back, ID stepping in metal, and both revisions
+signed off again).
+
+Proof of the ready between frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof that the input's ready between frames needs no empty-buffer term in functional
+use, on A and on B, with random runs of the same units (``make prove``, in CI). Both fail
+on a copy in which a frame ends too early, which the sign-off also plants as a fault (run
+record Proof of the input's ready between frames).
 
 Open, and what no run checked
 -----------------------------
 
-- The workload run of every level now fails below 0.99 pixels per cycle and on a frame gap
-  of more than 1,024 cycles, where release 1.3 only printed the figures. The port hash that
-  shows the default runs' stimulus unchanged against release 1.3's testbench was run by
-  hand in a scratch copy, and no make target repeats it (run record Release 1.4).
-- The read-clock lead of the wide-search derivative is checked before routing only in
-  ``make signoff`` (``make wide-read-lead``), since the landing checks stop at placement.
-- The wide-search derivative's LEF abstract and Liberty views are its own and are compared
-  with no other level's, since its outline differs from A's. Like every level's, they are
-  checked against its own layout.
-- The models are checked only in a chip of one instance with ideal clocks at the block's
-  pins and the specification's driver (``sg13g2_buf_4``). That their capacitance ranges
-  are safe for the kit's other drivers rests on an argument, not on a run. Hold at inputs
-  with long wires reads up to 78 ps pessimistic in the models (A, slow corner,
-  ``vid_out_ready``).
-- The abstracts' obstructions cover each layer whole, so their check can find only an
-  obstruction that has shrunk, and it compares no cut layer. Each level's
-  ``final/tnr.spef``, which the flow's own reports read, keeps the platform's via
-  resistance, a tenth of the technology LEF's (run record Hand-off views by corner).
+Limits of the workload run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The kit deck's density rules are not run by the sign-off's DRC (its note "density was
-  not checked") on A, B or any derivative, because no metal fill is drawn in the block.
-  The chip's fill and density check must cover it.
-- The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
-  A, 442 of 17,051 in B, 415 of 17,051 in the fast grade, 441 of 17,051 in the compact
-  derivative, 442 of 17,075 in the low-power derivative and 418 of 17,143 in the wide-search
-  derivative rest on 20,000 random cycles
-  (the blend's mix registers among them). The sign-off's equivalence check (with
-  ``scan_en`` at 0 and the scan outputs left out) passes on each level, and the project's
-  equivalence run proves the placed netlists of A and the fast grade equal to their RTL in
-  CI.
-- The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
-  outline, pins and obstructions only. The antenna figures of 238 and 237 of their 241
-  pins differ, because they describe their own wiring behind each pin, so the chip's
-  antenna check must read each one's own abstract.
-- The fast grade's worst setup path is the register port's crossing at +0.120 ns (2% of
-  the period). Route 1, without the placement repair, had +0.489 ns there and missed the
-  placed-timing target, and the run was not repeated to win the margin back.
-- With the draw ``--seed 2`` one mutant survives, ``pixels_next == 2'd0`` stuck at 1 in the
-  input's ready (``tnr_input``). ``make prove`` shows that it changes no output while
-  ``scan_en`` is low, and a random run reaches its condition only with ``scan_en`` toggled
-  (run record Proof of the input's ready between frames), so no testbench run can kill it.
-  The sign-off's own analysis of such mutants gives no answer on this design, and it stays
-  a survivor of that draw.
-- With the clock gates, a mutant that inverts one curve entry's gate clock survives in both
-  draws and on every derivative. The write then lands half a cycle early, and the interface
-  leaves free which pixel first uses a new curve entry, so no test within the
-  specification sees it.
-- The sticky run's alignment in revision A rests on the request synchronizer's two stages,
-  since A shows nothing of it at the ports. Only B's checks confirm it.
-- A, B and the four derivatives keep a power-up fault. In the order in which ``rst_n``
-  has ended before ``cfg_rst_n`` is first asserted, a request that the ``cfg_clk`` side
-  powers up holding is performed on the fifth clk edge after ``rst_n`` ends, although no
-  master made it. In the random-start order ``random_request`` at seed 42 it is a write of
-  0x99BE to ``LUMA_CURVE[62]``, which then reads 0x00BE after power-up instead of 0, and
-  any register, ``CTRL`` among them, could be hit the same way. The designs of these
-  levels are not changed. The chip must assert ``cfg_rst_n`` before it releases ``rst_n``
-  at power-up (integration notes, section Power-up order), and the random start runs an
-  order inside that rule on A and B (``make random-start-rule``, ``random-start-rule-b``,
-  in CI). Seed 42 stays the listed miss of these levels: ``make random-start-miss``
-  (``random-start-miss-b``, ``wide-random-start-miss``, ``lp-random-start-miss``) runs it
-  alone and fails on every one of them, outside the landing checks. At seeds 31, 47 and
-  61, where the held request is a read, the runs print the read that no master made
-  (addresses 0x30, 0x1D and ``NOISE_MANUAL``) and pass, because a read changes no
-  register. Revision C removes the fault (run record Revision C).
-- The four-state run of the RTL cannot see a missing reset on a register that only feeds an
-  ``if`` condition. The netlist run covers it.
-- Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest
-  margin of any signed-off route.
-- The static drop is fed at every TopMetal1 pin of the block. The chip's share of the 2%
-  depends on its own bumps and grid (integration notes).
-- The compact derivative's north band is 35% full in route 5 against the street's 51%,
-  because the placer draws part of the fill and the noise estimator toward the street. No
-  check holds each cell's distance to a spare, only the clusters' spacing. Every cell of
-  route 5 lies within 95.3 um of a spare flop, measured on its placed DEF.
-- The compact derivative's spares are 2.84% of its placed instances, against A's 3.40%.
-  The grid rule aims at 3% of the cells before the spares and placement's buffers, and A's
-  larger rows held more grid points at the 90 um pitch limit.
-- The power check prices a memory read by the product of the enable's and the read
-  enable's probabilities, which are one net in the wrapper. The low-power derivative's
-  43.83 mW thus understates its power at the true read rates by about 4.8 mW (about
-  48.6 mW), against 1.15 mW for B (about 63.4 mW). The integration notes give the chip the
-  higher figure.
-- The low-power derivative's RTL is not proven equal to B's as a whole, because the read
-  enables differ and the macros are compared at their pins. The held-word proof covers the
-  left-out reads of bank 00's low macro, the other seven rest on the same generate block,
-  and the testbench covers the whole. The write check of the held words never acts in the
-  testbench.
+The workload run of every level now fails below 0.99 pixels per cycle and on a frame gap
+of more than 1,024 cycles, where release 1.3 only printed the figures. The port hash
+(``tests/cases/wide_bench/port_hash.sv``) that shows the default runs' stimulus unchanged
+against release 1.3's testbench was run by hand in a scratch copy, and no make target
+repeats it (run record Release 1.4).
+
+Read-clock lead of the wide-search derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-clock lead of the wide-search derivative is checked before routing only in
+``make signoff`` (``make wide-read-lead``), since the landing checks stop at placement.
+
+Views of the wide-search derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wide-search derivative's LEF abstract and Liberty views are its own and are compared
+with no other level's, since its outline differs from A's. Like every level's, they are
+checked against its own layout.
+
+Scope of the model check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are checked only in a chip of one instance with ideal clocks at the block's
+pins and the specification's driver (``sg13g2_buf_4``). That their capacitance ranges are
+safe for the kit's other drivers rests on an argument, not on a run. Hold at inputs with
+long wires reads up to 78 ps pessimistic in the models (A, slow corner,
+``vid_out_ready``). See the run record Hand-off views by corner.
+
+Abstract check and the flow's via resistance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts' obstructions cover each layer whole, so their check can find only an
+obstruction that has shrunk, and it compares no cut layer. Each level's
+``final/tnr.spef``, which serves the flow's own reports only, keeps the platform's via
+resistance, a tenth of the technology LEF's (run record Hand-off views by corner).
+
+The flow's view of the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's estimates and final extraction leave out the sign-off's 12% more capacitance at
+the slow corner, so the timing that closure read was up to 352 ps optimistic at a
+level's worst setup endpoint (run record Flow and sign-off correlation). The via
+resistance trial did not change this, and no trial with the slow corner's capacitance in
+the estimates has run. The trial's fast-corner hold margin was 2 ps, at the frame-store
+response inputs, against route 6's 23 ps.
+
+Timers of the correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same SPEF the router's timer reads 55 to 58 output ports of each level 36 to
+134 ps more pessimistic than the sign-off's, and 2 to 7 hold paths 20 to 30 ps more
+pessimistic (tools/README.rst, section Correlation). The correlation lists these and
+fails nothing on them. Its class table shows func mode only, and it reads only the slack
+lines and the last line of the sign-off's slack tables.
+
+Density rules
+~~~~~~~~~~~~~
+
+The kit deck's density rules are not run by the sign-off's DRC (its note "density was not
+checked") on A, B or any derivative, because no metal fill is drawn in the block. The
+chip's fill and density check must cover it.
+
+Register comparison of the rtl check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
+A, 442 of 17,051 in B, 415 of 17,051 in the fast grade, 441 of 17,051 in the compact
+derivative, 442 of 17,075 in the low-power derivative and 418 of 17,143 in the wide-search
+derivative rest on 20,000 random cycles (the blend's mix registers among them). The
+sign-off's equivalence check (with ``scan_en`` at 0 and the scan outputs left out) passes
+on each level, and the project's equivalence run proves the placed netlists of A and the
+fast grade equal to their RTL in CI.
+
+Antenna figures of the fast grade and the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
+outline, pins and obstructions only. The antenna figures of 238 and 237 of their 241 pins
+differ, because they describe their own wiring behind each pin, so the chip's antenna
+check must read each one's own abstract (integration notes, section Revisions and
+grades).
+
+Setup margin of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast grade's worst setup path is the register port's crossing at +0.120 ns (2% of the
+period). Route 1, without the placement repair, had +0.489 ns there and missed the
+placed-timing target, and the run was not repeated to win the margin back (run record
+Fast grade, routes 1 to 3).
+
+Surviving mutant of the draw with seed 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the draw ``--seed 2`` one mutant survives, ``pixels_next == 2'd0`` stuck at 1 in the
+input's ready (``tnr_input``). ``make prove`` shows that it changes no output while
+``scan_en`` is low, and a random run reaches its condition only with ``scan_en`` toggled
+(run record Proof of the input's ready between frames), so no testbench run can kill it.
+The sign-off's own analysis of such mutants gives no answer on this design, and it stays
+a survivor of that draw.
+
+Surviving mutant of a curve entry's gate clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clock gates, a mutant that inverts one curve entry's gate clock survives in both
+draws and on every derivative. The write then lands half a cycle early, and the interface
+leaves free which pixel first uses a new curve entry, so no test within the specification
+sees it.
+
+Sticky run in revision A
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sticky run's alignment in revision A rests on the request synchronizer's two stages,
+since A shows nothing of it at the ports. Only B's checks confirm it.
+
+Power-up fault of A, B and the derivatives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A, B and the four derivatives keep a power-up fault. In the order in which ``rst_n`` has
+ended before ``cfg_rst_n`` is first asserted, a request that the ``cfg_clk`` side powers
+up holding is performed on the fifth clk edge after ``rst_n`` ends, although no master
+made it. In the random-start order ``random_request`` at seed 42 it is a write of 0x99BE
+to ``LUMA_CURVE[62]``, which then reads 0x00BE after power-up instead of 0, and any
+register, ``CTRL`` among them, could be hit the same way. The designs of these levels are
+not changed. The chip must assert ``cfg_rst_n`` before it releases ``rst_n`` at power-up
+(integration notes, section Power-up order), and the random start runs an order inside
+that rule on A and B (``make random-start-rule``, ``random-start-rule-b``, in CI). Seed 42
+stays the listed miss of these levels: ``make random-start-miss`` (``random-start-miss-b``,
+``wide-random-start-miss``, ``lp-random-start-miss``) runs it alone and fails on every one
+of them, outside the landing checks. At seeds 31, 47 and 61, where the held request is a
+read, the runs print the read that no master made (addresses 0x30, 0x1D and
+``NOISE_MANUAL``) and pass, because a read changes no register. Revision C removes the
+fault (run record Revision C).
+
+Missing resets in the four-state run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run of the RTL cannot see a missing reset on a register that only feeds an
+``if`` condition. The netlist run covers it.
+
+Hold margin at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest
+margin of any signed-off route (run record Route 6: clock gates back, ID stepping in metal,
+and both revisions signed off again).
+
+Chip share of the static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop is fed at every TopMetal1 pin of the block. The chip's share of the 2%
+depends on its own bumps and grid (integration notes, section Power).
+
+North band of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative's north band is 35% full in route 5 against the street's 51%,
+because the placer draws part of the fill and the noise estimator toward the street. No
+check holds each cell's distance to a spare, only the clusters' spacing. Every cell of
+route 5 lies within 95.3 um of a spare flop, measured on its placed DEF (run record
+Compact derivative, routes 1 to 5).
+
+Spare share of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative's spares are 2.84% of its placed instances, against A's 3.40%.
+The grid rule aims at 3% of the cells before the spares and placement's buffers, and A's
+larger rows held more grid points at the 90 um pitch limit (specification, section
+Compact derivative).
+
+Memory reads in the power check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check prices a memory read by the product of the enable's and the read enable's
+probabilities, which are one net in the wrapper. The low-power derivative's 43.83 mW thus
+understates its power at the true read rates by about 4.8 mW (about 48.6 mW), against
+1.15 mW for B (about 63.4 mW). The integration notes give the chip the higher figure
+(specification, section Low-power derivative).
+
+Equivalence of the low-power derivative's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power derivative's RTL is not proven equal to B's as a whole, because the read
+enables differ and the macros are compared at their pins. The held-word proof (k-induction)
+covers the left-out reads of bank 00's low macro, the other seven rest on the same generate
+block, and the testbench covers the whole. The write check of the held words never acts in
+the testbench (run record Low-power derivative, routes 1 to 6).
