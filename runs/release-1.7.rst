@@ -99,5 +99,6 @@ Landing checks
 
 The landing checks passed on a clean clone of commit 9cbfdd2 with an empty ``HOME``, 39 of
 39 steps, in 27 minutes 9 seconds while the clean rebuild's sign-off runs shared the
-machine. The views, their checks and the correlation need routed layouts and
+machine, and on a clean clone of the release commit fd8792b alone, 39 of 39 steps in
+15 minutes 10 seconds. The views, their checks and the correlation need routed layouts and
 sign-off runs, so they run in ``make signoff`` and not in the landing checks.

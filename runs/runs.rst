@@ -395,7 +395,7 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - as release 1.6
    * - `release 1.7 <release-1.7.rst>`_
-     - the commit that adds its record (rebuild at 7ebff37)
+     - fd8792b (rebuild at 7ebff37)
      - clean rebuild of all seven levels to GDS with their views, checks and correlation, whole sign-off of all seven, SIGNOFF PASS
      - +0.799 (A), +0.184 (B, C), +0.120 (fast), +0.655 (compact), +0.373 (low-power), +0.418 (wide-search)
      - 0

@@ -1,7 +1,7 @@
 Status in detail
 ================
 
-Release 1.7 is the commit that adds the run record Release 1.7. It measures the timing
+Release 1.7 is commit fd8792b (run record Release 1.7). It measures the timing
 that closure read against the sign-off's on the seven released layouts (run record Flow
 and sign-off correlation), hands over each level's database with the technology LEF's
 via resistance, and records a trial of revision A with that resistance in the flow (run
@@ -10,7 +10,7 @@ of commit 7ebff37 rebuilt all seven levels from the RTL to GDS, and ``make signo
 ended in SIGNOFF PASS for each in 76 minutes, with every own check, every level's views
 and their three checks, and the correlation passing, and each record check at 18 of 18.
 The netlists, DEFs and views equal those of release 1.6's rebuild byte for byte. The
-landing checks passed on a clean clone of commit 9cbfdd2, 39 of 39 steps.
+landing checks passed on a clean clone of commit fd8792b, 39 of 39 steps in 15 minutes.
 
 Release 1.6 is commit 3d44f60 (run record Release 1.6). It hands over the views
 of the seven levels of release 1.5, which are unchanged, by corner and checked against each
