@@ -23,13 +23,16 @@ CORRELATION_CORNER_slow = slow_1p08V_125C
 CORRELATION_CORNER_fast = fast_1p32V_m40C
 CORRELATION_SESSIONS = $(foreach source,flow views signoff,$(foreach corner,slow fast,$(foreach mode,func shift,$(source)_$(corner)_$(mode))))
 correlation_part = $(word $(2),$(subst _, ,$(1)))
-correlation_spef_flow = $(TNR_BUILD)/final/tnr.spef
+# A layout with the corner RC setting has a final SPEF for each corner, which its flow timed
+# with, and the others one nominal file. Where either corner's file is there, both are read.
+correlation_flow_corners = $(wildcard $(TNR_BUILD)/final/tnr_slow.spef $(TNR_BUILD)/final/tnr_fast.spef)
+correlation_spef_flow = $(if $(correlation_flow_corners),$(TNR_BUILD)/final/tnr_$(1).spef,$(TNR_BUILD)/final/tnr.spef)
 correlation_spef_views = $(VIEWS_DIR)/tnr_$(1).spef
 correlation_spef_signoff = $(CORRELATION_RUN)/parasitics/$(CORRELATION_CORNER_$(1)).spef
 correlation_spef = $(call correlation_spef_$(call correlation_part,$(1),1),$(call correlation_part,$(1),2))
 
 CORRELATION_VIEWS = $(foreach corner,slow fast,$(call correlation_spef_views,$(corner)))
-CORRELATION_INPUTS = $(TNR_BUILD)/final/tnr.odb $(TNR_BUILD)/final/tnr.spef $(CORRELATION_RECORD) $(CORRELATION_RUN)/report.json \
+CORRELATION_INPUTS = $(TNR_BUILD)/final/tnr.odb $(foreach corner,slow fast,$(call correlation_spef_flow,$(corner))) $(CORRELATION_RECORD) $(CORRELATION_RUN)/report.json \
   $(foreach corner,slow fast,$(call correlation_spef_signoff,$(corner)) \
     $(foreach mode,func shift,$(CORRELATION_RUN)/timing/$(mode)/$(CORRELATION_CORNER_$(corner))/sta.tsv))
 

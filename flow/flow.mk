@@ -5,6 +5,9 @@ LAYOUT_SETTINGS ?= flow/config.mk
 LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/base
 
+# A layout with the corner RC setting (LAYOUT_CORNER_RC = 1) has its own LAYOUT_CONFIG.
+LAYOUT_CORNER_RC ?= 0
+
 # TNR_BUILD, SYNTH_NETLIST and FLOW_TOOLS come from tools/tools.mk. The flow takes the
 # netlist and constraints as its synthesis results, and its own synthesis steps are marked
 # as old. A new netlist, constraint or layout script reruns the layout from the floorplan.
@@ -148,7 +151,8 @@ congestion-picture: $(TNR_BUILD)/grt/tnr.def
 route: $(LAYOUT_INPUTS)
 	$(LAYOUT_FLOW) route
 
-# Final database, DEF, netlist, parasitics and GDS, at the paths that sign-off reads
+# Final database, DEF, netlist, parasitics and GDS, at the paths that sign-off reads. A layout
+# with the corner RC setting (LAYOUT_CORNER_RC = 1) adds its final SPEF of each corner.
 FINAL_DIR = $(TNR_BUILD)/final
 
 .PHONY: final
@@ -160,6 +164,9 @@ final: $(LAYOUT_INPUTS)
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/tnr.v
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/tnr.sdc
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/tnr.spef
+	rm -f $(FINAL_DIR)/tnr_slow.spef $(FINAL_DIR)/tnr_fast.spef
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(LAYOUT_RESULTS)/6_final_slow.spef $(FINAL_DIR)/tnr_slow.spef)
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(LAYOUT_RESULTS)/6_final_fast.spef $(FINAL_DIR)/tnr_fast.spef)
 
 # The flow merges the cells' and memories' GDS into the routed layout with KLayout.
 .PHONY: gds

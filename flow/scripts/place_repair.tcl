@@ -5,6 +5,12 @@
 # 6.0 ns period by 0.47 ns at placement.
 source [file join [file dirname [info script]] connect_supplies.tcl]
 
+# The stock step has just read the platform's RC settings for its own report. A layout with
+# a setting of its own repairs with that one.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
+
 # Scan nets held
 # The chain links and the scan enable tree are left alone here. Repair would time them
 # against the functional period and rebuild them with inverter pairs, although they
