@@ -65,6 +65,10 @@ synth-c: $(TNR_C_SYNTH_NETLIST)
 ROUTER_EXE := $(shell command -v $(ROUTER))
 FLOW_TOOLS := OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
+# The extraction engine of a layout with the corner RC setting, for the extraction of the
+# hold repair after routing and the final one
+FLOW_CORNER_TOOLS := PRE_DETAIL_ROUTE_TCL=$(abspath tools/extraction.tcl) PRE_FINAL_REPORT_TCL=$(abspath tools/extraction.tcl)
+
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(TNR_BUILD)/place/tnr.v
 EQUIV_DIR := $(TNR_BUILD)/equiv
