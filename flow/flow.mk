@@ -5,7 +5,8 @@ LAYOUT_SETTINGS ?= flow/config.mk
 LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/base
 
-# A layout with the corner RC setting (LAYOUT_CORNER_RC = 1) has its own LAYOUT_CONFIG.
+# A layout with the corner RC setting (LAYOUT_CORNER_RC = 1, with its own LAYOUT_CONFIG) adds
+# the tools' settings of its final extraction (FLOW_CORNER_TOOLS).
 LAYOUT_CORNER_RC ?= 0
 
 # TNR_BUILD, SYNTH_NETLIST and FLOW_TOOLS come from tools/tools.mk. The flow takes the
@@ -13,6 +14,7 @@ LAYOUT_CORNER_RC ?= 0
 # as old. A new netlist, constraint or layout script reruns the layout from the floorplan.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) $(FLOW_TOOLS) \
+  $(if $(filter 1,$(LAYOUT_CORNER_RC)),$(FLOW_CORNER_TOOLS)) \
   -o $(LAYOUT_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
