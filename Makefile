@@ -21,7 +21,6 @@ include flow/compact.mk
 include flow/lp.mk
 include flow/wide.mk
 include flow/rc_trial.mk
-include flow/fast_route.mk
 include formal/formal.mk
 
 .DEFAULT_GOAL := ci

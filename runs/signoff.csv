@@ -66,19 +66,19 @@ tnr_compact,wire_length_um,1.8968e+06
 tnr_fast,bench_cycles,261151
 tnr_fast,bench_latency_cycles,20
 tnr_fast,bench_pixels_per_cycle,1
-tnr_fast,cell_area_um2,521003
+tnr_fast,cell_area_um2,531773
 tnr_fast,core_area_um2,2.17082e+06
 tnr_fast,die_area_um2,2.64696e+06
 tnr_fast,excepted_endpoints,12598
 tnr_fast,exceptions,12
-tnr_fast,hold_slack_ns,0.063406
+tnr_fast,hold_slack_ns,0.104991
 tnr_fast,max_delays_ns,6
 tnr_fast,period_ns,6
-tnr_fast,power_mw,72.5246
-tnr_fast,setup_slack_ns,0.120379
+tnr_fast,power_mw,73.4716
+tnr_fast,setup_slack_ns,0.372082
 tnr_fast,synth_cells,19675
 tnr_fast,timed_endpoints,25504
-tnr_fast,wire_length_um,1.89977e+06
+tnr_fast,wire_length_um,1.92447e+06
 tnr_lp,bench_cycles,259427
 tnr_lp,bench_latency_cycles,20
 tnr_lp,bench_pixels_per_cycle,1
