@@ -35,9 +35,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Parasitics
 # The estimates of every stage and the final extraction take the platform's RC settings
 # (LAYER_PARASITICS_FILE unset), whose vias have a tenth of the technology LEF's
-# resistance. The released layouts were built with them, and they stay so that every
-# released netlist and DEF rebuilds byte-equal. A new layout takes flow/scripts/layer_rc.tcl,
-# as the plan's section Parasitic estimates explains.
+# resistance. A, B, C and three derivatives were built with them, and they stay so that
+# those netlists and DEFs rebuild byte-equal. The fast grade and any new layout take each
+# corner's RC (flow/scripts/corner_rc.tcl, config_fast.mk), as the plan's section Parasitic
+# estimates explains.
 
 # Floorplan
 # The stock step draws a first core at the starting utilization. After scan replacement,
