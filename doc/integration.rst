@@ -111,7 +111,7 @@ Revisions and grades
      - 1.46 ns
      - 1.46 ns
      - 1.46 ns
-     - 1.46 ns
+     - 1.38 ns
      - 1.42 ns
      - 1.40 ns
      - 1.69 ns
@@ -119,7 +119,7 @@ Revisions and grades
      - 0.10 ns
      - 0.10 ns
      - 0.10 ns
-     - 0.16 ns
+     - 0.17 ns
      - 0.11 ns
      - 0.06 ns
      - 0.13 ns
@@ -127,7 +127,7 @@ Revisions and grades
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
-     - 0.08% of VDD
+     - 0.07% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.12% of VDD
@@ -135,7 +135,7 @@ Revisions and grades
      - 62.3 mW
      - 62.3 mW
      - 62.3 mW
-     - 72.5 mW
+     - 73.5 mW
      - 62.9 mW
      - 43.8 mW (about 48.6 mW at the true read rates)
      - 71.0 mW
@@ -148,11 +148,14 @@ Revision C's figures come from its whole sign-off run on B's layout (run records
 revision C). Its LEF abstract equals B's in outline, pins and obstructions, antenna
 figures included (``make compare-lef-c``), so it drops into B's place. Its Liberty views
 are its own, because four of B's nets were routed again.
-The fast grade's figures come from its whole sign-off run (run records, fast grade,
-route 3). Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
+The fast grade's figures come from its whole sign-off run of route 5 (run record Fast
+grade, routes 4 and 5), laid out again in release 1.8, so its views, its spare-cell map
+and the antenna figures of its abstract are new. Its final database also carries a SPEF
+of each corner (``final/tnr_slow.spef`` and ``final/tnr_fast.spef``), which the flow
+timed with. The views' SPEFs stay the ones to time the block with. Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
 the same place. That comparison (``make compare-lef-fast``) is also the check that the
 grade still takes A's core height and street, which its settings copy from A's floorplan,
-because a change of A's floorplan moves A's outline, pins or obstructions and fails it. The antenna figures of 238 of its 241 pins differ from A's, because they
+because a change of A's floorplan moves A's outline, pins or obstructions and fails it. The antenna figures of 239 of its 241 pins differ from A's, because they
 describe its own wiring behind each pin, so the chip's antenna check must read the fast
 grade's own abstract. Its Liberty views are its own.
 The compact derivative's figures come from its whole sign-off run of route 5 (run
@@ -371,9 +374,11 @@ Cont, 20 on Via1 to Via4, 4.0 on TopVia1 and 2.2 on TopVia2), which the views'
 extraction uses, and with nothing else changed. The DEF and GDS are the flow's own files,
 which the sign-off checked.
 
-The level's ``final/tnr.spef`` is the flow's own final extraction. Its vias have the
-platform's resistance (2 ohm on Via1 to Via4, 0.4 on TopVia1 and 0.22 on TopVia2), and
-it serves the flow's reports only. The block is timed with the views' SPEFs.
+The level's ``final/tnr.spef`` is the flow's own final extraction, and it serves the
+flow's reports only. On A, B, C and the compact, low-power and wide-search derivatives
+its vias have the platform's resistance (2 ohm on Via1 to Via4, 0.4 on TopVia1 and 0.22
+on TopVia2). The fast grade's has the LEF's, and its corner files scale it as the
+sign-off does. The block is timed with the views' SPEFs.
 
 Corners
 -------
@@ -577,7 +582,7 @@ The memories come as abstract views: LEF, Liberty at the three corners and a
 behavioural model, with their GDS merged into the layout. Every figure that passes
 through a memory is therefore an estimate: the timing at the memory pins (from the
 Liberty tables, not from an extraction of the macro), the memories' share of the power
-(25.4 mW of 62.3 mW at the workload in A, 29.3 mW of 72.5 mW in the fast grade, from
+(25.4 mW of 62.3 mW at the workload in A, 29.3 mW of 73.5 mW in the fast grade, from
 the Liberty internal power), the static drop,
 which takes the memories' current from the same power figure, and the fast-corner hold
 into the memories, which pairs the cells at -40 C with the memories' -55 C view. LVS

@@ -649,27 +649,43 @@ twice, since a 16-line stripe fetches 32 rows, which makes 1,044,480 beats a
 Parasitic estimates
 -------------------
 
-The flow's estimates and its final extraction take the platform's RC settings, which
-give each via a tenth of the technology LEF's resistance (2 ohm on Via1 to Via4 against
-20). The sign-off extracts afresh with the LEF's values and the same rules, and times the
-slow corner with 12% more capacitance and the fast corner with 12% less. ``make
-correlation`` measures the difference on every released layout. At revision A's worst
-endpoint the flow's final SPEF reads 0.28 ns more setup slack than the sign-off. Most of
-that is the slow corner's capacitance, which takes 0.32 ns on that path, while the vias
-move an endpoint by 6 ps on average and by about 0.1 ns at most, in either direction.
+The sign-off extracts each layout at nominal with the technology LEF's via resistance and
+times the slow corner at 1.12 times that capacitance and the fast corner at 0.88 times
+it, with resistance unscaled. The platform's RC settings, which the flow takes by
+default, are nominal and give each via a tenth of the LEF's resistance (2 ohm on Via1 to
+Via4 against 20). ``make correlation`` measured what that did to closure on the seven
+layouts of release 1.7. At revision A's worst endpoint the flow's final SPEF read 0.28 ns
+more setup slack than the sign-off, and over the six levels timed that way 169 to 352 ps.
+Most of it is the slow corner's capacitance, which takes 0.32 ns on A's worst path, while
+the vias move an endpoint by 6 ps on average. A trial of A with the LEF's vias alone
+(run record Via resistance trial of revision A) cut the flow's mean optimism per endpoint
+only from 46 to 41 ps.
 
-A trial of revision A with the LEF's via resistance in every stage and nothing else
-changed (``flow/scripts/layer_rc.tcl``, run record Via resistance trial of revision A)
-passed every sign-off check. It cut the flow's mean optimism per endpoint only from 46 to
-41 ps, and cost 73 hold buffers, 1.2% of cell area and 21 ps of fast-corner hold margin.
+A new layout therefore takes each corner's RC (``flow/scripts/corner_rc.tcl``). Every
+stage's estimates use the platform's layer and wire values with the LEF's vias, and set
+them apart for each corner with the sign-off's factors, so that repair sees setup at the
+slow corner's capacitance and hold at the fast corner's. The router has no corner in its
+extraction, so each corner's final SPEF is the nominal extraction with its units scaled,
+which is also how the sign-off builds its own. The extraction takes the router's engine
+that reads nearest the sign-off's extractor (tools/README.rst, section Corner RC). At
+the fast corner this setting is the sign-off's own rule, and the correlation shows it no
+more optimistic there.
 
-A later layout of this block takes ``flow/scripts/layer_rc.tcl``. Its vias are the
-LEF's, so the flow's final SPEF then differs from the sign-off's extraction only by the
-corner scaling and the extractor, and no report needs a correction for vias. This does
-not fix the slow corner. Such a layout still takes its setup figures from the sign-off's
-timing, as the released levels did, and not from the flow's report, until a trial adds
-the slow corner's 12% to the estimates' capacitance, which none has run yet. The released
-levels keep the platform's setting, so that their netlists and DEFs rebuild byte-equal.
+The global route's estimate of a long wire can still be higher than its extraction. On
+the fast grade's route 4 the register port input ``reg_addr[1]`` read +0.171 ns of hold
+at global routing and +0.034 ns once routed, because its input buffer's wire carried
+0.134 pF in the estimate and 0.102 pF in the extraction. A layout with this setting
+therefore repairs hold once more on the extracted corner wires after detailed routing
+(``flow/scripts/route_repair.tcl``), up to 0.07 ns, which leaves 20 ps on the 0.05 ns
+aimed at for the fast grade.
+
+The fast grade is the first level built so (run record Fast grade, routes 4 and 5). Its
+flow read the worst setup 1.5 ps and the worst fast hold 0.3 ps from the sign-off, and
+the setup of the average endpoint 1.7 ps pessimistic. A, B, C and the compact, low-power
+and wide-search derivatives keep the platform's setting, so that their netlists and DEFs
+rebuild byte-equal, and their setup figures come from the sign-off's timing and not from
+the flow's reports. Any later layout of this block takes the corner RC setting.
+
 
 Floorplan
 =========
@@ -1256,9 +1272,19 @@ the 5% derate of both branches below their common point, which takes about a
 tenth of the unshared branch from the skew. The read registers stay in their
 strips along the macros' pin edges, as in A, so that the wire adds almost
 nothing. The tree builder gives the macros a shallower branch than the register
-leaves. In the fast grade's record run a bank's clock pin is reached at 1.03 ns
-(late) and its read register at 1.34 ns (early), and with 0.08 ns of common-path
-credit the read keeps +0.31 ns, the sign-off's figure. The address and
+leaves, but by how much is not a bound. On route 3 a bank's clock pin was reached at
+1.03 ns (late) and its read register at 1.34 ns (early), which left the read +0.31 ns
+with 0.08 ns of common-path credit, and on route 4 only 0.29 ns apart, which left it
++0.24 ns. The layout therefore delays the read registers' clock by one step after the
+tree (``CTS_LATE_READ_MEMORIES`` in ``flow/scripts/cts.tcl``). On each leaf net that
+clocks registers taking a window bank's or the prefetch buffer's data straight from its
+pins, one buf_4 is put ahead of those registers' clock pins, 87 buffers for 240
+registers, which adds about 0.14 ns at the slow corner. The paths behind these
+registers keep at least 2.2 ns (behind ``bank_read_data``) and 3.1 ns (behind
+``beat_q``), so the later launch costs them nothing that matters, and the scan links
+into them get their hold from the repair after the tree. The histogram read, at about
++0.5 ns, keeps its clock. With the step the released layout reads +0.372 ns at the bank
+read (run record Fast grade, routes 4 and 5). The address and
 write-data paths pay for the early clock. Addresses start at registers beside
 the macros, while the fill's write data cross the centre channel. The macros'
 address and data setup is below zero, so both kinds keep most of the cycle.

@@ -30,6 +30,11 @@ endpoints more than 20 ps off in both modes together::
   tnr_lp            lp         0.373  +311.6  -27.4     -0.4      14381        8672           110        0.040  +31.2   +0.6     -0.1       4512         124           114
   tnr_wide        wide         0.418   -52.2  -91.4     -0.6      14762        9386           110        0.071  -12.1   -8.2    -10.3       2058         154           122
 
+Since release 1.8 the fast grade is route 5, laid out with each corner's RC, and the
+correlation reads its corner SPEFs as the flow's. Its row then reads the flow +1.5 ps at
+the worst setup and +0.3 ps at the worst fast hold (run record Fast grade, routes 4 and
+5). The figures below are route 3's, which release 1.7 shipped.
+
 Causes
 ------
 

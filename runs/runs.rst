@@ -9,7 +9,7 @@ cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each revision (route 6, and revisions B and C
-on it), of the fast grade (its route 3), of the compact derivative (its route 5), of the
+on it), of the fast grade (its route 5), of the compact derivative (its route 5), of the
 low-power derivative (its route 6) and of the wide-search derivative (its route 1).
 
 .. list-table::
@@ -403,3 +403,22 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - as release 1.6
+   * - `fast grade, route 4 <fast-grade-routes-4-5.rst>`_
+     - 596057a
+     - GDS with the corner RC in the flow, whole sign-off (30 checks passed, record check without a row); placed -0.082, global route +0.168; not released
+     - +0.241 (shift +0.600)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 19,675 synthesized, 27,424 placed, 524,050 um2
+   * - `fast grade, route 5 <fast-grade-routes-4-5.rst>`_
+     - 3392ee2, released at 55942d3
+     - GDS with the late read clock and the hold repair after routing, whole sign-off (30 checks passed, record check without a row), then its release run with ``--record``, SIGNOFF PASS; global route +0.233
+     - +0.372 (shift +0.767)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 19,675 synthesized, 28,426 placed, 531,773 um2
+

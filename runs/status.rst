@@ -1,6 +1,11 @@
 Status in detail
 ================
 
+Release 1.8 (run record Release 1.8) re-closes the fast grade with each corner's RC in the
+flow (run record Fast grade, routes 4 and 5). Its figures come from the whole sign-off
+run with ``--record`` of route 5 at commit 55942d3 and from the clean rebuild described
+in its record.
+
 Release 1.7 is commit fd8792b (run record Release 1.7). It measures the timing
 that closure read against the sign-off's on the seven released layouts (run record Flow
 and sign-off correlation), hands over each level's database with the technology LEF's
@@ -84,10 +89,10 @@ Release 1.0 is commit 81e4e91 (run record Release 1.0).
 Fast grade against the targets
 ------------------------------
 
-The fast grade's figures come from its whole sign-off run with ``--record`` on route 3, at
-commit 9304c1e, SIGNOFF PASS (run record Fast grade, routes 1 to 3). The spare figures
-come from ``make fast-check-floorplan`` in the clean rebuild of commit 9304c1e
-(``make signoff``). The targets are the specification's, with the fast grade's period and
+The fast grade's figures come from its whole sign-off run with ``--record`` on route 5, at
+commit 55942d3, SIGNOFF PASS (run record Fast grade, routes 4 and 5). The spare figures
+come from ``make fast-check-floorplan`` on route 5's placement. Route 3's figures, which
+release 1.7 and earlier shipped, are in the run record Fast grade, routes 1 to 3. The targets are the specification's, with the fast grade's period and
 port budgets. The rows of revision B's metal-only change have no figure for the fast grade
 and are left out.
 
@@ -95,39 +100,39 @@ and are left out.
    :header-rows: 1
 
    * - Target (the specification's)
-     - Fast grade (route 3)
+     - Fast grade (route 5)
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 166.7 MHz
        (6.0 ns)
-     - setup slack +0.120 ns (func), +0.120 ns (shift), TNS 0
+     - setup slack +0.372 ns (func), +0.767 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.063 ns (fast), +0.131 ns (slow)
+     - +0.105 ns (fast), +0.325 ns (slow)
    * - ``cfg_clk`` 27 MHz asynchronous, 1.0 ns uncertainty, shift at 25 MHz
      - met in both modes, crossings bounded by 6.0 ns
    * - port budgets of 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns
        (south)
-     - met, port skew 0.16 ns
+     - met, port skew 0.17 ns
    * - one constant latency of at most 24 cycles
      - 20 cycles
    * - throughput at least 0.99 pixel per cycle (1920-wide frames)
      - 1.00
    * - twelve SRAM macros, size (an estimate of about 30,000 cells)
-     - 19,675 synthesized and 12 macros, 27,303 placed
+     - 19,675 synthesized and 12 macros, 28,426 placed
    * - rectangle about twice as wide as tall
      - A's outline, LEF equal to A's in outline, pins and obstructions
    * - 54% starting utilization
-     - 55.0% after placement, 66.1% at sign-off
+     - 55.0% after placement, 66.6% at sign-off
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.08%
+     - 0.07%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains
-     - 3.42% (878 cells of 25,636 instances, 135 clusters), nearest neighbour at most
-       95.0 um (``spare_108_flop``), every spare flop on a chain, none in use
+     - 3.42% (878 cells of 25,651 instances, 135 clusters), nearest neighbour at most
+       99.8 um (``spare_108_flop``), every spare flop on a chain, none in use
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload
-     - 72.5 mW at 166.7 MHz (no target)
+     - 73.5 mW at 166.7 MHz (no target), route 3's 72.5 mW and 2% more at most
 
 Compact derivative against the targets
 --------------------------------------
@@ -388,6 +393,20 @@ floorplan script, a setup repair after placement with the scan nets held (placed
 configuration, views, spare-cell map and LEF comparison with A, and no RTL change. CI
 places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --early`` on
 the placed DEF and the floorplan and scan check (run record Fast grade, routes 1 to 3).
+Since release 1.8 the grade is route 5, built with each corner's RC, the read registers'
+clock one buffer later and a hold repair after routing: setup +0.372 ns in func and
++0.767 ns in shift, fast hold +0.105 ns, 73.47 mW (run record Fast grade, routes 4 and 5).
+
+Corner RC in the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+A layout with the corner RC setting estimates setup at the slow corner's capacitance and
+hold at the fast corner's, with the technology LEF's vias, and writes a final SPEF for each
+corner as the sign-off builds its own (plan, section Parasitic estimates). On the fast
+grade's route 5 the flow read the worst setup 1.5 ps (func) and 6.8 ps (shift) and the
+worst fast hold 0.3 ps from the sign-off, and the mean setup of an endpoint 1.7 ps
+pessimistic. Every larger difference has its cause in the run record. The other six
+levels keep the platform's setting and rebuild byte-equal.
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
@@ -477,19 +496,22 @@ Abstract check and the flow's via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstracts' obstructions cover each layer whole, so their check can find only an
-obstruction that has shrunk, and it compares no cut layer. Each level's
-``final/tnr.spef``, which serves the flow's own reports only, keeps the platform's via
-resistance, a tenth of the technology LEF's (run record Hand-off views by corner).
+obstruction that has shrunk, and it compares no cut layer. The ``final/tnr.spef`` of
+every level but the fast grade, which serves the flow's own reports only, keeps the
+platform's via resistance, a tenth of the technology LEF's (run record Hand-off views by
+corner).
 
 The flow's view of the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow's estimates and final extraction leave out the sign-off's 12% more capacitance at
-the slow corner, so the timing that closure read was up to 352 ps optimistic at a
-level's worst setup endpoint (run record Flow and sign-off correlation). The via
-resistance trial did not change this, and no trial with the slow corner's capacitance in
-the estimates has run. The trial's fast-corner hold margin was 2 ps, at the frame-store
-response inputs, against route 6's 23 ps.
+A, B, C and the compact, low-power and wide-search derivatives keep the platform's RC
+setting, whose estimates and final extraction leave out the sign-off's 12% more
+capacitance at the slow corner. The timing that closure read there was up to 352 ps
+optimistic at a level's worst setup endpoint (run record Flow and sign-off correlation),
+and their figures rest on the sign-off's timing alone. Only the fast grade was laid out
+again with the corner RC. On it the flow's extraction still reads 949 endpoints more than
+20 ps pessimistic and 472 more than 20 ps optimistic, up to +64.5 ps, all with at least
+0.83 ns of slack, because its engine reads short nets high and long nets a little low.
 
 Timers of the correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,18 +544,18 @@ Antenna figures of the fast grade and the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
-outline, pins and obstructions only. The antenna figures of 238 and 237 of their 241 pins
+outline, pins and obstructions only. The antenna figures of 239 and 237 of their 241 pins
 differ, because they describe their own wiring behind each pin, so the chip's antenna
 check must read each one's own abstract (integration notes, section Revisions and
 grades).
 
-Setup margin of the fast grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read clock of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fast grade's worst setup path is the register port's crossing at +0.120 ns (2% of the
-period). Route 1, without the placement repair, had +0.489 ns there and missed the
-placed-timing target, and the run was not repeated to win the margin back (run record
-Fast grade, routes 1 to 3).
+The fast grade's setup margin of +0.372 ns rests on the window bank and prefetch read
+registers taking their clock one buf_4 later, which raises its clock skew to 0.41 ns. The
+step is checked only by the sign-off's timing at the slow and fast corners, and a later
+change of the tree must keep it (run record Fast grade, routes 4 and 5).
 
 Surviving mutant of the draw with seed 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,11 +28,11 @@ Revision A's figures come from the whole sign-off run (`signoff run --record`) o
 | power at the workload | 62.3 mW (74.2 mW at route 5, with register enables) | 62.3 mW | 62.3 mW |
 
 ## Derivatives
-Four derivatives have revision B's function, and the wide-search derivative clamps horizontal vectors at ±52 pixels where B clamps at ±20. Each derivative's figures come from its whole sign-off run with `--record`, and its spare figures from its floorplan check. Their detail, target by target, is in [runs/status.rst](runs/status.rst#fast-grade-against-the-targets). The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](doc/images/tnr_wide_routed.png), and its read path before and after the window macros' clock branch is in [runs/wide-derivative.rst](runs/wide-derivative.rst).
+Four derivatives have revision B's function, and the wide-search derivative clamps horizontal vectors at ±52 pixels where B clamps at ±20. Each derivative's figures come from its whole sign-off run with `--record`, and its spare figures from its floorplan check. Their detail, target by target, is in [runs/status.rst](runs/status.rst#fast-grade-against-the-targets), and the fast grade's routed layout is [doc/images/tnr_fast_routed.png](doc/images/tnr_fast_routed.png) ([runs/fast-grade-routes-4-5.rst](runs/fast-grade-routes-4-5.rst)). The wide-search derivative's routed layout is [doc/images/tnr_wide_routed.png](doc/images/tnr_wide_routed.png), and its read path before and after the window macros' clock branch is in [runs/wide-derivative.rst](runs/wide-derivative.rst).
 
 | Derivative | Function and clock | Layout (commit) | Setup, hold slack | Die | Power at the workload | Verdict |
 |---|---|---|---|---|---|---|
-| fast grade `tnr_fast` | B's, 166.7 MHz (6.0 ns), for 1080p72 | route 3 (9304c1e) | +0.120 ns, +0.063 ns | A's outline and pins | 72.5 mW | SIGNOFF PASS |
+| fast grade `tnr_fast` | B's, 166.7 MHz (6.0 ns), for 1080p72 | route 5 (55942d3), with each corner's RC in the flow | +0.372 ns, +0.105 ns | A's outline and pins | 73.5 mW | SIGNOFF PASS |
 | compact `tnr_compact` | B's, 143 MHz | route 5 (9dc99a6) | +0.655 ns, +0.055 ns | 2,474.4 x 907.2 um, 2,244,776 um2 (at most 2,250,000) | 62.9 mW | SIGNOFF PASS |
 | low-power `tnr_lp` | B's, 143 MHz, window-bank words read once | route 6 (c16d7cd) | +0.373 ns, +0.040 ns | A's outline and pins | 43.83 mW (at most 56.0), 70.4% of B's | SIGNOFF PASS |
 | wide-search `tnr_wide` | B's with a horizontal range of ±52 pixels (128-pixel window in 512-word macros), `ID` 0x7A12, 143 MHz | route 1 (30a364e) | +0.418 ns, +0.071 ns | 2,404.8 x 1,255.0 um, 3,017,928 um2 (at most 3,100,000), ratio 1.92 | 71.00 mW, against B's 62.28 mW | SIGNOFF PASS |
@@ -48,7 +48,7 @@ Closed:
 - [the correlation of the flow's timing with the sign-off's on all seven layouts](runs/status.rst#flow-and-sign-off-correlation), [the handed-over databases with the technology's via resistance](runs/status.rst#handed-over-databases-with-the-technology-s-via-resistance) and [the via resistance trial of revision A](runs/status.rst#via-resistance-trial-of-revision-a)
 - [revision B's patch, change script, sign-off with a frozen table, comparisons and spare-cell map](runs/status.rst#revision-b)
 - [revision C from its reviewed plan section, with its patch, change script, sign-off and planted fault](runs/status.rst#revision-c)
-- [the fast grade, with no RTL change](runs/status.rst#fast-grade)
+- [the fast grade, with no RTL change, laid out again with each corner's RC at +0.372 ns of setup and +0.105 ns of fast hold](runs/status.rst#fast-grade), and [the corner RC in the flow, within 7 ps of the sign-off at the fast grade's worst endpoints](runs/status.rst#corner-rc-in-the-flow)
 - [the compact derivative, with no RTL change](runs/status.rst#compact-derivative)
 - [the low-power derivative at 43.83 mW against B's 62.28 mW](runs/status.rst#low-power-derivative)
 - [the wide-search derivative at ±52 pixels in 3,017,928 um2, with the window macros' clock branch](runs/status.rst#wide-search-derivative)
@@ -61,13 +61,13 @@ Open, and what no run checked:
 - [the kit deck's density rules are not run on any level, so the chip's fill and density check must cover them](runs/status.rst#density-rules)
 - [the rtl check's register comparison is not a full proof, because 415 to 448 compare points per level rest on random cycles](runs/status.rst#register-comparison-of-the-rtl-check)
 - [the fast grade's and the low-power derivative's abstracts are compared with A's in outline, pins and obstructions only, because their antenna figures differ, so the chip's antenna check must read each one's own](runs/status.rst#antenna-figures-of-the-fast-grade-and-the-low-power-derivative)
-- [the fast grade's worst setup path is at +0.120 ns, and the run was not repeated to win margin back](runs/status.rst#setup-margin-of-the-fast-grade)
+- [the fast grade's setup margin rests on its read registers' later clock, which only the sign-off's timing checks](runs/status.rst#read-clock-of-the-fast-grade)
 - [with the draw `--seed 2` the mutant `pixels_next == 2'd0` stuck at 1 survives, and no testbench run can kill it](runs/status.rst#surviving-mutant-of-the-draw-with-seed-2)
 - [a mutant that inverts one curve entry's gate clock survives on every level, and no test within the specification sees it](runs/status.rst#surviving-mutant-of-a-curve-entry-s-gate-clock)
 - [the sticky run's alignment in revision A is confirmed only by B's checks](runs/status.rst#sticky-run-in-revision-a)
 - [A, B and the four derivatives keep the power-up fault that C removes (`make random-start-miss`, a listed miss outside the landing checks), so the chip must assert `cfg_rst_n` before it releases `rst_n`](runs/status.rst#power-up-fault-of-a-b-and-the-derivatives)
-- [the models are checked only with the specification's driver and ideal clocks, and read hold at long-wire inputs up to 78 ps pessimistic](runs/status.rst#scope-of-the-model-check), and [the abstract check finds only a shrunk obstruction, and each `final/tnr.spef`, which serves the flow's reports only, keeps the platform's tenfold low via resistance](runs/status.rst#abstract-check-and-the-flow-s-via-resistance)
-- [the flow's estimates leave out the slow corner's 12% more capacitance, so the timing that closure read was up to 352 ps optimistic](runs/status.rst#the-flow-s-view-of-the-slow-corner), and [the router's timer reads some output ports and hold paths more pessimistic than the sign-off's](runs/status.rst#timers-of-the-correlation)
+- [the models are checked only with the specification's driver and ideal clocks, and read hold at long-wire inputs up to 78 ps pessimistic](runs/status.rst#scope-of-the-model-check), and [the abstract check finds only a shrunk obstruction, and the `final/tnr.spef` of all levels but the fast grade, which serves the flow's reports only, keeps the platform's tenfold low via resistance](runs/status.rst#abstract-check-and-the-flow-s-via-resistance)
+- [A, B, C and three derivatives keep the platform's RC, whose estimates leave out the slow corner's 12% more capacitance, so the timing that closure read there was up to 352 ps optimistic](runs/status.rst#the-flow-s-view-of-the-slow-corner), and [the router's timer reads some output ports and hold paths more pessimistic than the sign-off's](runs/status.rst#timers-of-the-correlation)
 - [the wide-search derivative's read-clock lead is checked before routing only in `make signoff`](runs/status.rst#read-clock-lead-of-the-wide-search-derivative), and [its abstract and models are compared with no other level's](runs/status.rst#views-of-the-wide-search-derivative)
 - [the four-state run of the RTL cannot see a missing reset on a register that only feeds an `if` condition](runs/status.rst#missing-resets-in-the-four-state-run)
 - [fast-corner hold is +0.023 ns in A and B, the smallest margin of any signed-off route](runs/status.rst#hold-margin-at-the-fast-corner)
