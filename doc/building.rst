@@ -93,7 +93,9 @@ Targets
        ``make rc-trial-correlation``), which is not released
    * - ``make fast-TARGET``
      - any target above for the fast grade in ``build/tnr_fast/`` (``make fast-place``,
-       ``make fast-gds``, ``make fast-timing-placed``, ``make fast-check-floorplan``)
+       ``make fast-gds``, ``make fast-timing-placed``, ``make fast-check-floorplan``,
+       ``make fast-read-lead``, the read-clock lead of its window bank and prefetch macros
+       after the tree)
    * - ``make compact-TARGET``
      - any target above for the compact derivative in ``build/tnr_compact/``
        (``make compact-place``, ``make compact-grt``, ``make compact-congestion-picture``,

@@ -28,6 +28,10 @@ DR-66 to DR-71 come from a reading of the section on revision C by a reviewer
 who had no part in it, given the requirements, the plan, the interface, the
 integration notes, the RTL and the two revisions' patches. DR-66 changed the
 design of C before its layout was signed off.
+DR-72 to DR-78 come from a reading of the fast grade's section and of the section
+Parasitic estimates, with the corner RC, the late read clock and the hold repair after
+routing, by a reviewer who had no part in them, given the requirements, the plan, the
+grade's limits and layout settings and the scripts of those steps.
 The last column names the bench run or flow check that is meant to show the
 fix, not a result. The bench runs are workload, stalls, edges, registers,
 resets, single and sticky, and revision B's bench runs each of them with
@@ -699,3 +703,62 @@ resets, single and sticky, and revision B's bench runs each of them with
      - low
      - The plan names order 2 only.
      - none, a text fix
+   * - DR-72
+     - The late read clock adds a fixed 0.14 ns (0.13 ns after derate) to whatever lead
+       the tree gives. With balanced branches the read needs about 0.11 ns and the
+       unshared derate takes 0.03 to 0.05 ns, so a later tree can leave the read at
+       about -0.02 ns, and nothing before the sign-off would show it.
+     - medium
+     - ``make fast-read-lead`` reads each two-port macro's lead on the database after
+       the tree and fails below 0.30 ns (route 4's tree fails it at 0.265 ns). The
+       histogram's single-port read is left to the sign-off, and the plan says so.
+     - ``make fast-read-lead`` in ``make signoff``, the sign-off's slack check
+   * - DR-73
+     - The plan counted the bank read among the paths at 1.09 to 1.18 ns that synthesis
+       and repair size for 6.0 ns, which would leave the paths behind the read
+       registers at about 0.1 ns, against its own claim of 2.2 ns behind them, for
+       which it gave no source.
+     - medium
+     - The bank read is taken out of that list (the other three had 1.09 to 1.15 ns).
+       The margins behind the read registers are given with their source, the flow's
+       final timing of routes 4 and 5 with the corner SPEFs.
+     - none, a text fix
+   * - DR-74
+     - Route 3's figures did not add up (-0.11 + 0.31 + 0.08 is +0.28, not the +0.31
+       stated), and "every bank and prefetch read misses" with balanced clocks is
+       wrong for the 256x16 macros, which leave about +0.11 ns.
+     - low
+     - The plan gives route 3's lead and sign-off figure without the sum, and names the
+       256x32 reads as the ones that miss.
+     - none, a text fix
+   * - DR-75
+     - ``cts.tcl`` checked only that it found some read register, so a memory whose read
+       bit reached its register through a buffer after placement repair would keep
+       that register on the tree's clock unseen.
+     - low
+     - The script stops (FLW-0946) on a memory output with loads and no register
+       directly on it. A buffer put before one bank read register in a test session
+       stopped it.
+     - the flow's clock tree step
+   * - DR-76
+     - The 0.07 ns margin of the hold repair after routing was called 20 ps on an aim
+       of 0.05 ns without saying whose aim, and the nets it routes again are not
+       extracted again in that step.
+     - low
+     - The plan names the aim (the fast grade's sign-off hold) and says that the final
+       extraction's corner timing and the sign-off judge those nets.
+     - the flow's final corner report, the sign-off's slack check
+   * - DR-77
+     - The scan ports' budget named 1.2 ns, which holds only in func mode. While
+       shifting at 40 ns the constraints give 8.0 ns.
+     - low
+     - The plan gives both.
+     - none, a text fix
+   * - DR-78
+     - Parasitic estimates said that most of A's 0.28 ns of optimism was the slow
+       corner's capacitance, which takes 0.32 ns, more than the whole.
+     - low
+     - The plan says that the capacitance accounts for all of it and more, the other
+       effects being pessimistic.
+     - none, a text fix
+

@@ -656,8 +656,8 @@ default, are nominal and give each via a tenth of the LEF's resistance (2 ohm on
 Via4 against 20). ``make correlation`` measured what that did to closure on the seven
 layouts of release 1.7. At revision A's worst endpoint the flow's final SPEF read 0.28 ns
 more setup slack than the sign-off, and over the six levels timed that way 169 to 352 ps.
-Most of it is the slow corner's capacitance, which takes 0.32 ns on A's worst path, while
-the vias move an endpoint by 6 ps on average. A trial of A with the LEF's vias alone
+The slow corner's capacitance accounts for all of it and more, 0.32 ns on A's worst
+path, while the vias move an endpoint by 6 ps on average in either direction. A trial of A with the LEF's vias alone
 (run record Via resistance trial of revision A) cut the flow's mean optimism per endpoint
 only from 46 to 41 ps.
 
@@ -676,8 +676,9 @@ the fast grade's route 4 the register port input ``reg_addr[1]`` read +0.171 ns 
 at global routing and +0.034 ns once routed, because its input buffer's wire carried
 0.134 pF in the estimate and 0.102 pF in the extraction. A layout with this setting
 therefore repairs hold once more on the extracted corner wires after detailed routing
-(``flow/scripts/route_repair.tcl``), up to 0.07 ns, which leaves 20 ps on the 0.05 ns
-aimed at for the fast grade.
+(``flow/scripts/route_repair.tcl``), up to 0.07 ns of slack, 20 ps above the fast
+grade's aim of 0.05 ns at sign-off. The nets that this repair routes again are judged by
+the final extraction, whose corner timing the flow reports, and by the sign-off.
 
 The fast grade is the first level built so (run record Fast grade, routes 4 and 5). Its
 flow read the worst setup 1.5 ps and the worst fast hold 0.3 ps from the sign-off, and
@@ -1260,31 +1261,38 @@ a link input, 2.8 ns ahead of a link output and 2.55 ns each way at the frame
 store. Each of these paths is one register and a buffer or two, about 1 ns at
 the slow corner with the pin wire, so they keep more than half of their time.
 The scan ports keep a fifth of the chain's period, 1.2 ns on the ``clk``
-chains.
+chains in func mode and 8.0 ns on every chain while shifting at 40 ns.
 
 The SRAM read binds first. From 5.8 ns (the period less the uncertainty) the
-macro's access (5.25 ns at the slow corner in its Liberty view, 5.58 ns with
+256x32 macro's access (5.25 ns at the slow corner in its Liberty view, 5.58 ns with
 the 5% derate and its load in the record run) and the read register's setup of
-about 0.33 ns leave about -0.1 ns, so with balanced clocks every bank and
-prefetch read misses. The memories' clock pins must therefore
+about 0.33 ns leave about -0.1 ns, so with balanced clocks every read of a 256x32
+bank or prefetch macro misses. The 256x16 macros read about 0.2 ns faster and would
+just meet. The memories' clock pins must therefore
 arrive ahead of the read registers' leaves by more than 0.1 ns, counted after
 the 5% derate of both branches below their common point, which takes about a
 tenth of the unshared branch from the skew. The read registers stay in their
 strips along the macros' pin edges, as in A, so that the wire adds almost
 nothing. The tree builder gives the macros a shallower branch than the register
 leaves, but by how much is not a bound. On route 3 a bank's clock pin was reached at
-1.03 ns (late) and its read register at 1.34 ns (early), which left the read +0.31 ns
-with 0.08 ns of common-path credit, and on route 4 only 0.29 ns apart, which left it
-+0.24 ns. The layout therefore delays the read registers' clock by one step after the
+1.03 ns (late) and its read register at 1.34 ns (early), and the sign-off read +0.31 ns
+there. On route 4 the two were only 0.29 ns apart, and the read kept +0.24 ns. The layout therefore delays the read registers' clock by one step after the
 tree (``CTS_LATE_READ_MEMORIES`` in ``flow/scripts/cts.tcl``). On each leaf net that
 clocks registers taking a window bank's or the prefetch buffer's data straight from its
 pins, one buf_4 is put ahead of those registers' clock pins, 87 buffers for 240
-registers, which adds about 0.14 ns at the slow corner. The paths behind these
-registers keep at least 2.2 ns (behind ``bank_read_data``) and 3.1 ns (behind
-``beat_q``), so the later launch costs them nothing that matters, and the scan links
-into them get their hold from the repair after the tree. The histogram read, at about
-+0.5 ns, keeps its clock. With the step the released layout reads +0.372 ns at the bank
-read (run record Fast grade, routes 4 and 5). The address and
+registers, which adds about 0.14 ns at the slow corner. This adds to whatever lead the
+tree gives, so it is still no bound by itself. ``make fast-read-lead`` therefore reads
+each of the eleven macros' lead on the database after the tree and fails below 0.30 ns.
+Route 4's reads kept their lead there less about 0.04 ns at sign-off (0.281 and
+0.241 ns at ``u_bank01_lo``), so 0.30 ns keeps a read near the grade's aim of 0.25 ns.
+The script also stops if a read bit reaches its register through any other cell.
+The paths behind these registers had 2.24 ns (behind ``bank_read_data``) and 3.14 ns
+(behind ``beat_q``) on route 4, and 1.96 and 2.38 ns with the step on route 5, in the
+flow's final timing with the corner SPEFs, so the later launch costs them nothing that
+matters. The scan links into them get their hold from the repair after the tree. The
+histogram read, a single-port macro at about +0.5 ns, keeps its clock, and only the
+sign-off's timing judges it. With the step the released layout reads +0.372 ns at the
+bank read (run record Fast grade, routes 4 and 5). The address and
 write-data paths pay for the early clock. Addresses start at registers beside
 the macros, while the fill's write data cross the centre channel. The macros'
 address and data setup is below zero, so both kinds keep most of the cycle.
@@ -1294,8 +1302,8 @@ beside the macro gives about 0.4 ns, so the flow's hold repair adds delay
 cells there, as in A.
 
 The other paths of the 143 MHz grade lose 1.0 ns. At 7.0 ns the blend's luma
-product, the noise block sum, the curve lookup into the luma factor and the
-bank read data had between 1.09 and 1.18 ns, and the register port's crossing
+product, the noise block sum and the curve lookup into the luma factor had
+between 1.09 and 1.15 ns, and the register port's crossing
 from the held address to the read data had 0.80 ns against its bound. Each of
 these but the crossing is a single cycle of logic that synthesis and the
 flow's repair can size for 6.0 ns. The crossing is a maximum delay on the path

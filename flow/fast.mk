@@ -22,6 +22,27 @@ fast-sources: $(TNR_FAST_BUILD)/design.json
 fast-%: fast-sources
 	$(FAST_MAKE) $*
 
+# The read-clock lead before routing: on the database after the clock tree, with the read
+# registers' later clock, each window bank's and prefetch macro's read clock must arrive at
+# least FAST_READ_LEAD_MIN ns before the earliest of its read registers at the slow corner,
+# with wires estimated from the placement and the platform's RC. On route 4 a read's sign-off
+# slack was its lead here less about 0.04 ns (0.281 and 0.241 ns at u_bank01_lo), so
+# 0.30 ns keeps the reads near the grade's aim of 0.25 ns. The histogram, a single-port
+# macro with 0.5 ns to spare, is left to the sign-off's timing.
+FAST_READ_LEAD_MIN ?= 0.30
+FAST_READ_LEAD_DB ?= $(TNR_FAST_BUILD)/orfs/results/ihp-sg13g2/tnr/base/4_cts.odb
+FAST_READ_LEAD_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(LAYOUT_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+
+.PHONY: fast-read-lead
+fast-read-lead:
+	test -f $(FAST_READ_LEAD_DB)
+	TNR_GRADE=fast DB=$(FAST_READ_LEAD_DB) CORNER=slow_1p08V_125C SDC=constraints/tnr.sdc LEAD_MIN=$(FAST_READ_LEAD_MIN) \
+	  MACRO_PATTERN="RM_IHPSG13_2P_256*" MACRO_COUNT=11 LIBS="$(FAST_READ_LEAD_LIBS)" \
+	  $(ROUTER_EXE) -no_init -exit scripts/read_lead.tcl > $(TNR_FAST_BUILD)/read_lead.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components' $(TNR_FAST_BUILD)/read_lead.log; \
+	  [ $$status -eq 0 ] && grep -q '^READ LEAD PASS' $(TNR_FAST_BUILD)/read_lead.log
+
 # Checks of the fast grade that the sign-off command does not make: its LEF abstract
 # against A's, and the map of its spare cells
 FAST_VIEWS = $(TNR_FAST_BUILD)/views

@@ -50,7 +50,7 @@ SIGNOFF_RUNS = signoff-run signoff-run-b signoff-run-c fast-signoff-run compact-
 OWN_STEPS = prove scan-shift-final four-state four-state-final check-floorplan \
   scan-shift-b compare-layers revision-b-spares \
   scan-shift-c four-state-c four-state-final-c compare-layers-c revision-c-spares \
-  fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast \
+  fast-scan-shift-final fast-four-state fast-four-state-final fast-check-floorplan compare-lef-fast fast-read-lead \
   compact-scan-shift-final compact-four-state compact-four-state-final compact-check-floorplan \
   lp-scan-shift-final lp-four-state lp-four-state-final lp-check-floorplan compare-lef-lp lp-write-fault \
   wide-scan-shift-final wide-four-state wide-four-state-final wide-check-floorplan wide-reach-fault wide-read-lead \

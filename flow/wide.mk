@@ -73,6 +73,7 @@ READ_LEAD_MIN ?= 0.65
 wide-read-lead:
 	test -f $(READ_LEAD_DB)
 	DB=$(READ_LEAD_DB) CORNER=slow_1p08V_125C SDC=constraints/tnr.sdc LEAD_MIN=$(READ_LEAD_MIN) \
+	  MACRO_PATTERN="RM_IHPSG13_2P_512*" MACRO_COUNT=8 \
 	  LIBS="$(call read_clock_libs,slow_1p08V_125C,slow_1p08V_125C)" \
 	  $(ROUTER_EXE) -no_init -exit scripts/read_lead.tcl > $(TNR_WIDE_BUILD)/read_lead.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components' $(TNR_WIDE_BUILD)/read_lead.log; \

@@ -554,8 +554,9 @@ Read clock of the fast grade
 
 The fast grade's setup margin of +0.372 ns rests on the window bank and prefetch read
 registers taking their clock one buf_4 later, which raises its clock skew to 0.41 ns. The
-step is checked only by the sign-off's timing at the slow and fast corners, and a later
-change of the tree must keep it (run record Fast grade, routes 4 and 5).
+step's lead is checked after the tree by ``make fast-read-lead`` (in ``make signoff``, not
+in the landing checks), and the histogram's read by the sign-off's timing alone (run
+record Fast grade, routes 4 and 5).
 
 Surviving mutant of the draw with seed 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,9 @@
-# Lead of the window macros' read clock before routing: on a database with the clock tree
-# built (DB), at one corner (LIBS, CORNER), func mode, propagated clocks and wires estimated
-# from the placement, each 512-word macro's B_CLK arrival against the earliest clock pin of
-# its read-data registers. Fails if a lead is below LEAD_MIN (ns), or if it finds no macro.
+# Lead of the macros' read clock before routing: on a database with the clock tree built
+# (DB), at one corner (LIBS, CORNER), func mode, propagated clocks and wires estimated from
+# the placement, each two-port macro's B_CLK arrival against the earliest clock pin of its
+# read-data registers. The macros are those whose master matches MACRO_PATTERN, and there
+# must be MACRO_COUNT of them. Fails if a lead is below LEAD_MIN (ns), or if a macro has no
+# read register.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -39,7 +41,7 @@ proc read_registers {outputs} {
 
 puts "read-clock lead before routing, corner $::env(CORNER), func mode, wires from the placement, times in ns"
 puts [format "%-30s %8s %8s %8s %8s" macro clock first last lead]
-set macros [lsort [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_512*"]]
+set macros [lsort [get_cells -hierarchical -filter "ref_name =~ $::env(MACRO_PATTERN)"]]
 set failed 0
 set worst ""
 foreach macro $macros {
@@ -64,8 +66,8 @@ foreach macro $macros {
     set failed 1
   }
 }
-if {[llength $macros] != 8} {
-  puts "[llength $macros] window macros found, 8 expected"
+if {[llength $macros] != $::env(MACRO_COUNT)} {
+  puts "[llength $macros] macros found, $::env(MACRO_COUNT) expected"
   set failed 1
 }
 if {$worst eq ""} {

@@ -32,15 +32,26 @@ if {[info exists ::env(CTS_LATE_READ_MEMORIES)] && $::env(CTS_LATE_READ_MEMORIES
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      set readers 0
+      set loads 0
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load getInst] eq $inst || [[$load getMTerm] getName] ne "D"} {
+        if {[$load getInst] eq $inst} {
           continue
         }
+        incr loads
+        if {[[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        incr readers
         set clock_pin [[$load getInst] findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
           utl::error FLW 943 "Read register [[$load getInst] getName] has no clock net."
         }
         dict lappend late_pins [[$clock_pin getNet] getName] "[[$load getInst] getName]/CLK"
+      }
+      # A read bit behind a buffer or gate would keep the tree's clock unseen.
+      if {$loads > 0 && $readers == 0} {
+        utl::error FLW 946 "Output [[$iterm getMTerm] getName] of [$inst getName] reaches no register directly."
       }
     }
   }

@@ -61,7 +61,7 @@ Open, and what no run checked:
 - [the kit deck's density rules are not run on any level, so the chip's fill and density check must cover them](runs/status.rst#density-rules)
 - [the rtl check's register comparison is not a full proof, because 415 to 448 compare points per level rest on random cycles](runs/status.rst#register-comparison-of-the-rtl-check)
 - [the fast grade's and the low-power derivative's abstracts are compared with A's in outline, pins and obstructions only, because their antenna figures differ, so the chip's antenna check must read each one's own](runs/status.rst#antenna-figures-of-the-fast-grade-and-the-low-power-derivative)
-- [the fast grade's setup margin rests on its read registers' later clock, which only the sign-off's timing checks](runs/status.rst#read-clock-of-the-fast-grade)
+- [the fast grade's setup margin rests on its read registers' later clock, whose lead is checked only in `make signoff`](runs/status.rst#read-clock-of-the-fast-grade)
 - [with the draw `--seed 2` the mutant `pixels_next == 2'd0` stuck at 1 survives, and no testbench run can kill it](runs/status.rst#surviving-mutant-of-the-draw-with-seed-2)
 - [a mutant that inverts one curve entry's gate clock survives on every level, and no test within the specification sees it](runs/status.rst#surviving-mutant-of-a-curve-entry-s-gate-clock)
 - [the sticky run's alignment in revision A is confirmed only by B's checks](runs/status.rst#sticky-run-in-revision-a)
