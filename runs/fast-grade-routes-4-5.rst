@@ -93,6 +93,15 @@ Fast hold now ends at a window bank's enable (``u_bank11_hi`` ``B_MEN``, +0.105 
 the register port's registers at +0.130 ns or more. The release run of the same layout, with
 ``--record``, is in the record of release 1.8.
 
+A review of the plan found that the step adds a fixed delay to whatever lead the tree
+gives (design review, DR-72 and DR-75). ``make fast-read-lead`` now reads each window
+bank's and prefetch macro's lead on the database after the tree, with placement wires:
+route 5's smallest is 0.393 ns (``u_bank10_hi``), and route 4's tree fails the 0.30 ns
+limit at 0.265 ns. ``cts.tcl`` stops if a read bit reaches its register through another
+cell, which a buffer put before ``bank_read_data[69]`` in a test session showed. Neither
+check changes the layout, and the fast grade rebuilt with them equals route 5 byte for
+byte.
+
 Against route 3
 ---------------
 
