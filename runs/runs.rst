@@ -421,4 +421,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - 19,675 synthesized, 28,426 placed, 531,773 um2
-
+   * - `release 1.8 <release-1.8.rst>`_
+     - the commit that adds its record (rebuild at 0499922)
+     - clean rebuild of all seven levels to GDS with their views, checks and correlation, whole sign-off of all seven, SIGNOFF PASS
+     - +0.799 (A), +0.184 (B, C), +0.372 (fast), +0.655 (compact), +0.373 (low-power), +0.418 (wide-search)
+     - 0
+     - +0.023 (A, B, C), +0.105 (fast), +0.055 (compact), +0.040 (low-power), +0.071 (wide-search)
+     - 0
+     - 0
+     - as release 1.7, the fast grade 28,426 placed and 531,773 um2

@@ -1,10 +1,14 @@
 Status in detail
 ================
 
-Release 1.8 (run record Release 1.8) re-closes the fast grade with each corner's RC in the
-flow (run record Fast grade, routes 4 and 5). Its figures come from the whole sign-off
-run with ``--record`` of route 5 at commit 55942d3 and from the clean rebuild described
-in its record.
+Release 1.8 is the commit that adds its record (run record Release 1.8). It re-closes the
+fast grade with each corner's RC in the flow (run record Fast grade, routes 4 and 5).
+The fast grade's figures come from the whole sign-off run with ``--record`` of route 5 at
+commit 55942d3. A fresh clone of commit 0499922 rebuilt all seven levels from the RTL to
+GDS, and ``make signoff`` on it ended in SIGNOFF PASS for each in 81 minutes, with all 58
+steps passing and each record check at 18 of 18. The other six levels' netlists, DEFs and
+views equal those of release 1.7's rebuild byte for byte, and the fast grade's equal
+route 5's. The landing checks passed on a clean clone of commit 0499922, 39 of 39 steps.
 
 Release 1.7 is commit fd8792b (run record Release 1.7). It measures the timing
 that closure read against the sign-off's on the seven released layouts (run record Flow

@@ -38,7 +38,7 @@ Four derivatives have revision B's function, and the wide-search derivative clam
 | wide-search `tnr_wide` | B's with a horizontal range of ±52 pixels (128-pixel window in 512-word macros), `ID` 0x7A12, 143 MHz | route 1 (30a364e) | +0.418 ns, +0.071 ns | 2,404.8 x 1,255.0 um, 3,017,928 um2 (at most 3,100,000), ratio 1.92 | 71.00 mW, against B's 62.28 mW | SIGNOFF PASS |
 
 ## Status
-Release 1.7 is commit fd8792b ([runs/release-1.7.rst](runs/release-1.7.rst)), and its figures come from the clean rebuild of commit 7ebff37. It measures the timing that closure read against the sign-off's on the seven released layouts ([runs/correlation.rst](runs/correlation.rst)), hands over each level's database with the technology's via resistance, and records a trial of A with that resistance in the flow ([runs/rc-trial.rst](runs/rc-trial.rst)). The layouts are release 1.6's. `make signoff` on a fresh clone of 7ebff37 rebuilt all seven levels and ended in SIGNOFF PASS for each, with every own check passing, every level's views built and checked, and each record check at 18 of 18. The landing checks passed on a clean clone of commit fd8792b, 39 of 39 steps in 15 minutes. Earlier releases and their commits are listed in [runs/status.rst](runs/status.rst), and their records in [runs/](runs/runs.rst).
+Release 1.8 is the commit that adds its record ([runs/release-1.8.rst](runs/release-1.8.rst)), and its figures come from the clean rebuild of commit 0499922 and, for the fast grade, from route 5's sign-off run with `--record` at commit 55942d3. It gives the flow each sign-off corner's RC and re-closes the fast grade with it ([runs/fast-grade-routes-4-5.rst](runs/fast-grade-routes-4-5.rst)): setup +0.372 ns against route 3's +0.120, fast hold +0.105 ns, 73.47 mW, with the flow's final timing within 7 ps of the sign-off's at the worst endpoints. The other six levels are release 1.7's and rebuild byte-equal. `make signoff` on a fresh clone of 0499922 rebuilt all seven levels and ended in SIGNOFF PASS for each, with all 58 steps passing and each record check at 18 of 18. The landing checks passed on a clean clone of 0499922, 39 of 39 steps. Earlier releases and their commits are listed in [runs/status.rst](runs/status.rst), and their records in [runs/](runs/runs.rst).
 
 Closed:
 - [the specification, ports and registers, integration notes and design review table, with the reviews of the derivatives and of C](runs/status.rst#documents-and-design-review)
