@@ -33,12 +33,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Parasitics
-# The estimates of every stage and the final extraction take the platform's RC settings
-# (LAYER_PARASITICS_FILE unset), whose vias have a tenth of the technology LEF's
-# resistance. A, B, C and three derivatives were built with them, and they stay so that
-# those netlists and DEFs rebuild byte-equal. The fast grade and any new layout take each
-# corner's RC (flow/scripts/corner_rc.tcl, config_fast.mk), as the plan's section Parasitic
-# estimates explains.
+# Every stage reads corner_rc.tcl in place of the platform's RC settings, so that setup is
+# estimated with the slow corner's RC and hold with the fast corner's, as the plan's section
+# Parasitic estimates explains. After the stock final extraction, corner_spef.tcl writes the
+# final SPEF of each corner and times the layout with them. The project's make passes
+# LAYOUT_CORNER_RC = 1 with this file, for the final corner SPEFs and the tools' settings of
+# the extraction.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/corner_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/corner_spef.tcl
 
 # Floorplan
 # The stock step draws a first core at the starting utilization. After scan replacement,
@@ -108,6 +110,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts.tcl
 # The memories' address and data inputs need hold margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Routing
+# Hold is repaired once more on the extracted wires of the routed layout.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_repair.tcl
+export ROUTE_HOLD_MARGIN = 0.07
 
 # Fill
 # Decap cells break rule M1.b of the kit's deck, so only fill cells are placed.

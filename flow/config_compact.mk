@@ -4,8 +4,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Parasitics
-# The derivative was built with the 143 MHz grade's setting, the platform's RC settings, and
-# keeps it so that its released netlist and DEF rebuild byte-equal.
+# The derivative takes the 143 MHz grade's setting, each corner's RC.
 
 # Constraints
 # The constraint file's default grade, 143 MHz, serves. The grade's name only tells the

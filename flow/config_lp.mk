@@ -4,8 +4,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Parasitics
-# The derivative was built with the 143 MHz grade's setting, the platform's RC settings, and
-# keeps it so that its released netlist and DEF rebuild byte-equal.
+# The derivative takes the 143 MHz grade's setting, each corner's RC.
 
 # Constraints
 # The constraint file's default grade, 143 MHz, serves. The grade's name only tells the
@@ -15,8 +14,7 @@ export TNR_GRADE = lp
 # Floorplan
 # The derivative drops into the 143 MHz grade's place in the chip, so it takes that grade's
 # core height and street (FLW-0915 of its floorplan) in place of sizing them from its own
-# cells. Sized from its own cells, routes 1 to 5 had one street row more than A, a die of
-# 2,474.4 x 1,073.5 um.
+# cells.
 export FLOORPLAN_CORE_HEIGHT = 1047.06
 export FLOORPLAN_STREET_HEIGHT = 393.12
 

@@ -7,3 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Every stage reads this file in place of the platform's RC settings. Detailed placement
 # sources the platform's file once more for its own report, and uses no parasitics itself.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+# The trial has one RC for all corners, so it writes no corner SPEFs and does not repair
+# hold again after routing.
+export POST_FINAL_REPORT_TCL =
+export POST_DETAIL_ROUTE_TCL =

@@ -23,8 +23,7 @@ revision-b-sources: $(TNR_B_BUILD)/design.json
 
 # The change starts from revision A's final database, and the flow's report and GDS
 # steps finish it as a variant of its own.
-# The variant takes A's settings, so its stages and final extraction keep the platform's RC
-# settings that A was built with, and the released DEF rebuilds byte-equal.
+# The variant takes A's settings, so its final extraction takes A's corner RC setting.
 .PHONY: eco
 eco: gds $(TNR_B_BUILD)/design.json $(TNR_B_SYNTH_NETLIST)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)

@@ -8,7 +8,7 @@ TNR_FAST_BUILD ?= build/tnr_fast
 # settings and sign-off configuration.
 FAST_MAKE = $(SUBMAKE) TNR_BUILD=$(TNR_FAST_BUILD) TNR_LEVEL=tnr_fast TNR_GRADE=fast \
   SYNTH_SOURCES=$(TNR_B_SOURCES) SYNTH_INPUTS="tools/synth.tcl $(TNR_B_SOURCES)/patched" \
-  LAYOUT_CONFIG=$(abspath flow/config_fast.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_fast.mk" LAYOUT_CORNER_RC=1 \
+  LAYOUT_CONFIG=$(abspath flow/config_fast.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_fast.mk" \
   SIGNOFF_CONFIG=signoff/tnr_fast.toml EARLY_OUT=$(SIGNOFF_OUT)/tnr_fast_early \
   FUNCTION_OUT=$(SIGNOFF_OUT)/tnr_fast_function FOUR_STATE_DESIGN=$(TNR_FAST_BUILD)/design.json
 

@@ -5,9 +5,9 @@ LAYOUT_SETTINGS ?= flow/config.mk
 LAYOUT_WORK = $(abspath $(TNR_BUILD)/orfs)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/base
 
-# A layout with the corner RC setting (LAYOUT_CORNER_RC = 1, with its own LAYOUT_CONFIG) adds
-# the tools' settings of its final extraction (FLOW_CORNER_TOOLS).
-LAYOUT_CORNER_RC ?= 0
+# A layout with the corner RC setting (LAYOUT_CORNER_RC = 1, every level's, see config.mk)
+# adds the tools' settings of its final extraction (FLOW_CORNER_TOOLS).
+LAYOUT_CORNER_RC ?= 1
 
 # TNR_BUILD, SYNTH_NETLIST and FLOW_TOOLS come from tools/tools.mk. The flow takes the
 # netlist and constraints as its synthesis results, and its own synthesis steps are marked

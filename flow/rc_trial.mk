@@ -6,7 +6,7 @@ TNR_RC_TRIAL_BUILD ?= build/tnr_rc_trial
 # Every target of revision A runs for the trial as rc-trial-TARGET, in its own build
 # folder and with its own settings. The trial starts from A's synthesized netlist.
 RC_TRIAL_MAKE = $(SUBMAKE) TNR_BUILD=$(TNR_RC_TRIAL_BUILD) TNR_LEVEL=tnr_rc_trial \
-  LAYOUT_CONFIG=$(abspath flow/config_rc_trial.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_rc_trial.mk" \
+  LAYOUT_CONFIG=$(abspath flow/config_rc_trial.mk) LAYOUT_SETTINGS="flow/config.mk flow/config_rc_trial.mk" LAYOUT_CORNER_RC=0 \
   SIGNOFF_CONFIG=$(TNR_RC_TRIAL_BUILD)/signoff.toml EARLY_OUT=$(SIGNOFF_OUT)/tnr_rc_trial_early \
   FUNCTION_OUT=$(SIGNOFF_OUT)/tnr_rc_trial_function
 

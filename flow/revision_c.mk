@@ -39,8 +39,7 @@ function-checks-c: $(TNR_C_BUILD)/design.json
 
 # The change starts from revision B's final database, and the flow's report and GDS steps
 # finish it as a variant of its own. make signoff builds B first.
-# Like B's, the variant keeps the platform's RC settings that A was built with, so that the
-# released DEF rebuilds byte-equal.
+# Like B's, the variant takes A's settings.
 ECO_C_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tnr/c
 ECO_C_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/tnr/c
 ECO_C_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=c

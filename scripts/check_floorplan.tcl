@@ -71,7 +71,7 @@ proc setting {name} {
 # The specification's targets and floorplan
 # The placed design carries repair buffers and the scan enable tree on top of the starting
 # 54%, so up to four points more are allowed. "About" twice as wide as tall, 600 flops a
-# chain and 3% of spares are read as the ranges below.
+# chain and 3% of spares are read as the ranges below, the spares within a tenth of 3%.
 set utilization_target 54.0
 set utilization_low 52.0
 set utilization_high 58.0
@@ -96,8 +96,8 @@ set die_width_max [setting FLOORPLAN_DIE_WIDTH_MAX]
 set own_outline [expr {$die_area_max ne "" || $die_width_max ne ""}]
 set channel_width 120.0
 set chain_limit 630
-set spare_share_low 2.0
-set spare_share_high 4.0
+set spare_share_low 2.7
+set spare_share_high 3.3
 set spare_spacing 100.0
 
 # Utilization: cells and macros over the core, fill left out
@@ -527,11 +527,18 @@ if {[llength $no_enable] > 0} {
 }
 
 # Spares: share of instances, spacing of the clusters, flops clocked and on chains
+# A spare is a gate or flop of a cluster. The cluster's tie cells only hold its inputs low,
+# so they count among the instances but not among the spares.
 set spare_count 0
+set tie_count 0
 set clusters {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName]]} {
-    incr spare_count
+    if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+      incr tie_count
+    } else {
+      incr spare_count
+    }
   }
   if {[regexp {^spare_(\d+)_flop$} [$inst getName]]} {
     set box [$inst getBBox]
@@ -542,8 +549,8 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr {$instance_count > 0 ? 100.0 * $spare_count / $instance_count : 0}]
-set text [format "spares: %d cells in %d clusters, %.2f%% of %d instances (allowed %.0f to %.0f%%)" \
-  $spare_count [llength $clusters] $share $instance_count $spare_share_low $spare_share_high]
+set text [format "spares: %d gates and flops in %d clusters, %.2f%% of %d instances (allowed %.1f to %.1f%%), and %d tie cells" \
+  $spare_count [llength $clusters] $share $instance_count $spare_share_low $spare_share_high $tie_count]
 if {$share < $spare_share_low || $share > $spare_share_high} {
   miss $text
 } else {

@@ -140,8 +140,11 @@ def main():
                 errors.append(f"{name} has no place in {def_b}")
                 continue
             x, y = places[name]
-            file.write(f"{name},{cells_b[name][0]},{x:.2f},{y:.2f},{uses.get(name, 'free')}\n")
-    print(f"spare-cell map: {len(spares)} spare cells, {len(uses)} in use, written to {map_path}")
+            free = "tie cell" if cells_b[name][0].startswith("sg13g2_tie") else "free"
+            file.write(f"{name},{cells_b[name][0]},{x:.2f},{y:.2f},{uses.get(name, free)}\n")
+    ties = sum(1 for name in spares if cells_b[name][0].startswith("sg13g2_tie"))
+    print(f"spare-cell map: {len(spares) - ties} spare gates and flops, {len(uses)} in use, "
+          f"and their {ties} tie cells, written to {map_path}")
 
     for error in errors:
         print(f"error: {error}")

@@ -155,7 +155,9 @@ def main():
             errors.append(f"{change} uses {gates[change]} spare gates, more than {GATE_LIMIT}")
         if flops[change]:
             errors.append(f"{change} uses {flops[change]} spare flops, and needs none")
-    print(f"spares of A: {len(spares)}, in use in B: {len(uses_b)}, added in C: {len(uses_c)}")
+    tie_cells = sum(1 for name in spares if cells_a[name][0].startswith("sg13g2_tie"))
+    print(f"spare gates and flops of A: {len(spares) - tie_cells}, in use in B: {len(uses_b)}, "
+          f"added in C: {len(uses_c)}")
 
     with open(map_path, "w") as file:
         file.write("instance,cell,x_um,y_um,revision_b,revision_c\n")
@@ -164,10 +166,13 @@ def main():
                 errors.append(f"{name} has no place in {def_c}")
                 continue
             x, y = places[name]
-            in_b = uses_b.get(name, "free")
-            in_c = uses_c.get(name, "as in B" if name in uses_b else "free")
+            free = "tie cell" if cells_a[name][0].startswith("sg13g2_tie") else "free"
+            in_b = uses_b.get(name, free)
+            in_c = uses_c.get(name, "as in B" if name in uses_b else free)
             file.write(f"{name},{cells_a[name][0]},{x:.2f},{y:.2f},{in_b},{in_c}\n")
-    print(f"spare-cell map: {len(spares)} spare cells written to {map_path}")
+    ties = sum(1 for name in spares if cells_a[name][0].startswith("sg13g2_tie"))
+    print(f"spare-cell map: {len(spares) - ties} spare gates and flops and their {ties} tie cells, "
+          f"written to {map_path}")
 
     for error in errors:
         print(f"error: {error}")

@@ -35,13 +35,16 @@ def main():
                 errors.append(f"{name} has no place in {def_path}")
                 continue
             x, y = places[name]
-            file.write(f"{name},{spares[name]},{x:.2f},{y:.2f},free\n")
+            use = "tie cell" if spares[name].startswith("sg13g2_tie") else "free"
+            file.write(f"{name},{spares[name]},{x:.2f},{y:.2f},{use}\n")
     for error in errors:
         print(f"error: {error}")
     if errors:
         print("FAIL: spare-cell map incomplete")
         return 1
-    print(f"spare-cell map: {len(spares)} spare cells, written to {map_path}")
+    ties = sum(1 for master in spares.values() if master.startswith("sg13g2_tie"))
+    print(f"spare-cell map: {len(spares) - ties} spare gates and flops and their {ties} tie cells, "
+          f"written to {map_path}")
     return 0
 
 

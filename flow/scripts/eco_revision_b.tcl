@@ -133,11 +133,13 @@ proc use_spare {inst purpose} {
   lappend used_spares [list [$inst getName] [[$inst getMaster] getName] $purpose]
 }
 
-# A net that carries the given net, directly or through buffers
+# A net that carries the given net, directly or through buffers and pairs of inverters.
+# Repair can drive a load from an inverter of the source's own inverter.
 proc carries {net source} {
+  set inverted 0
   for {set depth 0} {$depth < 8} {incr depth} {
     if {$net eq $source} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -145,8 +147,11 @@ proc carries {net source} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
       return 0
+    }
+    if {[string match "sg13g2_inv_*" [[$driver getMaster] getName]]} {
+      set inverted [expr {1 - $inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }

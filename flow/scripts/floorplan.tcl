@@ -114,18 +114,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Spare clusters: two tie cells, a scan flop, a mux2 and two or three small gates
+# Spare clusters: two tie cells, a scan flop, a mux2, a nand2, an inv, an o21ai and a
+# nor2 or an a21oi, counted as the spare step counts them (spares.tcl)
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
   return [expr {double([$master getWidth]) * [$master getHeight]}]
 }
-set gate_area 0.0
-foreach gate {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1} {
-  set gate_area [expr {$gate_area + [master_area $gate] / 5.0}]
-}
 set cluster_area [expr {2 * [master_area sg13g2_tielo] + [master_area sg13g2_sdfrbp_1] \
-  + [master_area sg13g2_mux2_1] + 2.5 * $gate_area}]
-set cluster_count [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / 6.5))}]
+  + [master_area sg13g2_mux2_1] + [master_area sg13g2_nand2_1] + [master_area sg13g2_inv_1] \
+  + [master_area sg13g2_o21ai_1] + ([master_area sg13g2_nor2_1] + [master_area sg13g2_a21oi_1]) / 2.0}]
+set cluster_count [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / (6 - 8 * $::env(SPARE_SHARE))))}]
 set spare_area [expr {$cluster_count * $cluster_area}]
 set logic_area [expr {$cell_area + $spare_area}]
 
@@ -138,9 +136,10 @@ set row_width [expr {2 * ($lo_width + $hi_width + $macro_gap)}]
 set core_width [snap_up [expr {$row_width + $channel + 2 * $edge_gap + 2 * $site_width}] $site_width]
 
 # Core height from the starting utilization
-# Cells count with their scan flops and with the spare clusters that placement adds.
+# Cells count with their scan flops and with the spare clusters that placement adds. The
+# core takes the whole number of rows whose utilization comes nearest the target.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set core_height [snap_up [expr {($logic_area + $macro_area) / $utilization / $core_width}] $row_height]
+set core_height [expr {round(($logic_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
 
 # Core height from the bands
 # FLOORPLAN_BAND_FILL, where given, sizes the rows between the macro rows instead, so that

@@ -27,17 +27,20 @@ foreach row $rows {
 }
 
 # Grid pitch
-# About SPARE_SHARE of the instances, 6.5 a cluster with its tie cells, spread evenly but
-# never further apart than SPARE_PITCH, less a tenth for the moves of legalization. Points
-# that fall on macros are lost, so pitches around the even one are tried and the one whose
-# count comes closest is kept.
+# About SPARE_SHARE of the instances are spare gates and flops. A cluster holds six of them
+# and two tie cells, so w clusters among n other cells give 6w / (n + 8w), and w is solved
+# from it. The clusters are spread evenly but never further apart than SPARE_PITCH, less a
+# tenth for the moves of legalization. Points that fall on macros are lost, so pitches
+# around the even one are tried and the one whose count comes closest is kept.
+set cluster_gates 6
+set cluster_cells 8
 set cell_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     incr cell_count
   }
 }
-set wanted [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / 6.5))}]
+set wanted [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / ($cluster_gates - $::env(SPARE_SHARE) * $cluster_cells)))}]
 set pitch_limit [expr {0.9 * [to_dbu $::env(SPARE_PITCH)]}]
 set pitch [expr {min(sqrt($row_area / $wanted), $pitch_limit)}]
 
@@ -58,11 +61,20 @@ proc grid_points {rows pitch cluster_width} {
   }
   return $points
 }
-set cluster_width [to_dbu 32]
+# Side by side, a cluster is 34.6 or 35.0 um wide.
+set cluster_width [to_dbu 36]
 set first_pitch $pitch
-set points {}
+set trials {}
 for {set step 0} {$step <= 40} {incr step} {
-  set trial [expr {$first_pitch * (1.1 - 0.0075 * $step)}]
+  lappend trials [expr {$first_pitch * (1.1 - 0.0075 * $step)}]
+}
+# Grid lines that fall on macro rows are lost whole, so the count jumps by a line's worth
+# between close pitches, and the pitches just below the limit are tried as well.
+for {set step 0} {$step <= 8} {incr step} {
+  lappend trials [expr {$pitch_limit * (1.0 - 0.0025 * $step)}]
+}
+set points {}
+foreach trial $trials {
   if {$trial > $pitch_limit} {
     continue
   }
@@ -134,19 +146,25 @@ proc nearest_reset_net {reset_pins x y} {
 }
 
 # Clusters
-# A cluster is a scan flop, a mux2 and either nand2, nor2 and inv or a21oi and o21ai, in
-# turn, so that neighbouring clusters offer both kinds of gate. The flop is clocked by clk
-# and reset by the synchronized rst_n, and the stitch step puts it on a chain.
+# A cluster is a scan flop, a mux2, a nand2, an inv, an o21ai and either a nor2 or an
+# a21oi, in turn, so that every cluster offers each kind of gate that revision B's changes
+# take and neighbouring clusters offer both kinds of and-or gate. The flop is clocked by
+# clk and reset by the synchronized rst_n, and the stitch step puts it on a chain. The tie
+# cells are not spares: no change can use them as a gate.
 set gate_sets {
-  {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1}
-  {a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1}
+  {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 o21ai sg13g2_o21ai_1}
+  {a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 nand2 sg13g2_nand2_1 inv sg13g2_inv_1}
 }
+set tie_fanout 8
 set cluster 0
 set spare_count 0
+set tie_count 0
 foreach point $points {
   lassign $point x y
 
-  # Two tie cells keep each tied net within the fanout limit of eight.
+  # Two tie cells keep each tied net within the fanout limit of eight: the flop's D and the
+  # mux2's inputs take one, the gates the other, and a gate that would load the second
+  # beyond eight pins takes the first.
   set flop_tie [spare_cell $cluster flop_tie sg13g2_tielo $x $y]
   set flop_low [odb::dbNet_create $block "spare_${cluster}_flop_low"]
   [$flop_tie findITerm L_LO] connect $flop_low
@@ -167,16 +185,25 @@ foreach point $points {
   }
 
   set gates {}
+  set gate_pins 0
   foreach {kind master} [lindex $gate_sets [expr {$cluster % 2}]] {
     set gate [spare_cell $cluster $kind $master $x $y]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $gate_low
-      }
+    set inputs [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$gate_pins + [llength $inputs] <= $tie_fanout} {
+      set tied $gate_low
+      incr gate_pins [llength $inputs]
+    } else {
+      set tied $flop_low
+    }
+    foreach iterm $inputs {
+      $iterm connect $tied
     }
     lappend gates $gate
   }
   set cells [list $flop_tie $gate_tie $flop $mux {*}$gates]
+  if {[llength [$flop_low getITerms]] > $tie_fanout + 1} {
+    utl::error FLW 926 "Spare cluster $cluster ties more than $tie_fanout inputs to one tie cell."
+  }
 
   # Cells are set side by side from the grid point, and detailed placement legalizes them.
   set offset 0
@@ -192,13 +219,15 @@ foreach point $points {
     }
   }
 
-  incr spare_count [llength $cells]
+  incr spare_count [expr {2 + [llength $gates]}]
+  incr tie_count 2
   incr cluster
 }
 
-utl::info FLW 922 [format "Spares: %d clusters on a %.1f um grid, %d cells, %.2f%% of %d instances." \
-  $cluster [to_microns $pitch] $spare_count [expr {100.0 * $spare_count / ($cell_count + $spare_count)}] \
-  [expr {$cell_count + $spare_count}]]
+set instance_count [expr {$cell_count + $spare_count + $tie_count}]
+utl::info FLW 922 [format "Spares: %d clusters on a %.1f um grid, %d gates and flops, %.2f%% of %d instances, and %d tie cells." \
+  $cluster [to_microns $pitch] $spare_count [expr {100.0 * $spare_count / $instance_count}] \
+  $instance_count $tie_count]
 
 # Tie cells of the ID stepping bits
 # The unused cell of each bit has no load, so global placement leaves it where it fell,
