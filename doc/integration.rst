@@ -256,7 +256,7 @@ The store must answer each accepted request with one beat, in request order and
 with no back-pressure, between one and 192 ``clk`` cycles after acceptance, and
 the beat must show every pixel that was transferred on ``vid_out`` before the
 request was accepted (interface, section Frame-store port). A 1080p frame takes
-1,044,480 read beats, about 627 MB/s at 60 Hz, and while the block runs at full
+1,036,800 read beats, about 622 MB/s at 60 Hz, and while the block runs at full
 rate it needs one beat every two cycles. The writer takes the pixels from
 ``vid_out`` and stores output frame n in the buffer that ``vid_out_parity``
 names, at line y and beat x/4, which at 1080p60 is about 313 MB/s of writes. The
@@ -303,9 +303,13 @@ The sources may run before that. After ``rst_n`` the block drops input until
 the first flags, and it then holds the first pixel until the frame can start.
 The first frame after ``rst_n`` is passed through unfiltered.
 
-To change the picture size at a known frame, clear ``CTRL.enable``, wait until
-``STATUS.busy`` reads 0, write ``WIDTH`` and ``HEIGHT`` and set ``CTRL.enable``
-again. The sources must stop at a frame boundary meanwhile.
+To change the picture size at a known frame, clear ``CTRL.enable`` and let the
+sources run on at the old size until ``STATUS.busy`` reads 0, because a clear
+that comes after a frame's last pixel has been transferred on ``vid_out`` lets
+one more frame start. Then write ``WIDTH`` and ``HEIGHT`` and set
+``CTRL.enable`` again. What the sources offered beyond the last frame that was
+started (pixel 0 and vectors 0 and 1, whose places do not depend on the size)
+begins the next frame, and they go on from there at the new size.
 
 
 Scan

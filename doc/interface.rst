@@ -320,7 +320,8 @@ previous frame's last pixel.
 Vector timing
 -------------
 
-Pixel 64b is accepted only after vector b has been accepted, and no earlier
+Pixel 64b is accepted only after vector b has been accepted, apart from the
+first pixel after ``rst_n``, which discard mode takes at once, and no earlier
 pixel waits for vector b. The vector link must not wait on the pixel links. A
 source offers vector b without waiting for pixel 64b, or any later pixel, to be
 accepted, and without waiting for any pixel on ``vid_out``. A late vector holds
@@ -336,7 +337,9 @@ Latency and throughput
 The latency is 20 cycles and does not vary. A pixel accepted in cycle a is on
 ``vid_out`` (``vid_out_valid`` high) from cycle a + 20, when the nine pixels
 that follow it in the frame were accepted in cycles a + 1 to a + 9 and
-``vid_out_ready`` stayed high. A frame's last nine pixels have no followers.
+``vid_out_ready`` stayed high. After ``vid_out_ready`` has been low, a pixel
+accepted before the input's next cycle without a transfer can leave one cycle
+later. A frame's last nine pixels have no followers.
 Once the last pixel is in they drain one stage a cycle without input, so they
 too leave 20 cycles after acceptance when nothing stalls. A gap in the input
 holds only the pixels that still wait for followers. A pixel whose nine
@@ -411,7 +414,7 @@ both return to 0 across the synchronizers before the next request is taken. The
 phase of the two clocks can add an edge to either figure. The time grows when
 the access has to wait. A ``HIST_DATA`` read waits for the noise estimator
 (section Requests that meet), and any access waits while ``rst_n`` holds the
-``clk`` domain in reset.
+``clk`` domain in reset. ``cfg_clk`` may stop between transfers.
 
 
 Registers
@@ -622,7 +625,12 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, so its domain leaves reset on the second rising edge of its clock
-after the input rises. Both clocks must run while either reset is held. No port
+after the input rises. Both clocks must run while either reset is held. The
+cycle counts and minimum lengths of this section and of section Register port
+are for the rated clocks. The port works at any ratio at which ``clk`` is at
+least as fast as ``cfg_clk`` and, in revision C, less than 128 times as fast,
+which follows from the synchronizers' cycle counts given below. The testbench
+runs the rated clocks only. No port
 takes a transfer while the logic behind it is in reset. At power-up both resets
 are asserted for at least their minimum lengths. Revision C takes them in any
 order. The other revisions and derivatives need the power-up order given in
@@ -679,7 +687,8 @@ reset waits until that read has ended and is then performed in the usual way.
 The minimum length is 4 ``cfg_clk`` cycles (148 ns). The ``clk`` side sees the
 request fall within three ``clk`` cycles and drops its acknowledge, or marks a
 waiting ``HIST_DATA`` read as abandoned, so the handshake is idle before the
-``cfg_clk`` side leaves reset.
+``cfg_clk`` side leaves reset whenever three ``clk`` cycles are shorter than four
+``cfg_clk`` cycles.
 
 Both resets
 -----------
@@ -767,7 +776,8 @@ registers. After ``cfg_rst_n`` alone the first access is as in B.
 
 The minimum lengths are those given above. The 256 ``clk`` cycles of ``rst_n``
 (1.79 us) cover the two ``cfg_clk`` cycles (at most 74 ns) that the side takes
-to enter reset.
+to enter reset, and do so while ``clk`` is less than 128 times as fast as
+``cfg_clk``.
 
 At power-up the two resets may come in any order, each held for at least its
 minimum length. Every order ends with the register port working, and no access
@@ -823,20 +833,24 @@ Requests that meet
        was written.
    * - A ``STATUS`` read and a new clamped vector in one cycle (revision B)
      - The set wins. The read returns the old value and ``clamp_seen`` is 1
-       afterwards, so the next read returns 1. In revision A the bit reads 0.
+       afterwards, so the next read returns 1. A clamped vector sets
+       ``clamp_seen`` at the ``clk`` edge after the one that transfers it. In
+       revision A the bit reads 0.
    * - ``WIDTH`` or ``HEIGHT`` written during a frame
      - Each frame uses one size throughout. A write applies from the first frame
        that the block starts after it. The block starts frame n + 1 in the cycle
        after the last pixel of frame n has been transferred on ``vid_out``, so a
        write near that transfer applies to frame n + 1 or n + 2, and which one
-       is free. To change the size at a known frame, clear ``CTRL.enable``, wait
-       for ``STATUS.busy`` to be 0, write the sizes and set ``CTRL.enable``.
+       is free. To change the size at a known frame, follow the procedure of
+       *Temporal noise reducer integration notes*, section Starting the block.
    * - ``CTRL.enable`` cleared during a frame
      - The frame that the block has started completes. That is the frame being
        sent, or the next one when the clear comes after the last pixel of the
        frame being sent has been transferred on ``vid_out``. No further frame
-       starts. When it is set again the next pixel and vector are taken as
-       element 0 of a new frame.
+       starts. When it is set again the next pixel is taken as pixel 0 of a
+       new frame. A vector that the link has already taken for a frame that
+       did not start (at most one) stays in the block and is vector 0 of the
+       next frame; otherwise the next vector is.
    * - ``CTRL.bypass`` or ``INDEX_SHIFT`` written during a frame
      - The same as a curve write, with the register's value in place of the
        curve entry.

@@ -641,9 +641,11 @@ time.
 
 The fill needs 64 beats for each column of 128 pixels, so at full rate the
 store delivers one beat every two cycles and the window writer uses its banks'
-write ports for 64 of each 128 cycles. Each pixel of the previous frame is read
-twice, since a 16-line stripe fetches 32 rows, which makes 1,044,480 beats a
-1080p frame.
+write ports for 64 of each 128 cycles. Stripe s fetches rows 16s - 8 to
+16s + 23, clipped to the frame, so each pixel of the previous frame is read
+twice, apart from the first and last eight rows, which are read once. A 1080p
+frame (1,088 rows) takes 240 columns x 2 beats x (2 x 24 + 66 x 32 rows) =
+1,036,800 beats.
 
 
 Parasitic estimates
