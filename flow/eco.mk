@@ -23,7 +23,8 @@ revision-b-sources: $(TNR_B_BUILD)/design.json
 
 # The change starts from revision A's final database, and the flow's report and GDS
 # steps finish it as a variant of its own.
-# The variant takes A's settings, so its final extraction takes A's corner RC setting.
+# The variant takes A's settings, so its final extraction takes A's corner RC setting, and
+# its final folder gets each corner's SPEF as A's does.
 .PHONY: eco
 eco: gds $(TNR_B_BUILD)/design.json $(TNR_B_SYNTH_NETLIST)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -38,6 +39,9 @@ eco: gds $(TNR_B_BUILD)/design.json $(TNR_B_SYNTH_NETLIST)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/tnr.v
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_FINAL)/tnr.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/tnr.spef
+	rm -f $(ECO_FINAL)/tnr_slow.spef $(ECO_FINAL)/tnr_fast.spef
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(ECO_RESULTS)/6_final_slow.spef $(ECO_FINAL)/tnr_slow.spef)
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(ECO_RESULTS)/6_final_fast.spef $(ECO_FINAL)/tnr_fast.spef)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/tnr.gds
 	cp $(ECO_REPORTS)/eco_spares.txt $(ECO_FINAL)/eco_spares.txt
 	cat $(ECO_FINAL)/eco_spares.txt

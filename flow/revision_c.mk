@@ -60,6 +60,9 @@ eco-c: $(TNR_C_BUILD)/design.json $(TNR_C_SYNTH_NETLIST)
 	cp $(ECO_C_RESULTS)/6_final.v $(ECO_C_FINAL)/tnr.v
 	cp $(ECO_C_RESULTS)/6_1_fill.sdc $(ECO_C_FINAL)/tnr.sdc
 	cp $(ECO_C_RESULTS)/6_final.spef $(ECO_C_FINAL)/tnr.spef
+	rm -f $(ECO_C_FINAL)/tnr_slow.spef $(ECO_C_FINAL)/tnr_fast.spef
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(ECO_C_RESULTS)/6_final_slow.spef $(ECO_C_FINAL)/tnr_slow.spef)
+	$(if $(filter 1,$(LAYOUT_CORNER_RC)),cp $(ECO_C_RESULTS)/6_final_fast.spef $(ECO_C_FINAL)/tnr_fast.spef)
 	cp $(ECO_C_RESULTS)/6_final.gds $(ECO_C_FINAL)/tnr.gds
 	cp $(ECO_C_REPORTS)/eco_changes.txt $(ECO_C_FINAL)/eco_changes.txt
 	cat $(ECO_C_FINAL)/eco_changes.txt
