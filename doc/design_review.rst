@@ -316,7 +316,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        would run across the street.
      - minor
      - After global placement the layout sets each unused tie cell beside its
-       twin, 3 to 17 um apart.
+       twin, 3 to 17 um apart in route 6.
      - revision B's change script (two joins moved), spare-cell check
    * - DR-30
      - The floorplan and power grid sections quoted the die, ratio and drop
@@ -329,10 +329,11 @@ resets, single and sticky, and revision B's bench runs each of them with
      - The spare cluster count (3% of instances over 6.5) and the 90 um pitch
        cap can disagree on the smaller gated design.
      - minor
-     - The pitch wins, and the share is reported. The gated layout has 135
-       clusters on an 88.9 um grid, 3.40% of 25,798 instances in the floorplan
-       check of its clean rebuild.
-     - floorplan check in CI (share 2 to 4%, neighbours within 100 um)
+     - The pitch wins, and the share is reported. The gated layout of release
+       1.0 had 135 clusters on an 88.9 um grid, 3.40% of 25,798 instances with
+       the tie cells counted, in the floorplan check of its clean rebuild.
+     - floorplan check in CI (share of spare gates and flops 2.7 to 3.3%,
+       neighbours within 100 um)
    * - DR-32
      - The clock gates had been replaced by register enables on a wrong
        diagnosis, at a cost of 6,151 cells, 0.36 ns of placed slack and the
@@ -396,10 +397,10 @@ resets, single and sticky, and revision B's bench runs each of them with
        37.8 um lower, so either the grade would not match A's outline or the
        documents were wrong.
      - minor
-     - The documents were wrong: 1,107.5 um was route 4's height, and the
-       released route 6 is 2,474.4 x 1,069.7 um. The plan now says so. The
-       grade's core height and street are A's from its floorplan log, and its
-       outline equals A's.
+     - The documents were wrong: 1,107.5 um was route 4's height, and route 6
+       was 2,474.4 x 1,069.7 um, as A's layout of release 1.9 is. The plan now
+       says so. The grade's core height and street are A's from its floorplan
+       log, and its outline equals A's.
      - ``make compare-lef-fast`` (outline and pins equal)
    * - DR-39
      - The register port's crossing had 0.80 ns against 7.0 ns, so about
@@ -407,7 +408,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        recovers it.
      - serious
      - No RTL change. Repair works on the maximum delay as on any setup path;
-       the fast grade's record run has +0.12 ns on it, its worst setup path.
+       the fast grade's route 3 had +0.12 ns on it, its worst setup path.
      - slack check of the fast grade's sign-off
    * - DR-40
      - The read-margin derivation did not add up (0.33 ns of early clock
@@ -425,8 +426,8 @@ resets, single and sticky, and revision B's bench runs each of them with
      - serious
      - That miss came from wiring the selects through spares. In the fast grade
        the comparator and multiplexers are synthesized and placed with the
-       rest. In the grade's record run the curve lookup into the luma factor
-       has +0.25 ns and the luma product +0.40 ns.
+       rest. In the grade's route 3 the curve lookup into the luma factor
+       had +0.25 ns and the luma product +0.40 ns.
      - slack check of the fast grade's sign-off
    * - DR-42
      - The grade builds B's chroma index into its base layers, so a refusal
@@ -441,7 +442,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        starting utilization, and the band check gave no margin.
      - minor
      - The floorplan script stops when the logic does not fit the given rows at
-       the placement density. The grade's placement has 55.0% utilization,
+       the placement density. Route 3's placement had 55.0% utilization,
        inside the floorplan check's range of 52 to 58%.
      - ``make fast-check-floorplan``
    * - DR-44
@@ -450,8 +451,8 @@ resets, single and sticky, and revision B's bench runs each of them with
        beside a macro misses it by about 0.36 ns.
      - minor
      - The plan gives 0.9 ns (address) to 1.0 ns (write data). The flow's hold
-       repair adds the delay cells, as in A (559 hold buffers at the fast
-       grade's clock tree).
+       repair adds the delay cells, as in A (559 hold buffers at the clock
+       tree of the fast grade's route 3).
      - hold checks of the fast grade's sign-off, slow and fast
    * - DR-45
      - A scan-port budget of 1.2 ns, a fifth of the functional period, may
@@ -484,7 +485,7 @@ resets, single and sticky, and revision B's bench runs each of them with
      - major
      - The runs record of the compact derivative holds every trial with its
        congestion report lines and the congestion map. A's figures (Metal3
-       22%, Metal5 15%) are from its final global route's report.
+       22%, Metal5 15%) were from the final global route's report of route 6.
      - runs record of the compact derivative
    * - DR-49
      - Street demand was counted by rows only (85%). With the pin-edge halos
@@ -492,7 +493,8 @@ resets, single and sticky, and revision B's bench runs each of them with
        hide the street's hot spots.
      - major
      - The plan gives 79% and the derivative's tightest gcell (88% of what
-       detailed routing can fill, in the street) beside A's (80%).
+       detailed routing can fill, in the street, in route 5) beside A's (80%,
+       route 6).
      - global route of route 5
    * - DR-50
      - The north band, 14 rows against a spare grid pitch of up to 90 um,
@@ -511,10 +513,10 @@ resets, single and sticky, and revision B's bench runs each of them with
        north band is sized for more than the fill and the noise estimator
        hold, so it stays under-filled.
      - major
-     - No change of the split. By cell area the two units are 13.1% of the
-       placed cells, one row less than the flop share's lower bound gives. The
-       north band is 35% full and the street 51% in route 5, and the global
-       route has no overflow. The plan states both figures.
+     - No change of the split. By cell area the two units were 13.1% of the
+       placed cells in route 5, one row less than the flop share's lower bound
+       gives. The north band was 35% full and the street 51% in route 5, and
+       the global route had no overflow. The plan states both figures.
      - global route of route 5
    * - DR-52
      - The table gave band heights between the halos, not whole rows (87
@@ -578,10 +580,10 @@ resets, single and sticky, and revision B's bench runs each of them with
    * - DR-59
      - The power check prices a read by the product of the enable's and the
        read enable's probabilities, which are one net, so the derivative's
-       reads (29.6% of cycles) count as 8.8%. At the true rates the derivative
-       is about 48.6 mW and B about 63.4 mW. The section also measured the
-       saving from B's 62.28 mW, where the derivative starts at route 1's
-       63.01 mW and needs 7.0 mW.
+       reads (29.6% of cycles) count as 8.8%. At the true rates the
+       derivative's route 6 was about 48.6 mW and B about 63.4 mW. The section
+       also measured the saving from B's 62.28 mW, where the derivative starts
+       at route 1's 63.01 mW and needs 7.0 mW.
      - minor
      - The section states the true-rate figures and the 7.0 mW, and tells the
        chip to budget the higher figure. The integration notes repeat it.
@@ -634,7 +636,7 @@ resets, single and sticky, and revision B's bench runs each of them with
        a lead of 0.65 ns.
      - minor
      - The sentence is gone. The plan names the case and the flow's hold
-       repair that covers it. Route 1 holds +0.071 ns at the fast corner after
+       repair that covers it. Route 1 held +0.071 ns at the fast corner after
        repair, and at least +0.217 ns into the window macros.
      - sign-off's slack check (hold at both corners)
    * - DR-65
@@ -673,7 +675,8 @@ resets, single and sticky, and revision B's bench runs each of them with
    * - DR-68
      - The power-up rule's margin of two ``clk`` periods (14 ns) left out the
        clear path from ``cfg_rst_n`` to the request synchronizer, 3.7 to
-       4.2 ns at the slow corner, which no constraint bounds.
+       4.2 ns at the slow corner in the layouts of release 1.4, which no
+       constraint bounds.
      - low
      - The integration notes give the path of each level (``make
        request-clear``) and the margin as two periods less it and the setup

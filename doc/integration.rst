@@ -94,7 +94,7 @@ Revisions and grades
      - as A
      - 2,474.4 x 907.2 um
      - as A
-     - 2,404.8 x 1,255.0 um
+     - 2,404.8 x 1,258.7 um
    * - views (``make views``)
      - ``build/tnr/views/``
      - ``build/tnr_b/views/``, with the spare-cell map, the layer comparison
@@ -108,76 +108,75 @@ Revisions and grades
        comparison against A
      - ``build/tnr_wide/views/``, with the spare-cell map
    * - clock latency at the registers, slow corner
-     - 1.46 ns
-     - 1.46 ns
-     - 1.46 ns
+     - 1.45 ns
+     - 1.45 ns
+     - 1.45 ns
      - 1.38 ns
-     - 1.42 ns
-     - 1.40 ns
-     - 1.69 ns
+     - 1.47 ns
+     - 1.57 ns
+     - 1.50 ns
    * - port skew, slow corner
-     - 0.10 ns
-     - 0.10 ns
-     - 0.10 ns
      - 0.17 ns
-     - 0.11 ns
-     - 0.06 ns
+     - 0.17 ns
+     - 0.17 ns
+     - 0.14 ns
+     - 0.08 ns
+     - 0.10 ns
      - 0.13 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
-     - 0.07% of VDD
-     - 0.07% of VDD
-     - 0.12% of VDD
+     - 0.06% of VDD
+     - 0.08% of VDD
+     - 0.11% of VDD
    * - power at the workload
-     - 62.3 mW
-     - 62.3 mW
-     - 62.3 mW
-     - 73.5 mW
-     - 62.9 mW
-     - 43.8 mW (about 48.6 mW at the true read rates)
-     - 71.0 mW
+     - 62.8 mW
+     - 62.8 mW
+     - 62.8 mW
+     - 74.2 mW
+     - 62.8 mW
+     - 44.2 mW (about 49.0 mW at the true read rates)
+     - 70.9 mW
 
-The figures come from the whole sign-off runs of route 6 (A) and of revision B on it
-(run records, route 6). B's LEF abstract equals A's in outline, pins and obstructions
-(``make compare-lef``), so one abstract serves both steppings in the chip's floorplan.
-Each revision has its own Liberty views, because 47 of B's nets were routed again.
-Revision C's figures come from its whole sign-off run on B's layout (run records,
-revision C). Its LEF abstract equals B's in outline, pins and obstructions, antenna
-figures included (``make compare-lef-c``), so it drops into B's place. Its Liberty views
-are its own, because four of B's nets were routed again.
-The fast grade's figures come from its whole sign-off run of route 5 (run record Fast
-grade, routes 4 and 5), laid out again in release 1.8, so its views, its spare-cell map
-and the antenna figures of its abstract are new. Its final database also carries a SPEF
-of each corner (``final/tnr_slow.spef`` and ``final/tnr_fast.spef``), which the flow
-timed with. The views' SPEFs stay the ones to time the block with. Its LEF abstract equals A's in outline, pins and obstructions, so it drops into
-the same place. That comparison (``make compare-lef-fast``) is also the check that the
-grade still takes A's core height and street, which its settings copy from A's floorplan,
-because a change of A's floorplan moves A's outline, pins or obstructions and fails it. The antenna figures of 239 of its 241 pins differ from A's, because they
-describe its own wiring behind each pin, so the chip's antenna check must read the fast
-grade's own abstract. Its Liberty views are its own.
-The compact derivative's figures come from its whole sign-off run of route 5 (run
-records, compact derivative). Its die is 162.5 um lower than A's, so its LEF abstract,
-Liberty views and the places of its pins are its own. The pins keep A's sides, layers and
-order. The 67 south pins stand exactly where they are in A, the 104 frame-store pins keep
-their x positions on the lower north edge, and the 68 link pins on the west and east edges
+The figures come from each level's whole sign-off run with ``--record`` on the layouts
+of commit 6d9071d, which release 1.9 carries (run record Spares without the tie cells,
+every level laid out again). B's LEF abstract equals A's in outline, pins and
+obstructions (``make compare-lef``), so one abstract serves both steppings in the chip's
+floorplan. Each revision has its own Liberty views, because 48 of B's nets were routed
+again. Revision C changes B's layout in metal. Its LEF abstract equals B's in outline,
+pins and obstructions, antenna figures included (``make compare-lef-c``), so it drops
+into B's place. Its Liberty views are its own, because four of B's nets were routed
+again.
+
+The fast grade's LEF abstract equals A's in outline, pins and obstructions, so it drops
+into the same place. That comparison (``make compare-lef-fast``) is also the check that
+the grade still takes A's core height and street, which its settings copy from A's
+floorplan, because a change of A's floorplan moves A's outline, pins or obstructions and
+fails it. The antenna figures of 237 of its 241 pins differ from A's (clean rebuild of
+release 1.9), because they describe its own wiring behind each pin, so the chip's antenna
+check must read the fast grade's own abstract. Its Liberty views are its own.
+
+The compact derivative's die is 162.5 um lower than A's, so its LEF abstract, Liberty
+views and the places of its pins are its own. The pins keep A's sides, layers and order.
+The 67 south pins stand exactly where they are in A, the 104 frame-store pins keep their
+x positions on the lower north edge, and the 68 link pins on the west and east edges
 spread over the middle half of the lower street (comparison of the two routed DEFs).
-The low-power derivative's figures come from its whole sign-off run of route 6 (run
-records, low-power derivative). Its LEF abstract equals A's in outline, pins and
-obstructions (``make compare-lef-lp``), and as for the fast grade the antenna figures of
-237 of its 241 pins are its own. It reads window-bank words once where B reads them
-again, which no port shows. The sign-off's power check prices each memory read by the
-product of two pin probabilities that belong to one net, which understates the
-derivative's reads more than B's. Priced at the true read rates the derivative takes
-about 48.6 mW and B about 63.4 mW, so the chip's power budget should take 48.6 mW.
-The wide-search derivative's figures come from its whole sign-off run of route 1 (run
-records, wide-search derivative). It clamps horizontal vectors at ±208 quarter pixels
-(±52 pixels) where B clamps at ±80, and a driver tells the range from ``ID`` (0x7A12).
-Its die is 69.6 um narrower and 185.3 um taller than A's, so its LEF abstract, Liberty
-views and the places of its pins are its own. The pins keep A's sides, layers and order,
-and the frame-store pins stand over the north row's three channels.
+
+The low-power derivative's LEF abstract equals A's in outline, pins and obstructions
+(``make compare-lef-lp``), and as for the fast grade the antenna figures of 238 of its
+241 pins are its own (clean rebuild of release 1.9). It reads window-bank words once
+where B reads them again, which no port shows. The sign-off's power check prices each
+memory read by the product of two pin probabilities that belong to one net, which
+understates the derivative's reads more than B's. Priced at the true read rates the derivative takes about 49.0 mW and B about 63.9
+mW, so the chip's power budget should take 49.0 mW.
+
+The wide-search derivative clamps horizontal vectors at ±208 quarter pixels (±52 pixels)
+where B clamps at ±80, and a driver tells the range from ``ID`` (0x7A12). Its die is
+69.6 um narrower and 189.0 um taller than A's, so its LEF abstract, Liberty views and
+the places of its pins are its own. The pins keep A's sides, layers and order, and the
+frame-store pins stand over the north row's three channels.
 
 
 Clocks and resets
@@ -228,13 +227,14 @@ the third edge and passes it on at the fourth, and the access is performed on
 the fifth. ``cfg_rst_n`` clears the request asynchronously, through the
 synchronizer's clear, its four delay cells, the bypass mux and the request
 register. ``make request-clear`` times that path on a level's routed layout at
-the slow corner, with the slow SPEF of its views, where no constraint bounds it:
-3.71 ns in A and B, 3.85 ns in the fast grade, 4.20, 4.00 and 4.14 ns in the
-compact, low-power and wide-search derivatives. When ``cfg_rst_n`` is asserted no later than the
-release of ``rst_n``, the request is therefore gone two ``clk`` periods less that path
-and the setup time before the first sample, about 10 ns at 143 MHz and 8 ns in
-the fast grade. The testbench runs an order inside this rule from a
-random start of every register and memory word on A and B
+the slow corner, with the slow SPEF of its views, where no constraint bounds it.
+In the clean rebuild of release 1.9 it takes 3.41 ns in A, B and C, 4.10 ns in the
+fast grade, and 4.18, 4.19 and 3.48 ns in the compact, low-power and wide-search
+derivatives. When ``cfg_rst_n`` is asserted no later than the release of
+``rst_n``, the request is therefore gone two ``clk`` periods less that path
+and the setup time (about 0.35 ns) before the first sample, at least 9.4 ns at
+143 MHz and 7.5 ns in the fast grade. The testbench runs an order inside this rule
+from a random start of every register and memory word on A and B
 (``make random-start-rule`` and ``make random-start-rule-b``).
 
 Revision C needs no such rule. There ``rst_n`` also resets the register port's
@@ -378,11 +378,11 @@ Cont, 20 on Via1 to Via4, 4.0 on TopVia1 and 2.2 on TopVia2), which the views'
 extraction uses, and with nothing else changed. The DEF and GDS are the flow's own files,
 which the sign-off checked.
 
-The level's ``final/tnr.spef`` is the flow's own final extraction, and it serves the
-flow's reports only. On A, B, C and the compact, low-power and wide-search derivatives
-its vias have the platform's resistance (2 ohm on Via1 to Via4, 0.4 on TopVia1 and 0.22
-on TopVia2). The fast grade's has the LEF's, and its corner files scale it as the
-sign-off does. The block is timed with the views' SPEFs.
+The level's ``final/tnr.spef`` is the flow's own final extraction, with the LEF's via
+resistance, and its SPEF of each corner (``final/tnr_slow.spef`` and
+``final/tnr_fast.spef``) scales it as the sign-off does. The flow timed the layout with
+these, and they serve the flow's reports only. The block is timed with the views'
+SPEFs.
 
 Corners
 -------
@@ -419,14 +419,14 @@ The extraction uses the flow's rules, which are nominal, with each via at the
 resistance that the technology LEF gives it. The platform's RC settings give a via a
 tenth of that (2 ohm for Via1 to Via4 against 20), which had left about three quarters
 of the nets' resistance out of release 1.5's SPEF (1.27 against 5.05 Mohm summed over
-A's nets). The kit's minimum, nominal and maximum rules, run on A's layout, give 593,
-670 and 748 pF and 1.14, 1.28 and 1.43 Mohm, that is 11.5% either side of nominal in
-both. Their nominal capacitance is 2.5 times the flow's rules' (273 pF), so they are not
-used directly. The slow and fast files are the nominal extraction with their
+A's nets). The kit's minimum, nominal and maximum rules, run on release 1.5's layout of
+A (run record Hand-off views by corner), gave 593, 670 and 748 pF and 1.14, 1.28 and
+1.43 Mohm, that is 11.5% either side of nominal in both. Their nominal capacitance is
+2.5 times the flow's rules' (273 pF), so they are not used directly. The slow and fast files are the nominal extraction with their
 ``*R_UNIT`` and ``*C_UNIT`` set to 1.115 and 0.885. The sign-off extracts its own
-parasitics with the same nominal rules and scales capacitance alone by 12%. On C's
-layout its nominal extraction reads 266.6 pF and 5.07 Mohm against the views' 273.7 pF
-and 5.05 Mohm.
+parasitics with the same nominal rules and scales capacitance alone by 12%. On release
+1.5's layout of C its nominal extraction read 266.6 pF and 5.07 Mohm against the views'
+273.7 pF and 5.05 Mohm.
 
 Timing models
 -------------
@@ -463,7 +463,7 @@ clocks propagated. The table says what a model carries and what the chip adds.
    * - port budgets
      - the clock tree's earliest and latest paths of ``clk`` and ``cfg_clk``
      - budgets count from the mean clock arrival at the block's registers
-       (1.48 ns for ``clk`` in A at the slow corner), so the chip's registers
+       (1.45 ns for ``clk`` in A at the slow corner), so the chip's registers
        on port paths are balanced to it
    * - scan shift
      - the ``tnr_shift_*`` models, written with ``scan_en`` and ``test_mode``
@@ -482,7 +482,8 @@ clocks propagated. The table says what a model carries and what the chip adds.
        sets a false path from ``rst_n`` to ``cfg_clk``
 
 We put the OCV into the models because a derate on a setup or hold arc is not the flat
-block's late data and early clock. In A at the slow corner, ``vid_in_valid`` is
+block's late data and early clock. In release 1.8's layout of A at the slow corner,
+``vid_in_valid`` is
 captured 1.771 ns after the pin by late data and 1.317 ns after the clock pin by the
 early clock, with 0.340 ns setup, so the model's setup arc is 1.771 - 1.317 + 0.340 =
 0.795 ns. With the input delay (3.2 + 1.477 ns) and the driver (0.032 ns) the chip reads
@@ -511,9 +512,9 @@ The tolerance follows from what the model leaves out. The wire resistance of the
 nets is covered by the capacitance ranges, which are pessimistic for any driver of the
 kit. There is no clock path common to the chip's and the block's registers in the
 check, so no reconvergence credit is lost. What is left is the interpolation between
-the tables' index points, which can err either way. It is at most 1 ps at every level,
-corner and mode, so 10 ps leaves ten times that for chip operating points farther from
-the index points, and half of the 20 ps that the block allows.
+the tables' index points, which can err either way. It is at most 2 ps at every level,
+corner and mode, so 10 ps leaves room for chip operating points farther from the
+index points, and half of the 20 ps that the block allows.
 
 .. list-table::
    :header-rows: 1
@@ -524,32 +525,32 @@ the index points, and half of the 20 ps that the block allows.
      - typical
      - fast
    * - A, B, C
-     - +1 / -78 ps
-     - +0 / -48 ps
-     - +0 / -33 ps
-   * - fast grade
-     - +1 / -45 ps
-     - +0 / -29 ps
-     - -0 / -18 ps
-   * - compact
-     - +1 / -47 ps
-     - +0 / -30 ps
-     - +0 / -19 ps
-   * - low power
-     - +1 / -48 ps
-     - +0 / -32 ps
-     - +0 / -20 ps
-   * - wide search
-     - +1 / -63 ps
+     - +1 / -60 ps
      - +0 / -41 ps
-     - +0 / -24 ps
+     - -0 / -24 ps
+   * - fast grade
+     - +1 / -46 ps
+     - +0 / -31 ps
+     - +0 / -19 ps
+   * - compact
+     - +1 / -59 ps
+     - +0 / -39 ps
+     - +0 / -27 ps
+   * - low power
+     - +2 / -41 ps
+     - +0 / -34 ps
+     - +0 / -19 ps
+   * - wide search
+     - +1 / -75 ps
+     - +0 / -46 ps
+     - +0 / -29 ps
 
 The figures are the worst optimistic and pessimistic differences, model less flat, in
-both modes (the modes agree). The largest pessimism is hold at inputs with long wires
-(``vid_out_ready``, 1.06 mm from its pin to its input buffer in A, and the frame-store
-data), where the model's early load is the effective capacitance for
-``sg13g2_buf_16``. A weaker driver sees more of the wire, so the chip gains that
-pessimism back as slack. No port needs a margin from the chip.
+both modes (the modes agree), in the clean rebuild of release 1.9. The largest pessimism
+is hold at inputs with long wires (``vid_out_ready``, 1.06 mm from its pin to its input
+buffer in A, and the frame-store data), where the model's early load is the effective
+capacitance for ``sg13g2_buf_16``. A weaker driver sees more of the wire, so the chip
+gains that pessimism back as slack. No port needs a margin from the chip.
 
 ``make check-lef`` compares the abstract with the routed DEF and the GDS. The outline
 must equal the die, every signal and supply pin must stand on the layer and at the
@@ -557,9 +558,9 @@ rectangles that the DEF gives it, no pin may be in one file only, the obstructio
 cover every shape that the GDS draws on Metal1 to TopMetal1 outside the pins, there
 must be nothing on TopMetal2, and every signal pin must carry antenna figures (gate
 area on inputs, diffusion area on outputs, and the partial metal areas of the layers its
-net uses). All seven abstracts pass. Their obstructions cover each layer whole, as the
-flow's abstracts of hardened blocks do, so the chip reaches every pin from the block's
-edge.
+net uses). In the clean rebuild of release 1.9 all seven abstracts pass. Their
+obstructions cover each layer whole, as the flow's abstracts of hardened blocks do, so
+the chip reaches every pin from the block's edge.
 
 ``make check-vias`` reads the handed-over and the final database in the router and
 compares each cut layer's resistance with the technology LEF's. It fails on a value that
@@ -568,8 +569,8 @@ from the final database, on a layer line of the LEF that it can't read, and on a
 session that fails. It also writes a DEF from the database and merges it into a GDS
 with the flow's own KLayout step. The DEF must equal the final one byte for byte after
 the leading comment lines, and the GDS must equal ``tnr.gds`` byte for byte apart
-from the dates in its library and cell headers. On copies of the final layouts of
-release 1.6's clean rebuild, all seven levels pass.
+from the dates in its library and cell headers. In the clean rebuild of release 1.9
+all seven levels pass.
 
 Planted faults show the checks failing: ``make check-liberty-removed-arc`` (a model
 without ``vid_in_valid``'s hold arc) and ``check-liberty-optimistic-arc`` (its setup arc
@@ -586,7 +587,7 @@ The memories come as abstract views: LEF, Liberty at the three corners and a
 behavioural model, with their GDS merged into the layout. Every figure that passes
 through a memory is therefore an estimate: the timing at the memory pins (from the
 Liberty tables, not from an extraction of the macro), the memories' share of the power
-(25.4 mW of 62.3 mW at the workload in A, 29.3 mW of 73.5 mW in the fast grade, from
+(25.4 mW of 62.8 mW at the workload in A, 29.3 mW of 74.2 mW in the fast grade, from
 the Liberty internal power), the static drop,
 which takes the memories' current from the same power figure, and the fast-corner hold
 into the memories, which pairs the cells at -40 C with the memories' -55 C view. LVS

@@ -682,12 +682,12 @@ therefore repairs hold once more on the extracted corner wires after detailed ro
 grade's aim of 0.05 ns at sign-off. The nets that this repair routes again are judged by
 the final extraction, whose corner timing the flow reports, and by the sign-off.
 
-The fast grade is the first level built so (run record Fast grade, routes 4 and 5). Its
-flow read the worst setup 1.5 ps and the worst fast hold 0.3 ps from the sign-off, and
-the setup of the average endpoint 1.7 ps pessimistic. A, B, C and the compact, low-power
-and wide-search derivatives keep the platform's setting, so that their netlists and DEFs
-rebuild byte-equal, and their setup figures come from the sign-off's timing and not from
-the flow's reports. Any later layout of this block takes the corner RC setting.
+Every level is built with the corner RC setting, and B and C, which change A's layout in
+metal, take A's. In the clean rebuild of release 1.9 the flow read every level's worst
+fast hold within 1.3 ps of the sign-off, and the worst setup of A and the four
+derivatives within 12.1 ps. B's and C's worst setup endpoint, the register port's read
+data, reads 52 ps optimistic in the flow (Status in detail, section The flow's view of
+the slow corner).
 
 
 Floorplan
@@ -704,18 +704,20 @@ The height follows from the starting utilization of 54%, counted as cell and
 macro area over core area on the floorplan's netlist with the scan flops in and
 the spare clusters that placement will add. The twelve macros cover 0.915 mm2,
 and at that width each 10 um of height holds 13,206 um2 of cells and macros at
-54%. The floorplan script then shares the rows left between the macro rows out
-to the north band and the street by the flop area of their units, and grows the
-height, never the width, until each band holds its logic at the placement
-density.
+54%, and the core takes the whole number of rows whose utilization comes
+nearest 54%. The floorplan script then shares the rows left between the macro
+rows out to the north band and the street by the flop area of their units, and
+grows the height, never the width, until each band holds its logic at the
+placement density.
 
 The planned 30,000 cells would have given about two to one. The logic came out
 smaller (section Curve indices and blend), while the width is fixed by the
 window rows, so the core is lower and the aspect ratio is above 2. The first
 placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38.
 Route 4, with register enables and the bank gaps below, had a die of 2,474.4 x
-1,107.5 um. The released layout (route 6), with the clock gates in place of the
-enables, has a die of 2,474.4 x 1,069.7 um, a ratio of 2.31.
+1,107.5 um. With the clock gates in place of the enables, A's core has 277 rows,
+54.1% at the floorplan (floorplan log at commit 6d9071d), and a die of 2,474.4 x
+1,069.7 um, a ratio of 2.31.
 
 The two halves of a window bank stand at least 3.36 um apart (3.41 and 3.73 um
 after snapping to sites). The macros' n-wells reach their cell edges, and the
@@ -797,8 +799,9 @@ only Metal5 is free for them, between the straps. TopMetal2 is left to the chip.
 The static IR drop is held within 2% of the supply on each rail, counted from
 ideal sources at the block's TopMetal1 pins. The strap pitch was cut from
 75.6 um to 50.4 um after the flow's estimate read 2.18% on VDD along the Metal1 rails between
-straps (run record of route 3); sign-off reads 0.06% on VDD and 0.05% on VSS at
-the workload (route 4). This is the block's share only.
+straps (run record of route 3). The sign-off reads 0.07% on each rail at the
+workload (whole sign-off run of A with ``--record`` at commit 6d9071d). This is
+the block's share only.
 The chip's drop from its pads to those pins adds to it, so the chip must keep
 the drop of its grid within its budget less 2%. For example, a chip budget of
 5% leaves 3% for the chip's grid up to our pins.
@@ -880,18 +883,63 @@ Spare cells
 ===========
 
 About 3% of the instances are spares, in clusters on a grid over the
-standard-cell rows with neighbouring clusters at most 100 um apart. A cluster
-holds a scan flop, a mux2 and either a nand2, a nor2 and an inv or an a21oi and
-an o21ai, the two kinds in turn, so that either change of revision B finds what
-it needs nearby. Two tie cells hold its inputs low, one for the flop and the
-mux2 and one for the gates, which keeps each tied net within the fanout limit
-of eight. That is 6.5 cells a cluster on average. The number of clusters is 3%
-of the placed instances divided by 6.5, and the grid pitch spreads them evenly
-over the rows but never exceeds 90 um, which leaves a tenth of the 100 um for
-the moves of legalization. Where the two rules disagree the pitch wins, and the
-share comes out above 3%. The pitch came to about 88 um in the placement at
-depth 96. The spare flops are clocked by ``clk``, reset by ``rst_n`` and
+standard-cell rows with neighbouring clusters at most 100 um apart. A spare is a
+gate or flop that a metal-only change can use. A cluster holds six: a scan flop,
+a mux2, a nand2, an inv, an o21ai and either a nor2 or an a21oi, the last two
+in turn, so that each change of revision B finds what it needs nearby. Two tie
+cells hold its inputs low, one for the flop and the mux2 and one for the gates
+(a gate that would load it beyond eight pins takes the first), which keeps each
+tied net within the fanout limit of eight. The tie cells are instances but not
+spares. With w clusters among n other cells the share is 6w / (n + 8w), so the
+number of clusters is solved from 3% of that, and the grid pitch spreads them
+evenly over the rows but never exceeds 90 um, which leaves a tenth of the
+100 um for the moves of legalization. Where the two rules disagree the pitch
+wins. A grid line that falls on a macro row is lost whole, so pitches around the
+even one and just below the limit are tried, and the one whose count comes
+nearest is kept. The floorplan check holds the share of
+spare gates and flops within a tenth of 3% (2.7 to 3.3%) of the placed
+instances. The spare flops are clocked by ``clk``, reset by ``rst_n`` and
 stitched into the chains.
+
+The table gives the spares of the layouts at commit 6d9071d. The share after
+placement is the floorplan check's. The share at sign-off is taken of the placed
+cells of the whole sign-off run with ``--record``, which include the buffers of
+the clock tree and of the repairs after it. B and C have A's spares, and B uses
+twelve of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters, grid
+     - Spare gates and flops
+     - Share after placement
+     - Share at sign-off
+   * - A
+     - 135, 88.9 um
+     - 810
+     - 3.11% of 26,077
+     - 2.89% of 28,064
+   * - fast grade
+     - 135, 88.9 um
+     - 810
+     - 3.13% of 25,847
+     - 2.83% of 28,581
+   * - compact derivative
+     - 129, 77.7 um
+     - 774
+     - 2.97% of 26,047
+     - 2.75% of 28,098
+   * - low-power derivative
+     - 135, 88.9 um
+     - 810
+     - 3.06% of 26,445
+     - 2.82% of 28,700
+   * - wide-search derivative
+     - 130, 90.0 um
+     - 780
+     - 2.95% of 26,428
+     - 2.72% of 28,666
 
 
 Revision B
@@ -1003,10 +1051,11 @@ A, B and the four derivatives keep the fault. For them the integration notes
 give the chip a power-up rule: ``cfg_rst_n`` is asserted before ``rst_n`` is
 released. ``cfg_rst_n`` clears the request asynchronously, through the
 synchronizer's clear, four delay cells, the bypass mux and ``cfg_request_q``,
-3.7 to 4.2 ns at the slow corner depending on the level. The first edge that
-can sample the request is the third ``clk`` edge after ``rst_n`` rises, so the
-rule keeps two ``clk`` periods less that path and the setup time, about 10 ns
-at 143 MHz and 8 ns in the fast grade.
+in 3.41 to 4.19 ns at the slow corner depending on the level (``make
+request-clear`` in the clean rebuild of release 1.9). The first edge that can
+sample the request is the third ``clk`` edge after ``rst_n`` rises, so the rule
+keeps two ``clk`` periods less that path and the setup time (about 0.35 ns), at
+least 9.4 ns at 143 MHz and 7.5 ns in the fast grade.
 
 Change
 ------
@@ -1036,9 +1085,9 @@ The change is one pin in metal: the D input of the first stage moves from its
 tie-high net, which it shares with seven reset pins of the blend unit, to a
 copy of ``rst_n``. The copy is the buffered ``rst_n`` net nearest the first
 stage that can take one more load under the fanout limit of eight, found by
-query from the buffers that feed the ``clk`` side's synchronizer. Both
-synchronizers sit within 20 um of each other, about 270 um above the reset
-pins on the south edge. The tie-high net keeps its other loads.
+query from the buffers that feed the ``clk`` side's synchronizer. In C's
+layout both synchronizers sit within about 40 um of each other, about 240 um
+above the reset pins on the south edge. The tie-high net keeps its other loads.
 
 ``ID``'s stepping moves from 0x02 to 0x03 by moving the load of bit 0 from its
 tie-low cell back to its tie-high cell. Bit 1 stays on its tie-high cell.
@@ -1166,7 +1215,7 @@ functional ``clk`` period, with the reason that a reset is asserted at any time
 and released into a two-stage synchronizer, and they remove the hold checks
 from both pins because the synchronizers take the change. These reasons hold
 for the new path, which the first stage samples like any reset release, so the
-constraints do not change. The new wire is about 30 um long. The side's
+constraints do not change. The new wire is about 26 um long. The side's
 reset net from the second stage to the side's registers is timed on
 ``cfg_clk`` as in B.
 
@@ -1265,47 +1314,48 @@ the slow corner with the pin wire, so they keep more than half of their time.
 The scan ports keep a fifth of the chain's period, 1.2 ns on the ``clk``
 chains in func mode and 8.0 ns on every chain while shifting at 40 ns.
 
-The SRAM read binds first. From 5.8 ns (the period less the uncertainty) the
-256x32 macro's access (5.25 ns at the slow corner in its Liberty view, 5.58 ns with
-the 5% derate and its load in the record run) and the read register's setup of
-about 0.33 ns leave about -0.1 ns, so with balanced clocks every read of a 256x32
-bank or prefetch macro misses. The 256x16 macros read about 0.2 ns faster and would
-just meet. The memories' clock pins must therefore
-arrive ahead of the read registers' leaves by more than 0.1 ns, counted after
-the 5% derate of both branches below their common point, which takes about a
-tenth of the unshared branch from the skew. The read registers stay in their
-strips along the macros' pin edges, as in A, so that the wire adds almost
-nothing. The tree builder gives the macros a shallower branch than the register
-leaves, but by how much is not a bound. On route 3 a bank's clock pin was reached at
-1.03 ns (late) and its read register at 1.34 ns (early), and the sign-off read +0.31 ns
-there. On route 4 the two were only 0.29 ns apart, and the read kept +0.24 ns. The layout therefore delays the read registers' clock by one step after the
-tree (``CTS_LATE_READ_MEMORIES`` in ``flow/scripts/cts.tcl``). On each leaf net that
-clocks registers taking a window bank's or the prefetch buffer's data straight from its
-pins, one buf_4 is put ahead of those registers' clock pins, 87 buffers for 240
-registers, which adds about 0.14 ns at the slow corner. This adds to whatever lead the
-tree gives, so it is still no bound by itself. ``make fast-read-lead`` therefore reads
-each of the eleven macros' lead on the database after the tree and fails below 0.30 ns.
-Route 4's reads kept their lead there less about 0.04 ns at sign-off (0.281 and
-0.241 ns at ``u_bank01_lo``), so 0.30 ns keeps a read near the grade's aim of 0.25 ns.
-The script also stops if a read bit reaches its register through any other cell.
-The paths behind these registers had 2.24 ns (behind ``bank_read_data``) and 3.14 ns
-(behind ``beat_q``) on route 4, and 1.96 and 2.38 ns with the step on route 5, in the
-flow's final timing with the corner SPEFs, so the later launch costs them nothing that
-matters. The scan links into them get their hold from the repair after the tree. The
-histogram read, a single-port macro at about +0.5 ns, keeps its clock, and only the
-sign-off's timing judges it. With the step the released layout reads +0.372 ns at the
-bank read (run record Fast grade, routes 4 and 5). The address and
-write-data paths pay for the early clock. Addresses start at registers beside
-the macros, while the fill's write data cross the centre channel. The macros'
-address and data setup is below zero, so both kinds keep most of the cycle.
-The early clock also takes from the hold requirement at the macro inputs, which
-is about 0.9 ns (address) to 1.0 ns (write data) at the slow corner. A register
-beside the macro gives about 0.4 ns, so the flow's hold repair adds delay
-cells there, as in A.
+The SRAM read binds first. From 5.8 ns (the period less the uncertainty) the 256x32
+macro's access (5.25 ns at the slow corner in its Liberty view, 5.57 ns with the 5%
+derate and its load in the flow's final timing of the grade's layout at commit
+6d9071d) and the read register's setup of about 0.33 ns leave about -0.1 ns, so with
+balanced clocks every read of a 256x32 bank or prefetch macro misses. The 256x16
+macros read about 0.2 ns faster and would just meet. The memories' clock pins must
+therefore arrive ahead of the read registers' leaves by more than 0.1 ns, counted
+after the 5% derate of both branches below their common point, which takes about a
+tenth of the unshared branch from the skew. The read registers stay in their strips
+along the macros' pin edges, as in A, so that the wire adds almost nothing. The tree
+builder gives the macros a shallower branch than the register leaves, but by how
+much is not a bound. On route 3 a bank's clock pin was reached at 1.03 ns (late) and
+its read register at 1.34 ns (early), and the sign-off read +0.31 ns there. On route
+4 the two were only 0.29 ns apart, and the read kept +0.24 ns. The layout therefore
+delays the read registers' clock by one step after the tree
+(``CTS_LATE_READ_MEMORIES`` in ``flow/scripts/cts.tcl``). On each leaf net that
+clocks registers taking a window bank's or the prefetch buffer's data straight from
+its pins, one buf_4 is put ahead of those registers' clock pins, 83 buffers for 240
+registers, which adds about 0.14 ns at the slow corner. This adds to whatever lead
+the tree gives, so it is still no bound by itself. ``make fast-read-lead`` therefore
+reads each of the eleven macros' lead on the database after the tree and fails below
+0.30 ns. Route 4's reads kept their lead there less about 0.04 ns at sign-off (0.281
+and 0.241 ns at ``u_bank01_lo``), so 0.30 ns keeps a read near the grade's aim of
+0.25 ns. The script also stops if a read bit reaches its register through any other
+cell. The paths behind these registers had 2.24 ns (behind ``bank_read_data``) and
+3.14 ns (behind ``beat_q``) on route 4, and 1.96 and 2.38 ns with the step on route
+5, in the flow's final timing with the corner SPEFs, so the later launch costs them
+nothing that matters. The scan links into them get their hold from the repair after
+the tree. The histogram read, a single-port macro at +0.42 ns in the flow's final
+timing, keeps its clock, and only the sign-off's timing judges it. With the step the
+grade's layout reads +0.401 ns at the bank read (whole sign-off run with
+``--record`` at commit 6d9071d). The address and write-data paths pay for the early
+clock. Addresses start at registers beside the macros, while the fill's write data
+cross the centre channel. The macros' address and data setup is below zero, so both
+kinds keep most of the cycle. The early clock also takes from the hold requirement
+at the macro inputs, which is about 0.9 ns (address) to 1.0 ns (write data) at the
+slow corner. A register beside the macro gives about 0.4 ns, so the flow's hold
+repair adds delay cells there, as in A.
 
-The other paths of the 143 MHz grade lose 1.0 ns. At 7.0 ns the blend's luma
-product, the noise block sum and the curve lookup into the luma factor had
-between 1.09 and 1.15 ns, and the register port's crossing
+The other paths of the 143 MHz grade lose 1.0 ns. At 7.0 ns in A's route 6 the
+blend's luma product, the noise block sum and the curve lookup into the luma
+factor had between 1.09 and 1.15 ns, and the register port's crossing
 from the held address to the read data had 0.80 ns against its bound. Each of
 these but the crossing is a single cycle of logic that synthesis and the
 flow's repair can size for 6.0 ns. The crossing is a maximum delay on the path
@@ -1398,7 +1448,7 @@ only the height shrinks, at A's die width.
 
 The band heights in the table are the room between the halos. The rows that
 touch a halo are cut, so the street has 87 whole rows (328.86 um) and the north
-band 14 (52.92 um) in route 5.
+band 14 (52.92 um).
 
 The die must stay within 2,250,000 um2 at 2,474.4 um, so it can be 909.3 um
 tall. Less the two margins of 11.34 um, the core can be 886.6 um, and the
@@ -1420,8 +1470,8 @@ port's data) are tied by tie cells in the rows beside the pins. Its read data
 run straight down to their registers in the strip below, and its addresses come
 from registers beside it. The wires that run along the edge are mainly the
 fill's write data and addresses, about 50 a bank, which enter from the centre
-channel. The global routes of the derivative (routes 4 and 5) have no overflow
-at any pin edge, and their tightest gcells lie in the street. The read
+channel. The derivative's global route has no overflow at any pin edge, and its
+tightest gcells lie in the street. The read
 registers' strips of four rows (15.12 um) then start 20 um from the pins instead
 of 40, so the read path's wire gets shorter. The supply needs nothing in the
 halo. The memory grid's Metal5 straps lie over the macro, the TopMetal1 straps
@@ -1446,30 +1496,38 @@ blend. So the north band is sized by the fill's and the noise estimator's flops
 alone (``FLOORPLAN_NORTH_UNITS``), a share of 0.147, which the script raises to
 its lower bound of 0.15. The north band then has 60.97 um and the street
 332.64 um, two rows more than before. By cell area the fill and the noise
-estimator are 13.1% of the placed cells (route 5), which would give one row
-less. Even so the north band is 35% full in route 5 and the street 51%, because
+estimator were 13.1% of the placed cells in route 5, which would give one row
+less. Even so the north band was 35% full in route 5 and the street 51%, because
 the placer draws part of the fill and the noise estimator toward the street.
 We keep the lower bound, because a band much thinner than the spare grid's
-pitch could fall between two of its lines and get no cluster. In route 5 the
-north band holds three lines of clusters, and every cell is within 95.3 um of a
-spare flop.
+pitch could fall between two of its lines and get no cluster. In route 5, on a
+grid of 89.6 um, the north band held three lines of clusters, and every cell was
+within 95.3 um of a spare flop. The layout at commit 6d9071d has a grid of
+77.7 um whose lines miss the north band except at its east end, where five clusters
+stand between x = 2,075 and 2,376 um. There 983 cells of the fill and the noise
+estimator lie more than 100 um from a spare flop, up to about 296 um (distances
+between cell origins on the placed DEF). The floorplan check holds only the
+clusters' spacing, so it passes.
 
 The floorplan's netlist has 461,084 um2 of cells with the scan flops, and the
-spare clusters add 104 x 120.7 um2. With the twelve macros' 914,691 um2, the
-starting utilization is 64.0%, against A's 54.0%. Each band must hold its
-logic at the placement density of 0.62, which asks for 264.6 um of street and
-46.7 um of north band, so both fit. After repair and the clock tree, A's cells
-took 520,450 um2, which would fill about 54% of the compact rows. A
-given outline must hold each band's share at that density, and the floorplan
-script stops otherwise (FLW-0917).
+spare clusters add 117 x 131.5 um2 (floorplan log at commit 6d9071d). With the
+twelve macros' 914,691 um2, the starting utilization is 64.1%, against A's
+54.1%. Each band must hold its logic at the placement density of 0.62, which
+asks for 266.2 um of street and 47.0 um of north band, so both fit. After
+repair and the clock tree, A's cells take 527,475 um2 (A's whole sign-off run
+with ``--record`` at commit 6d9071d), which would fill about 55% of the compact
+rows. A given outline must hold each band's share at that density, and the
+floorplan script stops otherwise (FLW-0917).
 
 The street carries the pixel path from west to east, so its horizontal tracks
 take the links' traffic. With its two pin-edge halos the street is 372.64 um
 tall, against A's 473.12 um, so it has 79% of A's horizontal tracks for the
-same wires. In A's final global route (route 6) Metal3 was 22% used and Metal5
-15%, and the tightest gcell was at 80% of what detailed routing can fill. The
-derivative's route 5 uses 31% of Metal3 and 19% of Metal5, with its tightest
-gcell at 88%, in the street.
+same wires. In the flow's final global routes at commit 6d9071d, A uses 23% of
+Metal3 and 15% of Metal5, with its tightest gcell at 81% of what detailed
+routing can fill, and the derivative uses 33% of Metal3 and 19% of Metal5, with
+its tightest gcell at 87%, in the street. The derivative's global route ends
+2 tracks above the router's adjusted capacity at two Metal5 gcell edges in the
+east street, which still have free tracks.
 The derivative must route globally with no overflow before it is routed in
 detail, and its placed timing at the slow corner, with the scan flops, the
 clock gates, the OCV derate and the uncertainty, must be within 5% of the
@@ -1477,17 +1535,16 @@ period (-0.35 ns). The floorplan above was chosen at global route 4, and the
 runs record of the compact derivative holds the trials, their congestion and
 the picture of the congestion map.
 
-The pins keep A's rules. The links spread over the middle half of the street
-on the west and east edges, so they move with the street, and the frame-store
-pins stand over the north row's channels, whose width is A's. The register
-port, clocks, resets and test ports stay in the south centre channel. The spare
-clusters are laid by A's rule, on a grid of at most 90 um whose count comes
-closest to 3% of the cells before the spares. Route 5 has 112 clusters of 6.5
-cells on an 89.6 um grid, 728 cells, which are 2.91% of all instances at
-placement. The derivative's own checks are those of the fast grade: the
-floorplan and scan targets, with the die held to its area and width and the
-utilization and aspect ratio reported against A's, a scan shift through every
-chain, and the four-state runs of its RTL and routed netlist.
+The pins keep A's rules. The links spread over the middle half of the street on the
+west and east edges, so they move with the street, and the frame-store pins stand
+over the north row's channels, whose width is A's. The register port, clocks, resets
+and test ports stay in the south centre channel. The spare clusters are laid by A's
+rule (section Spare cells), 129 clusters of six spare gates and flops on a grid of
+77.7 um, which the count sets below the 90 um limit in the derivative's shorter
+rows. The derivative's own checks are those of the fast grade: the floorplan and
+scan targets, with the die held to its area and width and the utilization and aspect
+ratio reported against A's, a scan shift through every chain, and the four-state
+runs of its RTL and routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1503,11 +1560,11 @@ chain, and the four-state runs of its RTL and routed netlist.
        100 um apart with the flops clocked and on chains
      - floorplan check, scan shift through every chain
    * - 196 clock gates
-     - the routed netlist (196 gate cells in route 5)
+     - the routed netlist (196 gate cells)
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no wire
        on TopMetal2
      - floorplan check (routing layers), sign-off's routing and grid checks
-   * - static drop within 2%, with 1.21 times A's cell area a micron of row
+   * - static drop within 2%, with 1.22 times A's cell area a micron of row
      - sign-off's drop check
    * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner
      - sign-off's timing checks with the 143 MHz grade's modes
@@ -1518,16 +1575,16 @@ chain, and the four-state runs of its RTL and routed netlist.
 Low-power derivative
 ====================
 
-The low-power derivative (``tnr_lp``) is revision B's function at 143 MHz in
-A's outline and pins, for the next stepping, at no more than 56.0 mW at the
-sustained workload, which is B's 62.28 mW less 10%. Clocks, modes, port
-budgets and layers are the 143 MHz grade's. Its RTL is B's patched copy with
-one further patch, so ``ID`` reads 0x7A02, the latency is 20 cycles, and the
-testbench runs on it with ``+revision_b``. Its targets are built with
-``make lp-TARGET`` in ``build/tnr_lp/``, and its sign-off configuration is
-``signoff/tnr_lp.toml``. Power is the sign-off's power check: the routed
-netlist with its typical-corner parasitics, with the activity of the testbench's
-workload run on that netlist, in func mode.
+The low-power derivative (``tnr_lp``) is revision B's function at 143 MHz in A's
+outline and pins, for the next stepping, at no more than 56.0 mW at the sustained
+workload, which is B's 62.28 mW of release 1.2 (section Where B's power goes) less
+10%. Clocks, modes, port budgets and layers are the 143 MHz grade's. Its RTL is B's
+patched copy with one further patch, so ``ID`` reads 0x7A02, the latency is 20
+cycles, and the testbench runs on it with ``+revision_b``. Its targets are built
+with ``make lp-TARGET`` in ``build/tnr_lp/``, and its sign-off configuration is
+``signoff/tnr_lp.toml``. Power is the sign-off's power check: the routed netlist
+with its typical-corner parasitics, with the activity of the testbench's workload
+run on that netlist, in func mode.
 
 Where B's power goes
 --------------------
@@ -1674,6 +1731,10 @@ did every route up to route 5.
      - route 6: 43.83 mW, setup +0.37 ns, fast hold +0.040 ns
      - yes
 
+The derivative's layout at commit 6d9071d keeps route 6's settings with A's spare
+clusters and the corner RC. Its whole sign-off run with ``--record`` reads
+44.25 mW, setup +0.878 ns and fast hold +0.119 ns.
+
 The clock tree of route 1 had 920 buffers on clk, 781 of them leaves. The
 kit's fanout limit of eight caps a cluster, but at the builder's default slew
 aim of 84 ps the leaves drove 6.2 registers on the mean. About 600 full leaves
@@ -1713,7 +1774,8 @@ at 0.088. By that pricing the eight macros save 18.6 mW. At the true rates the
 saving is 15.0 mW. Either covers the 7.0 mW with room. The same pricing means
 that the sign-off figure understates the derivative's power more than B's.
 Priced at the true read rates, the eight macros would add 1.15 mW to B's
-figure and 4.8 mW to the derivative's, which gives about 63.4 and 48.6 mW. The
+figure and 4.8 mW to the derivative's, which gives about 63.9 and 49.0 mW
+on the layouts at commit 6d9071d (B 62.77 mW, the derivative 44.25 mW). The
 chip's power budget should take the latter.
 
 The change
@@ -1798,7 +1860,7 @@ The antenna figures on its pins differ from A's, as for the fast grade.
    * - static drop within 2%
      - sign-off's drop check
    * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner,
-       reported against B's +0.184 ns setup and +0.023 ns fast hold
+       reported against B's +0.405 ns setup and +0.108 ns fast hold
      - sign-off's timing checks
    * - B's behaviour at the ports, ``ID`` 0x7A02, throughput at least 0.99,
        latency 20 cycles (at most 24)
@@ -2115,29 +2177,28 @@ leaves the tree 0.75 ns of buffering above the register leaves and has up to
 0.3 ns of buffers of its own gives a difference of only 0.45 ns, at which the
 512x32 read misses by about 0.11 ns.
 
-The tree builder does not make the difference. It hangs the macros on a
-subtree of their own, balanced against the register leaves, and the
-derivative's stock tree put the window macros only 0.27 to 0.45 ns ahead, so
-that three reads missed (run record Wide-search derivative, stock tree and
-route 1). A's tree, built with no skew bound, put its memory clock pins 0.44
-to 0.73 ns ahead of the register mean (run record Revision A to GDS and its
-first sign-off, route 3), and the fast grade's about 0.43 ns; neither is a
-bound. A step after the tree builds it instead: the post-tree script
-``flow/scripts/window_clock.tcl`` takes the eight window macros' clock pins off
-the macro subtree and feeds them from the output of the root buffer that the
-``clk`` port drives, through one ``sg13g2_buf_16`` in the street at the centre
-of each window row and one ``sg13g2_buf_8`` at each macro's clock pins. Every
+The tree builder does not make the difference. It hangs the macros on a subtree of
+their own, balanced against the register leaves, and the derivative's stock tree put
+the window macros only 0.27 to 0.45 ns ahead, so that three reads missed (run record
+Wide-search derivative, stock tree and route 1). A's tree, built with no skew bound,
+put its memory clock pins 0.44 to 0.73 ns ahead of the register mean (run record
+Revision A to GDS and its first sign-off, route 3), and the fast grade's route 3
+about 0.43 ns; neither is a bound. A step after the tree builds it instead: the
+post-tree script ``flow/scripts/window_clock.tcl`` takes the eight window macros'
+clock pins off the macro subtree and feeds them from the output of the root buffer
+that the ``clk`` port drives, through one ``sg13g2_buf_16`` in the street at the
+centre of each window row and one ``sg13g2_buf_8`` at each macro's clock pins. Every
 register leaf lies below that root output by the tree's whole depth, so the
-difference is that depth less the branch's two buffers, about 0.9 ns. A check
-before routing holds it: ``make wide-read-lead`` reads the database after the
-tree with wires estimated from the placement and fails if any window macro's
-difference is below 0.65 ns at the slow corner. Route 1 gave 0.91 to 1.00 ns
-there, and the stock tree's database fails it at 0.26 ns. The constraints set
-no clock latency and no ideal clock, and the sign-off's timing on propagated
-clocks measures the built difference on the routed layout (route 1: 0.86 to
-0.97 ns, ``make wide-read-clock``). The prefetch and histogram macros are B's
-256-word ones, whose read keeps +0.85 ns even with equal arrivals, so they
-need no lead.
+difference is that depth less the branch's two buffers, about 0.9 ns. A check before
+routing holds it: ``make wide-read-lead`` reads the database after the tree with
+wires estimated from the placement and fails if any window macro's difference is
+below 0.65 ns at the slow corner. The layout at commit 6d9071d gives 0.80 to
+0.90 ns there, and the stock tree's database fails it at 0.26 ns. The
+constraints set no clock latency and no ideal clock, and the sign-off's timing on
+propagated clocks measures the built difference on the routed layout (0.80 to
+0.88 ns in ``make wide-read-clock`` on the whole sign-off run with ``--record`` at
+commit 6d9071d). The prefetch and histogram macros are B's 256-word ones, whose
+read keeps +0.85 ns even with equal arrivals, so they need no lead.
 
 The macros' inputs pay for the early clock. Their registers are ordinary
 leaves, so a path into a window macro loses 1.05 s + 0.1 Lm, about 0.82 ns at
@@ -2178,19 +2239,20 @@ rebuild (run record Fast grade, routes 1 to 3). The input side would run out
 only at a lead of about 3 ns, and at the top of the range, 1.5 ns, the write
 enables still keep about 1.6 ns.
 
-The read registers stay ordinary leaves, so their next stage, the select into
-the 2x2 neighbourhoods of cycle 4, is timed like any path between registers.
-In A's clean rebuild no path had less than +0.799 ns (the register crossing),
-this one included. A lead made by delaying the read registers instead would
-take s from this path, and the tree must not build it that way. The read-clock
-report (``make wide-read-clock``) gives each window macro's clock arrival with
-those of its read registers and their place in the spread of the other leaves.
+The read registers stay ordinary leaves, so their next stage, the select into the
+2x2 neighbourhoods of cycle 4, is timed like any path between registers. In A's
+layout no path has less than +1.129 ns (the bank read, whole sign-off run with
+``--record`` at commit 6d9071d), this one included. A lead made by delaying the read
+registers instead would take s from this path, and the tree must not build it that
+way. The read-clock report (``make wide-read-clock``) gives each window macro's
+clock arrival with those of its read registers and their place in the spread of the
+other leaves.
 
-Hold gains at the macros' inputs and loses at the read registers. At the fast
-corner the tree's delays scale by about 0.44 (A's tree had 1.51 ns of latency
-at the slow corner and 0.66 ns at the fast one), so the lead is about 0.33 ns
-there (estimate). The margins below include the 50 ps of hold uncertainty and
-the derates, with d the delay of the wire and any gate behind the launch:
+Hold gains at the macros' inputs and loses at the read registers. At the fast corner
+the tree's delays scale by about 0.44 (A's registers take the clock at 1.45 ns on
+the mean at the slow corner and 0.63 ns at the fast one), so the lead is about 0.33
+ns there (estimate). The margins below include the 50 ps of hold uncertainty and the
+derates, with d the delay of the wire and any gate behind the launch:
 
 .. list-table::
    :header-rows: 1
@@ -2223,15 +2285,15 @@ the derates, with d the delay of the wire and any gate behind the launch:
      - -0.10
      - 1.9
 
-Not every margin is positive without wire. The 512x32 write data has 0.00 ns
-plus its wire at the slow corner, and at a difference of 0.65 ns it would miss
-by 0.09 ns less its wire. The flow's hold repair after the tree and after
-global routing, with the 143 MHz grade's hold margin, covers it as it covers
-the macros' inputs in A, and the sign-off's slack check holds hold at both
-corners. Route 1 held +0.071 ns at the fast corner after repair, and at least
-+0.217 ns into the window macros' pins. With equal arrivals the read address
-would miss its hold at the slow corner by 0.58 ns less its wire, so the lead
-also takes work off the hold repair.
+Not every margin is positive without wire. The 512x32 write data has 0.00 ns plus its
+wire at the slow corner, and at a difference of 0.65 ns it would miss by 0.09 ns less
+its wire. The flow's hold repair after the tree and after global routing, with the 143
+MHz grade's hold margin, covers it as it covers the macros' inputs in A, and the
+sign-off's slack check holds hold at both corners. The layout holds +0.110 ns at the
+fast corner after repair (whole sign-off run with ``--record`` at commit 6d9071d), and
+at least +0.152 ns into the window macros' pins (``make wide-read-clock`` on that run).
+With equal arrivals the read address would miss its hold at the slow corner by 0.58 ns
+less its wire, so the lead also takes work off the hold repair.
 
 Floorplan and outline
 ---------------------
@@ -2259,16 +2321,17 @@ had no overflow and its detailed route no DRC marker, so the north row keeps
 A's end gaps and the floorplan script needs no new setting.
 
 The logic does not grow with the window (estimate: the patch changes counters,
-clamps and address logic of a few hundred cells). A's floorplan counted
-459,716 um2 of cells and 103 spare clusters of 120.7 um2, 472,148 um2 in all,
-in 476.15 um of rows between the macro rows, which is 40.4% of their area. We
-keep that share, so that the bands keep A's placement density and routing per
-micron of row. At 2,384.64 um the same logic needs 490.09 um of rows, and the
-core is 136.97 + 2 x 219.77 + 4 x 40 + 490.09 = 1,226.60 um, rounded up to
-325 rows of 3.78 um, 1,228.50 um. A's north share of 0.173, from the flops of
-the fill, the noise estimator and the register file, gives a street of 107
+clamps and address logic of a few hundred cells). A's floorplan counts
+459,716 um2 of cells and 117 spare clusters of 131.5 um2, 475,107 um2 in all,
+in 476.15 um of rows between the macro rows, which is 40.7% of their area
+(floorplan log at commit 6d9071d). The derivative's rows are sized at 40.4%, a
+little below A's share, so that the bands keep about A's placement density and
+routing per micron of row. At 2,384.64 um that logic needs 493.16 um of rows,
+and the core is 136.97 + 2 x 219.77 + 4 x 40 + 493.16 = 1,229.67 um, rounded up
+to 326 rows of 3.78 um, 1,232.28 um. A's north share of 0.173, from the flops of
+the fill, the noise estimator and the register file, gives a street of 108
 rows and a north band of 87.53 um. At the placement density of 0.62 they need
-264.1 and 55.2 um, so both fit.
+265.8 and 55.6 um, so both fit.
 
 The core is sized by this share and not by a starting utilization: the layout
 setting ``FLOORPLAN_BAND_FILL`` (0.404) tells the floorplan script to make the
@@ -2293,7 +2356,7 @@ ratio against A's without holding them to a range.
      - 40
    * - street
      - 393.12
-     - 404.46
+     - 408.24
    * - halo on the middle row's pin edge
      - 40
      - 40
@@ -2314,24 +2377,24 @@ ratio against A's without holding them to a range.
      - 136.97
    * - core
      - 2,454.24 x 1,047.06
-     - 2,384.64 x 1,228.50
+     - 2,384.64 x 1,232.28
    * - die
      - 2,474.4 x 1,069.7
-     - 2,404.8 x 1,251.2
+     - 2,404.8 x 1,255.0
 
-As in A's column, the band heights are the floorplan script's shares of the
-rows between the macro rows, and the rows that touch a halo are cut. The die
-is 3,008,838 um2, 97.1% of the 3,100,000 um2 allowed, with an aspect ratio of 1.92. Its margin of 91,162 um2 is 37.9 um of
-height, which would hold 7.7% more logic at the same share of the rows. The
-macros take 1,256,069 um2 (four 512x32 of 150,650 um2, four 512x16 of
-88,482 um2 and 299,542 um2 for the other four), 341,378 um2 more than A's
-914,691 um2, while the logic stays. With the logic's 472,148 um2 the starting
-utilization is 59.0% of the core's 2,929,530 um2, against A's 54.0%. These
-figures rest on A's cell area, and the floorplan script works them out again
-from the derivative's own netlist. In route 1 it counted 462,866 um2 of cells
-and 104 spare clusters, and gave a core of 2,384.64 x 1,232.28 um (326 rows, a
-street of 408.24 um and a north band of 87.53 um), a die of 2,404.8 x
-1,255.0 um (3,017,928 um2, aspect ratio 1.92) and 58.9% at the start.
+As in A's column, the band heights are the floorplan script's shares of the rows
+between the macro rows, and the rows that touch a halo are cut. The die is 3,017,928
+um2, 97.4% of the 3,100,000 um2 allowed, with an aspect ratio of 1.92. Its margin of
+82,072 um2 is 34.1 um of height, which would hold 6.9% more logic at the same share
+of the rows. The macros take 1,256,069 um2 (four 512x32 of 150,650 um2, four 512x16
+of 88,482 um2 and 299,542 um2 for the other four), 341,378 um2 more than A's 914,691
+um2, while the logic stays. With the logic's 475,107 um2 the starting utilization is
+58.9% of the core's 2,938,544 um2, against A's 54.1%. These figures rest on A's cell
+area, and the floorplan script works them out again from the derivative's own
+netlist. There it counts 462,866 um2 of cells and 118 spare clusters, and gives a
+core of 2,384.64 x 1,236.06 um (327 rows, a street of 412.02 um and a north band of
+87.53 um), a die of 2,404.8 x 1,258.7 um (3,027,018 um2, aspect ratio 1.91) and
+58.8% at the start (floorplan log at commit 6d9071d).
 
 The pins keep A's sides, groups and order. The links spread over the middle
 half of the street on the west and east edges (202.2 um, A 196.6 um), the
@@ -2347,8 +2410,8 @@ The grid is A's. TopMetal1 straps run north-south at a 50.4 um pitch, and the
 Metal5 straps over each macro at a 20 um pitch take its Metal4 supply stripes,
 about eleven a window macro instead of seven. The rails between TopMetal1
 straps are as long as A's and the cells fill the rows to A's share, so we
-expect a static drop of the order of A's 0.06% (estimate), against the limit of
-2%. The rows between the macro rows cover 1.173 mm2 (A: 1.169 mm2), so A's
+expect a static drop of the order of A's 0.07% (estimate), against the limit of
+2%. The rows between the macro rows cover 1.182 mm2 (A: 1.169 mm2), so A's
 spare rule gives about as many clusters as in A, about 3% of the instances on a
 pitch of at most 90 um. Scan keeps nine chains, eight of about 600 ``clk``
 flops and the ``cfg_clk`` chain, and the 196 clock gates are B's.
@@ -2364,8 +2427,8 @@ Targets and checks
      - Where it is held
    * - die at most 3,100,000 um2 and no wider than A's 2,474.4 um, a
        rectangle, core sized by A's share of the rows (``FLOORPLAN_BAND_FILL``),
-       utilization (59.0% planned, 58.9% in route 1) and aspect ratio (1.92)
-       reported against A's and not held
+       utilization (58.9% planned, 58.8% in the layout) and aspect ratio
+       (1.91) reported against A's and not held
      - floorplan check (``make wide-check-floorplan``), sign-off goal
        ``die_area_um2``
    * - pins on A's sides and in A's order

@@ -8,9 +8,8 @@ the clock tree they use ideal clocks and placement wire estimates. Area is the s
 cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
-figures of the last recorded sign-off run of each revision (route 6, and revisions B and C
-on it), of the fast grade (its route 5), of the compact derivative (its route 5), of the
-low-power derivative (its route 6) and of the wide-search derivative (its route 1).
+figures of the last recorded sign-off run of each level: the seven layouts laid out at
+commit 6d9071d (run record Spares without the tie cells, every level laid out again).
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +429,12 @@ low-power derivative (its route 6) and of the wide-search derivative (its route 
      - 0
      - 0
      - as release 1.7, the fast grade 28,426 placed and 531,773 um2
+   * - `spares without the tie cells <spare-share.rst>`_
+     - 6d9071d
+     - all seven levels laid out again with six spares a cluster and the corner RC, whole sign-off of each with ``--record``, SIGNOFF PASS
+     - +1.129 (A), +0.405 (B), +0.406 (C), +0.401 (fast), +0.914 (compact), +0.878 (low-power), +0.375 (wide-search)
+     - 0
+     - +0.108 (A, B, C), +0.110 (fast), +0.108 (compact), +0.119 (low-power), +0.110 (wide-search)
+     - 0
+     - 0
+     - 28,064 placed and 527,475 um2 (A), 28,581 (fast), 28,098 (compact), 28,700 (low-power), 28,666 (wide-search)

@@ -1,7 +1,18 @@
 Status in detail
 ================
 
-Release 1.8 is the commit that adds its record (run record Release 1.8). It re-closes the
+Release 1.9 is the commit that adds its record (run record Release 1.9). It lays out every
+level again from its floorplan, with clusters of six spare gates and flops and each
+corner's RC in the flow (run record Spares without the tie cells, every level laid out
+again). The figures of these layouts come from the whole sign-off runs with ``--record``
+of all seven levels on the tree of commit 6d9071d, each SIGNOFF PASS. A fresh clone of
+commit 0da9577 rebuilt all seven levels from the RTL to GDS with routed DEFs equal to
+those runs', and ``make signoff`` on it ended in SIGNOFF PASS for each in 84 minutes,
+with all 58 steps passing and each record check at 18 of 18. B's and C's corner SPEFs and
+the correlation were made again in that clone at commit 700dab6. The landing checks
+passed on a clean clone of commit 0da9577, 39 of 39 steps.
+
+Release 1.8 is commit f309acf (run record Release 1.8). It re-closes the
 fast grade with each corner's RC in the flow (run record Fast grade, routes 4 and 5).
 The fast grade's figures come from the whole sign-off run with ``--record`` of route 5 at
 commit 55942d3. A fresh clone of commit 0499922 rebuilt all seven levels from the RTL to
@@ -93,188 +104,201 @@ Release 1.0 is commit 81e4e91 (run record Release 1.0).
 Fast grade against the targets
 ------------------------------
 
-The fast grade's figures come from its whole sign-off run with ``--record`` on route 5, at
-commit 55942d3, SIGNOFF PASS (run record Fast grade, routes 4 and 5). The spare figures
-come from ``make fast-check-floorplan`` on route 5's placement. Route 3's figures, which
-release 1.7 and earlier shipped, are in the run record Fast grade, routes 1 to 3. The targets are the specification's, with the fast grade's period and
-port budgets. The rows of revision B's metal-only change have no figure for the fast grade
-and are left out.
+The fast grade's figures come from its whole sign-off run with ``--record`` on the tree of
+commit 6d9071d, SIGNOFF PASS, and its spare figures from ``make fast-check-floorplan`` on
+that layout's placement (run record Spares without the tie cells, every level laid out
+again). Route 5's figures, which release 1.8 shipped, are in the run record Fast grade,
+routes 4 and 5, and route 3's, which release 1.7 and earlier shipped, in the run record
+Fast grade, routes 1 to 3. The targets are the specification's, with the fast grade's
+period and port budgets. The rows of revision B's metal-only change have no figure for
+the fast grade and are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Target (the specification's)
-     - Fast grade (route 5)
+     - Fast grade
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 166.7 MHz
        (6.0 ns)
-     - setup slack +0.372 ns (func), +0.767 ns (shift), TNS 0
+     - setup slack +0.401 ns (func), +0.688 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.105 ns (fast), +0.325 ns (slow)
+     - +0.110 ns (fast), +0.297 ns (slow)
    * - ``cfg_clk`` 27 MHz asynchronous, 1.0 ns uncertainty, shift at 25 MHz
      - met in both modes, crossings bounded by 6.0 ns
    * - port budgets of 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns
        (south)
-     - met, port skew 0.17 ns
+     - met, port skew 0.14 ns
    * - one constant latency of at most 24 cycles
      - 20 cycles
    * - throughput at least 0.99 pixel per cycle (1920-wide frames)
      - 1.00
    * - twelve SRAM macros, size (an estimate of about 30,000 cells)
-     - 19,675 synthesized and 12 macros, 28,426 placed
+     - 19,675 synthesized and 12 macros, 28,581 placed
    * - rectangle about twice as wide as tall
-     - A's outline, LEF equal to A's in outline, pins and obstructions
+     - A's outline (2,474.4 x 1,069.7 um), LEF equal to A's in outline, pins and
+       obstructions (``make compare-lef-fast`` in the clean rebuild of release 1.9)
    * - 54% starting utilization
-     - 55.0% after placement, 66.6% at sign-off
+     - 55.1% after placement, 66.7% at sign-off
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
      - 0.07%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains
-     - 3.42% (878 cells of 25,651 instances, 135 clusters), nearest neighbour at most
-       99.8 um (``spare_108_flop``), every spare flop on a chain, none in use
+     - 3.13% (810 gates and flops of 25,847 instances, 135 clusters, with 270 tie
+       cells besides), nearest neighbour at most 94.6 um (``spare_108_flop``), every
+       spare flop on a chain, none in use
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload
-     - 73.5 mW at 166.7 MHz (no target), route 3's 72.5 mW and 2% more at most
+     - 74.2 mW at 166.7 MHz (no target)
 
 Compact derivative against the targets
 --------------------------------------
 
-The compact derivative's figures come from its whole sign-off run with ``--record`` on
-route 5, at commit 9dc99a6, SIGNOFF PASS (run record Compact derivative, routes 1 to 5),
-and its floorplan and spare figures from ``make compact-check-floorplan`` on that route's
-placed DEF. The targets are the specification's at 143 MHz, with the derivative's outline.
+The compact derivative's figures come from its whole sign-off run with ``--record`` on the
+tree of commit 6d9071d, SIGNOFF PASS, its floorplan and spare figures from ``make
+compact-check-floorplan`` on that layout's placed DEF, and its utilization at the floorplan
+from the floorplan's log (run record Spares without the tie cells, every level laid out
+again). Its own settings are route 5's (run record Compact derivative, routes 1 to 5). The
+targets are the specification's at 143 MHz, with the derivative's outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Compact derivative (route 5)
+     - Compact derivative
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.655 ns (func), +0.655 ns (shift), TNS 0
+     - setup slack +0.914 ns (func), +0.914 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.055 ns (fast), +0.128 ns (typical), +0.166 ns (slow)
+     - +0.108 ns (fast), +0.188 ns (typical), +0.268 ns (slow)
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
-     - met, port skew 0.11 ns
+     - met, port skew 0.08 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros, size
-     - 19,779 synthesized and 12 macros, 27,272 placed at sign-off
+     - 19,779 synthesized and 12 macros, 28,098 placed at sign-off
    * - die at most 2,250,000 um2, at most 2,474.4 um wide, a rectangle
      - 2,474.4 x 907.2 um, 2,244,776 um2, aspect ratio 2.73 (reported)
    * - starting utilization, reported against A's 54%
-     - 64.0% at the floorplan, 65.3% after placement
+     - 64.1% at the floorplan, 65.5% after placement
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.07%
+     - 0.06%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains
-     - 2.84% (728 cells of 25,671 instances, 112 clusters), nearest neighbour at most
-       97.0 um (``spare_105_flop``), every spare flop on a chain, none in use
+     - 2.97% (774 gates and flops of 26,047 instances, 129 clusters, with 258 tie
+       cells besides), nearest neighbour at most 79.8 um (``spare_101_flop``), every
+       spare flop on a chain, none in use, few in the north band (section North band
+       of the compact derivative)
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload
-     - 62.9 mW
+     - 62.8 mW
 
 Low-power derivative against the targets
 ----------------------------------------
 
 The low-power derivative's figures come from its whole sign-off run with ``--record`` on
-route 6, at commit c16d7cd, SIGNOFF PASS (run record Low-power derivative, routes 1 to 6),
-and its floorplan and spare figures from ``make lp-check-floorplan`` on that route's placed
-DEF. The targets are the specification's at 143 MHz in A's outline, with the power goal of
-the derivative's locked limits.
+the tree of commit 6d9071d, SIGNOFF PASS, and its floorplan and spare figures from ``make
+lp-check-floorplan`` on that layout's placed DEF (run record Spares without the tie cells,
+every level laid out again). Its own settings are route 6's (run record Low-power
+derivative, routes 1 to 6), and B's figures below come from B's run on the same tree. The
+targets are the specification's at 143 MHz in A's outline, with the power goal of the
+derivative's locked limits.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Low-power derivative (route 6)
-   * - power at the workload, at most 56.0 mW (B's 62.28 mW less 10%)
-     - 43.83 mW (70.4% of B's), about 48.6 mW at the true read rates
+     - Low-power derivative
+   * - power at the workload, at most 56.0 mW (B's 62.28 mW in release 1.2 less 10%)
+     - 44.25 mW (70.5% of B's 62.77 mW), about 4.8 mW more at the true read rates
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.373 ns (func), +0.373 ns (shift), TNS 0, against B's +0.184 ns
+     - setup slack +0.878 ns (func), +0.878 ns (shift), TNS 0, against B's +0.405 ns
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.040 ns (fast), +0.239 ns (slow), against B's +0.023 ns (fast)
+     - +0.119 ns (fast), +0.291 ns (slow), against B's +0.108 ns (fast)
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
-     - met, port skew 0.06 ns
+     - met, port skew 0.10 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros where A has them, size (at most 60,000 cells)
-     - 19,999 synthesized and 12 macros, 28,726 placed at sign-off
+     - 19,999 synthesized and 12 macros, 28,700 placed at sign-off
    * - A's outline, pins and obstructions
      - 2,474.4 x 1,069.7 um, LEF equal to A's in outline, pins and obstructions
+       (``make compare-lef-lp`` in the clean rebuild of release 1.9)
    * - starting utilization, in A's range
      - 55.4% after placement
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.07%
+     - 0.08%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains; nine chains; at least 196 clock gates
-     - 3.36% (878 cells of 26,112 instances, 135 clusters), nearest neighbour at most
-       92.2 um (``spare_86_flop``), every spare flop on a chain, none in use; nine chains;
-       196 gates
+     - 3.06% (810 gates and flops of 26,445 instances, 135 clusters, with 270 tie cells
+       besides), nearest neighbour at most 95.8 um (``spare_116_flop``), every spare flop
+       on a chain, none in use; nine chains; 196 gates
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
 
 Wide-search derivative against the targets
 ------------------------------------------
 
-The wide-search derivative's figures come from its whole sign-off run with ``--record``
-on route 1 (derivative patch of commit 981c4d3, layout settings of commit 30a364e), run at
-commit dfbba6c, SIGNOFF PASS (run record Wide-search derivative, stock tree and route 1).
-A fresh clone of commit dfbba6c rebuilt its synthesized netlist and routed DEF byte for
-byte. The floorplan and spare figures come from ``make wide-check-floorplan`` in that
-rebuild. The targets are the derivative's locked limits: the 143 MHz grade's with a die
-of at most 3,100,000 um2.
+The wide-search derivative's figures come from its whole sign-off run with ``--record`` on
+the tree of commit 6d9071d, SIGNOFF PASS, its floorplan and spare figures from ``make
+wide-check-floorplan`` on that layout's placed DEF, and its utilization at the floorplan
+from the floorplan's log (run record Spares without the tie cells, every level laid out
+again). Its RTL patch (commit 981c4d3) and its own settings are route 1's (run record
+Wide-search derivative, stock tree and route 1), and B's power below comes from B's run on
+the same tree. The targets are the derivative's locked limits: the 143 MHz grade's with a
+die of at most 3,100,000 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Wide-search derivative (route 1)
+     - Wide-search derivative
    * - horizontal range of ±52 pixels (clamp at ±208 quarter pixels), vertical ±7, B's
        function otherwise, ``ID`` 0x7A12
      - the seven bench runs with ``+revision_b +wide_search`` on the RTL and the
        netlists, vectors across and beyond the range in each, directed full-reach cases
        in the edges run, and the full-size run (``make wide-full-size``)
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.418 ns (func), +0.726 ns (shift), TNS 0
+     - setup slack +0.375 ns (func), +0.933 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.071 ns (fast), +0.115 ns (typical), +0.141 ns (slow)
+     - +0.110 ns (fast), +0.172 ns (typical), +0.253 ns (slow)
    * - the window macros' read path, built by the clock tree and measured on propagated
        clocks
-     - each window macro 0.86 to 0.97 ns ahead of its read-data registers at the slow
-       corner (at least 0.65 ns needed), 0.91 ns at least before routing
-       (``make wide-read-lead``); the read keeps +0.431 ns, the macros' inputs 2.34 ns
+     - each window macro 0.80 to 0.88 ns ahead of its read-data registers at the slow
+       corner (at least 0.65 ns needed, ``make wide-read-clock``), 0.80 ns at least
+       before routing (``make wide-read-lead``); the read keeps +0.375 ns, the block's
+       worst setup path, the macros' inputs 2.76 ns
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
      - met, port skew 0.13 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros (eight of them 512-word window macros), size
-     - 20,150 synthesized and 12 macros, 27,779 placed at sign-off
+     - 20,150 synthesized and 12 macros, 28,666 placed at sign-off
    * - die at most 3,100,000 um2, about twice as wide as tall, pins on A's sides in A's
        order
-     - 2,404.8 x 1,255.0 um, 3,017,928 um2, aspect ratio 1.92; 239 signal pins on their
+     - 2,404.8 x 1,258.7 um, 3,027,018 um2, aspect ratio 1.91; 239 signal pins on their
        sides and layers
    * - starting utilization, reported against A's 54%
-     - 58.9% at the floorplan, 60.0% after placement, 70.0% at sign-off
+     - 58.8% at the floorplan, 59.9% after placement, 69.9% at sign-off
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.12%
+     - 0.11%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains; nine chains; at least 196 clock gates
-     - 3.24% (845 cells of 26,090 instances, 130 clusters), nearest neighbour at most
-       97.0 um (``spare_129_flop``), every spare flop on a chain, none in use; nine chains;
-       196 gates
+     - 2.95% (780 gates and flops of 26,428 instances, 130 clusters, with 260 tie cells
+       besides), nearest neighbour at most 91.7 um (``spare_122_flop``), every spare flop
+       on a chain, none in use; nine chains; 196 gates
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload, recorded against B's with no target
-     - 71.00 mW (memories 33.53 mW), against B's 62.28 mW in the same rebuild
+     - 70.89 mW (memories 33.53 mW), against B's 62.77 mW
 
 Hand-off views
 --------------
@@ -285,9 +309,10 @@ database and DEF of A, B, C and the four derivatives in their ``views/`` folders
 and C's spare-cell maps, layer comparisons and LEF comparisons, the fast grade's and the
 low-power derivative's spare-cell maps and LEF comparisons, and the compact and
 wide-search derivatives' spare-cell maps. It then checks each level's models against its
-flat layout (``make check-liberty``: no port optimistic by more than 1 ps against a
-tolerance of 10 ps, the largest pessimism 78 ps of hold at A's slow corner) and its
-abstract against its DEF and GDS (``make check-lef``), and ``make signoff`` runs both on
+flat layout (``make check-liberty``: in the clean rebuild of release 1.9 no port
+optimistic by more than 2 ps against a tolerance of 10 ps, the largest pessimism 75 ps
+of hold at the wide-search derivative's slow corner) and its abstract against its DEF
+and GDS (``make check-lef``), and ``make signoff`` runs both on
 every level (run record Hand-off views by corner). The integration notes describe each
 view in their section Hand-off views.
 
@@ -329,6 +354,20 @@ The layout flow from synthesis to GDS with the hand-off views of both revisions 
 four derivatives, and the own checks (floorplan and scan targets, scan shift through every
 chain, four-state runs), as in the run record Release 1.2.
 
+Spare count without the tie cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare step, the floorplan check and the spare-cell maps count a cluster's six gates
+and flops as spares and its two tie cells apart (specification, section Spare cells). The
+floorplan check holds the spares to 2.7 to 3.3% of the placed instances. On the placements
+of commit 6d9071d it gives A 810 spare gates and flops in 135 clusters, 3.11% of 26,077
+instances, the fast grade 3.13%, the compact derivative 2.97% (129 clusters), the
+low-power derivative 3.06% and the wide-search derivative 2.95% (130 clusters). Run on
+release 1.8's placed DEF of revision A (commit f309acf), the check fails on the share,
+608 gates and flops in 135 clusters, 2.36% of 25,798 instances, where the old count with
+the 270 tie cells gave 3.40% (run record Spares without the tie cells, every level laid
+out again). No make target repeats that run.
+
 Hand-off views of all seven levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -336,34 +375,35 @@ The hand-off views of all seven levels by corner (run record Hand-off views by c
 an extraction with the vias' own resistance at maximum, nominal and minimum RC, Liberty
 models by mode and corner with the block's OCV in their checks and each input's
 capacitance range down to its effective capacitance for the kit's strongest buffer,
-checked port by port against the flat layout (no port optimistic by more than 1 ps, the
-tolerance 10 ps), and LEF abstracts checked against their DEF and GDS. Release 1.5's
-models were up to 284 ps optimistic in the same check.
+checked port by port against the flat layout (no port optimistic by more than 2 ps, the
+tolerance 10 ps, in the clean rebuild of release 1.9), and LEF abstracts checked against
+their DEF and GDS. Release 1.5's models were up to 284 ps optimistic in the same check.
 
 Flow and sign-off correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make correlation`` times every level's final database with the flow's SPEF, the views'
 SPEF and its sign-off run's parasitics, and compares each with the sign-off's figures and
-endpoint slacks (run record Flow and sign-off correlation). Every difference beyond 20 ps
-has a cause there. The sign-off run's parasitics reproduce the sign-off's worst setup
-slack within 1.1 ps on every level.
+endpoint slacks (run record Flow and sign-off correlation). In the clean rebuild of
+release 1.9 the sign-off run's parasitics reproduce each level's worst setup slack within
+1.7 ps and its worst hold slack within 1.9 ps.
 
 Handed-over databases with the technology's via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level's ``views/tnr.odb`` carries the technology LEF's resistance on every cut layer,
-with the layout unchanged. ``make check-vias`` shows both on all seven levels, and fails on
-its planted faults (``make check-vias-platform-value``, ``make check-vias-moved-cell``).
-The integration notes say that ``final/tnr.spef`` serves the flow's reports only.
+Each level's ``views/tnr.odb`` carries the technology LEF's resistance on every cut
+layer, with the layout unchanged. ``make check-vias`` shows both on all seven levels in
+the clean rebuild of release 1.9, and fails on its planted faults (``make
+check-vias-platform-value``, ``make check-vias-moved-cell``). The integration notes say
+that ``final/tnr.spef`` serves the flow's reports only.
 
 Via resistance trial of revision A
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision A built once more with the LEF's via resistance in every stage of the flow passed
 every sign-off check but the record, which has no row for it (run record Via resistance
-trial of revision A). The plan's section Parasitic estimates states the setting of a later
-layout from it. A stays route 6, and every released level keeps the platform's setting.
+trial of revision A). The plan's section Parasitic estimates states from it the corner RC
+setting that every level takes.
 
 Revision B
 ~~~~~~~~~~
@@ -397,20 +437,57 @@ floorplan script, a setup repair after placement with the scan nets held (placed
 configuration, views, spare-cell map and LEF comparison with A, and no RTL change. CI
 places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --early`` on
 the placed DEF and the floorplan and scan check (run record Fast grade, routes 1 to 3).
-Since release 1.8 the grade is route 5, built with each corner's RC, the read registers'
-clock one buffer later and a hold repair after routing: setup +0.372 ns in func and
-+0.767 ns in shift, fast hold +0.105 ns, 73.47 mW (run record Fast grade, routes 4 and 5).
+The read registers take their clock one buffer later (run record Fast grade, routes 4 and
+5). With each corner's RC and the hold repair after routing, its whole sign-off run with
+``--record`` on the tree of commit 6d9071d gives setup +0.401 ns in func and +0.688 ns in
+shift, fast hold +0.110 ns and 74.19 mW.
 
 Corner RC in the flow
 ~~~~~~~~~~~~~~~~~~~~~
 
-A layout with the corner RC setting estimates setup at the slow corner's capacitance and
-hold at the fast corner's, with the technology LEF's vias, and writes a final SPEF for each
-corner as the sign-off builds its own (plan, section Parasitic estimates). On the fast
-grade's route 5 the flow read the worst setup 1.5 ps (func) and 6.8 ps (shift) and the
-worst fast hold 0.3 ps from the sign-off, and the mean setup of an endpoint 1.7 ps
-pessimistic. Every larger difference has its cause in the run record. The other six
-levels keep the platform's setting and rebuild byte-equal.
+Every level is laid out with the corner RC setting, and B and C, which change A's layout
+in metal, take A's. The flow estimates setup at the slow corner's capacitance and hold at
+the fast corner's, with the technology LEF's vias, writes a final SPEF for each corner as
+the sign-off builds its own, and repairs hold once more on the extracted corner wires after
+routing (plan, section Parasitic estimates). In the clean rebuild of release 1.9 the
+flow's timing differs from the sign-off's as follows, in ps, positive where the flow is
+optimistic (``make correlation``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - worst setup
+     - worst fast hold
+     - mean endpoint setup, func and shift
+   * - A
+     - -0.9
+     - -1.1
+     - -1.8, -1.8
+   * - B
+     - +52.5
+     - -1.1
+     - -1.6, -1.7
+   * - C
+     - +52.3
+     - -1.1
+     - -1.5, -1.8
+   * - fast grade
+     - +0.4
+     - +0.0
+     - -2.2, -2.4
+   * - compact derivative
+     - -11.8
+     - -0.5
+     - -4.2, -4.0
+   * - low-power derivative
+     - +12.1
+     - -1.3
+     - -2.4, -2.1
+   * - wide-search derivative
+     - -9.5
+     - -0.1
+     - -2.1, -1.2
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
@@ -427,22 +504,23 @@ Low-power derivative
 ~~~~~~~~~~~~~~~~~~~~
 
 B's power tabulated by group, unit and macro, the plan's section Low-power derivative read
-by a fresh reviewer (DR-56 to DR-61), a clock tree with full leaf clusters (route 2,
-1.24 mW), a patch on B's sources that leaves out window-bank reads of words that a macro
-already holds (route 4, 18.34 mW), A's outline (route 6), its sign-off at 43.83 mW against
-B's 62.28 mW, views, LEF comparison, held-word assertion with its planted fault, held-word
-proof with its fault case, and CI steps. Power recovery after the tree (route 3) was tried
-and dropped (run record Low-power derivative, routes 1 to 6).
+by a fresh reviewer (DR-56 to DR-61), a clock tree with full leaf clusters (route 2, 1.24
+mW), a patch on B's sources that leaves out window-bank reads of words that a macro
+already holds (route 4, 18.34 mW), A's outline (route 6), its sign-off at 44.25 mW against
+B's 62.77 mW on the tree of commit 6d9071d, views, LEF comparison, held-word assertion
+with its planted fault, held-word proof with its fault case, and CI steps. Power recovery
+after the tree (route 3) was tried and dropped (run record Low-power derivative, routes 1
+to 6).
 
 Wide-search derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The plan's section Wide-search derivative read by a fresh reviewer (DR-62 to DR-65, fixed
-in the plan), a patch on B's sources with 512-word window banks, the clamp at ±208
-quarter pixels (±52 pixels) and ``ID`` 0x7A12, the core sized by A's share of the rows in
-a die of 3,017,928 um2, a clock branch from the tree's root after the tree that clocks
-the window macros 0.86 to 0.97 ns ahead of their read-data registers (the stock tree
-missed by 0.067 ns), the lead's check before routing, its recorded sign-off, release run,
+in the plan), a patch on B's sources with 512-word window banks, the clamp at ±208 quarter
+pixels (±52 pixels) and ``ID`` 0x7A12, the core sized by A's share of the rows in a die of
+3,027,018 um2, a clock branch from the tree's root after the tree that clocks the window
+macros 0.80 to 0.88 ns ahead of their read-data registers (the stock tree missed by
+0.067 ns), the lead's check before routing, its recorded sign-off, release run,
 views, spare-cell map, planted fault of the columns rule, the testbench's range setting
 with directed and full-size runs, and CI steps (run record Wide-search derivative, stock
 tree and route 1).
@@ -493,38 +571,41 @@ Scope of the model check
 The models are checked only in a chip of one instance with ideal clocks at the block's
 pins and the specification's driver (``sg13g2_buf_4``). That their capacitance ranges are
 safe for the kit's other drivers rests on an argument, not on a run. Hold at inputs with
-long wires reads up to 78 ps pessimistic in the models (A, slow corner,
-``vid_out_ready``). See the run record Hand-off views by corner.
+long wires reads up to 75 ps pessimistic in the models (wide-search derivative, slow
+corner, ``fs_rsp_data[36]``, clean rebuild of release 1.9). See the run record Hand-off
+views by corner.
 
-Abstract check and the flow's via resistance
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Abstract check
+~~~~~~~~~~~~~~
 
 The abstracts' obstructions cover each layer whole, so their check can find only an
-obstruction that has shrunk, and it compares no cut layer. The ``final/tnr.spef`` of
-every level but the fast grade, which serves the flow's own reports only, keeps the
-platform's via resistance, a tenth of the technology LEF's (run record Hand-off views by
+obstruction that has shrunk, and it compares no cut layer (run record Hand-off views by
 corner).
 
 The flow's view of the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A, B, C and the compact, low-power and wide-search derivatives keep the platform's RC
-setting, whose estimates and final extraction leave out the sign-off's 12% more
-capacitance at the slow corner. The timing that closure read there was up to 352 ps
-optimistic at a level's worst setup endpoint (run record Flow and sign-off correlation),
-and their figures rest on the sign-off's timing alone. Only the fast grade was laid out
-again with the corner RC. On it the flow's extraction still reads 949 endpoints more than
-20 ps pessimistic and 472 more than 20 ps optimistic, up to +64.5 ps, all with at least
-0.83 ns of slack, because its engine reads short nets high and long nets a little low.
+Every level takes the corner RC setting, whose estimates and final extraction carry the
+sign-off's 12% more capacitance at the slow corner. The flow's extraction engine
+reads short nets high and long nets a little low (run record Fast grade, routes 4 and 5).
+In the clean rebuild of release 1.9, among the endpoints that the sign-off's own
+parasitics read within 20 ps, the flow reads 898 to 1,047 setup endpoints of each level
+more than 20 ps pessimistic and 179 to 545 more than 20 ps optimistic in func mode, from
+-78.8 to +63.8 ps. All but one have at least 0.70 ns of slack. The worst setup endpoint
+of B and C (``u_regs.read_data_q[1]``, the end of a bounded crossing from the ``cfg_clk``
+address register) reads 52.5 ps optimistic in the flow at a slack of +0.405 ns, because
+its data arrive 52 ps earlier on the flow's slow SPEF than on the sign-off's (Tools,
+section Corner RC).
 
 Timers of the correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the same SPEF the router's timer reads 55 to 58 output ports of each level 36 to
-134 ps more pessimistic than the sign-off's, and 2 to 7 hold paths 20 to 30 ps more
-pessimistic (tools/README.rst, section Correlation). The correlation lists these and
-fails nothing on them. Its class table shows func mode only, and it reads only the slack
-lines and the last line of the sign-off's slack tables.
+On the same SPEF the router's timer reads 55 output ports of each level 20 to 133 ps more
+pessimistic in setup than the sign-off's, 32 to 55 of them 22 to 57 ps in hold, and 1 to
+7 register hold paths 20 to 31 ps (clean rebuild of release 1.9, Tools, section
+Correlation). The correlation lists these and fails nothing on them. Its class table shows
+func mode only, and it reads only the slack lines and the last line of the sign-off's
+slack tables.
 
 Density rules
 ~~~~~~~~~~~~~
@@ -537,30 +618,30 @@ Register comparison of the rtl check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
-A, 442 of 17,051 in B, 415 of 17,051 in the fast grade, 441 of 17,051 in the compact
-derivative, 442 of 17,075 in the low-power derivative and 418 of 17,143 in the wide-search
-derivative rest on 20,000 random cycles (the blend's mix registers among them). The
-sign-off's equivalence check (with ``scan_en`` at 0 and the scan outputs left out) passes
-on each level, and the project's equivalence run proves the placed netlists of A and the
-fast grade equal to their RTL in CI.
+A, 449 of 17,051 in B and in C, 450 of 17,051 in the fast grade, 441 of 17,051 in the
+compact derivative, 441 of 17,075 in the low-power derivative and 414 of 17,143 in the
+wide-search derivative rest on 20,000 random cycles (the blend's mix registers among
+them). The sign-off's equivalence check (with ``scan_en`` at 0 and the scan outputs left
+out) passes on each level, and the project's equivalence run proves the placed netlists of
+A and the fast grade equal to their RTL in CI.
 
 Antenna figures of the fast grade and the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
-outline, pins and obstructions only. The antenna figures of 239 and 237 of their 241 pins
-differ, because they describe their own wiring behind each pin, so the chip's antenna
-check must read each one's own abstract (integration notes, section Revisions and
-grades).
+outline, pins and obstructions only. The antenna figures of 237 and 238 of their 241
+pins differ (clean rebuild of release 1.9), because they describe their own wiring behind
+each pin, so the chip's antenna check must read each one's own abstract (integration
+notes, section Revisions and grades).
 
 Read clock of the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fast grade's setup margin of +0.372 ns rests on the window bank and prefetch read
-registers taking their clock one buf_4 later, which raises its clock skew to 0.41 ns. The
-step's lead is checked after the tree by ``make fast-read-lead`` (in ``make signoff``, not
-in the landing checks), and the histogram's read by the sign-off's timing alone (run
-record Fast grade, routes 4 and 5).
+The fast grade's setup margin of +0.401 ns rests on the window bank and prefetch read
+registers taking their clock one buf_4 later, which raises its clock skew to 0.33 ns. The
+step's lead is checked after the tree by ``make fast-read-lead`` (smallest lead 0.408 ns
+against the 0.30 ns needed, in ``make signoff``, not in the landing checks), and the
+histogram's read by the sign-off's timing alone (run record Fast grade, routes 4 and 5).
 
 Surviving mutant of the draw with seed 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,13 +692,6 @@ Missing resets in the four-state run
 The four-state run of the RTL cannot see a missing reset on a register that only feeds an
 ``if`` condition. The netlist run covers it.
 
-Hold margin at the fast corner
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Fast-corner hold is +0.023 ns into a window bank's data pin in A and B, the smallest
-margin of any signed-off route (run record Route 6: clock gates back, ID stepping in metal,
-and both revisions signed off again).
-
 Chip share of the static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -627,27 +701,22 @@ depends on its own bumps and grid (integration notes, section Power).
 North band of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact derivative's north band is 35% full in route 5 against the street's 51%,
-because the placer draws part of the fill and the noise estimator toward the street. No
-check holds each cell's distance to a spare, only the clusters' spacing. Every cell of
-route 5 lies within 95.3 um of a spare flop, measured on its placed DEF (run record
-Compact derivative, routes 1 to 5).
-
-Spare share of the compact derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The compact derivative's spares are 2.84% of its placed instances, against A's 3.40%.
-The grid rule aims at 3% of the cells before the spares and placement's buffers, and A's
-larger rows held more grid points at the 90 um pitch limit (specification, section
-Compact derivative).
+The compact derivative's north band is 39% full against the street's 56%, because the
+placer draws part of the fill and the noise estimator toward the street. Its spare grid
+(77.7 um) puts clusters into the north band only at the east end, five of them between
+x = 2,084 and 2,385 um, so 2,213 of the band's cells, most of them the fill's, lie more
+than 100 um from a spare flop, up to 296 um. These figures come from a one-off measurement on the placed
+DEF of commit 6d9071d, which no make target repeats. No check holds each cell's distance to a spare, only the clusters'
+spacing, which the north band's five clusters meet among themselves.
 
 Memory reads in the power check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power check prices a memory read by the product of the enable's and the read enable's
-probabilities, which are one net in the wrapper. The low-power derivative's 43.83 mW thus
-understates its power at the true read rates by about 4.8 mW (about 48.6 mW), against
-1.15 mW for B (about 63.4 mW). The integration notes give the chip the higher figure
+probabilities, which are one net in the wrapper. The low-power derivative's 44.25 mW thus
+understates its power at the true read rates by about 4.8 mW, and B's 62.77 mW by about
+1.15 mW, because the memories take the same 6.89 and 25.41 mW as in the runs that this
+estimate rests on. The integration notes give the chip the higher figure
 (specification, section Low-power derivative).
 
 Equivalence of the low-power derivative's RTL
