@@ -438,3 +438,12 @@ commit 6d9071d (run record Spares without the tie cells, every level laid out ag
      - 0
      - 0
      - 28,064 placed and 527,475 um2 (A), 28,581 (fast), 28,098 (compact), 28,700 (low-power), 28,666 (wide-search)
+   * - `release 1.9 <release-1.9.rst>`_
+     - the commit that adds its record (rebuild at 0da9577)
+     - clean rebuild of all seven levels to GDS with their views, checks and correlation, whole sign-off of all seven, SIGNOFF PASS
+     - +1.129 (A), +0.405 (B), +0.406 (C), +0.401 (fast), +0.914 (compact), +0.878 (low-power), +0.375 (wide-search)
+     - 0
+     - +0.108 (A, B, C), +0.110 (fast), +0.108 (compact), +0.119 (low-power), +0.110 (wide-search)
+     - 0
+     - 0
+     - as the run Spares without the tie cells
