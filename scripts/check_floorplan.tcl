@@ -526,7 +526,8 @@ if {[llength $no_enable] > 0} {
   pass "scan_en reaches every scan enable"
 }
 
-# Spares: share of instances, spacing of the clusters, flops clocked and on chains
+# Spares: share of instances, spacing of the clusters, flops clocked and on chains, and their
+# reach over the rows
 # A spare is a gate or flop of a cluster. The cluster's tie cells only hold its inputs low,
 # so they count among the instances but not among the spares.
 set spare_count 0
@@ -580,6 +581,62 @@ if {[llength $clusters] < 2 || $widest > $spare_spacing} {
   miss $text
 } else {
   pass $text
+}
+
+# Reach of the spares over the rows: every placed cell within the spacing of a spare flop
+set buckets {}
+foreach cluster $clusters {
+  lassign $cluster name x y
+  dict lappend buckets [list [expr {int(floor($x / $spare_spacing))}] [expr {int(floor($y / $spare_spacing))}]] [list $x $y]
+}
+set out_of_reach 0
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  set column [expr {int(floor($x / $spare_spacing))}]
+  set line [expr {int(floor($y / $spare_spacing))}]
+  set nearest ""
+  foreach step_x {-1 0 1} {
+    foreach step_y {-1 0 1} {
+      set key [list [expr {$column + $step_x}] [expr {$line + $step_y}]]
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach flop [dict get $buckets $key] {
+        set distance [expr {hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    foreach cluster $clusters {
+      set distance [expr {hypot([lindex $cluster 1] - $x, [lindex $cluster 2] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  if {$nearest eq "" || $nearest > $spare_spacing} {
+    incr out_of_reach
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+}
+if {$out_of_reach > 0} {
+  miss [format "spare reach: %d placed cells lie more than %.0f um from every spare flop (farthest %s, %.1f um)" \
+    $out_of_reach $spare_spacing $farthest_name $farthest]
+} else {
+  pass [format "spare reach: every placed cell within %.0f um of a spare flop" $spare_spacing]
 }
 
 if {$misses > 0} {

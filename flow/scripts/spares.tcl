@@ -18,20 +18,12 @@ proc spare_cell {cluster kind master x y} {
   return $inst
 }
 
-# Rows and their area
 set rows [$block getRows]
-set row_area 0.0
-foreach row $rows {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
 
-# Grid pitch
+# Cluster count
 # About SPARE_SHARE of the instances are spare gates and flops. A cluster holds six of them
 # and two tie cells, so w clusters among n other cells give 6w / (n + 8w), and w is solved
-# from it. The clusters are spread evenly but never further apart than SPARE_PITCH, less a
-# tenth for the moves of legalization. Points that fall on macros are lost, so pitches
-# around the even one are tried and the one whose count comes closest is kept.
+# from it.
 set cluster_gates 6
 set cluster_cells 8
 set cell_count 0
@@ -41,48 +33,218 @@ foreach inst [$block getInsts] {
   }
 }
 set wanted [expr {int(ceil($::env(SPARE_SHARE) * $cell_count / ($cluster_gates - $::env(SPARE_SHARE) * $cluster_cells)))}]
-set pitch_limit [expr {0.9 * [to_dbu $::env(SPARE_PITCH)]}]
-set pitch [expr {min(sqrt($row_area / $wanted), $pitch_limit)}]
 
-# Grid points where a whole cluster fits on a row
-proc grid_points {rows pitch cluster_width} {
-  set core [[ord::get_db_block] getCoreArea]
-  set points {}
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
-      foreach row $rows {
-        set box [$row getBBox]
-        if {$x >= [$box xMin] && $x + $cluster_width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          lappend points [list [expr {int($x)}] [$box yMin]]
-          break
+# Reach and pitch
+# Neighbouring clusters stand at most SPARE_PITCH apart, and every point of the rows lies
+# within that distance of a spare flop. Both are held to a tenth less, which leaves room
+# for setting each cluster on a row and on its sites.
+set reach [expr {0.9 * [to_dbu $::env(SPARE_PITCH)]}]
+set pitch_limit $reach
+
+# Side by side, a cluster is 34.6 or 35.0 um wide, and its flop follows the two tie cells.
+set cluster_width [to_dbu 36]
+set flop_offset [expr {2 * [[[ord::get_db] findMaster sg13g2_tielo] getWidth]}]
+set row_height [[[lindex $rows 0] getBBox] dy]
+
+# Bands
+# Abutting rows with the same spans form a band: the street between two macro rows, a band
+# along the core's edge, or a channel between two macros. Each span of a band is a
+# rectangle, and the largest rectangles get their clusters first.
+set spans_at {}
+foreach row $rows {
+  set box [$row getBBox]
+  dict lappend spans_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set bands {}
+set band_spans ""
+foreach y [lsort -integer [dict keys $spans_at]] {
+  set spans [lsort -integer -index 0 [dict get $spans_at $y]]
+  if {$spans eq $band_spans && $y == $band_top} {
+    set band_top [expr {$y + $row_height}]
+    lset bands end 1 $band_top
+    continue
+  }
+  set band_spans $spans
+  set band_top [expr {$y + $row_height}]
+  lappend bands [list $y $band_top $spans]
+}
+set rectangles {}
+foreach band $bands {
+  lassign $band low_y high_y spans
+  foreach span $spans {
+    lassign $span low_x high_x
+    lappend rectangles [list [expr {($high_x - $low_x) * ($high_y - $low_y)}] $low_x $low_y $high_x $high_y]
+  }
+}
+set rectangles [lsort -decreasing -integer -index 0 $rectangles]
+
+# Stretches of the rows beyond the reach of every spare flop, as {y x0 x1}
+proc row_gaps {rows points reach flop_offset} {
+  set columns {}
+  foreach point $points {
+    lassign $point x y
+    dict lappend columns $y [expr {$x + $flop_offset}]
+  }
+  set gaps {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set spans {}
+    dict for {point_y xs} $columns {
+      set dy [expr {abs($point_y - $y)}]
+      if {$dy > $reach} {
+        continue
+      }
+      set half [expr {sqrt(double($reach) * $reach - double($dy) * $dy)}]
+      foreach x $xs {
+        lappend spans [list [expr {$x - $half}] [expr {$x + $half}]]
+      }
+    }
+    set covered [$box xMin]
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span from to
+      if {$from > $covered} {
+        lappend gaps [list $y $covered [expr {min($from, [$box xMax])}]]
+      }
+      set covered [expr {max($covered, $to)}]
+      if {$covered >= [$box xMax]} {
+        break
+      }
+    }
+    if {$covered < [$box xMax]} {
+      lappend gaps [list $y $covered [$box xMax]]
+    }
+  }
+  return $gaps
+}
+
+proc rows_within {rows low_x low_y high_x high_y} {
+  set inside {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box xMin] >= $low_x && [$box xMax] <= $high_x && [$box yMin] >= $low_y && [$box yMax] <= $high_y} {
+      lappend inside $row
+    }
+  }
+  return $inside
+}
+
+# A place for a cluster whose flop is near (x, y), on a row where the whole cluster fits
+proc row_place {rows x y cluster_width flop_offset} {
+  set x [expr {$x - $flop_offset}]
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || [$box dx] < $cluster_width} {
+      continue
+    }
+    set place_x [expr {int(min(max($x, [$box xMin]), [$box xMax] - $cluster_width))}]
+    set distance [expr {abs($place_x - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $place_x [$box yMin]]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+proc within_reach {sites x y reach flop_offset} {
+  foreach site $sites {
+    lassign $site site_x site_y
+    if {hypot($site_x + $flop_offset - $x, $site_y - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clusters of one grid
+# A rectangle that still has rows out of reach gets lines at pitch_y centred on its height,
+# as few as leave each edge within reach of the midpoint between two columns, and columns
+# at pitch_x centred on its width, as few as leave each corner within reach. A channel too
+# narrow for two columns gets lines at most a pitch apart and half a pitch from its ends,
+# so that its clusters have neighbours within the pitch. Rows that are still out of reach,
+# as where a cluster is pushed back inside a row's end, get a cluster at the middle of each
+# stretch, in up to three rounds.
+proc grid_sites {rows rectangles pitch_x pitch_y reach cluster_width flop_offset} {
+  set sites {}
+  set edge_limit [expr {sqrt(double($reach) * $reach - 0.25 * $pitch_x * $pitch_x)}]
+  foreach rectangle $rectangles {
+    lassign $rectangle area low_x low_y high_x high_y
+    set inside [rows_within $rows $low_x $low_y $high_x $high_y]
+    if {[llength [row_gaps $inside $sites $reach $flop_offset]] == 0 || $high_x - $low_x < $cluster_width} {
+      continue
+    }
+    set height [expr {$high_y - $low_y}]
+    set lines [expr {max(1, int(ceil(($height - 2 * $edge_limit) / $pitch_y)) + 1)}]
+    set width [expr {$high_x - $low_x}]
+    if {$width < $pitch_x + $cluster_width} {
+      set lines [expr {max($lines, int(ceil(double($height) / $pitch_y)))}]
+    }
+    set margin_y [expr {($height - ($lines - 1) * $pitch_y) / 2.0}]
+    set side_limit [expr {sqrt(max(0.0, double($reach) * $reach - $margin_y * $margin_y))}]
+    set columns [expr {max(1, int(ceil(($width - 2 * $side_limit) / $pitch_x)) + 1)}]
+    set margin_x [expr {($width - ($columns - 1) * $pitch_x) / 2.0}]
+    for {set line 0} {$line < $lines} {incr line} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$low_x + $margin_x + $column * $pitch_x}]
+        set y [expr {$low_y + $margin_y + $line * $pitch_y}]
+        set place [row_place $inside $x $y $cluster_width $flop_offset]
+        if {[llength $place] > 0} {
+          lappend sites $place
         }
       }
     }
   }
-  return $points
-}
-# Side by side, a cluster is 34.6 or 35.0 um wide.
-set cluster_width [to_dbu 36]
-set first_pitch $pitch
-set trials {}
-for {set step 0} {$step <= 40} {incr step} {
-  lappend trials [expr {$first_pitch * (1.1 - 0.0075 * $step)}]
-}
-# Grid lines that fall on macro rows are lost whole, so the count jumps by a line's worth
-# between close pitches, and the pitches just below the limit are tried as well.
-for {set step 0} {$step <= 8} {incr step} {
-  lappend trials [expr {$pitch_limit * (1.0 - 0.0025 * $step)}]
-}
-set points {}
-foreach trial $trials {
-  if {$trial > $pitch_limit} {
-    continue
+  for {set round 0} {$round < 3} {incr round} {
+    set gaps [row_gaps $rows $sites $reach $flop_offset]
+    if {[llength $gaps] == 0} {
+      return $sites
+    }
+    foreach gap $gaps {
+      lassign $gap y x0 x1
+      set x [expr {($x0 + $x1) / 2}]
+      if {![within_reach $sites $x $y $reach $flop_offset]} {
+        set place [row_place $rows $x $y $cluster_width $flop_offset]
+        if {[llength $place] > 0} {
+          lappend sites $place
+        }
+      }
+    }
   }
-  set trial_points [grid_points $rows $trial $cluster_width]
-  if {[llength $points] == 0 || abs([llength $trial_points] - $wanted) < abs([llength $points] - $wanted)} {
-    set points $trial_points
-    set pitch $trial
+  return ""
+}
+
+# Pitches from the limit down by steps of 2.5% are tried in both directions, and the pair
+# whose count comes nearest the wanted one is kept, the wider pitches breaking a tie. A
+# layout whose bands need more clusters than the wanted count gets them at the limit.
+set best ""
+for {set step_x 0} {$step_x < 8} {incr step_x} {
+  set pitch_x [expr {$pitch_limit * (1.0 - 0.025 * $step_x)}]
+  for {set step_y 0} {$step_y < 8} {incr step_y} {
+    set pitch_y [expr {$pitch_limit * (1.0 - 0.025 * $step_y)}]
+    set trial [grid_sites $rows $rectangles $pitch_x $pitch_y $reach $cluster_width $flop_offset]
+    if {[llength $trial] == 0} {
+      continue
+    }
+    set miss [expr {abs([llength $trial] - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $pitch_x $pitch_y $trial]
+    }
   }
+}
+if {$best eq ""} {
+  utl::error FLW 927 "No spare grid leaves every row within [to_microns $reach] um of a spare flop."
+}
+lassign $best miss pitch_x pitch_y points
+
+proc cluster_row {rows x y} {
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  utl::error FLW 928 "No row holds the spare cluster at ([to_microns $x], [to_microns $y]) um."
 }
 
 # Clock and reset
@@ -205,10 +367,17 @@ foreach point $points {
     utl::error FLW 926 "Spare cluster $cluster ties more than $tie_fanout inputs to one tie cell."
   }
 
-  # Cells are set side by side from the grid point, and detailed placement legalizes them.
-  set offset 0
+  # Cells are set side by side on the row's sites from the grid point and held there, so
+  # that legalization moves the logic around them. Left to the legalizer, a cluster in a
+  # full corner of a band moved 90 um and left cells out of reach.
+  set row [cluster_row $rows $x $y]
+  set origin [lindex [$row getOrigin] 0]
+  set site [$row getSpacing]
+  set offset [expr {$origin + (($x - $origin) / $site) * $site}]
   foreach inst $cells {
-    $inst setLocation [expr {$x + $offset}] $y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $offset $y
+    $inst setPlacementStatus FIRM
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
   }
 
@@ -225,8 +394,8 @@ foreach point $points {
 }
 
 set instance_count [expr {$cell_count + $spare_count + $tie_count}]
-utl::info FLW 922 [format "Spares: %d clusters on a %.1f um grid, %d gates and flops, %.2f%% of %d instances, and %d tie cells." \
-  $cluster [to_microns $pitch] $spare_count [expr {100.0 * $spare_count / $instance_count}] \
+utl::info FLW 922 [format "Spares: %d clusters on a %.1f by %.1f um grid, %d gates and flops, %.2f%% of %d instances, and %d tie cells." \
+  $cluster [to_microns $pitch_x] [to_microns $pitch_y] $spare_count [expr {100.0 * $spare_count / $instance_count}] \
   $instance_count $tie_count]
 
 # Tie cells of the ID stepping bits
