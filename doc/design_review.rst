@@ -501,13 +501,12 @@ resets, single and sticky, and revision B's bench runs each of them with
        could fall between two lines of clusters, leaving the fill and the
        noise estimator more than 100 um from a spare.
      - major
-     - Route 5's grid (89.6 um) puts three lines of clusters in the north band,
-       and every cell is within 95.3 um of a spare flop. The plan keeps the
-       band's lower share of 0.15 for this reason. The floorplan check holds
-       only the clusters' spacing, not each cell's distance to a spare, so a
-       later floorplan change must look at it again.
-     - ``make compact-check-floorplan``, and the distance measured on route 5's
-       placed DEF
+     - The spare step lays its clusters band by band, so the north band gets
+       a line of its own (30 clusters at commit fbf75ad), and the floorplan
+       check holds every placed cell within 100 um of a spare flop. A layout
+       with one grid over the whole core (commit 6d9071d) had 2,245 cells
+       beyond 100 um, up to 296.5 um, and fails that check.
+     - ``make compact-check-floorplan``
    * - DR-51
      - The bands are split by flop share, not by the units' cell area, and the
        north band is sized for more than the fill and the noise estimator

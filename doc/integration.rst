@@ -108,47 +108,46 @@ Revisions and grades
        comparison against A
      - ``build/tnr_wide/views/``, with the spare-cell map
    * - clock latency at the registers, slow corner
-     - 1.45 ns
-     - 1.45 ns
-     - 1.45 ns
-     - 1.38 ns
+     - 1.32 ns
+     - 1.32 ns
+     - 1.32 ns
+     - 1.40 ns
      - 1.47 ns
-     - 1.57 ns
+     - 1.53 ns
      - 1.50 ns
    * - port skew, slow corner
-     - 0.17 ns
-     - 0.17 ns
-     - 0.17 ns
-     - 0.14 ns
      - 0.08 ns
-     - 0.10 ns
-     - 0.13 ns
+     - 0.08 ns
+     - 0.08 ns
+     - 0.09 ns
+     - 0.22 ns
+     - 0.07 ns
+     - 0.09 ns
    * - static IR drop at the workload, block alone
      - 0.07% of VDD
      - 0.07% of VDD
      - 0.07% of VDD
+     - 0.09% of VDD
      - 0.07% of VDD
      - 0.06% of VDD
-     - 0.08% of VDD
-     - 0.11% of VDD
+     - 0.15% of VDD
    * - power at the workload
-     - 62.8 mW
-     - 62.8 mW
-     - 62.8 mW
+     - 63.4 mW
+     - 63.4 mW
+     - 63.4 mW
      - 74.2 mW
-     - 62.8 mW
-     - 44.2 mW (about 49.0 mW at the true read rates)
-     - 70.9 mW
+     - 62.9 mW
+     - 44.4 mW (about 49.2 mW at the true read rates)
+     - 71.2 mW
 
 The figures come from each level's whole sign-off run with ``--record`` on the layouts
-of commit 6d9071d, which release 1.9 carries (run record Spares without the tie cells,
-every level laid out again). B's LEF abstract equals A's in outline, pins and
-obstructions (``make compare-lef``), so one abstract serves both steppings in the chip's
-floorplan. Each revision has its own Liberty views, because 48 of B's nets were routed
-again. Revision C changes B's layout in metal. Its LEF abstract equals B's in outline,
-pins and obstructions, antenna figures included (``make compare-lef-c``), so it drops
-into B's place. Its Liberty views are its own, because four of B's nets were routed
-again.
+made at commit fbf75ad (run record Spare reach over every band). B's LEF abstract equals
+A's in outline, pins and obstructions (``make compare-lef``), so one abstract serves
+both steppings in the chip's floorplan. Each revision has its own Liberty views, because
+B's sign-off run finds 51 of its nets routed again. Revision C changes B's layout in
+metal. Its LEF abstract equals B's in outline, pins and obstructions, antenna figures
+included (``make compare-lef-c``), so it drops into B's place. Its Liberty views are its
+own, because four of B's nets were routed again.
 
 The fast grade's LEF abstract equals A's in outline, pins and obstructions, so it drops
 into the same place. That comparison (``make compare-lef-fast``) is also the check that
@@ -169,8 +168,9 @@ The low-power derivative's LEF abstract equals A's in outline, pins and obstruct
 241 pins are its own (clean rebuild of release 1.9). It reads window-bank words once
 where B reads them again, which no port shows. The sign-off's power check prices each
 memory read by the product of two pin probabilities that belong to one net, which
-understates the derivative's reads more than B's. Priced at the true read rates the derivative takes about 49.0 mW and B about 63.9
-mW, so the chip's power budget should take 49.0 mW.
+understates the derivative's reads more than B's. Priced at the true read rates the
+derivative takes about 49.2 mW and B about 64.6 mW on the layouts made at commit
+fbf75ad, so the chip's power budget should take 49.2 mW.
 
 The wide-search derivative clamps horizontal vectors at ±208 quarter pixels (±52 pixels)
 where B clamps at ±80, and a driver tells the range from ``ID`` (0x7A12). Its die is
@@ -463,8 +463,9 @@ clocks propagated. The table says what a model carries and what the chip adds.
    * - port budgets
      - the clock tree's earliest and latest paths of ``clk`` and ``cfg_clk``
      - budgets count from the mean clock arrival at the block's registers
-       (1.45 ns for ``clk`` in A at the slow corner), so the chip's registers
-       on port paths are balanced to it
+       (1.32 ns for ``clk`` in A at the slow corner in its whole sign-off
+       run with ``--record`` at commit fbf75ad), so the chip's registers on
+       port paths are balanced to it
    * - scan shift
      - the ``tnr_shift_*`` models, written with ``scan_en`` and ``test_mode``
        at 1 and both clocks at 40 ns
@@ -587,8 +588,9 @@ The memories come as abstract views: LEF, Liberty at the three corners and a
 behavioural model, with their GDS merged into the layout. Every figure that passes
 through a memory is therefore an estimate: the timing at the memory pins (from the
 Liberty tables, not from an extraction of the macro), the memories' share of the power
-(25.4 mW of 62.8 mW at the workload in A, 29.3 mW of 74.2 mW in the fast grade, from
-the Liberty internal power), the static drop,
+(25.4 mW of 63.4 mW at the workload in A, 29.3 mW of 74.2 mW in the fast grade, from
+the Liberty internal power, whole sign-off runs with ``--record`` at commit fbf75ad),
+the static drop,
 which takes the memories' current from the same power figure, and the fast-corner hold
 into the memories, which pairs the cells at -40 C with the memories' -55 C view. LVS
 treats the three memory kinds as black boxes and checks only the nets at their pins.

@@ -716,7 +716,7 @@ window rows, so the core is lower and the aspect ratio is above 2. The first
 placement, at depth 64, had a die of 2,467.7 x 1,035.7 um, a ratio of 2.38.
 Route 4, with register enables and the bank gaps below, had a die of 2,474.4 x
 1,107.5 um. With the clock gates in place of the enables, A's core has 277 rows,
-54.1% at the floorplan (floorplan log at commit 6d9071d), and a die of 2,474.4 x
+54.1% at the floorplan (floorplan log at commit fbf75ad), and a die of 2,474.4 x
 1,069.7 um, a ratio of 2.31.
 
 The two halves of a window bank stand at least 3.36 um apart (3.41 and 3.73 um
@@ -799,9 +799,9 @@ only Metal5 is free for them, between the straps. TopMetal2 is left to the chip.
 The static IR drop is held within 2% of the supply on each rail, counted from
 ideal sources at the block's TopMetal1 pins. The strap pitch was cut from
 75.6 um to 50.4 um after the flow's estimate read 2.18% on VDD along the Metal1 rails between
-straps (run record of route 3). The sign-off reads 0.07% on each rail at the
-workload (whole sign-off run of A with ``--record`` at commit 6d9071d). This is
-the block's share only.
+straps (run record of route 3). The sign-off reads 0.07% on VDD and 0.06% on
+VSS at the workload (whole sign-off run of A with ``--record`` at commit
+fbf75ad). This is the block's share only.
 The chip's drop from its pads to those pins adds to it, so the chip must keep
 the drop of its grid within its budget less 2%. For example, a chip budget of
 5% leaves 3% for the chip's grid up to our pins.
@@ -891,17 +891,38 @@ cells hold its inputs low, one for the flop and the mux2 and one for the gates
 (a gate that would load it beyond eight pins takes the first), which keeps each
 tied net within the fanout limit of eight. The tie cells are instances but not
 spares. With w clusters among n other cells the share is 6w / (n + 8w), so the
-number of clusters is solved from 3% of that, and the grid pitch spreads them
-evenly over the rows but never exceeds 90 um, which leaves a tenth of the
-100 um for the moves of legalization. Where the two rules disagree the pitch
-wins. A grid line that falls on a macro row is lost whole, so pitches around the
-even one and just below the limit are tried, and the one whose count comes
-nearest is kept. The floorplan check holds the share of
-spare gates and flops within a tenth of 3% (2.7 to 3.3%) of the placed
-instances. The spare flops are clocked by ``clk``, reset by ``rst_n`` and
-stitched into the chains.
+wanted number of clusters is solved from 3% of that.
 
-The table gives the spares of the layouts at commit 6d9071d. The share after
+The grid is laid band by band, so that no band of rows can fall between two of
+its lines. Abutting rows with the same spans form a band: the street between
+two macro rows, the band along the core's north edge, or a channel between two
+macros. Each span of a band is a rectangle. Every point of the rows must lie
+within 90 um of a spare flop, and neighbouring clusters stand at most 90 um
+apart, which leaves a tenth of the 100 um for setting each cluster on a row and
+on the row's sites. The largest rectangles come first. A rectangle that still
+has rows out of reach gets lines and columns centred on it, as few as keep its
+rows in reach, and a channel too narrow for two columns gets lines at most a
+pitch apart, so that its clusters have neighbours within the pitch. A stretch of
+row that is still out of reach, as at a row's end, gets a cluster at its middle.
+Pitches from 90 um down in steps of 2.5% are tried across and up the rows, and
+the pair whose count comes nearest the wanted one is kept. The cells of a
+cluster are set on their row's sites and held there, so that legalization moves
+the logic around them rather than the cluster. For example, A's street is
+393 um tall and takes four lines of 27 clusters about 90 um apart, 60 and 64 um
+from its edges. Its north band of 76 um takes one line, and its south and centre
+channels take two and three clusters.
+
+In A's outline the bands need more clusters than 3% asks for (140 against 127),
+because the thin north band takes a whole line and the channels take five, so
+A gets 140 at the 90 um limit (spare step log at commit fbf75ad). The floorplan sizes the core for the wanted count,
+and the extra clusters take about 0.15% of the rows. The floorplan check holds
+the share of spare gates and flops within a tenth of 3% (2.7 to 3.3%) of the
+placed instances, each cluster's nearest neighbour within 100 um, and every
+placed cell within 100 um of a spare flop (measured between the cells' origins
+in the placed DEF). The spare flops are clocked by ``clk``, reset by ``rst_n``
+and stitched into the chains.
+
+The table gives the spares of the layouts at commit fbf75ad. The share after
 placement is the floorplan check's. The share at sign-off is taken of the placed
 cells of the whole sign-off run with ``--record``, which include the buffers of
 the clock tree and of the repairs after it. B and C have A's spares, and B uses
@@ -916,30 +937,30 @@ twelve of them.
      - Share after placement
      - Share at sign-off
    * - A
-     - 135, 88.9 um
-     - 810
-     - 3.11% of 26,077
-     - 2.89% of 28,064
+     - 140, 90.0 x 90.0 um
+     - 840
+     - 3.22% of 26,119
+     - 3.00% of 27,959
    * - fast grade
-     - 135, 88.9 um
-     - 810
-     - 3.13% of 25,847
-     - 2.83% of 28,581
+     - 140, 90.0 x 90.0 um
+     - 840
+     - 3.24% of 25,937
+     - 2.97% of 28,244
    * - compact derivative
-     - 129, 77.7 um
-     - 774
-     - 2.97% of 26,047
-     - 2.75% of 28,098
+     - 128, 81.0 x 90.0 um
+     - 768
+     - 2.95% of 26,048
+     - 2.72% of 28,235
    * - low-power derivative
-     - 135, 88.9 um
-     - 810
-     - 3.06% of 26,445
-     - 2.82% of 28,700
+     - 140, 90.0 x 90.0 um
+     - 840
+     - 3.17% of 26,482
+     - 2.87% of 29,245
    * - wide-search derivative
-     - 130, 90.0 um
-     - 780
-     - 2.95% of 26,428
-     - 2.72% of 28,666
+     - 141, 90.0 x 90.0 um
+     - 846
+     - 3.19% of 26,534
+     - 2.97% of 28,524
 
 
 Revision B
@@ -1086,8 +1107,9 @@ tie-high net, which it shares with seven reset pins of the blend unit, to a
 copy of ``rst_n``. The copy is the buffered ``rst_n`` net nearest the first
 stage that can take one more load under the fanout limit of eight, found by
 query from the buffers that feed the ``clk`` side's synchronizer. In C's
-layout both synchronizers sit within about 40 um of each other, about 240 um
-above the reset pins on the south edge. The tie-high net keeps its other loads.
+layout at commit fbf75ad both synchronizers sit within about 45 um of each
+other, about 235 um above the reset pins on the south edge. The tie-high net
+keeps its other loads.
 
 ``ID``'s stepping moves from 0x02 to 0x03 by moving the load of bit 0 from its
 tie-low cell back to its tie-high cell. Bit 1 stays on its tie-high cell.
@@ -1215,7 +1237,8 @@ functional ``clk`` period, with the reason that a reset is asserted at any time
 and released into a two-stage synchronizer, and they remove the hold checks
 from both pins because the synchronizers take the change. These reasons hold
 for the new path, which the first stage samples like any reset release, so the
-constraints do not change. The new wire is about 26 um long. The side's
+constraints do not change. In C's layout at commit fbf75ad the new connection
+adds about 5 um of wire to the net (routed DEFs of B and C). The side's
 reset net from the second stage to the side's registers is timed on
 ``cfg_clk`` as in B.
 
@@ -1317,41 +1340,41 @@ chains in func mode and 8.0 ns on every chain while shifting at 40 ns.
 The SRAM read binds first. From 5.8 ns (the period less the uncertainty) the 256x32
 macro's access (5.25 ns at the slow corner in its Liberty view, 5.57 ns with the 5%
 derate and its load in the flow's final timing of the grade's layout at commit
-6d9071d) and the read register's setup of about 0.33 ns leave about -0.1 ns, so with
+fbf75ad) and the read register's setup of about 0.33 ns leave about -0.1 ns, so with
 balanced clocks every read of a 256x32 bank or prefetch macro misses. The 256x16
 macros read about 0.2 ns faster and would just meet. The memories' clock pins must
 therefore arrive ahead of the read registers' leaves by more than 0.1 ns, counted
 after the 5% derate of both branches below their common point, which takes about a
 tenth of the unshared branch from the skew. The read registers stay in their strips
 along the macros' pin edges, as in A, so that the wire adds almost nothing. The tree
-builder gives the macros a shallower branch than the register leaves, but by how
-much is not a bound. On route 3 a bank's clock pin was reached at 1.03 ns (late) and
-its read register at 1.34 ns (early), and the sign-off read +0.31 ns there. On route
-4 the two were only 0.29 ns apart, and the read kept +0.24 ns. The layout therefore
-delays the read registers' clock by one step after the tree
-(``CTS_LATE_READ_MEMORIES`` in ``flow/scripts/cts.tcl``). On each leaf net that
-clocks registers taking a window bank's or the prefetch buffer's data straight from
-its pins, one buf_4 is put ahead of those registers' clock pins, 83 buffers for 240
-registers, which adds about 0.14 ns at the slow corner. This adds to whatever lead
-the tree gives, so it is still no bound by itself. ``make fast-read-lead`` therefore
-reads each of the eleven macros' lead on the database after the tree and fails below
-0.30 ns. Route 4's reads kept their lead there less about 0.04 ns at sign-off (0.281
-and 0.241 ns at ``u_bank01_lo``), so 0.30 ns keeps a read near the grade's aim of
-0.25 ns. The script also stops if a read bit reaches its register through any other
-cell. The paths behind these registers had 2.24 ns (behind ``bank_read_data``) and
-3.14 ns (behind ``beat_q``) on route 4, and 1.96 and 2.38 ns with the step on route
-5, in the flow's final timing with the corner SPEFs, so the later launch costs them
-nothing that matters. The scan links into them get their hold from the repair after
-the tree. The histogram read, a single-port macro at +0.42 ns in the flow's final
-timing, keeps its clock, and only the sign-off's timing judges it. With the step the
-grade's layout reads +0.401 ns at the bank read (whole sign-off run with
-``--record`` at commit 6d9071d). The address and write-data paths pay for the early
-clock. Addresses start at registers beside the macros, while the fill's write data
-cross the centre channel. The macros' address and data setup is below zero, so both
-kinds keep most of the cycle. The early clock also takes from the hold requirement
-at the macro inputs, which is about 0.9 ns (address) to 1.0 ns (write data) at the
-slow corner. A register beside the macro gives about 0.4 ns, so the flow's hold
-repair adds delay cells there, as in A.
+builder gives the macros a shallower branch than the register leaves, but by how much
+is not a bound. On route 3 a bank's clock pin was reached at 1.03 ns (late) and its
+read register at 1.34 ns (early), and the sign-off read +0.31 ns there. On route 4 the
+two were only 0.29 ns apart, and the read kept +0.24 ns. The layout therefore delays
+the read registers' clock by one step after the tree (``CTS_LATE_READ_MEMORIES`` in
+``flow/scripts/cts.tcl``). On each leaf net that clocks registers taking a window
+bank's or the prefetch buffer's data straight from its pins, one buf_4 is put ahead of
+those registers' clock pins, 87 buffers for 240 registers in the grade's clock tree
+log at commit fbf75ad, which adds about 0.14 ns at the slow corner. This adds to
+whatever lead the tree gives, so it is still no bound by itself.
+``make fast-read-lead`` therefore reads each of the eleven macros' lead on the
+database after the tree and fails below 0.30 ns. Route 4's reads kept their lead there
+less about 0.04 ns at sign-off (0.281 and 0.241 ns at ``u_bank01_lo``), so 0.30 ns
+keeps a read near the grade's aim of 0.25 ns. The script also stops if a read bit
+reaches its register through any other cell. The paths behind these registers had 2.24
+ns (behind ``bank_read_data``) and 3.14 ns (behind ``beat_q``) on route 4, and 1.96
+and 2.38 ns with the step on route 5, in the flow's final timing with the corner
+SPEFs, so the later launch costs them nothing that matters. The scan links into them
+get their hold from the repair after the tree. The histogram read, a single-port
+macro, keeps its clock, and only the sign-off's timing judges it. With the step the
+grade's layout reads +0.333 ns at the bank read and +0.44 ns at the histogram read
+(whole sign-off run with ``--record`` at commit fbf75ad). The address and write-data
+paths pay for the early clock. Addresses start at registers beside the macros, while
+the fill's write data cross the centre channel. The macros' address and data setup is
+below zero, so both kinds keep most of the cycle. The early clock also takes from the
+hold requirement at the macro inputs, which is about 0.9 ns (address) to 1.0 ns (write
+data) at the slow corner. A register beside the macro gives about 0.4 ns, so the
+flow's hold repair adds delay cells there, as in A.
 
 The other paths of the 143 MHz grade lose 1.0 ns. At 7.0 ns in A's route 6 the
 blend's luma product, the noise block sum and the curve lookup into the luma
@@ -1496,38 +1519,32 @@ blend. So the north band is sized by the fill's and the noise estimator's flops
 alone (``FLOORPLAN_NORTH_UNITS``), a share of 0.147, which the script raises to
 its lower bound of 0.15. The north band then has 60.97 um and the street
 332.64 um, two rows more than before. By cell area the fill and the noise
-estimator were 13.1% of the placed cells in route 5, which would give one row
-less. Even so the north band was 35% full in route 5 and the street 51%, because
-the placer draws part of the fill and the noise estimator toward the street.
-We keep the lower bound, because a band much thinner than the spare grid's
-pitch could fall between two of its lines and get no cluster. In route 5, on a
-grid of 89.6 um, the north band held three lines of clusters, and every cell was
-within 95.3 um of a spare flop. The layout at commit 6d9071d has a grid of
-77.7 um whose lines miss the north band except at its east end, where five clusters
-stand between x = 2,075 and 2,376 um. There 983 cells of the fill and the noise
-estimator lie more than 100 um from a spare flop, up to about 296 um (distances
-between cell origins on the placed DEF). The floorplan check holds only the
-clusters' spacing, so it passes.
+estimator would give one row less. In the placed layout at commit fbf75ad the
+north band is 33% full and the street 50% (cell area over row area in the placed
+DEF), because the placer draws part of the fill and the noise estimator toward
+the street. The lower bound was set so that a band much thinner than the spare
+grid's pitch could not fall between two of its lines. The spare step now lays
+its clusters band by band (section Spare cells), and the north band takes a line
+of its own, 30 clusters 81 um apart.
 
 The floorplan's netlist has 461,084 um2 of cells with the scan flops, and the
-spare clusters add 117 x 131.5 um2 (floorplan log at commit 6d9071d). With the
+spare clusters add 117 x 131.5 um2 (floorplan log at commit fbf75ad). With the
 twelve macros' 914,691 um2, the starting utilization is 64.1%, against A's
 54.1%. Each band must hold its logic at the placement density of 0.62, which
 asks for 266.2 um of street and 47.0 um of north band, so both fit. After
-repair and the clock tree, A's cells take 527,475 um2 (A's whole sign-off run
-with ``--record`` at commit 6d9071d), which would fill about 55% of the compact
+repair and the clock tree, A's cells take 530,140 um2 (A's whole sign-off run
+with ``--record`` at commit fbf75ad), which would fill about 55% of the compact
 rows. A given outline must hold each band's share at that density, and the
 floorplan script stops otherwise (FLW-0917).
 
 The street carries the pixel path from west to east, so its horizontal tracks
 take the links' traffic. With its two pin-edge halos the street is 372.64 um
 tall, against A's 473.12 um, so it has 79% of A's horizontal tracks for the
-same wires. In the flow's final global routes at commit 6d9071d, A uses 23% of
-Metal3 and 15% of Metal5, with its tightest gcell at 81% of what detailed
-routing can fill, and the derivative uses 33% of Metal3 and 19% of Metal5, with
+same wires. In the flow's final global routes at commit fbf75ad, A uses 23% of
+Metal3 and 15% of Metal5, with its tightest gcell at 84% of what detailed
+routing can fill, and the derivative uses 33% of Metal3 and 20% of Metal5, with
 its tightest gcell at 87%, in the street. The derivative's global route ends
-2 tracks above the router's adjusted capacity at two Metal5 gcell edges in the
-east street, which still have free tracks.
+with no overflow.
 The derivative must route globally with no overflow before it is routed in
 detail, and its placed timing at the slow corner, with the scan flops, the
 clock gates, the OCV derate and the uncertainty, must be within 5% of the
@@ -1539,9 +1556,9 @@ The pins keep A's rules. The links spread over the middle half of the street on 
 west and east edges, so they move with the street, and the frame-store pins stand
 over the north row's channels, whose width is A's. The register port, clocks, resets
 and test ports stay in the south centre channel. The spare clusters are laid by A's
-rule (section Spare cells), 129 clusters of six spare gates and flops on a grid of
-77.7 um, which the count sets below the 90 um limit in the derivative's shorter
-rows. The derivative's own checks are those of the fast grade: the floorplan and
+rule (section Spare cells), 128 clusters of six spare gates and flops, 81 um apart
+along the rows and 90 um apart across them, which the count sets below the 90 um
+limit in the derivative's shorter rows. The derivative's own checks are those of the fast grade: the floorplan and
 scan targets, with the die held to its area and width and the utilization and aspect
 ratio reported against A's, a scan shift through every chain, and the four-state
 runs of its RTL and routed netlist.
@@ -1564,7 +1581,7 @@ runs of its RTL and routed netlist.
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no wire
        on TopMetal2
      - floorplan check (routing layers), sign-off's routing and grid checks
-   * - static drop within 2%, with 1.22 times A's cell area a micron of row
+   * - static drop within 2%, with 1.21 times A's cell area a micron of row
      - sign-off's drop check
    * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner
      - sign-off's timing checks with the 143 MHz grade's modes
@@ -1731,9 +1748,9 @@ did every route up to route 5.
      - route 6: 43.83 mW, setup +0.37 ns, fast hold +0.040 ns
      - yes
 
-The derivative's layout at commit 6d9071d keeps route 6's settings with A's spare
+The derivative's layout at commit fbf75ad keeps route 6's settings with A's spare
 clusters and the corner RC. Its whole sign-off run with ``--record`` reads
-44.25 mW, setup +0.878 ns and fast hold +0.119 ns.
+44.38 mW, setup +0.663 ns and fast hold +0.118 ns.
 
 The clock tree of route 1 had 920 buffers on clk, 781 of them leaves. The
 kit's fanout limit of eight caps a cluster, but at the builder's default slew
@@ -1774,8 +1791,8 @@ at 0.088. By that pricing the eight macros save 18.6 mW. At the true rates the
 saving is 15.0 mW. Either covers the 7.0 mW with room. The same pricing means
 that the sign-off figure understates the derivative's power more than B's.
 Priced at the true read rates, the eight macros would add 1.15 mW to B's
-figure and 4.8 mW to the derivative's, which gives about 63.9 and 49.0 mW
-on the layouts at commit 6d9071d (B 62.77 mW, the derivative 44.25 mW). The
+figure and 4.8 mW to the derivative's, which gives about 64.6 and 49.2 mW
+on the layouts at commit fbf75ad (B 63.43 mW, the derivative 44.38 mW). The
 chip's power budget should take the latter.
 
 The change
@@ -1860,7 +1877,7 @@ The antenna figures on its pins differ from A's, as for the fast grade.
    * - static drop within 2%
      - sign-off's drop check
    * - 7.0 ns, the 143 MHz grade's port budgets, hold at every corner,
-       reported against B's +0.405 ns setup and +0.108 ns fast hold
+       reported against B's +0.536 ns setup and +0.106 ns fast hold
      - sign-off's timing checks
    * - B's behaviour at the ports, ``ID`` 0x7A02, throughput at least 0.99,
        latency 20 cycles (at most 24)
@@ -2241,18 +2258,19 @@ enables still keep about 1.6 ns.
 
 The read registers stay ordinary leaves, so their next stage, the select into the
 2x2 neighbourhoods of cycle 4, is timed like any path between registers. In A's
-layout no path has less than +1.129 ns (the bank read, whole sign-off run with
-``--record`` at commit 6d9071d), this one included. A lead made by delaying the read
-registers instead would take s from this path, and the tree must not build it that
-way. The read-clock report (``make wide-read-clock``) gives each window macro's
-clock arrival with those of its read registers and their place in the spread of the
-other leaves.
+layout no path has less than +0.696 ns (the register port's crossing from the held
+address to the read data, whole sign-off run with ``--record`` at commit fbf75ad),
+this one included. A lead made by delaying the read registers instead would take s
+from this path, and the tree must not build it that way. The read-clock report
+(``make wide-read-clock``) gives each window macro's clock arrival with those of its
+read registers and their place in the spread of the other leaves.
 
 Hold gains at the macros' inputs and loses at the read registers. At the fast corner
-the tree's delays scale by about 0.44 (A's registers take the clock at 1.45 ns on
-the mean at the slow corner and 0.63 ns at the fast one), so the lead is about 0.33
-ns there (estimate). The margins below include the 50 ps of hold uncertainty and the
-derates, with d the delay of the wire and any gate behind the launch:
+the tree's delays scale by about 0.44 (A's registers take the clock at 1.32 ns on
+the mean at the slow corner and 0.58 ns at the fast one, whole sign-off run with
+``--record`` at commit fbf75ad), so the lead is about 0.33 ns there (estimate). The
+margins below include the 50 ps of hold uncertainty and the derates, with d the delay
+of the wire and any gate behind the launch:
 
 .. list-table::
    :header-rows: 1
@@ -2289,9 +2307,9 @@ Not every margin is positive without wire. The 512x32 write data has 0.00 ns plu
 wire at the slow corner, and at a difference of 0.65 ns it would miss by 0.09 ns less
 its wire. The flow's hold repair after the tree and after global routing, with the 143
 MHz grade's hold margin, covers it as it covers the macros' inputs in A, and the
-sign-off's slack check holds hold at both corners. The layout holds +0.110 ns at the
-fast corner after repair (whole sign-off run with ``--record`` at commit 6d9071d), and
-at least +0.152 ns into the window macros' pins (``make wide-read-clock`` on that run).
+sign-off's slack check holds hold at both corners. The layout holds +0.108 ns at the
+fast corner after repair, and at least +0.144 ns into the window macros' pins (whole
+sign-off run with ``--record`` at commit fbf75ad).
 With equal arrivals the read address would miss its hold at the slow corner by 0.58 ns
 less its wire, so the lead also takes work off the hold repair.
 
@@ -2324,7 +2342,7 @@ The logic does not grow with the window (estimate: the patch changes counters,
 clamps and address logic of a few hundred cells). A's floorplan counts
 459,716 um2 of cells and 117 spare clusters of 131.5 um2, 475,107 um2 in all,
 in 476.15 um of rows between the macro rows, which is 40.7% of their area
-(floorplan log at commit 6d9071d). The derivative's rows are sized at 40.4%, a
+(floorplan log at commit fbf75ad). The derivative's rows are sized at 40.4%, a
 little below A's share, so that the bands keep about A's placement density and
 routing per micron of row. At 2,384.64 um that logic needs 493.16 um of rows,
 and the core is 136.97 + 2 x 219.77 + 4 x 40 + 493.16 = 1,229.67 um, rounded up
@@ -2394,7 +2412,7 @@ area, and the floorplan script works them out again from the derivative's own
 netlist. There it counts 462,866 um2 of cells and 118 spare clusters, and gives a
 core of 2,384.64 x 1,236.06 um (327 rows, a street of 412.02 um and a north band of
 87.53 um), a die of 2,404.8 x 1,258.7 um (3,027,018 um2, aspect ratio 1.91) and
-58.8% at the start (floorplan log at commit 6d9071d).
+58.8% at the start (floorplan log at commit fbf75ad).
 
 The pins keep A's sides, groups and order. The links spread over the middle
 half of the street on the west and east edges (202.2 um, A 196.6 um), the

@@ -9,7 +9,7 @@ cell area in um2 without macros.
 
 ``signoff.csv`` beside this table is written by ``signoff run --record`` and holds the main
 figures of the last recorded sign-off run of each level: the seven layouts laid out at
-commit 6d9071d (run record Spares without the tie cells, every level laid out again).
+commit fbf75ad (run record Spare reach over every band).
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,12 @@ commit 6d9071d (run record Spares without the tie cells, every level laid out ag
      - 0
      - 0
      - as the run Spares without the tie cells
+   * - `spare reach over every band <spare-reach.rst>`_
+     - fbf75ad
+     - all seven levels laid out again with the spare clusters band by band, whole sign-off of each with ``--record``, SIGNOFF PASS
+     - +0.696 (A), +0.536 (B), +0.536 (C), +0.333 (fast), +0.501 (compact), +0.663 (low-power), +0.289 (wide-search)
+     - 0
+     - +0.105 (A), +0.106 (B, C), +0.076 (fast), +0.060 (compact), +0.118 (low-power), +0.108 (wide-search)
+     - 0
+     - 0
+     - 27,959 placed and 530,140 um2 (A), 28,244 (fast), 28,235 (compact), 29,245 (low-power), 28,524 (wide-search)

@@ -104,14 +104,15 @@ Release 1.0 is commit 81e4e91 (run record Release 1.0).
 Fast grade against the targets
 ------------------------------
 
-The fast grade's figures come from its whole sign-off run with ``--record`` on the tree of
-commit 6d9071d, SIGNOFF PASS, and its spare figures from ``make fast-check-floorplan`` on
-that layout's placement (run record Spares without the tie cells, every level laid out
-again). Route 5's figures, which release 1.8 shipped, are in the run record Fast grade,
-routes 4 and 5, and route 3's, which release 1.7 and earlier shipped, in the run record
-Fast grade, routes 1 to 3. The targets are the specification's, with the fast grade's
-period and port budgets. The rows of revision B's metal-only change have no figure for
-the fast grade and are left out.
+The fast grade's figures come from its whole sign-off run with ``--record`` on the layout
+made at commit fbf75ad, SIGNOFF PASS, and its spare figures from ``make
+fast-check-floorplan`` on that layout's placement (run record Spare reach over every band).
+Release 1.9's figures are in the run record Spares without the tie cells, every level laid
+out again, route 5's, which release 1.8 shipped, in the run record Fast grade, routes 4
+and 5, and route 3's, which release 1.7 and earlier shipped, in the run record Fast grade,
+routes 1 to 3. The targets are the specification's, with the fast grade's period and
+port budgets. The rows of revision B's metal-only change have no figure for the fast grade
+and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -120,20 +121,20 @@ the fast grade and are left out.
      - Fast grade
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 166.7 MHz
        (6.0 ns)
-     - setup slack +0.401 ns (func), +0.688 ns (shift), TNS 0
+     - setup slack +0.333 ns (func), +0.588 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.110 ns (fast), +0.297 ns (slow)
+     - +0.076 ns (fast), +0.266 ns (slow)
    * - ``cfg_clk`` 27 MHz asynchronous, 1.0 ns uncertainty, shift at 25 MHz
      - met in both modes, crossings bounded by 6.0 ns
    * - port budgets of 2.75 ns in and 3.0 ns out (west, east), 3.25 ns (north), 15 ns
        (south)
-     - met, port skew 0.14 ns
+     - met, port skew 0.09 ns
    * - one constant latency of at most 24 cycles
      - 20 cycles
    * - throughput at least 0.99 pixel per cycle (1920-wide frames)
      - 1.00
    * - twelve SRAM macros, size (an estimate of about 30,000 cells)
-     - 19,675 synthesized and 12 macros, 28,581 placed
+     - 19,675 synthesized and 12 macros, 28,244 placed
    * - rectangle about twice as wide as tall
      - A's outline (2,474.4 x 1,069.7 um), LEF equal to A's in outline, pins and
        obstructions (``make compare-lef-fast`` in the clean rebuild of release 1.9)
@@ -142,12 +143,13 @@ the fast grade and are left out.
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.07%
+     - 0.09%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains
-     - 3.13% (810 gates and flops of 25,847 instances, 135 clusters, with 270 tie
-       cells besides), nearest neighbour at most 94.6 um (``spare_108_flop``), every
-       spare flop on a chain, none in use
+     - 3.24% (840 gates and flops of 25,937 instances, 140 clusters, with 280 tie
+       cells besides), nearest neighbour at most 90.7 um (``spare_138_flop``), every
+       placed cell within 100 um of a spare flop, every spare flop on a chain, none in
+       use
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload
@@ -157,11 +159,11 @@ Compact derivative against the targets
 --------------------------------------
 
 The compact derivative's figures come from its whole sign-off run with ``--record`` on the
-tree of commit 6d9071d, SIGNOFF PASS, its floorplan and spare figures from ``make
+layout made at commit fbf75ad, SIGNOFF PASS, its floorplan and spare figures from ``make
 compact-check-floorplan`` on that layout's placed DEF, and its utilization at the floorplan
-from the floorplan's log (run record Spares without the tie cells, every level laid out
-again). Its own settings are route 5's (run record Compact derivative, routes 1 to 5). The
-targets are the specification's at 143 MHz, with the derivative's outline.
+from the floorplan's log (run record Spare reach over every band). Its own settings are
+route 5's (run record Compact derivative, routes 1 to 5). The targets are the
+specification's at 143 MHz, with the derivative's outline.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +171,15 @@ targets are the specification's at 143 MHz, with the derivative's outline.
    * - Target
      - Compact derivative
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.914 ns (func), +0.914 ns (shift), TNS 0
+     - setup slack +0.501 ns (func), +0.501 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.108 ns (fast), +0.188 ns (typical), +0.268 ns (slow)
+     - +0.060 ns (fast), +0.134 ns (typical), +0.246 ns (slow)
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
-     - met, port skew 0.08 ns
+     - met, port skew 0.22 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros, size
-     - 19,779 synthesized and 12 macros, 28,098 placed at sign-off
+     - 19,779 synthesized and 12 macros, 28,235 placed at sign-off
    * - die at most 2,250,000 um2, at most 2,474.4 um wide, a rectangle
      - 2,474.4 x 907.2 um, 2,244,776 um2, aspect ratio 2.73 (reported)
    * - starting utilization, reported against A's 54%
@@ -185,28 +187,28 @@ targets are the specification's at 143 MHz, with the derivative's outline.
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.06%
+     - 0.07%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains
-     - 2.97% (774 gates and flops of 26,047 instances, 129 clusters, with 258 tie
-       cells besides), nearest neighbour at most 79.8 um (``spare_101_flop``), every
-       spare flop on a chain, none in use, few in the north band (section North band
-       of the compact derivative)
+     - 2.95% (768 gates and flops of 26,048 instances, 128 clusters, with 256 tie
+       cells besides), nearest neighbour at most 86.9 um (``spare_124_flop``), every
+       placed cell within 100 um of a spare flop, every spare flop on a chain, none in
+       use
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload
-     - 62.8 mW
+     - 62.9 mW
 
 Low-power derivative against the targets
 ----------------------------------------
 
 The low-power derivative's figures come from its whole sign-off run with ``--record`` on
-the tree of commit 6d9071d, SIGNOFF PASS, and its floorplan and spare figures from ``make
-lp-check-floorplan`` on that layout's placed DEF (run record Spares without the tie cells,
-every level laid out again). Its own settings are route 6's (run record Low-power
-derivative, routes 1 to 6), and B's figures below come from B's run on the same tree. The
-targets are the specification's at 143 MHz in A's outline, with the power goal of the
-derivative's locked limits.
+the layout made at commit fbf75ad, SIGNOFF PASS, and its floorplan and spare figures from
+``make lp-check-floorplan`` on that layout's placed DEF (run record Spare reach over every
+band). Its own settings are route 6's (run record Low-power derivative, routes 1 to 6), and
+B's figures below come from B's run at the same commit. The targets are the
+specification's at 143 MHz in A's outline, with the power goal of the derivative's locked
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -214,31 +216,32 @@ derivative's locked limits.
    * - Target
      - Low-power derivative
    * - power at the workload, at most 56.0 mW (B's 62.28 mW in release 1.2 less 10%)
-     - 44.25 mW (70.5% of B's 62.77 mW), about 4.8 mW more at the true read rates
+     - 44.38 mW (70.0% of B's 63.43 mW), about 4.8 mW more at the true read rates
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.878 ns (func), +0.878 ns (shift), TNS 0, against B's +0.405 ns
+     - setup slack +0.663 ns (func), +0.663 ns (shift), TNS 0, against B's +0.536 ns
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.119 ns (fast), +0.291 ns (slow), against B's +0.108 ns (fast)
+     - +0.118 ns (fast), +0.333 ns (slow), against B's +0.106 ns (fast)
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
-     - met, port skew 0.10 ns
+     - met, port skew 0.07 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros where A has them, size (at most 60,000 cells)
-     - 19,999 synthesized and 12 macros, 28,700 placed at sign-off
+     - 19,999 synthesized and 12 macros, 29,245 placed at sign-off
    * - A's outline, pins and obstructions
      - 2,474.4 x 1,069.7 um, LEF equal to A's in outline, pins and obstructions
        (``make compare-lef-lp`` in the clean rebuild of release 1.9)
    * - starting utilization, in A's range
-     - 55.4% after placement
+     - 55.5% after placement
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.08%
+     - 0.06%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains; nine chains; at least 196 clock gates
-     - 3.06% (810 gates and flops of 26,445 instances, 135 clusters, with 270 tie cells
-       besides), nearest neighbour at most 95.8 um (``spare_116_flop``), every spare flop
-       on a chain, none in use; nine chains; 196 gates
+     - 3.17% (840 gates and flops of 26,482 instances, 140 clusters, with 280 tie cells
+       besides), nearest neighbour at most 90.7 um (``spare_138_flop``), every placed
+       cell within 100 um of a spare flop, every spare flop on a chain, none in use; nine
+       chains; 196 gates
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
 
@@ -246,13 +249,13 @@ Wide-search derivative against the targets
 ------------------------------------------
 
 The wide-search derivative's figures come from its whole sign-off run with ``--record`` on
-the tree of commit 6d9071d, SIGNOFF PASS, its floorplan and spare figures from ``make
-wide-check-floorplan`` on that layout's placed DEF, and its utilization at the floorplan
-from the floorplan's log (run record Spares without the tie cells, every level laid out
-again). Its RTL patch (commit 981c4d3) and its own settings are route 1's (run record
-Wide-search derivative, stock tree and route 1), and B's power below comes from B's run on
-the same tree. The targets are the derivative's locked limits: the 143 MHz grade's with a
-die of at most 3,100,000 um2.
+the layout made at commit fbf75ad, SIGNOFF PASS, its floorplan and spare figures from
+``make wide-check-floorplan`` on that layout's placed DEF, and its utilization at the
+floorplan from the floorplan's log (run record Spare reach over every band). Its RTL patch
+(commit 981c4d3) and its own settings are route 1's (run record Wide-search derivative,
+stock tree and route 1), and B's power below comes from B's run at the same commit. The
+targets are the derivative's locked limits: the 143 MHz grade's with a die of at most
+3,100,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -265,40 +268,42 @@ die of at most 3,100,000 um2.
        netlists, vectors across and beyond the range in each, directed full-reach cases
        in the edges run, and the full-size run (``make wide-full-size``)
    * - ``clk`` at slow, 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty, 143 MHz (7.0 ns)
-     - setup slack +0.375 ns (func), +0.933 ns (shift), TNS 0
+     - setup slack +0.289 ns (func), +0.841 ns (shift), TNS 0
    * - hold at fast and every corner, 50 ps uncertainty
-     - +0.110 ns (fast), +0.172 ns (typical), +0.253 ns (slow)
+     - +0.108 ns (fast), +0.183 ns (typical), +0.273 ns (slow)
    * - the window macros' read path, built by the clock tree and measured on propagated
        clocks
-     - each window macro 0.80 to 0.88 ns ahead of its read-data registers at the slow
-       corner (at least 0.65 ns needed, ``make wide-read-clock``), 0.80 ns at least
-       before routing (``make wide-read-lead``); the read keeps +0.375 ns, the block's
-       worst setup path, the macros' inputs 2.76 ns
+     - the read keeps +0.289 ns, the block's worst setup path (``u_bank00_lo`` to
+       ``bank_read_data[13]``); on release 1.9's layout each window macro was 0.80 to
+       0.88 ns ahead of its read-data registers at the slow corner (at least 0.65 ns
+       needed, ``make wide-read-clock``), 0.80 ns at least before routing (``make
+       wide-read-lead``), and the macros' inputs kept 2.76 ns
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
-     - met, port skew 0.13 ns
+     - met, port skew 0.09 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
      - 20 cycles, 1.00
    * - twelve SRAM macros (eight of them 512-word window macros), size
-     - 20,150 synthesized and 12 macros, 28,666 placed at sign-off
+     - 20,150 synthesized and 12 macros, 28,524 placed at sign-off
    * - die at most 3,100,000 um2, about twice as wide as tall, pins on A's sides in A's
        order
      - 2,404.8 x 1,258.7 um, 3,027,018 um2, aspect ratio 1.91; 239 signal pins on their
        sides and layers
    * - starting utilization, reported against A's 54%
-     - 58.8% at the floorplan, 59.9% after placement, 69.9% at sign-off
+     - 58.8% at the floorplan, 60.0% after placement, 69.9% at sign-off
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
      - met, no wire on TopMetal1 or TopMetal2
    * - static IR drop within 2% per rail
-     - 0.11%
+     - 0.15%
    * - spares about 3% of instances, clusters at most 100 um apart, flops clocked and on
        chains; nine chains; at least 196 clock gates
-     - 2.95% (780 gates and flops of 26,428 instances, 130 clusters, with 260 tie cells
-       besides), nearest neighbour at most 91.7 um (``spare_122_flop``), every spare flop
-       on a chain, none in use; nine chains; 196 gates
+     - 3.19% (846 gates and flops of 26,534 instances, 141 clusters, with 282 tie cells
+       besides), nearest neighbour at most 90.7 um (``spare_138_flop``), every placed
+       cell within 100 um of a spare flop, every spare flop on a chain, none in use; nine
+       chains; 196 gates
    * - DRC and LVS
      - 0 markers (kit deck with the extra rules, without its density rules), LVS clean
    * - power at the workload, recorded against B's with no target
-     - 70.89 mW (memories 33.53 mW), against B's 62.77 mW
+     - 71.21 mW (memories 33.53 mW), against B's 63.43 mW
 
 Hand-off views
 --------------
@@ -360,13 +365,27 @@ Spare count without the tie cells
 The spare step, the floorplan check and the spare-cell maps count a cluster's six gates
 and flops as spares and its two tie cells apart (specification, section Spare cells). The
 floorplan check holds the spares to 2.7 to 3.3% of the placed instances. On the placements
-of commit 6d9071d it gives A 810 spare gates and flops in 135 clusters, 3.11% of 26,077
-instances, the fast grade 3.13%, the compact derivative 2.97% (129 clusters), the
-low-power derivative 3.06% and the wide-search derivative 2.95% (130 clusters). Run on
+of commit fbf75ad it gives A 840 spare gates and flops in 140 clusters, 3.22% of 26,119
+instances, the fast grade 3.24%, the compact derivative 2.95% (128 clusters), the
+low-power derivative 3.17% and the wide-search derivative 3.19% (141 clusters). Run on
 release 1.8's placed DEF of revision A (commit f309acf), the check fails on the share,
 608 gates and flops in 135 clusters, 2.36% of 25,798 instances, where the old count with
 the 270 tie cells gave 3.40% (run record Spares without the tie cells, every level laid
 out again). No make target repeats that run.
+
+Spare reach over the rows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare step lays its clusters band by band, so that every point of the rows lies within
+90 um of a spare flop, and holds the clusters in place through legalization (specification,
+section Spare cells). The floorplan check holds every placed cell within 100 um of a spare
+flop. On the placements of commit fbf75ad every level passes, with every cluster's nearest
+neighbour within 90.7 um. Run on the placed layouts of commit 6d9071d, the check fails on
+every level: the compact derivative with 2,245 cells beyond 100 um (farthest 296.5 um, in
+the north band), and A, the fast grade, the low-power and the wide-search derivatives with
+30 to 44 (farthest 225.1 to 316.0 um, in the channels between the window macros and at the
+ends of the street), as given in the run record Spare reach over every band. No make
+target repeats those five runs.
 
 Hand-off views of all seven levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,8 +458,8 @@ places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --
 the placed DEF and the floorplan and scan check (run record Fast grade, routes 1 to 3).
 The read registers take their clock one buffer later (run record Fast grade, routes 4 and
 5). With each corner's RC and the hold repair after routing, its whole sign-off run with
-``--record`` on the tree of commit 6d9071d gives setup +0.401 ns in func and +0.688 ns in
-shift, fast hold +0.110 ns and 74.19 mW.
+``--record`` at commit fbf75ad gives setup +0.333 ns in func and +0.588 ns in shift, fast
+hold +0.076 ns and 74.17 mW.
 
 Corner RC in the flow
 ~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +468,12 @@ Every level is laid out with the corner RC setting, and B and C, which change A'
 in metal, take A's. The flow estimates setup at the slow corner's capacitance and hold at
 the fast corner's, with the technology LEF's vias, writes a final SPEF for each corner as
 the sign-off builds its own, and repairs hold once more on the extracted corner wires after
-routing (plan, section Parasitic estimates). In the clean rebuild of release 1.9 the
-flow's timing differs from the sign-off's as follows, in ps, positive where the flow is
-optimistic (``make correlation``):
+routing (plan, section Parasitic estimates). On the layouts of commit fbf75ad that last
+repair inserted 69 (low-power derivative) to 255 (wide-search derivative) hold buffers and
+routed 159 to 615 nets again (flow logs). The correlation has not been run on these
+layouts. In the clean rebuild of release 1.9 the flow's timing differed from the
+sign-off's as follows, in ps, positive where the flow is optimistic (``make
+correlation``):
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +520,9 @@ the input port buffers restored after placement and held through the repair afte
 tree (route 5), its sign-off configuration, views and spare-cell map, and no RTL change.
 CI places it, proves the placed netlist equal to B's RTL, and runs ``signoff run --early``
 on the placed DEF and the floorplan and scan check (run record Compact derivative, routes
-1 to 5).
+1 to 5). Its spare clusters now reach the north band (section Spare reach over the rows),
+and its whole sign-off run with ``--record`` at commit fbf75ad gives setup +0.501 ns, fast
+hold +0.060 ns and 62.93 mW.
 
 Low-power derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -506,11 +530,10 @@ Low-power derivative
 B's power tabulated by group, unit and macro, the plan's section Low-power derivative read
 by a fresh reviewer (DR-56 to DR-61), a clock tree with full leaf clusters (route 2, 1.24
 mW), a patch on B's sources that leaves out window-bank reads of words that a macro
-already holds (route 4, 18.34 mW), A's outline (route 6), its sign-off at 44.25 mW against
-B's 62.77 mW on the tree of commit 6d9071d, views, LEF comparison, held-word assertion
-with its planted fault, held-word proof with its fault case, and CI steps. Power recovery
-after the tree (route 3) was tried and dropped (run record Low-power derivative, routes 1
-to 6).
+already holds (route 4, 18.34 mW), A's outline (route 6), its sign-off at 44.38 mW against
+B's 63.43 mW at commit fbf75ad, views, LEF comparison, held-word assertion with its
+planted fault, held-word proof with its fault case, and CI steps. Power recovery after the
+tree (route 3) was tried and dropped (run record Low-power derivative, routes 1 to 6).
 
 Wide-search derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,18 +542,22 @@ The plan's section Wide-search derivative read by a fresh reviewer (DR-62 to DR-
 in the plan), a patch on B's sources with 512-word window banks, the clamp at ±208 quarter
 pixels (±52 pixels) and ``ID`` 0x7A12, the core sized by A's share of the rows in a die of
 3,027,018 um2, a clock branch from the tree's root after the tree that clocks the window
-macros 0.80 to 0.88 ns ahead of their read-data registers (the stock tree missed by
-0.067 ns), the lead's check before routing, its recorded sign-off, release run,
-views, spare-cell map, planted fault of the columns rule, the testbench's range setting
-with directed and full-size runs, and CI steps (run record Wide-search derivative, stock
-tree and route 1).
+macros 0.80 to 0.88 ns ahead of their read-data registers on release 1.9's layout (the
+stock tree missed by 0.067 ns), the lead's check before routing, its recorded sign-off,
+release run, views, spare-cell map, planted fault of the columns rule, the testbench's
+range setting with directed and full-size runs, and CI steps (run record Wide-search
+derivative, stock tree and route 1). Its whole sign-off run with ``--record`` at commit
+fbf75ad gives setup +0.289 ns on a window bank read, fast hold +0.108 ns and 71.21 mW.
 
 Clock skew
 ~~~~~~~~~~
 
 Route 5's rise came from weak trunk cells, and the tree is now built from buf_4, buf_8 and
 buf_16 (run record Route 6: clock gates back, ID stepping in metal, and both revisions
-signed off again).
+signed off again). The whole sign-off runs with ``--record`` at commit fbf75ad read a
+clock skew of 0.15 ns in A, 0.16 ns in B and C, 0.32 ns in the fast grade, whose read
+registers take their clock one buffer later, 0.29 ns in the compact derivative, 0.15 ns
+in the low-power derivative and 0.18 ns in the wide-search derivative.
 
 Proof of the ready between frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,13 +644,14 @@ chip's fill and density check must cover it.
 Register comparison of the rtl check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rtl check's register comparison is not a full proof. 448 of 17,045 compare points in
-A, 449 of 17,051 in B and in C, 450 of 17,051 in the fast grade, 441 of 17,051 in the
-compact derivative, 441 of 17,075 in the low-power derivative and 414 of 17,143 in the
-wide-search derivative rest on 20,000 random cycles (the blend's mix registers among
-them). The sign-off's equivalence check (with ``scan_en`` at 0 and the scan outputs left
-out) passes on each level, and the project's equivalence run proves the placed netlists of
-A and the fast grade equal to their RTL in CI.
+The rtl check's register comparison is not a full proof. In the whole sign-off runs with
+``--record`` at commit fbf75ad, 442 of 17,045 compare points in A, 442 of 17,051 in B, 443
+of 17,051 in C, 450 of 17,051 in the fast grade, 443 of 17,051 in the compact derivative,
+440 of 17,075 in the low-power derivative and 444 of 17,143 in the wide-search derivative
+rest on 20,000 random cycles (the blend's mix registers among them). The sign-off's
+equivalence check (with ``scan_en`` at 0 and the scan outputs left out) passes on each
+level, and the project's equivalence run proves the placed netlists of A and the fast
+grade equal to their RTL in CI.
 
 Antenna figures of the fast grade and the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,11 +665,12 @@ notes, section Revisions and grades).
 Read clock of the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fast grade's setup margin of +0.401 ns rests on the window bank and prefetch read
-registers taking their clock one buf_4 later, which raises its clock skew to 0.33 ns. The
+The fast grade's setup margin of +0.333 ns rests on the window bank and prefetch read
+registers taking their clock one buf_4 later, which raises its clock skew to 0.32 ns. The
 step's lead is checked after the tree by ``make fast-read-lead`` (smallest lead 0.408 ns
-against the 0.30 ns needed, in ``make signoff``, not in the landing checks), and the
-histogram's read by the sign-off's timing alone (run record Fast grade, routes 4 and 5).
+against the 0.30 ns needed in the clean rebuild of release 1.9, in ``make signoff``, not
+in the landing checks), and the histogram's read by the sign-off's timing alone (run
+record Fast grade, routes 4 and 5).
 
 Surviving mutant of the draw with seed 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,26 +727,15 @@ Chip share of the static drop
 The static drop is fed at every TopMetal1 pin of the block. The chip's share of the 2%
 depends on its own bumps and grid (integration notes, section Power).
 
-North band of the compact derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The compact derivative's north band is 39% full against the street's 56%, because the
-placer draws part of the fill and the noise estimator toward the street. Its spare grid
-(77.7 um) puts clusters into the north band only at the east end, five of them between
-x = 2,084 and 2,385 um, so 2,213 of the band's cells, most of them the fill's, lie more
-than 100 um from a spare flop, up to 296 um. These figures come from a one-off measurement on the placed
-DEF of commit 6d9071d, which no make target repeats. No check holds each cell's distance to a spare, only the clusters'
-spacing, which the north band's five clusters meet among themselves.
-
 Memory reads in the power check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power check prices a memory read by the product of the enable's and the read enable's
-probabilities, which are one net in the wrapper. The low-power derivative's 44.25 mW thus
-understates its power at the true read rates by about 4.8 mW, and B's 62.77 mW by about
-1.15 mW, because the memories take the same 6.89 and 25.41 mW as in the runs that this
-estimate rests on. The integration notes give the chip the higher figure
-(specification, section Low-power derivative).
+probabilities, which are one net in the wrapper. The low-power derivative's 44.38 mW at
+commit fbf75ad thus understates its power at the true read rates by about 4.8 mW, and B's
+63.43 mW by about 1.15 mW, because the memories take the same power as in the runs that
+this estimate rests on (6.89 and 25.42 mW). The integration notes give the chip the higher
+figure (specification, section Low-power derivative).
 
 Equivalence of the low-power derivative's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
