@@ -153,8 +153,8 @@ The fast grade's LEF abstract equals A's in outline, pins and obstructions, so i
 into the same place. That comparison (``make compare-lef-fast``) is also the check that
 the grade still takes A's core height and street, which its settings copy from A's
 floorplan, because a change of A's floorplan moves A's outline, pins or obstructions and
-fails it. The antenna figures of 237 of its 241 pins differ from A's (clean rebuild of
-release 1.9), because they describe its own wiring behind each pin, so the chip's antenna
+fails it. The antenna figures of 239 of its 241 pins differ from A's (clean rebuild of
+commit e217f62), because they describe its own wiring behind each pin, so the chip's antenna
 check must read the fast grade's own abstract. Its Liberty views are its own.
 
 The compact derivative's die is 162.5 um lower than A's, so its LEF abstract, Liberty
@@ -165,7 +165,7 @@ spread over the middle half of the lower street (comparison of the two routed DE
 
 The low-power derivative's LEF abstract equals A's in outline, pins and obstructions
 (``make compare-lef-lp``), and as for the fast grade the antenna figures of 238 of its
-241 pins are its own (clean rebuild of release 1.9). It reads window-bank words once
+241 pins are its own (clean rebuild of commit e217f62). It reads window-bank words once
 where B reads them again, which no port shows. The sign-off's power check prices each
 memory read by the product of two pin probabilities that belong to one net, which
 understates the derivative's reads more than B's. Priced at the true read rates the
@@ -228,12 +228,12 @@ the fifth. ``cfg_rst_n`` clears the request asynchronously, through the
 synchronizer's clear, its four delay cells, the bypass mux and the request
 register. ``make request-clear`` times that path on a level's routed layout at
 the slow corner, with the slow SPEF of its views, where no constraint bounds it.
-In the clean rebuild of release 1.9 it takes 3.41 ns in A, B and C, 4.10 ns in the
-fast grade, and 4.18, 4.19 and 3.48 ns in the compact, low-power and wide-search
+In the clean rebuild of commit e217f62 it takes 3.34 ns in A, B and C, 3.92 ns in the
+fast grade, and 4.19, 4.40 and 3.52 ns in the compact, low-power and wide-search
 derivatives. When ``cfg_rst_n`` is asserted no later than the release of
 ``rst_n``, the request is therefore gone two ``clk`` periods less that path
-and the setup time (about 0.35 ns) before the first sample, at least 9.4 ns at
-143 MHz and 7.5 ns in the fast grade. The testbench runs an order inside this rule
+and the setup time (about 0.35 ns) before the first sample, at least 9.2 ns at
+143 MHz and 7.7 ns in the fast grade. The testbench runs an order inside this rule
 from a random start of every register and memory word on A and B
 (``make random-start-rule`` and ``make random-start-rule-b``).
 
@@ -513,7 +513,7 @@ The tolerance follows from what the model leaves out. The wire resistance of the
 nets is covered by the capacitance ranges, which are pessimistic for any driver of the
 kit. There is no clock path common to the chip's and the block's registers in the
 check, so no reconvergence credit is lost. What is left is the interpolation between
-the tables' index points, which can err either way. It is at most 2 ps at every level,
+the tables' index points, which can err either way. It is at most 1 ps at every level,
 corner and mode, so 10 ps leaves room for chip operating points farther from the
 index points, and half of the 20 ps that the block allows.
 
@@ -526,30 +526,30 @@ index points, and half of the 20 ps that the block allows.
      - typical
      - fast
    * - A, B, C
-     - +1 / -60 ps
-     - +0 / -41 ps
-     - -0 / -24 ps
+     - +1 / -77 ps
+     - +0 / -51 ps
+     - +0 / -30 ps
    * - fast grade
-     - +1 / -46 ps
-     - +0 / -31 ps
-     - +0 / -19 ps
+     - +0 / -45 ps
+     - +0 / -32 ps
+     - +0 / -21 ps
    * - compact
-     - +1 / -59 ps
-     - +0 / -39 ps
-     - +0 / -27 ps
+     - +0 / -48 ps
+     - +0 / -32 ps
+     - +0 / -22 ps
    * - low power
-     - +2 / -41 ps
-     - +0 / -34 ps
-     - +0 / -19 ps
+     - +1 / -56 ps
+     - +0 / -45 ps
+     - +0 / -27 ps
    * - wide search
-     - +1 / -75 ps
-     - +0 / -46 ps
-     - +0 / -29 ps
+     - +1 / -78 ps
+     - +0 / -50 ps
+     - +0 / -28 ps
 
 The figures are the worst optimistic and pessimistic differences, model less flat, in
-both modes (the modes agree), in the clean rebuild of release 1.9. The largest pessimism
-is hold at inputs with long wires (``vid_out_ready``, 1.06 mm from its pin to its input
-buffer in A, and the frame-store data), where the model's early load is the effective
+both modes (the modes agree), in the clean rebuild of commit e217f62. The largest
+pessimism is hold at inputs with long wires (``vid_out_ready``, 1.08 mm from its pin to its
+input buffer in A, and the frame-store data), where the model's early load is the effective
 capacitance for ``sg13g2_buf_16``. A weaker driver sees more of the wire, so the chip
 gains that pessimism back as slack. No port needs a margin from the chip.
 
@@ -559,7 +559,7 @@ rectangles that the DEF gives it, no pin may be in one file only, the obstructio
 cover every shape that the GDS draws on Metal1 to TopMetal1 outside the pins, there
 must be nothing on TopMetal2, and every signal pin must carry antenna figures (gate
 area on inputs, diffusion area on outputs, and the partial metal areas of the layers its
-net uses). In the clean rebuild of release 1.9 all seven abstracts pass. Their
+net uses). In the clean rebuild of commit e217f62 all seven abstracts pass. Their
 obstructions cover each layer whole, as the flow's abstracts of hardened blocks do, so
 the chip reaches every pin from the block's edge.
 
@@ -570,7 +570,7 @@ from the final database, on a layer line of the LEF that it can't read, and on a
 session that fails. It also writes a DEF from the database and merges it into a GDS
 with the flow's own KLayout step. The DEF must equal the final one byte for byte after
 the leading comment lines, and the GDS must equal ``tnr.gds`` byte for byte apart
-from the dates in its library and cell headers. In the clean rebuild of release 1.9
+from the dates in its library and cell headers. In the clean rebuild of commit e217f62
 all seven levels pass.
 
 Planted faults show the checks failing: ``make check-liberty-removed-arc`` (a model

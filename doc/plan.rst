@@ -670,8 +670,7 @@ slow corner's capacitance and hold at the fast corner's. The router has no corne
 extraction, so each corner's final SPEF is the nominal extraction with its units scaled,
 which is also how the sign-off builds its own. The extraction takes the router's engine
 that reads nearest the sign-off's extractor (tools/README.rst, section Corner RC). At
-the fast corner this setting is the sign-off's own rule, and the correlation shows it no
-more optimistic there.
+the fast corner this setting is the sign-off's own rule.
 
 The global route's estimate of a long wire can still be higher than its extraction. On
 the fast grade's route 4 the register port input ``reg_addr[1]`` read +0.171 ns of hold
@@ -683,11 +682,12 @@ grade's aim of 0.05 ns at sign-off. The nets that this repair routes again are j
 the final extraction, whose corner timing the flow reports, and by the sign-off.
 
 Every level is built with the corner RC setting, and B and C, which change A's layout in
-metal, take A's. In the clean rebuild of release 1.9 the flow read every level's worst
-fast hold within 1.3 ps of the sign-off, and the worst setup of A and the four
-derivatives within 12.1 ps. B's and C's worst setup endpoint, the register port's read
-data, reads 52 ps optimistic in the flow (Status in detail, section The flow's view of
-the slow corner).
+metal, take A's. In the clean rebuild of commit e217f62 the flow read every level's
+worst fast hold within 3.3 ps of the sign-off. The worst setup endpoint of A, B, C and the
+compact and low-power derivatives is the register port's read data, which the flow reads
+25 to 33 ps pessimistic in A and those two derivatives and 32 ps optimistic in B and C.
+The fast grade's and the wide-search derivative's worst setup lie within 3 ps (Status in
+detail, section The flow's view of the slow corner).
 
 
 Floorplan
@@ -1072,11 +1072,11 @@ A, B and the four derivatives keep the fault. For them the integration notes
 give the chip a power-up rule: ``cfg_rst_n`` is asserted before ``rst_n`` is
 released. ``cfg_rst_n`` clears the request asynchronously, through the
 synchronizer's clear, four delay cells, the bypass mux and ``cfg_request_q``,
-in 3.41 to 4.19 ns at the slow corner depending on the level (``make
-request-clear`` in the clean rebuild of release 1.9). The first edge that can
+in 3.34 to 4.40 ns at the slow corner depending on the level (``make
+request-clear`` in the clean rebuild of commit e217f62). The first edge that can
 sample the request is the third ``clk`` edge after ``rst_n`` rises, so the rule
 keeps two ``clk`` periods less that path and the setup time (about 0.35 ns), at
-least 9.4 ns at 143 MHz and 7.5 ns in the fast grade.
+least 9.2 ns at 143 MHz and 7.7 ns in the fast grade.
 
 Change
 ------
@@ -2209,12 +2209,12 @@ register leaf lies below that root output by the tree's whole depth, so the
 difference is that depth less the branch's two buffers, about 0.9 ns. A check before
 routing holds it: ``make wide-read-lead`` reads the database after the tree with
 wires estimated from the placement and fails if any window macro's difference is
-below 0.65 ns at the slow corner. The layout at commit 6d9071d gives 0.80 to
-0.90 ns there, and the stock tree's database fails it at 0.26 ns. The
+below 0.65 ns at the slow corner. In the clean rebuild of commit e217f62 the layout gives
+0.74 to 0.86 ns there, and the stock tree's database fails it at 0.26 ns. The
 constraints set no clock latency and no ideal clock, and the sign-off's timing on
-propagated clocks measures the built difference on the routed layout (0.80 to
-0.88 ns in ``make wide-read-clock`` on the whole sign-off run with ``--record`` at
-commit 6d9071d). The prefetch and histogram macros are B's 256-word ones, whose
+propagated clocks measures the built difference on the routed layout (0.72 to
+0.86 ns in ``make wide-read-clock`` on the whole sign-off run with ``--record`` at
+commit fbf75ad). The prefetch and histogram macros are B's 256-word ones, whose
 read keeps +0.85 ns even with equal arrivals, so they need no lead.
 
 The macros' inputs pay for the early clock. Their registers are ordinary

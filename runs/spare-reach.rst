@@ -167,7 +167,11 @@ B's sign-off run counts 0 cells added, moved or resized and 51 nets rerouted (re
 48), and every layer below Metal1 unchanged. The hold repair after routing
 inserted 69 (low-power) to 255 (wide-search) hold buffers. Its end in the flow (0.093 to
 0.119 ns) lies above its aim of 0.07 ns, but the compact derivative's fast hold at sign-off
-is +0.060 ns, below the aim, on a frame-store input.
+is +0.060 ns, below the aim, on a frame-store input. Timed with the sign-off's constraints
+on the flow's own SPEFs, every level's worst fast hold lies within 3.3 ps of the sign-off's
+(``make correlation`` in the clean rebuild of commit e217f62, run record Release 1.10), so
+the gap lies between the constraints with which the repair works and the sign-off's, not
+in the parasitics.
 
 Left open
 ---------
@@ -176,6 +180,6 @@ Left open
   are 2.72% of its placed cells (768 of 28,235), near the band's lower edge.
 - The hold repair after routing ends above its aim in the flow, while the compact
   derivative's fast hold at sign-off (+0.060 ns) comes out below it. The flow's final
-  report reads the derivative's worst fast hold as +0.093 ns.
+  report, with the flow's constraints, reads the derivative's worst fast hold as +0.093 ns.
 - The five runs of the check on release 1.9's placements above are not repeated by any make
   target.

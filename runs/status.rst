@@ -137,7 +137,7 @@ and are left out.
      - 19,675 synthesized and 12 macros, 28,244 placed
    * - rectangle about twice as wide as tall
      - A's outline (2,474.4 x 1,069.7 um), LEF equal to A's in outline, pins and
-       obstructions (``make compare-lef-fast`` in the clean rebuild of release 1.9)
+       obstructions (``make compare-lef-fast`` in the clean rebuild of commit e217f62)
    * - 54% starting utilization
      - 55.1% after placement, 66.7% at sign-off
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
@@ -229,7 +229,7 @@ limits.
      - 19,999 synthesized and 12 macros, 29,245 placed at sign-off
    * - A's outline, pins and obstructions
      - 2,474.4 x 1,069.7 um, LEF equal to A's in outline, pins and obstructions
-       (``make compare-lef-lp`` in the clean rebuild of release 1.9)
+       (``make compare-lef-lp`` in the clean rebuild of commit e217f62)
    * - starting utilization, in A's range
      - 55.5% after placement
    * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
@@ -274,10 +274,11 @@ targets are the derivative's locked limits: the 143 MHz grade's with a die of at
    * - the window macros' read path, built by the clock tree and measured on propagated
        clocks
      - the read keeps +0.289 ns, the block's worst setup path (``u_bank00_lo`` to
-       ``bank_read_data[13]``); on release 1.9's layout each window macro was 0.80 to
-       0.88 ns ahead of its read-data registers at the slow corner (at least 0.65 ns
-       needed, ``make wide-read-clock``), 0.80 ns at least before routing (``make
-       wide-read-lead``), and the macros' inputs kept 2.76 ns
+       ``bank_read_data[13]``); each window macro is 0.72 to 0.86 ns ahead of its
+       read-data registers at the slow corner (at least 0.65 ns needed, ``make
+       wide-read-clock`` on the sign-off run), 0.74 ns at least before routing (``make
+       wide-read-lead`` in the clean rebuild of commit e217f62), and the macros' inputs
+       keep 2.42 ns
    * - port budgets of 3.2 ns in and 3.5 ns out (west, east), 3.8 ns (north), 15 ns (south)
      - met, port skew 0.09 ns
    * - one constant latency of at most 24 cycles, throughput at least 0.99
@@ -314,8 +315,8 @@ database and DEF of A, B, C and the four derivatives in their ``views/`` folders
 and C's spare-cell maps, layer comparisons and LEF comparisons, the fast grade's and the
 low-power derivative's spare-cell maps and LEF comparisons, and the compact and
 wide-search derivatives' spare-cell maps. It then checks each level's models against its
-flat layout (``make check-liberty``: in the clean rebuild of release 1.9 no port
-optimistic by more than 2 ps against a tolerance of 10 ps, the largest pessimism 75 ps
+flat layout (``make check-liberty``: in the clean rebuild of commit e217f62 no port
+optimistic by more than 1 ps against a tolerance of 10 ps, the largest pessimism 78 ps
 of hold at the wide-search derivative's slow corner) and its abstract against its DEF
 and GDS (``make check-lef``), and ``make signoff`` runs both on
 every level (run record Hand-off views by corner). The integration notes describe each
@@ -394,8 +395,8 @@ The hand-off views of all seven levels by corner (run record Hand-off views by c
 an extraction with the vias' own resistance at maximum, nominal and minimum RC, Liberty
 models by mode and corner with the block's OCV in their checks and each input's
 capacitance range down to its effective capacitance for the kit's strongest buffer,
-checked port by port against the flat layout (no port optimistic by more than 2 ps, the
-tolerance 10 ps, in the clean rebuild of release 1.9), and LEF abstracts checked against
+checked port by port against the flat layout (no port optimistic by more than 1 ps, the
+tolerance 10 ps, in the clean rebuild of commit e217f62), and LEF abstracts checked against
 their DEF and GDS. Release 1.5's models were up to 284 ps optimistic in the same check.
 
 Flow and sign-off correlation
@@ -404,15 +405,15 @@ Flow and sign-off correlation
 ``make correlation`` times every level's final database with the flow's SPEF, the views'
 SPEF and its sign-off run's parasitics, and compares each with the sign-off's figures and
 endpoint slacks (run record Flow and sign-off correlation). In the clean rebuild of
-release 1.9 the sign-off run's parasitics reproduce each level's worst setup slack within
-1.7 ps and its worst hold slack within 1.9 ps.
+commit e217f62 the sign-off run's parasitics reproduce each level's worst setup slack
+within 2.1 ps and its worst hold slack within 1.7 ps.
 
 Handed-over databases with the technology's via resistance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level's ``views/tnr.odb`` carries the technology LEF's resistance on every cut
 layer, with the layout unchanged. ``make check-vias`` shows both on all seven levels in
-the clean rebuild of release 1.9, and fails on its planted faults (``make
+the clean rebuild of commit e217f62, and fails on its planted faults (``make
 check-vias-platform-value``, ``make check-vias-moved-cell``). The integration notes say
 that ``final/tnr.spef`` serves the flow's reports only.
 
@@ -470,10 +471,9 @@ the fast corner's, with the technology LEF's vias, writes a final SPEF for each 
 the sign-off builds its own, and repairs hold once more on the extracted corner wires after
 routing (plan, section Parasitic estimates). On the layouts of commit fbf75ad that last
 repair inserted 69 (low-power derivative) to 255 (wide-search derivative) hold buffers and
-routed 159 to 615 nets again (flow logs). The correlation has not been run on these
-layouts. In the clean rebuild of release 1.9 the flow's timing differed from the
-sign-off's as follows, in ps, positive where the flow is optimistic (``make
-correlation``):
+routed 159 to 615 nets again (flow logs). In the clean rebuild of commit e217f62, whose
+routed layouts equal these, the flow's timing differed from the sign-off's as follows, in
+ps, positive where the flow is optimistic (``make correlation``, run record Release 1.10):
 
 .. list-table::
    :header-rows: 1
@@ -483,33 +483,33 @@ correlation``):
      - worst fast hold
      - mean endpoint setup, func and shift
    * - A
-     - -0.9
-     - -1.1
-     - -1.8, -1.8
-   * - B
-     - +52.5
-     - -1.1
-     - -1.6, -1.7
-   * - C
-     - +52.3
-     - -1.1
-     - -1.5, -1.8
-   * - fast grade
-     - +0.4
-     - +0.0
-     - -2.2, -2.4
-   * - compact derivative
-     - -11.8
+     - -25.5
      - -0.5
-     - -4.2, -4.0
+     - -2.2, -2.1
+   * - B
+     - +32.3
+     - -0.5
+     - -2.1, -2.1
+   * - C
+     - +32.4
+     - -0.5
+     - -2.2, -2.1
+   * - fast grade
+     - +0.9
+     - +3.3
+     - -1.1, -1.6
+   * - compact derivative
+     - -25.4
+     - -1.9
+     - -2.7, -2.7
    * - low-power derivative
-     - +12.1
-     - -1.3
-     - -2.4, -2.1
+     - -33.1
+     - +0.9
+     - -2.2, -2.0
    * - wide-search derivative
-     - -9.5
-     - -0.1
-     - -2.1, -1.2
+     - +2.9
+     - -1.4
+     - -1.7, -1.7
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
@@ -542,9 +542,9 @@ The plan's section Wide-search derivative read by a fresh reviewer (DR-62 to DR-
 in the plan), a patch on B's sources with 512-word window banks, the clamp at ±208 quarter
 pixels (±52 pixels) and ``ID`` 0x7A12, the core sized by A's share of the rows in a die of
 3,027,018 um2, a clock branch from the tree's root after the tree that clocks the window
-macros 0.80 to 0.88 ns ahead of their read-data registers on release 1.9's layout (the
-stock tree missed by 0.067 ns), the lead's check before routing, its recorded sign-off,
-release run, views, spare-cell map, planted fault of the columns rule, the testbench's
+macros 0.72 to 0.86 ns ahead of their read-data registers in the whole sign-off run with
+``--record`` at commit fbf75ad (the stock tree missed by 0.067 ns), the lead's check
+before routing, its recorded sign-off, release run, views, spare-cell map, planted fault of the columns rule, the testbench's
 range setting with directed and full-size runs, and CI steps (run record Wide-search
 derivative, stock tree and route 1). Its whole sign-off run with ``--record`` at commit
 fbf75ad gives setup +0.289 ns on a window bank read, fast hold +0.108 ns and 71.21 mW.
@@ -598,8 +598,8 @@ Scope of the model check
 The models are checked only in a chip of one instance with ideal clocks at the block's
 pins and the specification's driver (``sg13g2_buf_4``). That their capacitance ranges are
 safe for the kit's other drivers rests on an argument, not on a run. Hold at inputs with
-long wires reads up to 75 ps pessimistic in the models (wide-search derivative, slow
-corner, ``fs_rsp_data[36]``, clean rebuild of release 1.9). See the run record Hand-off
+long wires reads up to 78 ps pessimistic in the models (wide-search derivative, slow
+corner, ``vid_out_ready``, clean rebuild of commit e217f62). See the run record Hand-off
 views by corner.
 
 Abstract check
@@ -615,21 +615,23 @@ The flow's view of the slow corner
 Every level takes the corner RC setting, whose estimates and final extraction carry the
 sign-off's 12% more capacitance at the slow corner. The flow's extraction engine
 reads short nets high and long nets a little low (run record Fast grade, routes 4 and 5).
-In the clean rebuild of release 1.9, among the endpoints that the sign-off's own
-parasitics read within 20 ps, the flow reads 898 to 1,047 setup endpoints of each level
-more than 20 ps pessimistic and 179 to 545 more than 20 ps optimistic in func mode, from
--78.8 to +63.8 ps. All but one have at least 0.70 ns of slack. The worst setup endpoint
-of B and C (``u_regs.read_data_q[1]``, the end of a bounded crossing from the ``cfg_clk``
-address register) reads 52.5 ps optimistic in the flow at a slack of +0.405 ns, because
-its data arrive 52 ps earlier on the flow's slow SPEF than on the sign-off's (Tools,
-section Corner RC).
+In the clean rebuild of commit e217f62, among the endpoints that the sign-off's own
+parasitics read within 20 ps, the flow reads 877 to 1,041 setup endpoints of each level
+more than 20 ps pessimistic and 256 to 577 more than 20 ps optimistic in func mode, from
+-82.6 to +64.7 ps. All but seven have at least 0.70 ns of slack, and those seven (+0.501
+to +0.696 ns, on every level but the wide-search derivative) are the register port's read
+data (``u_regs.read_data_q``), the end of a bounded crossing from the ``cfg_clk`` address
+register. This is the worst setup endpoint of A, B, C and the compact and low-power
+derivatives. The flow reads it 32.3 and 32.4 ps optimistic in B and C at a slack of
++0.536 ns, and 25.4 to 33.1 ps pessimistic in A and the two derivatives (Tools, section
+Corner RC).
 
 Timers of the correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the same SPEF the router's timer reads 55 output ports of each level 20 to 133 ps more
-pessimistic in setup than the sign-off's, 32 to 55 of them 22 to 57 ps in hold, and 1 to
-7 register hold paths 20 to 31 ps (clean rebuild of release 1.9, Tools, section
+On the same SPEF the router's timer reads 55 output ports of each level 39 to 138 ps more
+pessimistic in setup than the sign-off's, 53 to 55 of them 20 to 60 ps in hold, and 2 to
+10 register hold paths 20 to 31 ps (clean rebuild of commit e217f62, Tools, section
 Correlation). The correlation lists these and fails nothing on them. Its class table shows
 func mode only, and it reads only the slack lines and the last line of the sign-off's
 slack tables.
@@ -657,8 +659,8 @@ Antenna figures of the fast grade and the low-power derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fast grade's and the low-power derivative's LEF abstracts are compared with A's in
-outline, pins and obstructions only. The antenna figures of 237 and 238 of their 241
-pins differ (clean rebuild of release 1.9), because they describe their own wiring behind
+outline, pins and obstructions only. The antenna figures of 239 and 238 of their 241
+pins differ (clean rebuild of commit e217f62), because they describe their own wiring behind
 each pin, so the chip's antenna check must read each one's own abstract (integration
 notes, section Revisions and grades).
 
@@ -667,8 +669,8 @@ Read clock of the fast grade
 
 The fast grade's setup margin of +0.333 ns rests on the window bank and prefetch read
 registers taking their clock one buf_4 later, which raises its clock skew to 0.32 ns. The
-step's lead is checked after the tree by ``make fast-read-lead`` (smallest lead 0.408 ns
-against the 0.30 ns needed in the clean rebuild of release 1.9, in ``make signoff``, not
+step's lead is checked after the tree by ``make fast-read-lead`` (smallest lead 0.352 ns
+against the 0.30 ns needed in the clean rebuild of commit e217f62, in ``make signoff``, not
 in the landing checks), and the histogram's read by the sign-off's timing alone (run
 record Fast grade, routes 4 and 5).
 

@@ -5,7 +5,7 @@
 ![Routed layout of revision A](doc/images/tnr_routed.png)
 
 ## Targets and results
-The figures of all three revisions come from their whole sign-off runs (`signoff run --record`) on the layout made at commit fbf75ad, each SIGNOFF PASS, and the spare figures from `make check-floorplan` on that layout ([runs/spare-reach.rst](runs/spare-reach.rst)). B's change script wires 12 spare cells at that commit, as in release 1.9, and C's moves two pins. Their spare and layer checks (`make revision-b-spares compare-layers`, `make revision-c-spares compare-layers-c`) were last run on release 1.9's layout ([runs/spare-share.rst](runs/spare-share.rst)).
+The figures of all three revisions come from their whole sign-off runs (`signoff run --record`) on the layout made at commit fbf75ad, each SIGNOFF PASS, and the spare figures from `make check-floorplan` on that layout ([runs/spare-reach.rst](runs/spare-reach.rst)). B's change script wires 12 spare cells at that commit, as in release 1.9, and C's moves two pins. Their spare and layer checks (`make revision-b-spares compare-layers`, `make revision-c-spares compare-layers-c`) pass in the clean rebuild of commit e217f62, whose layouts equal those runs' ([runs/release-1.10.rst](runs/release-1.10.rst)).
 
 | Target (the specification's) | Revision A | Revision B | Revision C |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The figures of all three revisions come from their whole sign-off runs (`signoff
 | spares about 3% of instances, clusters at most 100 um apart, flops clocked and on chains | 3.22% (840 spare gates and flops of 26,119 placed instances, in 140 clusters of six laid band by band on a 90 um grid with 280 tie cells besides; 3.00% of the 27,959 cells at sign-off), nearest neighbour at most 90.7 um (`spare_138_flop`), every placed cell within 100 um of a spare flop, every spare flop on a chain | 12 spares in use, the flag's flop on its leaf and chain | B's 12 in use, none added |
 | each change of B and C in at most 30 spare gates | - | 8 gates (lookup change), 3 gates and one flop (flag), none (ID stepping, two joins moved) | none (reset: one pin moved to a copy of `rst_n`, ID: one join moved) |
 | no instance added, moved or resized, clock tree unchanged | - | 0 added, 0 moved, 0 resized, 51 nets routed again (frozen check) | 0 added, 0 moved, 0 resized, 4 nets routed again against B |
-| every layer below Metal1 as in A | - | base layers unchanged (frozen check), 10 layers equal with 85,282 instances on release 1.9's layout | base layers unchanged against B (frozen check), 10 layers equal to B's and A's on release 1.9's layout |
+| every layer below Metal1 as in A | - | base layers unchanged (frozen check), 10 layers equal with 85,492 instances | base layers unchanged against B (frozen check), 10 layers equal to B's and A's |
 | DRC and LVS | 0 markers (kit deck with the extra rules, without its density rules), LVS clean | 0 markers (the same), LVS clean | 0 markers (the same), LVS clean |
 | power at the workload | 63.4 mW | 63.4 mW | 63.4 mW |
 
