@@ -439,7 +439,7 @@ commit fbf75ad (run record Spare reach over every band).
      - 0
      - 28,064 placed and 527,475 um2 (A), 28,581 (fast), 28,098 (compact), 28,700 (low-power), 28,666 (wide-search)
    * - `release 1.9 <release-1.9.rst>`_
-     - the commit that adds its record (rebuild at 0da9577)
+     - 84d85c0 (rebuild at 0da9577)
      - clean rebuild of all seven levels to GDS with their views, checks and correlation, whole sign-off of all seven, SIGNOFF PASS
      - +1.129 (A), +0.405 (B), +0.406 (C), +0.401 (fast), +0.914 (compact), +0.878 (low-power), +0.375 (wide-search)
      - 0
@@ -456,3 +456,12 @@ commit fbf75ad (run record Spare reach over every band).
      - 0
      - 0
      - 27,959 placed and 530,140 um2 (A), 28,244 (fast), 28,235 (compact), 29,245 (low-power), 28,524 (wide-search)
+   * - `release 1.10 <release-1.10.rst>`_
+     - the commit that adds its record (rebuild at e217f62)
+     - clean rebuild of all seven levels to GDS with their views, checks and correlation, whole sign-off of all seven, SIGNOFF PASS
+     - +0.696 (A), +0.536 (B), +0.536 (C), +0.333 (fast), +0.501 (compact), +0.663 (low-power), +0.289 (wide-search)
+     - 0
+     - +0.105 (A), +0.106 (B, C), +0.076 (fast), +0.060 (compact), +0.118 (low-power), +0.108 (wide-search)
+     - 0
+     - 0
+     - as the run Spare reach over every band

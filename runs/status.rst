@@ -1,7 +1,17 @@
 Status in detail
 ================
 
-Release 1.9 is the commit that adds its record (run record Release 1.9). It lays out every
+Release 1.10 is the commit that adds its record (run record Release 1.10). It lays the
+spare clusters band by band, so that every placed cell of every level lies within 100 um
+of a spare flop, holds them in place through legalization, and lays every level out again
+once (run record Spare reach over every band). The figures of these layouts come from the
+whole sign-off runs with ``--record`` of all seven levels on the tree of commit fbf75ad,
+each SIGNOFF PASS. A fresh clone of commit e217f62 rebuilt all seven levels from the RTL to
+GDS with routed DEFs equal to those runs', and ``make signoff`` on it ended in SIGNOFF PASS
+for each in 82 minutes, with all 58 steps passing and each record check at 18 of 18. The
+landing checks passed on a clean clone of commit e217f62, 39 of 39 steps.
+
+Release 1.9 is commit 84d85c0 (run record Release 1.9). It lays out every
 level again from its floorplan, with clusters of six spare gates and flops and each
 corner's RC in the flow (run record Spares without the tie cells, every level laid out
 again). The figures of these layouts come from the whole sign-off runs with ``--record``

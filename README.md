@@ -38,7 +38,7 @@ Four derivatives have revision B's function, and the wide-search derivative clam
 | wide-search `tnr_wide` | B's with a horizontal range of ±52 pixels (128-pixel window in 512-word macros), `ID` 0x7A12, 143 MHz | fbf75ad | +0.289 ns, +0.108 ns | 2,404.8 x 1,258.7 um, 3,027,018 um2 (at most 3,100,000), ratio 1.91 | 71.21 mW, against B's 63.43 mW | SIGNOFF PASS |
 
 ## Status
-Release 1.9 is the commit that adds its record ([runs/release-1.9.rst](runs/release-1.9.rst)), and its figures come from the whole sign-off runs with `--record` of the seven layouts made at commit 6d9071d and from the clean rebuild of commit 0da9577, whose layouts equal them byte for byte. It counts the spares without their tie cells and restores them to about 3%, six spare gates and flops in each cluster, and lays every level out again once with each sign-off corner's RC in its flow ([runs/spare-share.rst](runs/spare-share.rst)): setup +1.129 ns in A and +0.405 ns in B, fast hold at least +0.108 ns on every level. `make signoff` on a fresh clone of 0da9577 ended in SIGNOFF PASS for each level, with all 58 steps passing and each record check at 18 of 18, and B's and C's corner SPEFs and the correlation were made again at commit 700dab6. The landing checks passed on a clean clone of 0da9577, 39 of 39 steps. Earlier releases and their commits are listed in [runs/status.rst](runs/status.rst), and their records in [runs/](runs/runs.rst).
+Release 1.10 is the commit that adds its record ([runs/release-1.10.rst](runs/release-1.10.rst)), and its figures come from the whole sign-off runs with `--record` of the seven layouts made at commit fbf75ad and from the clean rebuild of commit e217f62, whose layouts equal them byte for byte. It lays the spare clusters band by band, so that every placed cell of every level lies within 100 um of a spare flop, holds the clusters in place through legalization and lays every level out again once ([runs/spare-reach.rst](runs/spare-reach.rst)): setup +0.696 ns in A and +0.536 ns in B, fast hold at least +0.060 ns on every level. `make signoff` on a fresh clone of e217f62 ended in SIGNOFF PASS for each level, with all 58 steps passing and each record check at 18 of 18. The landing checks passed on a clean clone of e217f62, 39 of 39 steps. Earlier releases and their commits are listed in [runs/status.rst](runs/status.rst), and their records in [runs/](runs/runs.rst).
 
 Closed:
 - [the specification, ports and registers, integration notes and design review table, with the reviews of the derivatives and of C](runs/status.rst#documents-and-design-review)
